@@ -116,9 +116,8 @@ A block is exactly 256 beats. Its first beat carries ``s_axis_tuser[40]`` = 1, i
 
 The block ends at its 256th beat or at an earlier ``tlast``. It fails if the two do not coincide: a ``tlast`` before beat 256, or no ``tlast`` on beat 256. After an early ``tlast`` the lane takes no more beats of the block, and after beat 256 the block is closed, so a late ``tlast`` beat is dropped like any beat of a closed block.
 
-The distributor takes at most one beat every two cycles. ``s_axis_tready`` is low while:
+The distributor takes at most one beat every two cycles. The port has a skid register, so a beat can be taken while the one before it waits at the head. ``s_axis_tready`` is low while ``rst_n`` is low or its synchronizer has not released, and while the skid register is full. The head beat waits while:
 
-- ``rst_n`` is low or its synchronizer has not released,
 - the beat at the head is a first beat and no lane is free, or its tag is still busy,
 - the head beat's lane has fewer than two free FIFO words,
 - the verdict queue can take no fail verdict for a first beat that arrives while the engine is disabled.
@@ -280,7 +279,11 @@ The configuration registers are locked while ``CONTROL`` enable is 1 and until t
 
 - Writing 1 is accepted only while the configuration is unlocked. The core copies the configuration into its shadow when it sees enable rise, and clears every cached page and tracker entry in the same step, because pages verified under another root or salt are no longer valid.
 - Writing 0 is accepted only once the core has seen the enable (``STATUS`` bit 0 = 1), so a disable never overtakes the copy. The core then opens no new blocks (first beats are failed, see Data stream), lets blocks in flight finish on the shadow, and reports quiescent once every lane, verdict and tracker entry is free, with all 256 beats of every issued request received.
-- Writing the value it already has is accepted and changes nothing.
+- Writing the value it already has changes nothing.
+
+The node decides a ``CONTROL`` write when its header passes, before the data word arrives. ``REFUSED`` is therefore set whenever a change of enable would be refused at that moment, even if the data word then holds the value already there. The register always ends as the rules above say.
+
+While the core is in reset it is not quiescent, so the configuration stays locked until the core is out of reset and reports quiescent again.
 
 Software therefore enables, later disables, polls ``STATUS`` until bit 3 is 0, changes the configuration and enables again.
 
