@@ -144,7 +144,7 @@ The page DMA returns the 256 beats of each request with ``pret_buf`` set to the 
 
 A page that arrives complete is hashed and compared with its entry in the verified parent (or with ``ROOT`` for the top page). A matching page enters the cache and wakes every block and child page waiting on it. A mismatching page is rejected, its waiting children are rejected with it, and every block waiting on any of them fails. A rejected page keeps its buffer until all 256 of its beats have arrived, so late beats of a dead request never land in a later page. A later block that needs the same page starts a new request.
 
-The DMA must return every beat of every request. It must share ``rst_n`` with the core, so that no beat of a request from before a reset arrives after it.
+The DMA must return every beat of every request exactly once. It must share ``rst_n`` with the core, so that no beat of a request from before a reset arrives after it.
 
 Register ring
 -------------
@@ -348,7 +348,7 @@ Integration rules
 
 - Open at most ``DATA_LANES`` blocks at once, each with its own tag, and reuse a tag only after its verdict has been accepted.
 - To reach the planned rate, rotate among open blocks in runs of at most 32 beats (512 bytes), because each lane's FIFO holds 1 KB. A source that sends whole blocks one after another runs at about a third of the rate.
-- Return every beat of every page request, naming the request's buffer.
+- Return every beat of every page request exactly once, naming the request's buffer. A duplicated beat costs that page, and its displaced last beat can land in the next page of the same buffer, which then fails too.
 - Drive ``rst_n`` of the read data path, the page DMA and this block from one reset, so that no fragment of a block or page from before a reset arrives after it. Fragments that still arrive are dropped by the first-beat and receiving rules.
 - Hold each reset low for at least its minimum time.
 - Configure only while ``STATUS`` bit 3 is 0, then enable.
