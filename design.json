@@ -1,7 +1,27 @@
 {
   "top": "linnet_htv",
   "files": [
-    "rtl/htv_pkg.sv"
+    "rtl/htv_pkg.sv",
+    "rtl/htv_bank_arbiter.sv",
+    "rtl/htv_cache_bank.sv",
+    "rtl/htv_clock_gate.sv",
+    "rtl/htv_config_shadow.sv",
+    "rtl/htv_counters.sv",
+    "rtl/htv_data_lane.sv",
+    "rtl/htv_fill_engine.sv",
+    "rtl/htv_lane_fifo.sv",
+    "rtl/htv_miss_tracker.sv",
+    "rtl/htv_page_cache.sv",
+    "rtl/htv_pending_array.sv",
+    "rtl/htv_pending_buf.sv",
+    "rtl/htv_reset_sync.sv",
+    "rtl/htv_ring_node.sv",
+    "rtl/htv_sha256_core.sv",
+    "rtl/htv_stream_dist.sv",
+    "rtl/htv_sync.sv",
+    "rtl/htv_tree_lane.sv",
+    "rtl/htv_verdict_queue.sv",
+    "rtl/linnet_htv.sv"
   ],
   "inc": [],
   "clocks": [

@@ -172,10 +172,13 @@ module linnet_htv
   logic [TREE_LANES-1:0][127:0]           buffer_read_data;
 
   // cache, tracker and fill
+  logic [LEVEL_BITS-1:0]                      match_level;
+  logic [INDEX_BITS-1:0]                      match_index;
+  logic                                       match_advance;
   logic [LEVEL_BITS-1:0]                      probe_level;
   logic [INDEX_BITS-1:0]                      probe_index;
   logic                                       probe_pending;
-  logic                                       probe_failing;
+  logic                                       reject_hold;
   logic                                       parent_pending;
   logic                                       entry_free;
   logic                                       probe_join;
@@ -189,8 +192,9 @@ module linnet_htv
   logic [PENDING_ENTRIES-1:0][SLOT_BITS-1:0]  parent_pin_slot;
   logic                                       fill_pending;
   logic [BUFFER_BITS-1:0]                     fill_next_entry;
-  logic [LEVEL_BITS-1:0]                      fill_next_level;
-  logic [INDEX_BITS-1:0]                      fill_next_index;
+  logic [LEVEL_BITS-1:0]                      fill_level;
+  logic [INDEX_BITS-1:0]                      fill_index;
+  logic                                       fill_tag_write;
   logic                                       fill_start;
   logic [BUFFER_BITS-1:0]                     fill_entry;
   logic [SLOT_BITS-1:0]                       fill_slot;
@@ -359,10 +363,13 @@ module linnet_htv
     .answer_id(answer_id),
     .answer_status(answer_status),
     .answer_digest(answer_digest),
+    .match_level(match_level),
+    .match_index(match_index),
+    .match_advance(match_advance),
     .probe_level(probe_level),
     .probe_index(probe_index),
     .probe_pending(probe_pending),
-    .probe_failing(probe_failing),
+    .reject_hold(reject_hold),
     .parent_pending(parent_pending),
     .entry_free(entry_free),
     .probe_join(probe_join),
@@ -375,8 +382,9 @@ module linnet_htv
     .parent_pin_valid(parent_pin_valid),
     .parent_pin_slot(parent_pin_slot),
     .fill_start(fill_start),
-    .fill_level(fill_next_level),
-    .fill_index(fill_next_index),
+    .fill_tag_write(fill_tag_write),
+    .fill_level(fill_level),
+    .fill_index(fill_index),
     .victim_found(victim_found),
     .victim_slot(victim_slot),
     .fill_write(fill_write),
@@ -397,10 +405,13 @@ module linnet_htv
     .port_enable(port_enable),
     .cfg_clear(cfg_clear),
     .cfg_level_base(cfg_level_base),
+    .match_level(match_level),
+    .match_index(match_index),
+    .match_advance(match_advance),
     .probe_level(probe_level),
     .probe_index(probe_index),
     .probe_pending(probe_pending),
-    .probe_failing(probe_failing),
+    .reject_hold(reject_hold),
     .parent_pending(parent_pending),
     .entry_free(entry_free),
     .probe_join(probe_join),
@@ -414,8 +425,8 @@ module linnet_htv
     .parent_pin_slot(parent_pin_slot),
     .fill_pending(fill_pending),
     .fill_next_entry(fill_next_entry),
-    .fill_next_level(fill_next_level),
-    .fill_next_index(fill_next_index),
+    .fill_level(fill_level),
+    .fill_index(fill_index),
     .fill_start(fill_start),
     .fill_entry(fill_entry),
     .fill_slot(fill_slot),
@@ -483,6 +494,7 @@ module linnet_htv
     .fill_start(fill_start),
     .fill_entry(fill_entry),
     .fill_slot(fill_slot),
+    .fill_tag_write(fill_tag_write),
     .fill_read(fill_read),
     .fill_read_buffer(fill_read_buffer),
     .fill_read_row(fill_read_row),
