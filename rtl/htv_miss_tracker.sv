@@ -96,6 +96,7 @@ module htv_miss_tracker
   logic [PENDING_ENTRIES-1:0]                        parent_cached;
   // slot of a cached parent, or entry of a pending one
   logic [PENDING_ENTRIES-1:0][SLOT_BITS-1:0]         parent_ref;
+  logic [PENDING_ENTRIES-1:0][BUFFER_BITS-1:0]       parent_buffer;
   logic [PENDING_ENTRIES-1:0]                        mismatch;
 
   logic [PENDING_ENTRIES-1:0] free;
@@ -207,6 +208,7 @@ module htv_miss_tracker
                                && (state[e] == QUEUED || state[e] == RECEIVING
                                    || state[e] == COMPLETE || state[e] == HASHING);
     assign parent_pin_slot[e] = parent_ref[e];
+    assign parent_buffer[e] = parent_ref[e][BUFFER_BITS-1:0];
   end
 
   assign entry_free = |free;
@@ -220,7 +222,7 @@ module htv_miss_tracker
     for (int step = 1; step < MAX_LEVELS; step++) begin
       rejected_step = rejected_tree;
       for (int e = 0; e < PENDING_ENTRIES; e++) begin
-        if (pending_link[e] && rejected_step[parent_ref[e][BUFFER_BITS-1:0]]) begin
+        if (pending_link[e] && rejected_step[parent_buffer[e]]) begin
           rejected_tree[e] = 1'b1;
         end
       end
@@ -495,8 +497,10 @@ module htv_miss_tracker
   end
 
   // page, parent link and waiting list
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < PENDING_ENTRIES; e++) begin
+  // Give each entry its own process with a constant entry index, because
+  // Icarus rejects a loop index in front of a further select.
+  for (genvar e = 0; e < PENDING_ENTRIES; e++) begin : g_entry
+    always_ff @(posedge clk) begin
       if (allocate_entry[e]) begin
         level[e] <= probe_level;
         index[e] <= probe_index;
@@ -509,7 +513,7 @@ module htv_miss_tracker
         if (join_entry[e]) begin
           waiters[e][probe_requester] <= 1'b1;
         end
-        if (fill_done && pending_link[e] && parent_ref[e][BUFFER_BITS-1:0] == fill_entry) begin
+        if (fill_done && pending_link[e] && parent_buffer[e] == fill_entry) begin
           parent_cached[e] <= 1'b1;
           parent_ref[e] <= fill_slot;
         end

@@ -468,8 +468,10 @@ module htv_page_cache
   end
 
   // victim: the least recently used slot that is not pinned
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
+  // Give each slot its own process with a constant row index, because Icarus
+  // rejects two loop indices on a packed array.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_victim
+    always_comb begin
       victim[i] = !pinned[i];
       for (int j = 0; j < SLOTS; j++) begin
         if (j != i && !pinned[j] && !older[i][j]) begin

@@ -164,22 +164,37 @@ module htv_pending_array
   end
 
   // read data, through AND-OR muxes with one-hot selects
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < PENDING_ENTRIES; k++) begin
-      for (int t = 0; t < TREE_LANES; t++) begin
+  // Give each lane its own process with a constant lane index, because Icarus
+  // rejects two loop indices on a packed array. Each sum builds in a local
+  // vector, so that no lane process wakes on the partial sums of another.
+  for (genvar t = 0; t < TREE_LANES; t++) begin : g_lane_data
+    logic [127:0] lane_data;
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < PENDING_ENTRIES; k++) begin
         lane_select[t][k] <= lane_buffer[t] == k;
       end
+    end
+
+    always_comb begin
+      lane_data = '0;
+      for (int k = 0; k < PENDING_ENTRIES; k++) begin
+        lane_data = lane_data | (buffer_data[k] & {128{lane_select[t][k]}});
+      end
+    end
+
+    assign buffer_read_data[t] = lane_data;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PENDING_ENTRIES; k++) begin
       fill_select[k] <= fill_read_buffer == k;
     end
   end
 
   always_comb begin
-    buffer_read_data = '0;
     fill_read_data = '0;
     for (int k = 0; k < PENDING_ENTRIES; k++) begin
-      for (int t = 0; t < TREE_LANES; t++) begin
-        buffer_read_data[t] = buffer_read_data[t] | (buffer_data[k] & {128{lane_select[t][k]}});
-      end
       fill_read_data = fill_read_data | (buffer_data[k] & {128{fill_select[k]}});
     end
   end
