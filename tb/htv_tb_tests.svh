@@ -1,0 +1,979 @@
+// Runs of the top-level testbench
+
+// hold windows on verdict_ready and preq_ready while a test asks for them
+bit hold_windows = 0;
+
+initial begin
+  wait (clocks_started);
+  forever begin
+    wait (hold_windows);
+    while (hold_windows) begin
+      repeat (rand_range(100, 1500)) @(posedge clk);
+      verdict_hold = hold_windows && chance(40);
+      preq_hold = hold_windows && chance(30);
+    end
+  end
+end
+
+class tests;
+
+  static function automatic longint other_page(longint base, longint count, longint used [$]);
+    longint page;
+
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      bit taken;
+      page = base + longint'(rand32() % unsigned'(count));
+      taken = 0;
+      foreach (used[i]) begin
+        if (used[i] == page) begin
+          taken = 1;
+        end
+      end
+      if (!taken) begin
+        return page;
+      end
+    end
+    fail("no unused page left");
+    return 0;
+  endfunction
+
+  static task automatic set_expect(int id, int expect_verdict);
+    jobs[slot(id)].verdict = expect_verdict;
+  endtask
+
+  // average verdict interval over the jobs after the first `skip`
+  static function automatic longint verdict_interval(int ids [$], int skip);
+    longint times [$];
+
+    foreach (ids[i]) begin
+      times.push_back(jobs[slot(ids[i])].verdict_cycle);
+    end
+    times.sort();
+    return (times[times.size() - 1] - times[skip - 1] + (times.size() - skip) / 2) / (times.size() - skip);
+  endfunction
+
+
+  static function automatic bit in_tree(longint block);
+    foreach (tree_blocks[i]) begin
+      if (tree_blocks[i] == block) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Sustained interleaved traffic on hits. A block opens with a run of 32
+  // beats and then takes runs of 8, which keeps every lane FIFO ahead of its
+  // core. Beats are offered one every two cycles, the distributor's rate,
+  // so every block is taken in the same pattern from its first beat and a
+  // hit's time from first beat to verdict varies only at the verdict port.
+  // The verdict latency is the extra time over a hit that ran alone, plus
+  // the 2 cycles of a lone lane.
+  static task automatic test_workload();
+    longint pages [2];
+    int     warm [$];
+    int     steady [$];
+    int     reference;
+    longint block_cycles;
+    logic [31:0] at_start [8];
+    logic [31:0] at_end [8];
+    longint from_cycle;
+    longint to_cycle;
+
+    bench::start_bench(300000.0, 1);
+    bench::power_on_reset();
+    ring::reg_check(REG_LANES, LANES);
+
+    pages[0] = longint'(rand_range(0, 127));
+    pages[1] = (pages[0] + longint'(rand_range(1, 127))) % 128;
+    bench::add_tree_blocks(pages[0], 12);
+    bench::add_tree_blocks(pages[1], 12);
+    bench::bring_up(2, 128 * 128);
+    source_first_run = 32;
+    source_run = 8;
+    source_pace = 2;
+
+    // warm the cache, two lanes missing on each leaf page
+    for (int i = 0; i < 4; i++) begin
+      warm.push_back(bench::queue_tree_block(pages[i % 2]));
+    end
+    stream::wait_verdicts(40000);
+    if (page_requests != 3) begin
+      fail($sformatf("%0d page requests for one top page and two leaf pages", page_requests));
+    end
+
+    reference = bench::queue_tree_block(pages[0]);
+    stream::wait_verdicts(10000);
+    bench::settled_counters(at_start);
+    hit_reference = jobs[slot(reference)].verdict_cycle - jobs[slot(reference)].first_cycle;
+    $display("lone hit: %0d cycles from first beat to verdict", hit_reference);
+
+    for (int i = 0; i < 16; i++) begin
+      steady.push_back(bench::queue_tree_block(pages[i % 2]));
+      jobs[slot(steady[i])].hit = 1;
+    end
+    stream::wait_verdicts(40000);
+
+    from_cycle = jobs[slot(steady[LANES - 1])].verdict_cycle;
+    to_cycle = from_cycle;
+    foreach (steady[i]) begin
+      if (jobs[slot(steady[i])].verdict_cycle > to_cycle) begin
+        to_cycle = jobs[slot(steady[i])].verdict_cycle;
+      end
+    end
+    block_cycles = tests::verdict_interval(steady, LANES);
+    bench::settled_counters(at_end);
+    if (at_end[COUNT_CACHE_HITS] - at_start[COUNT_CACHE_HITS] != 16 ||
+        at_end[COUNT_CACHE_MISSES] != at_start[COUNT_CACHE_MISSES]) begin
+      fail($sformatf("16 steady hits counted as %0d hits and %0d misses",
+                     at_end[COUNT_CACHE_HITS] - at_start[COUNT_CACHE_HITS],
+                     at_end[COUNT_CACHE_MISSES] - at_start[COUNT_CACHE_MISSES]));
+    end
+    $display("steady hits: %0d to %0d cycles from first beat to verdict", hit_best, hit_worst);
+    $display("FIGURE block_cycles %0d", block_cycles);
+    $display("FIGURE verdict_latency %0d", 2 + hit_worst - hit_reference);
+    $display("FIGURE steady_from_ns %0d", longint'(real'(from_cycle) * clk_period));
+    $display("FIGURE steady_to_ns %0d", longint'(real'(to_cycle) * clk_period));
+    if (page_requests != 3) begin
+      fail("steady-state hits made page requests");
+    end
+    bench::check_counters(0, 0);
+  endtask
+
+  // whole blocks one after another
+  static task automatic test_serial();
+    int ids [$];
+
+    bench::start_bench(200000.0, 1);
+    bench::power_on_reset();
+    bench::add_tree_blocks(0, 16);
+    bench::bring_up(1, 128);
+
+    void'(bench::queue_tree_block(0));
+    stream::wait_verdicts(20000);
+
+    source_run = 256;
+    for (int i = 0; i < 5; i++) begin
+      ids.push_back(bench::queue_tree_block(0));
+    end
+    stream::wait_verdicts(30000);
+    $display("FIGURE serial_block_cycles %0d", tests::verdict_interval(ids, 2));
+    bench::check_counters(0, 0);
+  endtask
+
+  // cold misses through six levels, returned newest request first
+  static task automatic test_cold();
+    longint a;
+    longint b;
+    int     ids [$];
+
+    bench::start_bench(300000.0, 1);
+    bench::power_on_reset();
+
+    a = longint'(rand32());
+    b = (a & 64'hF000_0000) | longint'(rand32() & 32'h0FFF_FFFF);
+    while ((b >> 21) == (a >> 21)) begin
+      b = (a & 64'hF000_0000) | longint'(rand32() & 32'h0FFF_FFFF);
+    end
+    tree_blocks.push_back(a);
+    tree_blocks.push_back(b);
+    tree_blocks.push_back((a & ~longint'(127)) | ((a + 1) & 127));
+    tree_blocks.push_back((b & ~longint'(127)) | ((b + 5) & 127));
+
+    dma_pick = PICK_NEWEST;
+    dma_order = ORDER_RANDOM;
+    dma_delay_min = 0;
+    dma_delay_max = 60;
+    bench::bring_up(6, 64'hFFFF_FFFF);
+
+    // two blocks share the top three levels, and a third shares the first one's leaf
+    ids.push_back(stream::new_job(tree_blocks[0], stream::free_tag()));
+    stream::queue_job(ids[0]);
+    ids.push_back(stream::new_job(tree_blocks[1], stream::free_tag()));
+    stream::queue_job(ids[1]);
+    ids.push_back(stream::new_job(tree_blocks[2], stream::free_tag()));
+    stream::queue_job(ids[2]);
+    stream::wait_verdicts(80000);
+    if (page_requests != 9) begin
+      fail($sformatf("%0d page requests for the nine pages on two paths", page_requests));
+    end
+
+    ids.push_back(stream::new_job(tree_blocks[3], stream::free_tag()));
+    stream::queue_job(ids[3]);
+    stream::wait_verdicts(10000);
+    if (page_requests != 9) begin
+      fail("a block on a cached leaf page made a request");
+    end
+    bench::check_counters(0, 0);
+  endtask
+
+  // corrupt pages, a duplicate and a late beat, strays, corrupt blocks
+  static task automatic test_corrupt();
+    longint group;
+    longint leaf [4];
+    longint used [$];
+    int     id;
+    int     requests;
+
+    bench::start_bench(300000.0, 1);
+    bench::power_on_reset();
+
+    group = longint'(rand_range(0, 16383));
+    for (int i = 0; i < 4; i++) begin
+      leaf[i] = tests::other_page((group & ~longint'(127)), 128, used);
+      used.push_back(leaf[i]);
+      bench::add_tree_blocks(leaf[i], 8);
+    end
+    dma_allow_duplicates = 1;
+    dma_order = ORDER_RANDOM;
+    bench::bring_up(3, 128 * 128 * 128);
+
+    // a corrupt level-1 page fails both blocks that wait below it
+    dma::plan(1, leaf[0] >> 7, FAULT_CORRUPT, rand_range(0, 255));
+    id = bench::queue_tree_block(leaf[0]);
+    tests::set_expect(id, EXPECT_FAIL);
+    id = bench::queue_tree_block(leaf[0]);
+    tests::set_expect(id, EXPECT_FAIL);
+    stream::wait_verdicts(40000);
+
+    // the same pages are fetched again and pass
+    void'(bench::queue_tree_block(leaf[0]));
+    stream::wait_verdicts(40000);
+
+    // a corrupt block on a cached page, and a page with one row sent twice
+    id = stream::new_job(bench::tree_block_in_page(leaf[0]), stream::free_tag(), 1);
+    stream::queue_job(id);
+    dma::plan(0, leaf[1], FAULT_DUPLICATE, rand_range(0, 255));
+    id = bench::queue_tree_block(leaf[1]);
+    tests::set_expect(id, EXPECT_FAIL);
+    stream::wait_verdicts(40000);
+    void'(bench::queue_tree_block(leaf[1]));
+    stream::wait_verdicts(40000);
+
+    // a late beat after a good page changes nothing
+    dma::plan(0, leaf[2], FAULT_LATE, rand_range(0, 255));
+    void'(bench::queue_tree_block(leaf[2]));
+    stream::wait_quiet(40000);
+    void'(bench::queue_tree_block(leaf[2]));
+    stream::wait_verdicts(10000);
+
+    // stray beats to idle buffers, then a new page through one of them
+    for (int i = 0; i < 6; i++) begin
+      dma::send_extra(i, rand_range(0, 255), {rand32(), rand32(), rand32(), rand32()}, 1, rand_range(0, 20));
+    end
+    stream::wait_quiet(1000);
+    void'(bench::queue_tree_block(leaf[3]));
+    void'(bench::queue_tree_block(leaf[2]));
+    stream::wait_verdicts(40000);
+
+    // a block beyond BLOCK_COUNT fails with no request
+    requests = int'(page_requests);
+    id = stream::new_job(128 * 128 * 128 + longint'(rand_range(0, 1000)), stream::free_tag());
+    stream::queue_job(id);
+    stream::wait_verdicts(10000);
+    if (page_requests != requests) begin
+      fail("a block beyond BLOCK_COUNT made a page request");
+    end
+    bench::check_counters(2, 3);
+  endtask
+
+  // early, late and missing tlast, one-beat blocks, fragments, and fragments after rst_n
+  static task automatic test_framing();
+    int id;
+    int cut;
+
+    bench::start_bench(300000.0, 1);
+    bench::power_on_reset();
+    bench::add_tree_blocks(0, 30);
+    tree_blocks = tree_blocks.find(x) with (x < 100);
+    bench::bring_up(1, 100);
+
+    void'(bench::queue_tree_block(0));
+    stream::wait_verdicts(20000);
+
+    source_run = 16;
+    id = stream::new_job(bench::tree_block_in_page(0), stream::free_tag(), 0, 105, 100);
+    stream::queue_job(id);
+    id = stream::new_job(bench::tree_block_in_page(0), stream::free_tag(), 0, 257, 257);
+    stream::queue_job(id);
+    id = stream::new_job(bench::tree_block_in_page(0), stream::free_tag(), 0, 256, 0);
+    stream::queue_job(id);
+    id = stream::new_job(bench::tree_block_in_page(0), stream::free_tag(), 0, 1, 1);
+    stream::queue_job(id);
+    stream::queue_job(stream::new_fragment(stream::free_tag(), 7));
+    id = stream::new_job(bench::tree_block_in_page(0), stream::free_tag(), 0, 40, 1);
+    stream::queue_job(id);
+    id = stream::new_job(100 + longint'(rand_range(0, 27)), stream::free_tag());
+    stream::queue_job(id);
+    stream::wait_verdicts(40000);
+
+    // every lane takes a good block after the errors
+    for (int i = 0; i < LANES; i++) begin
+      void'(bench::queue_tree_block(0));
+    end
+    stream::wait_verdicts(20000);
+    bench::check_counters(0, 0);
+
+    // a core reset part way through a block leaves the rest as fragments
+    cut = bench::queue_tree_block(0);
+    while (jobs[slot(cut)].sent < 100) begin
+      @(posedge clk);
+    end
+    #(clk_period / 4.0);
+    bench::core_reset(160.0 + real'(rand_range(0, 200)), 1, 0);
+    stream::wait_all_sent(5000);
+    bench::wait_engine_on();
+    void'(bench::queue_tree_block(0));
+    stream::wait_verdicts(20000);
+    bench::check_counters(0, 0);
+  endtask
+
+  // rst_n alone in mid-traffic, with every port busy as it ends
+  static task automatic test_reset_core();
+    longint pages [6];
+    longint used [$];
+    int     waiting;
+    int     buffer;
+    logic [31:0] value;
+    bit     not_ready;
+    logic [31:0] status;
+    bit     saw_reset;
+
+    bench::start_bench(400000.0, 1);
+    bench::power_on_reset();
+    for (int i = 0; i < 6; i++) begin
+      pages[i] = tests::other_page(0, 128, used);
+      used.push_back(pages[i]);
+      bench::add_tree_blocks(pages[i], 6);
+    end
+    dma_order = ORDER_RANDOM;
+    dma_pick = PICK_RANDOM;
+    dma_delay_min = 0;
+    dma_delay_max = 300;
+    bench::bring_up(2, 128 * 128);
+
+    // blocks and pages in flight, one page stopped after 137 beats
+    dma::plan(0, pages[2], FAULT_HOLD, 137);
+    void'(bench::queue_tree_block(pages[0]));
+    void'(bench::queue_tree_block(pages[0]));
+    void'(bench::queue_tree_block(pages[1]));
+    void'(bench::queue_tree_block(pages[2]));
+    stream::wait_all_sent(10000);
+    source_limit = LANES + 1;
+    waiting = bench::queue_tree_block(pages[3]);
+    buffer = -1;
+    while (buffer < 0 || dma_sent[buffer] < 137) begin
+      @(posedge clk);
+      buffer = dma::buffer_of(0, pages[2]);
+    end
+    verdict_hold = 1;
+    stream::wait_cycles(rand_range(0, 400));
+
+    #(clk_period / 3.0);
+    bench::core_reset_begin(1, 4);
+    saw_reset = 0;
+    for (int i = 0; i < 3; i++) begin
+      ring::read_status(status);
+      saw_reset |= status[STATUS_RESET];
+    end
+    if (!saw_reset) begin
+      fail("STATUS never showed the core in reset");
+    end
+    ring::reg_read(REG_COUNTERS + COUNT_PASSED, value, not_ready);
+    if (!not_ready) begin
+      fail("counter read during a core reset was ready");
+    end
+    ring::reg_write(REG_CONTROL, 0, 1);
+    bench::core_reset_end();
+    verdict_hold = 0;
+    source_limit = LANES;
+    bench::wait_engine_on();
+    if (jobs[slot(waiting)].first_cycle < 0) begin
+      fail("the first beat waiting through the reset was not taken");
+    end
+    void'(bench::queue_tree_block(pages[0]));
+    void'(bench::queue_tree_block(pages[1]));
+    void'(bench::queue_tree_block(pages[2]));
+    void'(bench::queue_tree_block(pages[2]));
+    stream::wait_verdicts(40000);
+    bench::check_counters(0, 0);
+
+    // rst_n while the pending-buffer control idles with a stale count
+    dma::plan(0, pages[4], FAULT_HOLD, 137);
+    void'(bench::queue_tree_block(pages[4]));
+    buffer = -1;
+    while (buffer < 0 || dma_sent[buffer] < 137) begin
+      @(posedge clk);
+      buffer = dma::buffer_of(0, pages[4]);
+    end
+    stream::wait_all_sent(5000);
+    stream::wait_cycles(1500);
+    #(clk_period / 5.0);
+    bench::core_reset(160.0, 0, 0);
+    bench::wait_engine_on();
+    for (int i = 0; i < 4; i++) begin
+      void'(bench::queue_tree_block(pages[2 + i]));
+    end
+    stream::wait_verdicts(40000);
+
+    // rst_n with a verdict waiting at the port
+    verdict_hold = 1;
+    void'(bench::queue_tree_block(pages[3]));
+    while (!verdict_valid) begin
+      @(posedge clk);
+    end
+    stream::wait_cycles(rand_range(0, 30));
+    #(clk_period / 7.0);
+    bench::core_reset(160.0 + real'(rand_range(0, 100)), 0, 0);
+    verdict_hold = 0;
+    bench::wait_engine_on();
+    void'(bench::queue_tree_block(pages[3]));
+    stream::wait_verdicts(40000);
+    bench::check_counters(0, 0);
+  endtask
+
+  // ring_rst_n alone in mid-traffic, mid-frame, with a frame in its first cycle after
+  static task automatic test_reset_ring();
+    longint pages [3];
+    longint used [$];
+    int     seq;
+    bit     lost;
+    int     ids [$];
+    int     late;
+
+    bench::start_bench(400000.0, 1);
+    bench::power_on_reset();
+    for (int i = 0; i < 3; i++) begin
+      pages[i] = tests::other_page(0, 128, used);
+      used.push_back(pages[i]);
+      bench::add_tree_blocks(pages[i], 6);
+    end
+    dma_delay_min = 0;
+    dma_delay_max = 800;
+    bench::bring_up(2, 128 * 128);
+
+    for (int i = 0; i < 4; i++) begin
+      ids.push_back(bench::queue_tree_block(pages[i % 2]));
+    end
+    stream::wait_cycles(rand_range(300, 1500));
+    ring::post(ring_header(OP_READ, 0, REG_STATUS), 0, 4, 1, seq);
+    repeat (2) @(posedge ring_clk);
+    #(clk_period / 3.0);
+    bench::ring_reset(160.0 + real'(rand_range(0, 150)), 0);
+
+    ring::post(ring_header(OP_READ, 0, REG_LANES), 0, 0, 1, seq);
+    ring::wait_frame(seq, lost);
+    if (!lost && ring_result_data[seq] != LANES) begin
+      fail("ring read in the first cycle after its reset returned a wrong value");
+    end
+    $display("ring frame in the first cycle after the ring reset was %0s", lost ? "lost" : "executed");
+    ring::check_registers();
+    ring::wait_status(STATUS_ENABLE, 0, 100);
+    engine_on = 0;
+    ring::reg_write(REG_ROOT, rand32(), 1);
+    ring::reg_write(REG_CONTROL, 1, 1);
+    late = bench::queue_tree_block(pages[2]);
+    stream::wait_verdicts(40000);
+    bench::wait_unlocked();
+    bench::check_counters(0, 0);
+
+    bench::bring_up(2, 128 * 128);
+    for (int i = 0; i < 4; i++) begin
+      void'(bench::queue_tree_block(pages[i % 3]));
+    end
+    stream::wait_verdicts(40000);
+
+    // a ring reset with the engine enabled and idle
+    bench::ring_reset(160.0);
+    bench::wait_unlocked();
+    engine_on = 0;
+    bench::bring_up(2, 128 * 128);
+    void'(bench::queue_tree_block(pages[2]));
+    stream::wait_verdicts(40000);
+    bench::check_counters(0, 0);
+  endtask
+
+  // counters must become readable and right after any reset
+  static task automatic check_counters_after_reset();
+    logic [31:0] counts [8];
+    bit          ready;
+
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ring::read_counters(counts, ready);
+      if (ready) begin
+        if (counts[COUNT_PASSED] != 32'(passed) || counts[COUNT_FAILED] != 32'(failed) ||
+            counts[COUNT_PAGE_REQUESTS] != 32'(page_requests)) begin
+          fail("counters wrong after a reset");
+        end
+        return;
+      end
+    end
+    fail("counters never became ready after a reset");
+  endtask
+
+  // wait deadline a posted frame's data word has gone out on ring_in
+  static task automatic wait_frame_sent(int seq);
+    while (1) begin
+      bit found;
+      found = 0;
+      foreach (ring_expect[i]) begin
+        if (ring_expect[i].seq == seq && ring_expect[i].data_cycle < 0) begin
+          found = 1;
+        end
+      end
+      if (!found) begin
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Resets at their minimum length from a random start, in each cycle of the
+  // enable and counter transfers. The two seeds take alternate cycles.
+  static task automatic test_reset_min();
+    int     seed;
+    int     seq;
+    bit     lost;
+    int     junk;
+    int     refused_enables;
+
+    bench::start_bench(400000.0, 0);
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+
+    // run unreset from whatever state the simulator starts in, with ring junk
+    refused_enables = 0;
+    junk = rand_range(2, 12);
+    for (int i = 0; i < junk; i++) begin
+      ring_words.push_back({1'(rand32()), rand32()});
+    end
+    stream::wait_cycles(rand_range(5, 60));
+    #(clk_period / 3.0);
+    rst_n = 0;
+    ring_rst_n = 0;
+    ring_words.delete();
+    #(clk_period * 2.5);
+    port_checks_on = 1;
+    ring_checks_on = 1;
+    #(160.0 - clk_period * 2.5);
+    rst_n = 1;
+    ring_rst_n = 1;
+    repeat (8) @(posedge ring_clk);
+
+    bench::add_tree_blocks(0, 8);
+    bench::bring_up(1, 128);
+    void'(bench::queue_tree_block(0));
+    stream::wait_verdicts(20000);
+
+    // rst_n in each cycle of the enable crossing
+    for (int k = 8 + seed % 2; k < 56; k += 2) begin
+      bench::engine_disable();
+      bench::wait_unlocked();
+      ring::post(ring_header(OP_WRITE, 0, REG_CONTROL), 1, 0, 0, seq);
+      tests::wait_frame_sent(seq);
+      stream::wait_cycles(k);
+      #(clk_period / 4.0);
+      bench::core_reset(160.0, 0, 0);
+      ring::wait_frame(seq, lost);
+      if (ring_result_header[seq][21]) begin
+        refused_enables++;
+        bench::wait_unlocked();
+        ring::reg_write(REG_CONTROL, 1, 0);
+      end
+      reg_model[REG_CONTROL] = 1;
+      bench::wait_engine_on();
+      tests::check_counters_after_reset();
+    end
+
+    $display("%0d enable writes landed in a core reset and were refused", refused_enables);
+
+    // ring_rst_n in each cycle of two ring periods of counter snapshots
+    for (int k = seed % 2; k < 32; k += 2) begin
+      @(posedge ring_clk);
+      stream::wait_cycles(k);
+      #(clk_period / 4.0);
+      bench::ring_reset(160.0);
+      tests::check_counters_after_reset();
+      ring::wait_status(STATUS_ENABLE, 0, 100);
+      engine_on = 0;
+      bench::wait_unlocked();
+      ring::write_configuration(0);
+      bench::engine_enable();
+    end
+
+    // ring_rst_n in each cycle of the enable crossing
+    bench::engine_disable();
+    bench::wait_unlocked();
+    for (int k = seed % 2; k < 24; k += 2) begin
+      ring::post(ring_header(OP_WRITE, 0, REG_CONTROL), 1, 0, 0, seq);
+      tests::wait_frame_sent(seq);
+      stream::wait_cycles(k);
+      #(clk_period / 4.0);
+      bench::ring_reset(160.0);
+      bench::wait_unlocked();
+      ring::write_configuration(0);
+    end
+
+    // both at their minimum, a random time apart
+    for (int i = 0; i < 3; i++) begin
+      real apart;
+      apart = real'(rand_range(0, 120));
+      #(clk_period / 3.0);
+      if (i % 2 == 0) begin
+        fork
+          bench::core_reset(160.0, 0, 0);
+          begin
+            #(apart);
+            bench::ring_reset(160.0);
+          end
+        join
+      end else begin
+        fork
+          bench::ring_reset(160.0);
+          begin
+            #(apart);
+            bench::core_reset(160.0, 0, 0);
+          end
+        join
+      end
+      repeat (8) @(posedge ring_clk);
+      bench::wait_unlocked();
+    end
+
+    ring::write_configuration(0);
+    bench::engine_enable();
+    void'(bench::queue_tree_block(0));
+    void'(bench::queue_tree_block(0));
+    stream::wait_verdicts(30000);
+    bench::check_counters(0, 0);
+  endtask
+
+  // enable, lock, disable with work in flight, new configuration, ring frame forms
+  static task automatic test_config();
+    longint pages [4];
+    longint used [$];
+    int     ids [$];
+    int     waiting;
+    int     id;
+    logic [31:0] header;
+    logic [31:0] data;
+    logic [31:0] status;
+    longint page;
+    longint block;
+
+    bench::start_bench(400000.0, 1);
+    bench::power_on_reset();
+    for (int i = 0; i < 3; i++) begin
+      pages[i] = tests::other_page(0, 128, used);
+      used.push_back(pages[i]);
+      bench::add_tree_blocks(pages[i], 6);
+    end
+    bench::bring_up(2, 128 * 128);
+    ring::check_registers();
+    ring::reg_check(REG_LANES, LANES);
+
+    // frames the node passes on, and unused addresses
+    ring::frame(ring_header(OP_READ, 3, REG_LANES), 32'h1234_5678, header, data);
+    ring::frame({2'd0, 6'd0, 8'h00, 16'h0001}, 32'hCAFE_0001, header, data);
+    ring::frame({2'd3, 6'd0, 8'h00, 16'h0002}, 32'hCAFE_0002, header, data);
+    ring::frame({OP_WRITE, 6'd0, 8'h80, 16'(REG_ROOT)}, 32'hCAFE_0003, header, data);
+    ring::frame(ring_header(OP_READ, 0, 16'h0005), 32'hCAFE_0004, header, data);
+    if (data != 0) begin
+      fail("read of an unused address returned data");
+    end
+    ring::frame(ring_header(OP_WRITE, 0, 16'h0006), 32'hCAFE_0005, header, data);
+    ring::reg_check(16'h0006, 0);
+    ring::frame(ring_header(OP_READ, 0, 16'h0123), 0, header, data);
+    if (data != 0) begin
+      fail("read of an unused address returned data");
+    end
+    begin
+      int seq;
+      bit lost;
+      ring::post(ring_header(OP_READ, 0, REG_LEVELS), 0, 3, 0, seq);
+      ring::wait_frame(seq, lost);
+      if (ring_result_data[seq] != cfg_levels) begin
+        fail("read with idle cycles inside the frame returned a wrong value");
+      end
+    end
+    ring::check_registers();
+
+    // locked while enabled, and a write of the value CONTROL already has
+    ring::reg_write(REG_ROOT + 3, rand32(), 1);
+    ring::reg_write(REG_LEVEL_BASE + 1, rand32(), 1);
+    ring::reg_write(REG_CONTROL, 1, 0);
+    ring::read_status(status);
+    if (status[4:0] != 5'b11001 && status[4:0] != 5'b01001) begin
+      fail($sformatf("STATUS %08h with the engine enabled and idle", status));
+    end
+    ring::check_registers();
+
+    // disable with blocks in flight on missing pages and a first beat waiting for a lane
+    for (int i = 0; i < LANES; i++) begin
+      ids.push_back(bench::queue_tree_block(pages[i % 2]));
+    end
+    stream::wait_all_sent(10000);
+    source_limit = LANES + 1;
+    // The lanes stay busy far longer than the disable takes to cross, so the
+    // waiting first beat meets a disabled engine wherever it waits.
+    waiting = bench::queue_tree_block(pages[2]);
+    jobs[slot(waiting)].disabled = 1;
+    tests::set_expect(waiting, EXPECT_FAIL);
+    stream::wait_cycles(20);
+    bench::engine_disable();
+    ring::reg_write(REG_SALT, rand32(), 1);
+    ring::reg_write(REG_CONTROL, 1, 1);
+    ring::read_status(status);
+    if (!status[STATUS_LOCKED] || status[STATUS_QUIESCENT]) begin
+      fail($sformatf("STATUS %08h with blocks in flight after a disable", status));
+    end
+    stream::wait_verdicts(40000);
+    source_limit = LANES;
+    bench::wait_unlocked();
+
+    // more verdicts than the verdict queue holds, while verdict_ready is low:
+    // four hits, then one-beat blocks failed by the disabled engine
+    bench::engine_enable();
+    verdict_hold = 1;
+    for (int i = 0; i < LANES; i++) begin
+      void'(bench::queue_tree_block(pages[i % 2]));
+    end
+    stream::wait_all_sent(10000);
+    stream::wait_cycles(5000);
+    bench::engine_disable();
+    source_limit = LANES + 40;
+    for (int i = 0; i < 40; i++) begin
+      stream::queue_job(stream::new_job(longint'(rand_range(0, 127)), stream::free_tag(), 0, 1, 1));
+    end
+    stream::wait_cycles(2000);
+    verdict_hold = 0;
+    stream::wait_verdicts(10000);
+    source_limit = LANES;
+    bench::wait_unlocked();
+
+    // a first beat while disabled, with an enabled block still part way through
+    bench::engine_enable();
+    source_run = 8;
+    id = bench::queue_tree_block(pages[0]);
+    while (jobs[slot(id)].sent < 20) begin
+      @(posedge clk);
+    end
+    source_gap_percent = 100;
+    bench::engine_disable();
+    source_gap_percent = 0;
+    id = bench::queue_tree_block(pages[1]);
+    stream::wait_verdicts(20000);
+    source_run = 32;
+    bench::wait_unlocked();
+    bench::check_counters(0, 0);
+
+    // a new salt, root and geometry
+    tree_blocks.delete();
+    used.delete();
+    for (int i = 0; i < 4; i++) begin
+      pages[i] = tests::other_page(128 * 5, 128, used);
+      used.push_back(pages[i]);
+      bench::add_tree_blocks(pages[i], 6);
+    end
+    bench::bring_up(3, 128 * 128 * 128);
+    ring::check_registers();
+    for (int i = 0; i < 3; i++) begin
+      void'(bench::queue_tree_block(pages[i]));
+    end
+    do begin
+      block = bench::random_block_in_page(pages[0]);
+    end while (tests::in_tree(block));
+    id = stream::new_job(block, stream::free_tag());
+    stream::queue_job(id);
+    stream::wait_verdicts(60000);
+
+    // a rejection leaves a child page with beats still to come
+    dma_allow_duplicates = 1;
+    page = tests::other_page(128 * 9, 128, used);
+    bench::add_tree_blocks(page, 4);
+    tree_blocks.delete();
+    foreach (used[i]) begin
+      bench::add_tree_blocks(used[i], 4);
+    end
+    bench::add_tree_blocks(page, 4);
+    // the tree is rebuilt under the same salt and geometry, so the block is enabled again
+    bench::engine_disable();
+    bench::wait_unlocked();
+    tree::build_tree();
+    ring::write_configuration(0);
+    bench::engine_enable();
+
+    dma::plan(1, page >> 7, FAULT_CORRUPT, rand_range(0, 255));
+    dma::plan(0, page, FAULT_HOLD, 100);
+    id = bench::queue_tree_block(page);
+    tests::set_expect(id, EXPECT_FAIL);
+    stream::wait_verdicts(40000);
+    bench::engine_disable();
+    for (int i = 0; i < 4; i++) begin
+      ring::read_status(status);
+      if (status[STATUS_QUIESCENT] || !status[STATUS_LOCKED]) begin
+        fail($sformatf("STATUS %08h with page beats still outstanding", status));
+      end
+      repeat (8) @(posedge ring_clk);
+    end
+    ring::reg_write(REG_CONTROL, 1, 1);
+    dma::release_page(0, page);
+    stream::wait_quiet(5000);
+    bench::wait_unlocked();
+    bench::engine_enable();
+    void'(bench::queue_tree_block(page));
+    void'(bench::queue_tree_block(pages[3]));
+    stream::wait_verdicts(60000);
+    bench::check_counters(2, 2);
+  endtask
+
+  // hold verdict_ready and preq_ready low in windows, gaps on both streams,
+  // more pages than cache slots, and tags reused at once
+  static task automatic test_backpressure();
+    longint pages [18];
+    longint used [$];
+    int     ids [$];
+    int     id;
+
+    bench::start_bench(600000.0, 1);
+    bench::power_on_reset();
+    for (int i = 0; i < 18; i++) begin
+      pages[i] = tests::other_page(0, 128, used);
+      used.push_back(pages[i]);
+      bench::add_tree_blocks(pages[i], 3);
+    end
+    dma_order = ORDER_RANDOM;
+    dma_pick = PICK_RANDOM;
+    dma_delay_min = 0;
+    dma_delay_max = 200;
+    dma_gap_percent = 30;
+    source_gap_percent = 30;
+    source_run = 8;
+    verdict_ready_percent = 40;
+    preq_ready_percent = 30;
+    bench::bring_up(2, 128 * 128);
+
+    hold_windows = 1;
+
+    for (int i = 0; i < 18; i++) begin
+      id = bench::queue_tree_block(pages[i]);
+      if (i % 3 == 2) begin
+        int again;
+        again = stream::new_job(bench::tree_block_in_page(pages[i - 1]), jobs[slot(id)].tag);
+        jobs[slot(again)].early_reuse = 1;
+        stream::queue_job(again);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(bench::queue_tree_block(pages[i]));
+    end
+    stream::wait_verdicts(150000);
+    hold_windows = 0;
+    verdict_hold = 0;
+    preq_hold = 0;
+    verdict_ready_percent = 100;
+    preq_ready_percent = 100;
+    bench::check_counters(0, 0);
+  endtask
+
+  // the request races named by the specification
+  static task automatic test_races();
+    longint group;
+    longint pages [6];
+    longint used [$];
+    int     id;
+    int     tag;
+    int     others [$];
+    int     buffer;
+    longint last_beat;
+
+    bench::start_bench(500000.0, 1);
+    bench::power_on_reset();
+    group = longint'(rand_range(0, 127)) << 7;
+    for (int i = 0; i < 6; i++) begin
+      pages[i] = tests::other_page(group, 128, used);
+      used.push_back(pages[i]);
+      bench::add_tree_blocks(pages[i], 6);
+    end
+    dma_allow_duplicates = 1;
+    dma_order = ORDER_REVERSE;
+    bench::bring_up(3, 128 * 128 * 128);
+
+    // a lookup of a page whose rejected entry still drains starts a new request
+    dma::plan(1, group >> 7, FAULT_CORRUPT, rand_range(0, 255));
+    dma::plan(0, pages[0], FAULT_HOLD, 100);
+    id = bench::queue_tree_block(pages[0]);
+    tests::set_expect(id, EXPECT_FAIL);
+    stream::wait_verdicts(40000);
+    id = bench::queue_tree_block(pages[0]);
+    stream::wait_verdicts(40000);
+    dma::release_page(0, pages[0]);
+    stream::wait_quiet(5000);
+
+    // a block cut short on a missing page, then a new block on its lane
+    dma::plan(0, pages[1], FAULT_HOLD, 0);
+    for (int i = 0; i < LANES - 1; i++) begin
+      others.push_back(bench::queue_tree_block(pages[1]));
+    end
+    stream::wait_all_sent(10000);
+    id = stream::new_job(bench::tree_block_in_page(pages[2]), stream::free_tag(), 0, 60, 60);
+    stream::queue_job(id);
+    stream::wait_all_sent(10000);
+    id = bench::queue_tree_block(pages[2]);
+    stream::wait_job(id, 40000);
+    dma::release_page(0, pages[1]);
+    stream::wait_verdicts(40000);
+
+    // one tag, the first block missing and the second hitting
+    verdict_ready_percent = 50;
+    id = bench::queue_tree_block(pages[3]);
+    tag = jobs[slot(id)].tag;
+    id = stream::new_job(bench::tree_block_in_page(pages[2]), tag);
+    jobs[slot(id)].early_reuse = 1;
+    stream::queue_job(id);
+    stream::wait_verdicts(40000);
+    verdict_ready_percent = 100;
+
+    // lookups to pages in the cycles around their last row write
+    for (int round = 0; round < 2; round++) begin
+      id = bench::queue_tree_block(pages[4 + round]);
+      buffer = -1;
+      while (buffer < 0) begin
+        @(posedge clk);
+        buffer = dma::buffer_of(0, pages[4 + round]);
+      end
+      while (dma_active[buffer]) begin
+        @(posedge clk);
+      end
+      last_beat = cycle;
+      for (int i = 0; i < LANES - 1; i++) begin
+        id = bench::queue_tree_block(pages[4 + round]);
+        jobs[slot(id)].not_before = last_beat + 4300 + 40 * i + rand_range(0, 60);
+      end
+      stream::wait_verdicts(40000);
+    end
+    bench::check_counters(2, 2);
+  endtask
+
+  static task automatic run_test(string name);
+    case (name)
+      "workload": tests::test_workload();
+      "serial": tests::test_serial();
+      "cold": tests::test_cold();
+      "corrupt": tests::test_corrupt();
+      "framing": tests::test_framing();
+      "reset_core": tests::test_reset_core();
+      "reset_ring": tests::test_reset_ring();
+      "reset_min": tests::test_reset_min();
+      "config": tests::test_config();
+      "backpressure": tests::test_backpressure();
+      "races": tests::test_races();
+      default: begin
+        bench::start_bench(1000.0, 1);
+        fail({"unknown test ", name});
+      end
+    endcase
+    bench::finish_bench();
+  endtask
+
+endclass
