@@ -58,8 +58,20 @@
     ],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=serial",
+      "+test=cold",
+      "+test=corrupt",
+      "+test=framing",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=config",
+      "+test=backpressure",
+      "+test=races"
     ]
   },
   "spec": "doc/spec.rst",

@@ -116,7 +116,7 @@ A block is exactly 256 beats. Its first beat carries ``s_axis_tuser[40]`` = 1, i
 
 The block ends at its 256th beat or at an earlier ``tlast``. It fails if the two do not coincide: a ``tlast`` before beat 256, or no ``tlast`` on beat 256. After an early ``tlast`` the lane takes no more beats of the block, and after beat 256 the block is closed, so a late ``tlast`` beat is dropped like any beat of a closed block.
 
-The distributor takes at most one beat every two cycles. The port has a skid register, so a beat can be taken while the one before it waits at the head. ``s_axis_tready`` is low while ``rst_n`` is low or its synchronizer has not released, and while the skid register is full. The head beat waits while:
+The distributor writes at most one beat every two cycles into the lane FIFOs. In front of it sit a head register and a skid register, so the port can take two beats back to back, and one beat more while the head beat waits. ``s_axis_tready`` is low while ``rst_n`` is low or its synchronizer has not released, and while the skid register is full. The head beat waits while:
 
 - the beat at the head is a first beat and no lane is free, or its tag is still busy,
 - the head beat's lane has fewer than two free FIFO words,
@@ -178,6 +178,8 @@ The ring carries frames of two words, a header followed by a data word, on ``rin
    * - 15:0
      - ``ADDR``
      - register word address
+
+Words that arrive while the ring domain is in reset are dropped, and the first valid word after the release is taken as a header. The ring master therefore starts frames only after every node is out of reset.
 
 A read replaces the data word with the register's value. A write takes the data word. A frame to an unused address is executed (``DONE`` set), a read of it returns 0 and a write has no effect.
 
@@ -339,7 +341,7 @@ Where requests meet
    * - verdicts of several lanes in one cycle
      - hits first in lane order, then woken lanes in lane order
    * - a first beat whose tag is still busy
-     - waits with ``s_axis_tready`` low until the tag's verdict has been accepted
+     - is taken into the head register and waits there, and the port takes at most one beat more, until the tag's verdict has been accepted; the new block's verdict therefore always follows the old one
    * - two page returns for one buffer in one beat number
      - both counted, the second overwrites the row
 

@@ -2,7 +2,7 @@
 module linnet_htv
   import htv_pkg::*;
 #(
-  parameter int DATA_LANES = 4
+  parameter int DATA_LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
