@@ -105,6 +105,7 @@ class bench;
     scan_in = 0;
     for (int t = 0; t < 256; t++) begin
       tag_job[t] = -1;
+      tag_next_job[t] = -1;
     end
     for (int s = 0; s < JOB_SLOTS; s++) begin
       jobs[s].state = JOB_DONE;
@@ -142,6 +143,22 @@ class bench;
     rst_n = 1;
     ring_rst_n = 1;
     repeat (8) @(posedge ring_clk);
+    bench::read_lanes();
+  endtask
+
+  // The bench sizes its traffic from LANES, and the runs check that figure
+  // against the port, which stalls a first beat when every lane is busy.
+  static task automatic read_lanes();
+    logic [31:0] value;
+    bit not_ready;
+
+    ring::reg_read(REG_LANES, value, not_ready);
+    if (not_ready || value < 1 || value > 8) begin
+      fail($sformatf("LANES reads %08h", value));
+    end
+    lanes = int'(value);
+    source_limit = lanes;
+    $display("%0d data lanes", lanes);
   endtask
 
   // core reset: blocks still being sent go on as fragments when asked, and

@@ -57,6 +57,10 @@ bit          ring_checks_on = 0;
 // value of every writable register as the ring should hold it
 logic [31:0] reg_model [int];
 
+// words seen on ring_out while the bench probes the end of a ring reset
+bit          ring_probing = 0;
+logic [31:0] ring_probe_words [$];
+
 always @(posedge ring_clk) begin
   ring::monitor_clock();
   ring::drive_clock();
@@ -129,7 +133,9 @@ class ring;
     if (ring_checks_on && !ring_rst_n && ring_out_valid) begin
       fail("ring_out_valid high while ring_rst_n is low");
     end
-    if (ring_checks_on && ring_rst_n && ring_out_valid) begin
+    if (ring_checks_on && ring_rst_n && ring_out_valid && ring_probing) begin
+      ring_probe_words.push_back(ring_out_data);
+    end else if (ring_checks_on && ring_rst_n && ring_out_valid) begin
       if (!ring_out_in_frame) begin
         while (ring_expect.size() > 0 && ring_expect[0].may_drop &&
                !ring::header_matches(ring_expect[0].header, ring_out_data)) begin
@@ -216,7 +222,8 @@ class ring;
     lost = ring_result_lost.exists(seq);
   endtask
 
-  // a reset of the ring loses every frame on it
+  // A reset of the ring loses every frame on it. The words driven during the
+  // reset are register writes, which must be dropped and never executed.
   static task automatic flush();
     foreach (ring_expect[i]) begin
       ring_result_lost[ring_expect[i].seq] = 1;
@@ -224,6 +231,10 @@ class ring;
     ring_expect.delete();
     ring_words.delete();
     ring_out_in_frame = 0;
+    for (int i = rand_range(0, 2); i > 0; i--) begin
+      ring_words.push_back({1'b1, ring_header(OP_WRITE, 0, rand_range(0, 1) == 0 ? REG_CONTROL : REG_ROOT)});
+      ring_words.push_back({1'b1, 32'h0000_0001});
+    end
   endtask
 
   static task automatic frame(logic [31:0] header, logic [31:0] data, output logic [31:0] out_header,

@@ -34,10 +34,23 @@ job_t         jobs [JOB_SLOTS];
 logic [127:0] job_rows [JOB_SLOTS][256];
 int           job_count = 0;
 
-// per tag, the job whose verdict is outstanding
+// per tag, the job whose verdict is outstanding, and a later block of the
+// same tag whose first beat waits in the port for that verdict
 int  tag_job [256];
+int  tag_next_job [256];
 int  verdicts_outstanding = 0;
 bit  engine_on = 0;
+
+// data lanes, read from LANES once the ring is out of reset
+int  lanes = 0;
+
+// first beats of busy tags taken into the port, and the beats taken since
+typedef struct {
+  int tag;
+  int beats;
+} held_beat_t;
+
+held_beat_t held_beats [$];
 
 longint cycle = 0;
 int     rst_n_released = 0;
@@ -49,7 +62,7 @@ int source_first_run = 0;
 int source_pace = 1;
 longint source_idle_until = 0;
 int source_gap_percent = 0;
-int source_limit = LANES;
+int source_limit = 0;
 int verdict_ready_percent = 100;
 bit verdict_hold = 0;
 
@@ -163,7 +176,7 @@ class stream;
     if (verdicts_outstanding >= source_limit) begin
       return 0;
     end
-    return tag_job[jobs[s].tag] < 0 || jobs[s].early_reuse;
+    return tag_job[jobs[s].tag] < 0 || (jobs[s].early_reuse && tag_next_job[jobs[s].tag] < 0);
   endfunction
 
   static function automatic int free_tag();
@@ -205,11 +218,25 @@ class stream;
 
     s = slot(present_job);
     tag = jobs[s].tag;
-    if (present_beat == 0 && jobs[s].first && jobs[s].state != JOB_CUT) begin
-      if (tag_job[tag] >= 0) begin
-        fail($sformatf("first beat of tag %0d taken while the tag is busy", tag));
+    foreach (held_beats[i]) begin
+      held_beats[i].beats++;
+      if (held_beats[i].beats > 1) begin
+        fail($sformatf("second beat taken after a first beat of tag %0d, which waits for the verdict of that tag",
+                       held_beats[i].tag));
       end
-      tag_job[tag] = present_job;
+    end
+    if (present_beat == 0 && jobs[s].first && jobs[s].state != JOB_CUT) begin
+      if (tag_job[tag] < 0) begin
+        tag_job[tag] = present_job;
+      end else if (tag_next_job[tag] < 0) begin
+        held_beat_t held;
+        held.tag = tag;
+        held.beats = 0;
+        held_beats.push_back(held);
+        tag_next_job[tag] = present_job;
+      end else begin
+        fail($sformatf("third block opened on tag %0d", tag));
+      end
       verdicts_outstanding++;
       jobs[s].first_cycle = cycle;
       if (!jobs[s].disabled && jobs[s].block < cfg_block_count) begin
@@ -320,8 +347,14 @@ class stream;
     if (jobs[s].state != JOB_CUT) begin
       jobs[s].state = jobs[s].sent == jobs[s].count ? JOB_DONE : JOB_OPEN;
     end
-    tag_job[tag] = -1;
+    tag_job[tag] = tag_next_job[tag];
+    tag_next_job[tag] = -1;
     verdicts_outstanding--;
+    for (int i = held_beats.size() - 1; i >= 0; i--) begin
+      if (held_beats[i].tag == tag) begin
+        held_beats.delete(i);
+      end
+    end
 
     if (jobs[s].hit && pass) begin
       longint duration;
@@ -372,7 +405,12 @@ class stream;
         jobs[slot(tag_job[t])].state = JOB_CUT;
         tag_job[t] = -1;
       end
+      if (tag_next_job[t] >= 0) begin
+        jobs[slot(tag_next_job[t])].state = JOB_CUT;
+        tag_next_job[t] = -1;
+      end
     end
+    held_beats.delete();
     verdicts_outstanding = 0;
     foreach (open_jobs[i]) begin
       jobs[slot(open_jobs[i])].state = JOB_CUT;

@@ -41,15 +41,19 @@ class tests;
     jobs[slot(id)].verdict = expect_verdict;
   endtask
 
-  // average verdict interval over the jobs after the first `skip`
-  static function automatic longint verdict_interval(int ids [$], int skip);
+  // Mean verdict interval after the first `skip` verdicts. Lanes started
+  // together finish together, so the span covers whole groups of `group`
+  // verdicts and a short last group does not count as a slow one.
+  static function automatic longint verdict_interval(int ids [$], int skip, int group);
     longint times [$];
+    int     span;
 
     foreach (ids[i]) begin
       times.push_back(jobs[slot(ids[i])].verdict_cycle);
     end
     times.sort();
-    return (times[times.size() - 1] - times[skip - 1] + (times.size() - skip) / 2) / (times.size() - skip);
+    span = (times.size() - skip) / group * group;
+    return (times[skip - 1 + span] - times[skip - 1] + span / 2) / span;
   endfunction
 
 
@@ -82,7 +86,6 @@ class tests;
 
     bench::start_bench(300000.0, 1);
     bench::power_on_reset();
-    ring::reg_check(REG_LANES, LANES);
 
     pages[0] = longint'(rand_range(0, 127));
     pages[1] = (pages[0] + longint'(rand_range(1, 127))) % 128;
@@ -114,14 +117,14 @@ class tests;
     end
     stream::wait_verdicts(40000);
 
-    from_cycle = jobs[slot(steady[LANES - 1])].verdict_cycle;
+    from_cycle = jobs[slot(steady[lanes - 1])].verdict_cycle;
     to_cycle = from_cycle;
     foreach (steady[i]) begin
       if (jobs[slot(steady[i])].verdict_cycle > to_cycle) begin
         to_cycle = jobs[slot(steady[i])].verdict_cycle;
       end
     end
-    block_cycles = tests::verdict_interval(steady, LANES);
+    block_cycles = tests::verdict_interval(steady, lanes, lanes);
     bench::settled_counters(at_end);
     if (at_end[COUNT_CACHE_HITS] - at_start[COUNT_CACHE_HITS] != 16 ||
         at_end[COUNT_CACHE_MISSES] != at_start[COUNT_CACHE_MISSES]) begin
@@ -157,7 +160,7 @@ class tests;
       ids.push_back(bench::queue_tree_block(0));
     end
     stream::wait_verdicts(30000);
-    $display("FIGURE serial_block_cycles %0d", tests::verdict_interval(ids, 2));
+    $display("FIGURE serial_block_cycles %0d", tests::verdict_interval(ids, 2, 1));
     bench::check_counters(0, 0);
   endtask
 
@@ -210,7 +213,7 @@ class tests;
   // corrupt pages, a duplicate and a late beat, strays, corrupt blocks
   static task automatic test_corrupt();
     longint group;
-    longint leaf [4];
+    longint leaf [6];
     longint used [$];
     int     id;
     int     requests;
@@ -219,7 +222,7 @@ class tests;
     bench::power_on_reset();
 
     group = longint'(rand_range(0, 16383));
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 6; i++) begin
       leaf[i] = tests::other_page((group & ~longint'(127)), 128, used);
       used.push_back(leaf[i]);
       bench::add_tree_blocks(leaf[i], 8);
@@ -238,6 +241,16 @@ class tests;
 
     // the same pages are fetched again and pass
     void'(bench::queue_tree_block(leaf[0]));
+    stream::wait_verdicts(40000);
+
+    // Two leaf pages arrive one after the other, so the second is checked on
+    // the other tree lane. That one is corrupt.
+    dma::plan(0, leaf[5], FAULT_CORRUPT, rand_range(0, 255));
+    void'(bench::queue_tree_block(leaf[4]));
+    id = bench::queue_tree_block(leaf[5]);
+    tests::set_expect(id, EXPECT_FAIL);
+    stream::wait_verdicts(40000);
+    void'(bench::queue_tree_block(leaf[5]));
     stream::wait_verdicts(40000);
 
     // a corrupt block on a cached page, and a page with one row sent twice
@@ -274,7 +287,7 @@ class tests;
     if (page_requests != requests) begin
       fail("a block beyond BLOCK_COUNT made a page request");
     end
-    bench::check_counters(2, 3);
+    bench::check_counters(3, 4);
   endtask
 
   // early, late and missing tlast, one-beat blocks, fragments, and fragments after rst_n
@@ -308,7 +321,7 @@ class tests;
     stream::wait_verdicts(40000);
 
     // every lane takes a good block after the errors
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < lanes; i++) begin
       void'(bench::queue_tree_block(0));
     end
     stream::wait_verdicts(20000);
@@ -354,12 +367,12 @@ class tests;
 
     // blocks and pages in flight, one page stopped after 137 beats
     dma::plan(0, pages[2], FAULT_HOLD, 137);
-    void'(bench::queue_tree_block(pages[0]));
-    void'(bench::queue_tree_block(pages[0]));
-    void'(bench::queue_tree_block(pages[1]));
+    for (int i = 0; i < lanes - 1; i++) begin
+      void'(bench::queue_tree_block(pages[i % 2]));
+    end
     void'(bench::queue_tree_block(pages[2]));
     stream::wait_all_sent(10000);
-    source_limit = LANES + 1;
+    source_limit = lanes + 1;
     waiting = bench::queue_tree_block(pages[3]);
     buffer = -1;
     while (buffer < 0 || dma_sent[buffer] < 137) begin
@@ -386,7 +399,7 @@ class tests;
     ring::reg_write(REG_CONTROL, 0, 1);
     bench::core_reset_end();
     verdict_hold = 0;
-    source_limit = LANES;
+    source_limit = lanes;
     bench::wait_engine_on();
     if (jobs[slot(waiting)].first_cycle < 0) begin
       fail("the first beat waiting through the reset was not taken");
@@ -452,7 +465,7 @@ class tests;
     dma_delay_max = 800;
     bench::bring_up(2, 128 * 128);
 
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < lanes; i++) begin
       ids.push_back(bench::queue_tree_block(pages[i % 2]));
     end
     stream::wait_cycles(rand_range(300, 1500));
@@ -460,13 +473,7 @@ class tests;
     repeat (2) @(posedge ring_clk);
     #(clk_period / 3.0);
     bench::ring_reset(160.0 + real'(rand_range(0, 150)), 0);
-
-    ring::post(ring_header(OP_READ, 0, REG_LANES), 0, 0, 1, seq);
-    ring::wait_frame(seq, lost);
-    if (!lost && ring_result_data[seq] != LANES) begin
-      fail("ring read in the first cycle after its reset returned a wrong value");
-    end
-    $display("ring frame in the first cycle after the ring reset was %0s", lost ? "lost" : "executed");
+    tests::probe_ring_release();
     ring::check_registers();
     ring::wait_status(STATUS_ENABLE, 0, 100);
     engine_on = 0;
@@ -491,6 +498,43 @@ class tests;
     void'(bench::queue_tree_block(pages[2]));
     stream::wait_verdicts(40000);
     bench::check_counters(0, 0);
+  endtask
+
+  // Reads of LANES on every ring cycle from the release of the ring reset.
+  // The node drops them until its reset has passed the synchronizer and the
+  // reset tree, and the first word it keeps must start a frame.
+  static task automatic probe_ring_release();
+    logic [31:0] read;
+    int          sent;
+    int          dropped;
+
+    read = ring_header(OP_READ, 0, REG_LANES);
+    ring_probe_words.delete();
+    ring_probing = 1;
+    sent = 12;
+    repeat (sent) ring_words.push_back({1'b1, read});
+    repeat (sent + 8) @(posedge ring_clk);
+    if (ring_probe_words.size() % 2 == 1) begin
+      ring_words.push_back({1'b1, 32'h0});
+      sent++;
+      repeat (8) @(posedge ring_clk);
+    end
+    ring_probing = 0;
+
+    dropped = sent - ring_probe_words.size();
+    $display("ring reset release: %0d of %0d words dropped", dropped, sent);
+    if (dropped < 1 || dropped > 7) begin
+      fail($sformatf("%0d words dropped after the ring reset was released", dropped));
+    end
+    foreach (ring_probe_words[i]) begin
+      if (i % 2 == 0 && ring_probe_words[i] != {read[31:24], 1'b1, read[22:0]}) begin
+        fail($sformatf("word %0d kept after the ring reset came out as %08h, not as an executed read",
+                       i, ring_probe_words[i]));
+      end
+      if (i % 2 == 1 && ring_probe_words[i] != 32'(lanes)) begin
+        fail($sformatf("read of LANES after the ring reset returned %08h", ring_probe_words[i]));
+      end
+    end
   endtask
 
   // counters must become readable and right after any reset
@@ -559,6 +603,7 @@ class tests;
     rst_n = 1;
     ring_rst_n = 1;
     repeat (8) @(posedge ring_clk);
+    bench::read_lanes();
 
     bench::add_tree_blocks(0, 8);
     bench::bring_up(1, 128);
@@ -670,7 +715,7 @@ class tests;
     end
     bench::bring_up(2, 128 * 128);
     ring::check_registers();
-    ring::reg_check(REG_LANES, LANES);
+    ring::reg_check(REG_LANES, lanes);
 
     // frames the node passes on, and unused addresses
     ring::frame(ring_header(OP_READ, 3, REG_LANES), 32'h1234_5678, header, data);
@@ -709,11 +754,11 @@ class tests;
     ring::check_registers();
 
     // disable with blocks in flight on missing pages and a first beat waiting for a lane
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < lanes; i++) begin
       ids.push_back(bench::queue_tree_block(pages[i % 2]));
     end
     stream::wait_all_sent(10000);
-    source_limit = LANES + 1;
+    source_limit = lanes + 1;
     // The lanes stay busy far longer than the disable takes to cross, so the
     // waiting first beat meets a disabled engine wherever it waits.
     waiting = bench::queue_tree_block(pages[2]);
@@ -728,27 +773,42 @@ class tests;
       fail($sformatf("STATUS %08h with blocks in flight after a disable", status));
     end
     stream::wait_verdicts(40000);
-    source_limit = LANES;
+    source_limit = lanes;
     bench::wait_unlocked();
 
     // more verdicts than the verdict queue holds, while verdict_ready is low:
     // four hits, then one-beat blocks failed by the disabled engine
     bench::engine_enable();
     verdict_hold = 1;
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < lanes; i++) begin
       void'(bench::queue_tree_block(pages[i % 2]));
     end
     stream::wait_all_sent(10000);
     stream::wait_cycles(5000);
     bench::engine_disable();
-    source_limit = LANES + 40;
+    source_limit = lanes + 40;
     for (int i = 0; i < 40; i++) begin
       stream::queue_job(stream::new_job(longint'(rand_range(0, 127)), stream::free_tag(), 0, 1, 1));
     end
     stream::wait_cycles(2000);
     verdict_hold = 0;
     stream::wait_verdicts(10000);
-    source_limit = LANES;
+
+    // A tag reused while the engine is disabled. No lane holds the tag, and
+    // the second first beat must still wait for the first verdict.
+    verdict_hold = 1;
+    id = stream::new_job(longint'(rand_range(0, 127)), stream::free_tag(), 0, 1, 1);
+    stream::queue_job(id);
+    id = stream::new_job(longint'(rand_range(0, 127)), jobs[slot(id)].tag, 0, 1, 1);
+    jobs[slot(id)].early_reuse = 1;
+    stream::queue_job(id);
+    for (int i = 0; i < 3; i++) begin
+      stream::queue_job(stream::new_job(longint'(rand_range(0, 127)), stream::free_tag(), 0, 1, 1));
+    end
+    stream::wait_cycles(500);
+    verdict_hold = 0;
+    stream::wait_verdicts(10000);
+    source_limit = lanes;
     bench::wait_unlocked();
 
     // a first beat while disabled, with an enabled block still part way through
@@ -855,11 +915,13 @@ class tests;
 
     hold_windows = 1;
 
+    // a reused tag has one failing block of its two, the older or the newer in turn
     for (int i = 0; i < 18; i++) begin
-      id = bench::queue_tree_block(pages[i]);
+      id = stream::new_job(bench::tree_block_in_page(pages[i]), stream::free_tag(), i % 6 == 2 ? 1 : 0);
+      stream::queue_job(id);
       if (i % 3 == 2) begin
         int again;
-        again = stream::new_job(bench::tree_block_in_page(pages[i - 1]), jobs[slot(id)].tag);
+        again = stream::new_job(bench::tree_block_in_page(pages[i - 1]), jobs[slot(id)].tag, i % 6 == 5 ? 1 : 0);
         jobs[slot(again)].early_reuse = 1;
         stream::queue_job(again);
       end
@@ -879,18 +941,19 @@ class tests;
   // the request races named by the specification
   static task automatic test_races();
     longint group;
-    longint pages [6];
+    longint pages [8];
     longint used [$];
     int     id;
     int     tag;
     int     others [$];
     int     buffer;
     longint last_beat;
+    longint latency;
 
-    bench::start_bench(500000.0, 1);
+    bench::start_bench(600000.0, 1);
     bench::power_on_reset();
     group = longint'(rand_range(0, 127)) << 7;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 8; i++) begin
       pages[i] = tests::other_page(group, 128, used);
       used.push_back(pages[i]);
       bench::add_tree_blocks(pages[i], 6);
@@ -912,7 +975,7 @@ class tests;
 
     // a block cut short on a missing page, then a new block on its lane
     dma::plan(0, pages[1], FAULT_HOLD, 0);
-    for (int i = 0; i < LANES - 1; i++) begin
+    for (int i = 0; i < lanes - 1; i++) begin
       others.push_back(bench::queue_tree_block(pages[1]));
     end
     stream::wait_all_sent(10000);
@@ -924,15 +987,69 @@ class tests;
     dma::release_page(0, pages[1]);
     stream::wait_verdicts(40000);
 
-    // one tag, the first block missing and the second hitting
+    // every lane waits on a missing page, so a further first beat must wait in the port
+    dma::plan(0, pages[6], FAULT_HOLD, 0);
+    for (int i = 0; i < lanes; i++) begin
+      void'(bench::queue_tree_block(pages[6]));
+    end
+    stream::wait_all_sent(10000);
+    source_limit = lanes + 1;
+    id = bench::queue_tree_block(pages[2]);
+    stream::wait_cycles(6000);
+    if (jobs[slot(id)].sent > 2 || jobs[slot(id)].verdict_cycle >= 0) begin
+      fail($sformatf("%0d beats of a block taken with all %0d lanes waiting on a page", jobs[slot(id)].sent, lanes));
+    end
+    dma::release_page(0, pages[6]);
+    stream::wait_verdicts(40000);
+    source_limit = lanes;
+
+    // One tag, the first block missing and the second hitting. Their pass
+    // bits differ, so a hit that overtook the older verdict would show.
     verdict_ready_percent = 50;
     id = bench::queue_tree_block(pages[3]);
     tag = jobs[slot(id)].tag;
-    id = stream::new_job(bench::tree_block_in_page(pages[2]), tag);
+    id = stream::new_job(bench::tree_block_in_page(pages[2]), tag, 1);
     jobs[slot(id)].early_reuse = 1;
     stream::queue_job(id);
     stream::wait_verdicts(40000);
     verdict_ready_percent = 100;
+
+    // the same with the pass bits swapped, and the older verdict held at the port a while
+    id = stream::new_job(bench::tree_block_in_page(pages[7]), stream::free_tag(), 1);
+    stream::queue_job(id);
+    tag = jobs[slot(id)].tag;
+    id = stream::new_job(bench::tree_block_in_page(pages[2]), tag);
+    jobs[slot(id)].early_reuse = 1;
+    stream::queue_job(id);
+    while (jobs[slot(id)].first_cycle < 0) begin
+      @(posedge clk);
+    end
+    verdict_hold = 1;
+    while (!verdict_valid) begin
+      @(posedge clk);
+    end
+    stream::wait_cycles(rand_range(50, 300));
+    verdict_hold = 0;
+    stream::wait_verdicts(40000);
+
+    // A tag reused in each cycle around the verdict of a hit on it, so the
+    // new first beat meets the old block as it leaves its lane
+    id = bench::queue_tree_block(pages[2]);
+    stream::wait_verdicts(10000);
+    latency = jobs[slot(id)].verdict_cycle - jobs[slot(id)].first_cycle;
+    for (int k = -8; k <= 3; k++) begin
+      int again;
+      id = stream::new_job(bench::tree_block_in_page(pages[2]), stream::free_tag(), k % 2 == 0 ? 1 : 0);
+      stream::queue_job(id);
+      while (jobs[slot(id)].first_cycle < 0) begin
+        @(posedge clk);
+      end
+      again = stream::new_job(bench::tree_block_in_page(pages[2]), jobs[slot(id)].tag, k % 2 == 0 ? 0 : 1);
+      jobs[slot(again)].early_reuse = 1;
+      jobs[slot(again)].not_before = jobs[slot(id)].first_cycle + latency + k;
+      stream::queue_job(again);
+      stream::wait_verdicts(20000);
+    end
 
     // lookups to pages in the cycles around their last row write
     for (int round = 0; round < 2; round++) begin
@@ -946,7 +1063,7 @@ class tests;
         @(posedge clk);
       end
       last_beat = cycle;
-      for (int i = 0; i < LANES - 1; i++) begin
+      for (int i = 0; i < lanes - 1; i++) begin
         id = bench::queue_tree_block(pages[4 + round]);
         jobs[slot(id)].not_before = last_beat + 4300 + 40 * i + rand_range(0, 60);
       end

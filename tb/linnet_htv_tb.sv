@@ -4,8 +4,6 @@ module linnet_htv_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LANES = 4;
-
   `include "htv_tb_signals.svh"
 
   linnet_htv dut (.*);

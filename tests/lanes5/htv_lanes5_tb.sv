@@ -4,11 +4,11 @@ module htv_lanes5_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LANES = 5;
+  localparam int DATA_LANES = 5;
 
   `include "htv_tb_signals.svh"
 
-  linnet_htv #(.DATA_LANES(LANES)) dut (.*);
+  linnet_htv #(.DATA_LANES(DATA_LANES)) dut (.*);
 
   `include "htv_tb_bench.svh"
 
@@ -25,7 +25,7 @@ module htv_lanes5_tb;
 
       source_run = 1;
       source_pace = 2;
-      for (int i = 0; i < LANES; i++) begin
+      for (int i = 0; i < lanes; i++) begin
         ids.push_back(bench::queue_tree_block(0));
       end
       stream::wait_verdicts(30000);
@@ -51,7 +51,7 @@ module htv_lanes5_tb;
       int     leaving;
 
       verdict_hold = 1;
-      for (int i = 0; i < LANES; i++) begin
+      for (int i = 0; i < lanes; i++) begin
         void'(bench::queue_tree_block(0));
       end
       stream::wait_all_sent(5000);
@@ -66,8 +66,8 @@ module htv_lanes5_tb;
             first_rise = cycle;
           end
           leaving++;
-        end else if (first_rise >= 0 && leaving < LANES) begin
-          fail($sformatf("queued verdicts left with a gap, %0d of %0d out", leaving, LANES));
+        end else if (first_rise >= 0 && leaving < lanes) begin
+          fail($sformatf("queued verdicts left with a gap, %0d of %0d out", leaving, lanes));
         end
         if (first_rise < 0 && cycle > 20000 + verdict_rise_cycle) begin
           fail("no verdict after verdict_ready rose");
@@ -82,7 +82,9 @@ module htv_lanes5_tb;
 
       bench::start_bench(200000.0, 1);
       bench::power_on_reset();
-      ring::reg_check(REG_LANES, LANES);
+      if (lanes != DATA_LANES) begin
+        fail($sformatf("LANES reads %0d in a build with %0d lanes", lanes, DATA_LANES));
+      end
       bench::add_tree_blocks(0, 24);
       bench::bring_up(1, 128);
 
