@@ -92,10 +92,10 @@ In each cycle the bank arbiter grants the fill's row write and the pending bank 
      - any
      - 3
    * - lost grants before a B0 fill wins
-     - 4
+     - 3 (granted in its fourth cycle of waiting)
      - 1
 
-The block lets a B0 fill win after it has waited four cycles. Two requesters cannot keep a bank busy that long, so the model lets the fill win after one lost cycle. This exercises the same stall and the same counter reset.
+The block lets a B0 fill win in the fourth cycle that it waits, after three lost grants. Two requesters cannot keep a bank busy that long, so the model lets the fill win after one lost cycle. This exercises the same stall and the same counter reset.
 
 Properties
 ----------
