@@ -1,0 +1,88 @@
+# ORFS configuration of linnet_htv, platform asap7
+
+HTV_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HTV_FLOW := $(HTV_ROOT)/flow
+export HTV_FLOW_DIR = $(HTV_FLOW)
+
+export DESIGN_NAME = linnet_htv
+export DESIGN_NICKNAME = linnet_htv
+export PLATFORM = asap7
+
+# design
+export DATA_LANES ?= 3
+export VERILOG_FILES ?= $(HTV_ROOT)/rtl/htv_pkg.sv $(filter-out %/htv_pkg.sv,$(sort $(wildcard $(HTV_ROOT)/rtl/*.sv)))
+export VERILOG_TOP_PARAMS = DATA_LANES $(DATA_LANES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(HTV_ROOT)/constraints/linnet_htv_func.sdc
+export HTV_SDC = $(SDC_FILE)
+export HTV_SHIFT_SDC = $(HTV_ROOT)/constraints/linnet_htv_shift.sdc
+# the flow reads the functional SDC with scan_en and test_mode free
+export HTV_FLOW_SCAN_FREE = 1
+
+# macros: black boxes from the platform views
+HTV_MACROS = fakeram7_256x256 fakeram_256x128 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(HTV_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(HTV_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# floorplan: an L whose north-east quarter is left to the page DMA
+export HTV_DIE_WIDTH = 342.36
+export HTV_DIE_HEIGHT = 318.60
+export HTV_NOTCH_X = 171.18
+export HTV_NOTCH_Y = 159.30
+export HTV_CORE_MARGIN = 1.08
+HTV_W := $(HTV_DIE_WIDTH)
+HTV_H := $(HTV_DIE_HEIGHT)
+HTV_NX := $(HTV_NOTCH_X)
+HTV_NY := $(HTV_NOTCH_Y)
+HTV_CORE := $(shell echo "$(HTV_W) $(HTV_H) $(HTV_NX) $(HTV_NY) $(HTV_CORE_MARGIN)" | awk '{m=$$5; printf "%g %g %g %g %g %g %g %g %g %g %g %g", m, m, $$1-m, m, $$1-m, $$4-m, $$3-m, $$4-m, $$3-m, $$2-m, m, $$2-m}')
+export DIE_AREA = 0 0 $(HTV_W) 0 $(HTV_W) $(HTV_NY) $(HTV_NX) $(HTV_NY) $(HTV_NX) $(HTV_H) 0 $(HTV_H)
+export CORE_AREA = $(HTV_CORE)
+export HTV_BANK_CHANNEL = 18
+export HTV_BANK_ROW_GAP = 15
+export HTV_FIFO_INSET = 16
+export HTV_BUFFER_INSET = 10
+export HTV_CHANNEL_DENSITY = 60
+export POST_FLOORPLAN_TCL = $(HTV_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(HTV_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(HTV_FLOW)/macros.tcl
+export TAPCELL_TCL = $(HTV_FLOW)/tapcell.tcl
+export PDN_TCL = $(HTV_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(HTV_FLOW)/bumps.tcl
+export HTV_MESH_OFFSET_X = 3.92
+export HTV_MESH_OFFSET_Y = 3.92
+
+# placement
+# The routability mode stays on although its overflow figure also counts the notch, which has no
+# routing resources: without it the corner where the legs meet overflowed in global routing.
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(HTV_FLOW)/place_screen.tcl
+export POST_DETAIL_PLACE_TCL = $(HTV_FLOW)/place_repair.tcl
+export HTV_PLACE_TNS_PERCENT = 10
+
+# clock tree
+export PRE_CTS_TCL = $(HTV_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HTV_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(HTV_FLOW)/global_route.tcl
+
+# run-to-run repeatability
+export NUM_CORES = 8

@@ -1,0 +1,38 @@
+# Physical flow targets, through global placement
+
+HTV_TOP := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HTV_WORK ?= $(HTV_TOP)/build/orfs
+HTV_VARIANT ?= base
+HTV_RESULTS = $(HTV_WORK)/results/asap7/linnet_htv/$(HTV_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so the flop without a scan twin is kept out here.
+HTV_ORFS = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(HTV_TOP)/flow/config.mk \
+  WORK_HOME=$(HTV_WORK) \
+  FLOW_VARIANT=$(HTV_VARIANT) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
+
+.PHONY: synth floorplan place place-report check-floorplan ci-place
+
+synth:
+	$(HTV_ORFS) synth
+
+floorplan:
+	$(HTV_ORFS) floorplan
+
+place:
+	$(HTV_ORFS) place
+
+# worst paths and cell mix of the placed design
+place-report: place
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# floorplan and scan targets, with the constraints of both modes
+check-floorplan:
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_func HTV_CHECK_MODE=func
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_shift HTV_CHECK_MODE=shift
+
+# CI: the flow through global placement, the floorplan check and the early sign-off on the placed design
+ci-place: place
+	$(MAKE) -f $(HTV_TOP)/flow/flow.mk check-floorplan
+	cd $(HTV_TOP) && signoff run signoff/linnet_htv.toml --early $(HTV_RESULTS)/3_place.odb --out $(HTV_WORK)/signoff_early

@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Times are at the slow corner in the
+functional mode, with 5% OCV and 35 ps of setup uncertainty, and SRAM figures rest on the
+typical-only fakeram views, so they are estimates. Placement runs have no routing, so overflow is
+the global placer's own estimate unless noted, and DRC is not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``lanes4-trial``
+     - global placement, legalization failed
+     - -224.8
+     - -170.4
+     - -15.2
+     - 20.3% of tiles
+     - not run
+     - 12,275 movable cells, 31,895 macros
+   * - ``lanes3-place``
+     - detailed placement with setup repair
+     - -210.9
+     - -166.6
+     - -14.5
+     - 23.2% of tiles; global route 0
+     - not run
+     - 10,764 cells and taps, 31,614 macros
+   * - ``base-place``
+     - detailed placement with setup repair
+     - -18.5
+     - -0.20
+     - -14.9
+     - global route GROUTE
+     - not run
+     - 10,795 cells and taps, 31,614 macros
