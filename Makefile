@@ -5,8 +5,9 @@ SIGNOFF_CONFIG := signoff/linnet_htv.toml
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := $(wildcard model/sram/*.sv) $(wildcard model/cells/*.sv)
 JOBS ?= 8
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all lint function ci early model signoff lanes5 xcheck clean
+.PHONY: all lint function ci model signoff slvt lanes5 xcheck clean
 
 all: lint
 
@@ -16,7 +17,20 @@ lint:
 
 # bench, design and lock checks
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/function
+
+# CI: function checks beside the flow through placement with its checks
+ci:
+	$(MAKE) -j 2 function ci-place
+
+# SLVT share of a netlist, by default the synthesized one
+NETLIST ?= $(BUILD)/orfs/results/asap7/linnet_htv/base/1_2_yosys.v
+slvt:
+	python3 scripts/slvt_share.py $(NETLIST)
+
+# everything that exists so far, then the complete sign-off run
+signoff: ci lanes5 xcheck slvt
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
 
 # protocol models, outside CI
 model:
@@ -31,6 +45,7 @@ xcheck:
 	bash tests/xcheck/run.sh
 
 -include flow/flow.mk
+-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/orfs

@@ -1,5 +1,5 @@
 # A0 sign-off configuration of the flat block
-include = "signoff/linnet_htv.limits.toml"
+include = ["signoff/linnet_htv.limits.toml", "flow/linnet_htv_power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -33,3 +33,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
+
+# scan data is static in the functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# clocks, resets and test_mode in the functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# scan shift: 40% of the 10 ns period at every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
