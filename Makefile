@@ -19,9 +19,16 @@ lint:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/function
 
-# CI: function checks beside the flow through placement with its checks
+# CI: function checks beside the flow through placement with its checks.
+# The two run side by side from the shell, because ORFS's make does not take a parallel job server.
 ci:
-	$(MAKE) -j 2 function ci-place
+	@mkdir -p $(BUILD)
+	$(MAKE) function > $(BUILD)/ci_function.log 2>&1 & function_job=$$!; \
+	$(MAKE) ci-place; place_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	cat $(BUILD)/ci_function.log; \
+	echo "function checks exit $$function_status, placement flow exit $$place_status"; \
+	test $$function_status -eq 0 && test $$place_status -eq 0
 
 # SLVT share of a netlist, by default the synthesized one
 NETLIST ?= $(BUILD)/orfs/results/asap7/linnet_htv/base/1_2_yosys.v
