@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Linnet-HTV was reviewed before design work by readers who had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. Every finding below was fixed in the plan, and the fix is part of Linnet-HTV block specification. The last column names the bench run or flow run that covers the case. None of them has run yet, so each is marked planned.
+The plan of Linnet-HTV was reviewed before design work by readers who had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. Every finding below was fixed in the plan, and the fix is part of Linnet-HTV block specification. The last column names the bench run, model or flow run that covers the case, with its result at the time of writing. Bench runs are those of Linnet-HTV verification, and flow runs are recorded in runs/.
 
 Review findings
 ---------------
@@ -19,77 +19,77 @@ Review findings
      - In a cold two-level tree both leaf pages return before the top page. Each tree lane hashes a leaf and holds it while waiting for the parent digest, and the top page never gets a lane.
      - critical
      - A tree lane takes a page only when its parent is cached or is the root, topmost level first. A page with a pending parent waits in its buffer.
-     - bench run cold, planned
+     - bench run cold and the message model, both pass
    * - DR-2
      - A tag is reused right after ``tlast`` while its first block waits on a miss. The new beats join the old block, or two verdicts leave under one tag.
      - critical
      - A tag is busy from its first beat until its verdict is accepted, and a first beat of a busy tag waits.
-     - bench run races, planned
+     - bench runs races and backpressure, pass
    * - DR-3
      - The fill engine overwrites the victim slot row by row while its old tag is still valid, and a hit on the old page reads a new row.
      - critical
      - The victim's valid bit clears when it is chosen, and the new tag becomes valid with the last row write.
-     - bench run races, planned
+     - bench run races, the cache unit bench (refill) and the pipeline model, pass
    * - DR-4
      - A lookup matches a tracker entry in the cycle of its last row write and joins the waiting list after the broadcast sampled it, so the lane is never woken.
      - critical
      - The slot becomes valid in that cycle and a lookup that matches the completing entry is answered as a hit.
-     - bench run races and the message model, planned
+     - bench run races, the cache unit bench (last_write) and the message model, pass
    * - DR-5
      - With 1 KB lane FIFOs a block-serial source keeps the stream waiting on one lane and reaches only about 1 GB/s, a third of the planned rate.
      - major
      - The interface requires rotation in runs of at most 32 beats, and the workload measures both kinds of source.
-     - bench runs workload and serial, planned
+     - bench runs workload (1410 cycles a block) and serial (3128), pass
    * - DR-6
      - A child page is rejected mid-return and its buffer is given to a new page, and the remaining beats overwrite the new page. A beat after the compare could also change what is filled.
      - critical
      - Beats are taken only while the entry is receiving with fewer than 256 beats, a rejected entry keeps its buffer until its 256th beat, and the page DMA shares ``rst_n``.
-     - bench run corrupt, planned
+     - bench run corrupt and the message model, pass
    * - DR-7
      - With the pending-buffer clock gate closed, ``rst_n`` leaves a beat count of 137 in place and the next page is hashed short.
      - critical
      - Each domain's reset is ORed into the enable of every clock gate in that domain.
-     - bench run reset and the four-state reset simulation, planned
+     - bench run reset_core and the four-state reset simulation, pass
    * - DR-8
      - The ring disables, writes a new root and enables again before the core has drained, so pages in flight and cached pages are checked against the wrong tree.
      - critical
      - The configuration stays locked and enable is refused until the core reports quiescent, and the shadow load clears every slot tag and tracker entry.
-     - bench run config, planned
+     - bench runs config and reset_ring, pass
    * - DR-9
      - A misplaced ``tlast`` leaves a lane waiting for the next one, or a fragment after a core reset is taken as a new block.
      - critical
      - A block ends at its 256th beat or an earlier ``tlast`` and fails if they differ, and ``s_axis_tuser[40]`` marks the first beat so fragments are dropped.
-     - bench run framing, planned
+     - bench run framing, pass
    * - DR-10
      - Boundary flops on a synchronous reset clear only at the end of the reset tree, so beats are taken after ``rst_n`` falls.
      - major
      - Every port ``ready`` and ``valid`` is gated directly by the reset synchronizer output.
-     - bench run reset, planned
+     - bench run reset_core, pass
    * - DR-11
      - Two rows of 84 um banks need 168 um of height before any channel, more than a 160 um quadrant of the first outline.
      - critical
      - The outline became about 340 by 300 um, with the two bank rows stacked in the west leg and the data lanes north of them.
-     - trial floorplan run with macro placement, planned
+     - flow runs lanes3-place and base-place, legal placement
    * - DR-12
      - With the port at T+3 and one verdict a cycle, the fifth of five lanes that finish together leaves at T+7, past the bound of 6.
      - critical
      - The chaining addition and the compare share T+1 and the port register is at T+2, with hit verdicts ahead of woken ones.
-     - latency simulation at ``DATA_LANES`` 5 and bench run workload, planned
+     - latency simulation at ``DATA_LANES`` 5 and bench run workload, pass (latency 2)
    * - DR-13
      - 3,532 macro inputs with 50 ps of hold would need about 17,700 hold buffers, which the cell budget left out. The unit sum was also misstated (37,800 against 43,000).
      - major
      - The SRAM clock pins hang on the register tree about 100 ps early, the unit budget is 43,000, and ``DATA_LANES`` is corrected with the placed growth.
-     - trial placement and clock tree run with a count of hold buffers at the macros, planned
+     - clock tree run with a count of hold buffers at the macros, not run yet
    * - DR-14
      - A 10 ns ring port budget against the 10 ns shift clock leaves a negative margin.
      - major
      - The port budgets bind ``func`` only, and in ``shift`` every port's budget is 40% of the period.
-     - ``signoff run --early`` in both modes, planned
+     - ``signoff run --early`` in both modes on run base-place
    * - DR-15
      - The ``a`` path of the SHA-256 round adds five operands and needs three carry-save levels, not one as first written.
      - minor
      - The round budget reads carry-save adders and one carry-propagate adder on each path. The estimate of about 0.65 ns against 1.15 ns still holds.
-     - SHA-256 core synthesized and placed alone at SS, planned
+     - SHA-256 core synthesized alone (+40 ps without wires) and placed in the block (base-place, -18.5 ps)
 
 Further cases
 -------------
@@ -109,24 +109,24 @@ A further reading of the plan found five more cases. The plan was fixed for each
      - The engine is disabled in mid-traffic while a first beat of a new block waits at the head of the stream. ``tready`` is shared, so the beats of the open blocks behind it are never taken, and the core never goes quiescent.
      - critical
      - While disabled, a first beat is taken without a lane and failed at once, and its later beats are dropped.
-     - bench run config, planned
+     - bench run config and the message model, pass
    * - SR-2
      - In A0 the fill always wins its bank. Flat synthesis would then remove the fill engine's stall logic, and the B0 ECO, which changes only the arbiter, would leave a fill that writes only some rows.
      - critical
      - The fill grant stalls the row write, the buffer read, the tag update and the release, and the arbiter's hierarchy is kept through synthesis.
-     - B0 equivalence check and bench runs on the B0 netlist, planned
+     - B0 arbiter unit test and bench on the B0 RTL pass; the pipeline model fails B0 without the stall; the B0 netlist check is not run yet
    * - SR-3
      - A lookup matches a rejected page whose late beats are still draining and joins a waiting list that was already answered, so it waits forever.
      - critical
      - Rejected entries are left out of lookup matching and out of the parent test, and the lookup starts a new request.
-     - bench run corrupt and the message model, planned
+     - bench run corrupt and the message model, pass
    * - SR-4
      - A re-enable clears a rejected entry whose late beats are still outstanding, and the old beats land in a new page.
      - major
      - The tracker reports idle only when every entry is free with all 256 beats received, so enable is refused until then.
-     - bench run config, planned
+     - bench run config and the message model, pass
    * - SR-5
      - A block truncated by an early ``tlast`` frees its lane at once, and the wake for its page then reaches the next block on that lane.
      - critical
      - The truncated block keeps its lane and tag until its lookup or wait is answered, then fails and frees the lane.
-     - bench run framing, planned
+     - bench run framing and the message model, pass
