@@ -89,7 +89,7 @@ Review findings
      - The ``a`` path of the SHA-256 round adds five operands and needs three carry-save levels, not one as first written.
      - minor
      - The round budget reads carry-save adders and one carry-propagate adder on each path. The estimate of about 0.65 ns against 1.15 ns still holds.
-     - SHA-256 core synthesized alone (+40 ps without wires) and placed in the block (base-place, -18.5 ps)
+     - SHA-256 core synthesized alone (+40 ps without wires) and placed in the block (base-place, -57.0 ps)
 
 Further cases
 -------------

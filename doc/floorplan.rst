@@ -104,11 +104,15 @@ The lane FIFOs stand in one row near the north edge, 16 below the core edge, eac
 of width ``(NX - 32) / DATA_LANES``, pins facing the distributor at the west edge. With three lanes
 the slots are 46.4 wide, so each FIFO has about 38 of rows beside it.
 
-The pending buffers form three facing pairs under the notch, just below its south edge so
-that the return pins have room for their input registers (10 below the core edge). The first pair starts at the east edge
-of the bank field and the channels share what is left of the south leg:
-``(341.28 - 170.08 - 6 x 16.72) / 3 = 23.6``. The backs of neighbouring pairs touch, which leaves
-no row narrower than 14.
+The pending buffers form three facing pairs under the notch, just below its south edge so that
+the return pins have room for their input registers (10 below the core edge). Between the bank
+field and the first pair a corridor of 14 is left open. Every route on M2 to M4 between the south
+leg and the north part of the west leg passes the corner where the legs meet, and with the first
+pair touching the last bank that corner overflowed in global routing (run ``base-place``). The
+corridor is too narrow for rows once the halos are taken off, so it is routing space only. The
+channels of the pairs share what is left of the south leg:
+``(341.28 - 170.08 - 14 - 6 x 16.72) / 3 = 18.96``. The backs of neighbouring pairs touch, which
+leaves no row narrower than 14.
 
 B0 free sites
 -------------
@@ -156,7 +160,7 @@ the horizontal ones.
    * - page return
      - notch south
      - west to east: ``pret_valid``, ``pret_ready``, ``pret_buf``, ``pret_beat``, ``pret_data[0]`` to ``[127]``, spread
-       over the buffers (1.152 with the outline above)
+       along the edge over the buffers (1.152 with the outline above)
    * - register ring
      - south, east of the banks
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``, then

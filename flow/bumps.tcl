@@ -23,7 +23,7 @@ proc pad_inside {x y half_pad width height notch_x notch_y} {
 }
 
 set lines {}
-lappend lines "# Supply feed points: M9 straps under the bump pads, in um"
+lappend lines "# Supply feed points: M9 straps under the bump pads, in um. Written by flow/bumps.tcl."
 lappend lines "\[power.sources\]"
 foreach net {VDD VSS} start {25.0 50.0} {
   set straps {}

@@ -54,6 +54,7 @@ export HTV_BANK_CHANNEL = 18
 export HTV_BANK_ROW_GAP = 15
 export HTV_FIFO_INSET = 16
 export HTV_BUFFER_INSET = 10
+export HTV_CORNER_GAP = 14
 export HTV_CHANNEL_DENSITY = 60
 export POST_FLOORPLAN_TCL = $(HTV_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(HTV_FLOW)/pins.tcl
@@ -61,13 +62,15 @@ export MACRO_PLACEMENT_TCL = $(HTV_FLOW)/macros.tcl
 export TAPCELL_TCL = $(HTV_FLOW)/tapcell.tcl
 export PDN_TCL = $(HTV_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(HTV_FLOW)/bumps.tcl
+# puts the VDD straps of the M8/M9 mesh on multiples of 10 um from the die origin, under the bumps
 export HTV_MESH_OFFSET_X = 3.92
 export HTV_MESH_OFFSET_Y = 3.92
 
 # placement
-# The routability mode stays on although its overflow figure also counts the notch, which has no
-# routing resources: without it the corner where the legs meet overflowed in global routing.
+# The routability mode counts the notch, which has no routing resources, as overflow and inflates
+# cells for nothing. The corner where the legs meet is kept open by HTV_CORNER_GAP instead.
 export PLACE_DENSITY = 0.45
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HTV_FLOW)/place_screen.tcl
 export POST_DETAIL_PLACE_TCL = $(HTV_FLOW)/place_repair.tcl
 export HTV_PLACE_TNS_PERCENT = 10

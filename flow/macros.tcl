@@ -57,10 +57,12 @@ foreach name $fifos {
   set x [expr {$x + $fifo_pitch}]
 }
 
-# Pending buffers: three facing pairs under the notch, backs abutting, channels sharing what is left
+# Pending buffers: three facing pairs under the notch, backs abutting, channels sharing what is left.
+# A corridor is kept between the bank field and the first pair, because every M2 to M4 route between
+# the south leg and the north part of the west leg passes the corner where the legs meet.
 lassign [master_size fakeram_256x128] buffer_width buffer_height
 set buffers [instances_of fakeram_256x128]
-set start [expr {[lindex $columns 3] + $bank_width}]
+set start [expr {[lindex $columns 3] + $bank_width + $::env(HTV_CORNER_GAP)}]
 set buffer_channel [expr {($width - $margin - $start - 6 * $buffer_width) / 3}]
 set buffer_y [expr {$notch_y - $margin - $::env(HTV_BUFFER_INSET) - $buffer_height}]
 set x $start

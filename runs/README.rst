@@ -35,9 +35,9 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - 10,764 cells and taps, 31,614 macros
    * - ``base-place``
      - detailed placement with setup repair
-     - -18.5
-     - -0.20
-     - -14.9
-     - global route GROUTE
+     - -57.0
+     - -1.26
+     - -14.8
+     - global route 0
      - not run
-     - 10,795 cells and taps, 31,614 macros
+     - 10,767 cells and taps, 31,614 macros

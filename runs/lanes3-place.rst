@@ -49,9 +49,9 @@ same placement had no overflow at all:
 
 The notch is 25% of the bounding box, has no routing resources, and sits inside the bounding box of
 every net between the page request and page return pins. The overflow figure is most likely that
-area, so the routability mode kept inflating cells against congestion that does not exist. From the
-next run on it is off (``GPL_ROUTABILITY_DRIVEN`` = 0), and the density target alone spreads the
-cells.
+area, so the routability mode kept inflating cells against congestion that does not exist. It was
+switched off from the second attempt of ``base-place`` on (``GPL_ROUTABILITY_DRIVEN`` = 0), and the
+density target alone spreads the cells.
 
 The floorplan check found three faults in the flow, all fixed for ``base-place``:
 

@@ -10,20 +10,20 @@ The picture is the placed A0 design of run `base-place` (cell density in blue, m
 
 ## Targets and results
 
-Figures come from commit f3eee1d's RTL with `DATA_LANES` = 3 (the RTL has not changed since), run by the commands named. Timing is at the slow corner in the functional mode with 5% OCV and 35 ps of setup uncertainty, before the clock tree, so it is an estimate. SRAM timing rests on typical-only fakeram views and is an estimate too.
+Figures come from commit f3eee1d's RTL and the flow of the commit that adds this README's last figures (see `git log runs/`) with `DATA_LANES` = 3 (the RTL has not changed since), run by the commands named. Timing is at the slow corner in the functional mode with 5% OCV and 35 ps of setup uncertainty, before the clock tree, so it is an estimate. SRAM timing rests on typical-only fakeram views and is an estimate too.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS | WNS -18.5 ps, TNS -0.20 ns, placed, ideal clocks | `base-place` |
+| core clock | 800 MHz (1.25 ns) at SS | WNS -57.0 ps, TNS -1.26 ns, placed, ideal clocks (within 5% of the period) | `base-place` |
 | ring clock, scan shift | 50 MHz asynchronous, 100 MHz | constrained; not timed after a clock tree | `base-place` (early sign-off) |
-| uncertainty | 35 ps setup, 8 ps hold | in both SDC files; worst hold -14.9 ps, ideal clocks | `base-place` |
-| port budgets | 500, 560, 440, 440 ps; ring 10 ns | in the SDC from the mean clock arrival; early sign-off PARTIAL, see open items | `base-place` |
+| uncertainty | 35 ps setup, 8 ps hold | in both SDC files; worst hold -14.8 ps, ideal clocks | `base-place` |
+| port budgets | 500, 560, 440, 440 ps; ring 10 ns | in the SDC from the mean clock arrival; `signoff run --early` passes every check it runs in both modes | `base-place` |
 | throughput on hits | at most 1425 cycles a block | 1410 cycles (2.32 GB/s) | `make function`, bench `workload` |
 | hit verdict latency | at most 6 cycles | 2 cycles; 5 queued verdicts leave in 5 cycles at 5 lanes | bench `workload`, `make lanes5` |
-| SLVT share | at most 32% of cells | 6.1% of 71,899 placed cells | `base-place`, floorplan check |
+| SLVT share | at most 32% of cells | 6.2% of 71,616 placed cells | `base-place`, floorplan check |
 | starting utilization | 52% of the L | 51.9% of the 80,384 um2 L core | `base-place` |
-| cells | about 50,000 placed (estimate) | 68,281 synthesized, 71,899 placed | `base-place` |
-| routing layers | signals M1 to M7, M8 and M9 power | held by the floorplan check; not routed yet | `base-place` |
+| cells | about 50,000 placed (estimate) | 68,281 synthesized, 71,616 placed | `base-place` |
+| routing layers | signals M1 to M7, M8 and M9 power | held by the floorplan check; a trial global route had no overflow, not routed yet | `base-place` |
 | static IR drop | 2% per rail | not measured | none |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | `make function` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `make function` |
@@ -37,7 +37,7 @@ Open, each listed in `signoff/pending`:
 
 - Scan chains are not stitched (flops are swapped to scan flops; `scan_out` is tied low).
 - No clock tree, routing, GDS, extraction or complete sign-off run; hold, skew, IR drop, DRC and LVS are unmeasured.
-- The placed design has 71,899 cells against the plan's estimate of about 50,000, at the smallest lane count (3). The SHA lanes came out at about 7,300 cells against 4,300 planned.
+- The placed design has 71,616 cells against the plan's estimate of about 50,000, at the smallest lane count (3). The SHA lanes came out at about 7,300 cells against 4,300 planned.
 - The B0 ECO on a routed database has not been done. The buffer on the arbiter's grant output is removed by the placer's buffer removal, so the ECO must reconnect four stall gates.
 - Mutant survivors in the distributor's tag-busy logic and four in the cache and tracker have no test that reaches them yet.
 
