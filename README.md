@@ -10,7 +10,7 @@ The picture is the placed A0 design of run `base-place` (cell density in blue, m
 
 ## Targets and results
 
-Figures come from commit f3eee1d's RTL and the flow of the commit that adds this README's last figures (see `git log runs/`) with `DATA_LANES` = 3 (the RTL has not changed since), run by the commands named. Timing is at the slow corner in the functional mode with 5% OCV and 35 ps of setup uncertainty, before the clock tree, so it is an estimate. SRAM timing rests on typical-only fakeram views and is an estimate too.
+Figures come from commit f3eee1d's RTL and the flow of commit 1f75696 with `DATA_LANES` = 3 (the RTL has not changed since), run by the commands named. Timing is at the slow corner in the functional mode with 5% OCV and 35 ps of setup uncertainty, before the clock tree, so it is an estimate. SRAM timing rests on typical-only fakeram views and is an estimate too.
 
 | target | specification | measured | run |
 |---|---|---|---|
