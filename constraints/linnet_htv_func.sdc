@@ -17,7 +17,10 @@ if {![info exists ::env(HTV_FLOW_SCAN_FREE)]} {
 }
 
 # port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing model would count the driver into every arc, so the view script leaves it out.
+if {![info exists ::env(HTV_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation

@@ -76,7 +76,11 @@ export POST_DETAIL_PLACE_TCL = $(HTV_FLOW)/place_repair.tcl
 export HTV_PLACE_TNS_PERCENT = 10
 
 # clock tree
+# Strong buffers keep the tree short on the M5 estimate and the clock-pin slews low at SS.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(HTV_FLOW)/pre_cts.tcl
+# keeps the tree before repair (4_1_pre_repair_hold_setup.odb)
+export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HTV_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
@@ -86,6 +90,9 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(HTV_FLOW)/global_route.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(HTV_FLOW)/final_report.tcl
 
 # run-to-run repeatability
 export NUM_CORES = 8

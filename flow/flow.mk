@@ -12,7 +12,7 @@ HTV_ORFS = $(MAKE) -C $(FLOW_HOME) \
   FLOW_VARIANT=$(HTV_VARIANT) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
-.PHONY: synth floorplan place place-report check-floorplan ci-place
+.PHONY: synth floorplan place place-report check-floorplan ci-place cts route finish check-final views
 
 synth:
 	$(HTV_ORFS) synth
@@ -36,3 +36,29 @@ check-floorplan:
 ci-place: place
 	$(MAKE) -f $(HTV_TOP)/flow/flow.mk check-floorplan
 	cd $(HTV_TOP) && signoff run signoff/linnet_htv.toml --early $(HTV_RESULTS)/3_place.odb --out $(HTV_WORK)/signoff_early
+
+cts:
+	$(HTV_ORFS) cts
+
+route:
+	$(HTV_ORFS) route
+
+# fill, final report and GDS
+finish:
+	$(HTV_ORFS) finish
+
+# floorplan and scan targets again on the final layout
+check-final: finish
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final HTV_CHECK_MODE=func HTV_CHECK_ODB=$(HTV_RESULTS)/6_final.odb
+
+# Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC.
+# Each Liberty model comes from a session with only its own corner loaded.
+HTV_VIEWS ?= $(HTV_TOP)/build/views/$(HTV_VARIANT)
+views: finish
+	mkdir -p $(HTV_VIEWS)
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow HTV_VIEWS_DIR=$(HTV_VIEWS)
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast HTV_VIEWS_DIR=$(HTV_VIEWS)
+	cp $(HTV_RESULTS)/6_final.gds $(HTV_VIEWS)/linnet_htv.gds
+	cp $(HTV_RESULTS)/6_final.v $(HTV_VIEWS)/linnet_htv.v
+	cp $(HTV_RESULTS)/6_final.spef $(HTV_VIEWS)/linnet_htv.spef
+	cp $(HTV_TOP)/constraints/linnet_htv_func.sdc $(HTV_TOP)/constraints/linnet_htv_shift.sdc $(HTV_VIEWS)/

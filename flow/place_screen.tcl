@@ -7,3 +7,6 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# scan chains, now that the flops have their places
+source $::env(HTV_FLOW_DIR)/scan_stitch.tcl

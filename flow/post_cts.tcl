@@ -1,7 +1,32 @@
-# Timing repair after the tree, with port budgets from the built tree
+# SRAM clock pins back on the tree, then timing repair with port budgets from the built tree
 
-set ::clock_tree_built 1
+# SRAM clock pins back on the tree
+source $::env(HTV_FLOW_DIR)/sram_clocks.tcl
+
+# port budgets from the built tree
 read_sdc $::env(HTV_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+global_connect
+
+# Hold buffers at the macros: buffers added by the hold repair that drive an SRAM input
+set hold_buffers 0
+set macro_hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  incr hold_buffers
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      incr macro_hold_buffers
+      break
+    }
+  }
+}
+puts "Hold buffers: $hold_buffers, of which $macro_hold_buffers drive an SRAM input"

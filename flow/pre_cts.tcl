@@ -2,3 +2,23 @@
 
 # The platform estimates clock nets at 51 ohm/um, but the tree is routed on M5 and above at about 19.
 set_wire_rc -clock -layer M5
+
+# The tree is built to the clock-pin slew limit at the slow corner, where slews are largest.
+set_max_transition -clock_path 60 [all_clocks]
+
+# SRAM clock pins out of the tree builder
+# Left in, they would get a macro tree of their own, balanced apart from the registers. They are
+# hung back on the register tree after it is built (post_cts.tcl).
+set ::htv_macro_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+      lappend ::htv_macro_clocks [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "Took [llength $::htv_macro_clocks] SRAM clock pins off the clock nets"

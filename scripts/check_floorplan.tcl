@@ -119,11 +119,31 @@ proc behind_clock_gate {pin_name} {
   }
   return 0
 }
+# An endpoint also counts as behind a clock gate when every register that launches it is.
+proc launched_behind_clock_gate {pins} {
+  set registers 0
+  foreach start [get_fanin -to $pins -startpoints_only -flat] {
+    if {[sta::Pin_is_top_level_port $start]} {
+      continue
+    }
+    if {![behind_clock_gate [get_full_name $start]]} {
+      return 0
+    }
+    incr registers
+  }
+  return [expr {$registers > 0}]
+}
+
 set open {}
 set gated 0
 foreach error [sta::check_timing_cmd 0 0 0 1 1 0 0] {
   foreach pin [lrange $error 1 end] {
-    if {$mode eq "shift" && [behind_clock_gate $pin]} {
+    if {[string first / $pin] < 0} {
+      set pins [get_ports $pin]
+    } else {
+      set pins [sta::find_pin [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {$mode eq "shift" && ([behind_clock_gate $pin] || [launched_behind_clock_gate $pins])} {
       incr gated
     } else {
       lappend open $pin
@@ -187,9 +207,12 @@ check {abs($start_utilization - 52.0) <= 1.0} \
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-puts "note placed utilization [format %.1f [expr {100.0 * $placed_area / $core_area}]]% with taps and buffers"
+puts "note placed utilization [format %.1f [expr {100.0 * $placed_area / $core_area}]]% with taps and buffers, without fillers"
 
 # Notch keep-out on every layer: blockage, obstructions, no rows, cells or grid
 set die [$block getDieArea]
@@ -595,18 +618,24 @@ proc driving_master {net} {
 
 # Next stage of a chain behind a net, through buffers: a scan flop, a port name or nothing
 proc chain_next {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      return [list port [$bterm getName]]
-    }
-  }
   foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       return [list flop [$iterm getInst]]
     }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port [$bterm getName]]
+    }
+  }
+  # a repair buffer tree may split the net, so every branch is searched
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
     if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
-      return [chain_next [[[$iterm getInst] findITerm Y] getNet]]
+      set next [chain_next [[[$iterm getInst] findITerm Y] getNet]]
+      if {$next ne {}} {
+        return $next
+      }
     }
   }
   return {}
@@ -627,8 +656,10 @@ if {$stitched == 0} {
     set next [chain_next [[$block findBTerm "scan_in\[$chain\]"] getNet]]
     set length 0
     set foreign 0
+    set last ""
     while {[lindex $next 0] eq "flop" && $length <= $scan} {
       set flop [lindex $next 1]
+      set last [$flop getName]
       incr length
       if {[source_port [$flop findITerm CLK]] ne $clock} {
         incr foreign
@@ -638,6 +669,8 @@ if {$stitched == 0} {
     incr members $length
     check {$length > 0 && $next eq [list port "scan_out\[$chain\]"] && $foreign == 0} \
       "chain $chain: $length flops on $clock from scan_in\[$chain\] to scan_out\[$chain\] ($foreign on another clock)"
+    # a synchronizer's first stage may go metastable, so it must not drive a scan output
+    check {![string match *first_stage* $last]} "chain $chain does not end on a synchronizer's first stage ($last)"
   }
   check {$members == $scan} "every scan flop is in a chain ($members of $scan)"
 }

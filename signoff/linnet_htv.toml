@@ -3,9 +3,13 @@ include = ["signoff/linnet_htv.limits.toml", "flow/linnet_htv_power_sources.toml
 design = "design.json"
 patience = 4
 
+# stage = "3_place" or "4_cts" reads an earlier database while the flow runs on
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/orfs/results/asap7/linnet_htv/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/linnet_htv/base/6_final.odb"
+odb = "build/orfs/results/asap7/linnet_htv/base/$stage.odb"
 gds = "build/orfs/results/asap7/linnet_htv/base/6_final.gds"
 
 [[mode]]
@@ -58,3 +62,36 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_enable", "u_config_shadow.cfg_enable", "u_config_shadow.core_quiescent", "reset_stage[3]", "u_ring_node.snapshot_request", "u_counters.snapshot_acknowledge"]
+reason = "single control bits between clk and ring_clk through two-flop synchronizers: enable, the idle and in-reset reports, and the snapshot request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_word[*].g_config.value", "u_ring_node.ring_block_count"]
+to = ["u_config_shadow.cfg_level_base", "u_config_shadow.cfg_levels", "u_config_shadow.cfg_root", "u_config_shadow.cfg_salt", "u_config_shadow.cfg_block_count"]
+reason = "the ring locks root, salt and geometry while enabled, and the shadow loads them one synchronized edge after enable rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot"]
+to = ["u_ring_node.counter_copy"]
+reason = "the snapshot is held from capture until the next request, and the ring copies it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and releases through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+modes = ["func"]
+reason = "ring_rst_n asserts asynchronously and releases through the ring reset synchronizer"

@@ -1,0 +1,131 @@
+# Scan chains, stitched by location after global placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc htv_clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# scan flops of each clock
+set flops [dict create clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [htv_clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $flops $root]} {
+    error "scan flop [$inst getName] is clocked by '$root'"
+  }
+  set location [$inst getLocation]
+  dict lappend flops $root [list [lindex $location 0] [lindex $location 1] $inst]
+}
+
+# Serpentine order: bands 5.4 um tall from the north, alternately west to east and east to west.
+# Consecutive flops are then about a micron apart and each chain is a compact strip.
+proc htv_serpentine {entries dbu} {
+  set band_height [expr {round(5.4 * $dbu)}]
+  set bands [dict create]
+  foreach entry $entries {
+    dict lappend bands [expr {[lindex $entry 1] / $band_height}] $entry
+  }
+  set order {}
+  set reverse 0
+  foreach band [lsort -integer -decreasing [dict keys $bands]] {
+    set row [lsort -integer -index 0 [dict get $bands $band]]
+    if {$reverse} {
+      set row [lreverse $row]
+    }
+    foreach entry $row {
+      lappend order [lindex $entry 2]
+    }
+    set reverse [expr {!$reverse}]
+  }
+  return $order
+}
+
+# Output net of a flop, made if the flop's QN is unused
+proc htv_output_net {block inst} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getName]_qn"]
+    $output connect $net
+  }
+  return $net
+}
+
+set chain_file [open $::env(RESULTS_DIR)/linnet_htv.scan_chains w]
+puts $chain_file "# Scan chains of linnet_htv, written by flow/scan_stitch.tcl: chain, clock, length, then the flops from scan_in to scan_out"
+
+set chain 0
+foreach {clock count} {clk 14 ring_clk 2} {
+  set order [htv_serpentine [dict get $flops $clock] $dbu]
+  set total [llength $order]
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$total * $part / $count}]
+    set last [expr {$total * ($part + 1) / $count - 1}]
+    set members [lrange $order $first $last]
+
+    # A synchronizer's first stage must not drive the scan output, so it never ends a chain.
+    if {[string match *first_stage* [[lindex $members end] getName]]} {
+      set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+    }
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $members {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [htv_output_net $block $inst]
+    }
+
+    # The RTL ties each scan output low until the chains are stitched.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$port getNet]
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    $port disconnect
+    odb::dbNet_destroy $tie_net
+    $port connect $previous
+
+    set names {}
+    foreach inst $members {
+      lappend names [$inst getName]
+    }
+    puts $chain_file "$chain $clock [llength $members] [join $names { }]"
+    puts "Scan chain $chain on $clock: [llength $members] flops"
+    incr chain
+  }
+}
+close $chain_file
