@@ -7,7 +7,7 @@ SIM_MODELS := $(wildcard model/sram/*.sv) $(wildcard model/cells/*.sv)
 JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all lint function ci model signoff slvt lanes5 xcheck clean
+.PHONY: all lint function ci model signoff slvt lanes5 xcheck clean final-slvt signoff-a0 signoff-b0 scan-shift
 
 all: lint
 
@@ -35,9 +35,33 @@ NETLIST ?= $(BUILD)/orfs/results/asap7/linnet_htv/base/1_2_yosys.v
 slvt:
 	python3 scripts/slvt_share.py $(NETLIST)
 
-# everything that exists so far, then the complete sign-off run
-signoff: ci lanes5 xcheck slvt
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+# Everything from a clean checkout: function checks and placement (ci), the own simulations, the
+# flow to GDS with the hand-off views, the own checks of the final layout, the B0 ECO, and the
+# sign-off runs of both revisions. Every step runs even when an earlier one fails, and the target
+# fails if any did.
+FINAL := $(BUILD)/orfs/results/asap7/linnet_htv/base
+SIGNOFF_STEPS := ci lanes5 xcheck views check-final final-slvt scan-shift b0-eco b0-views signoff-a0 signoff-b0
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+final-slvt:
+	python3 scripts/slvt_share.py $(FINAL)/6_final.v
+
+signoff-a0:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/linnet_htv
+
+signoff-b0:
+	signoff run signoff/linnet_htv_b0.toml -j $(JOBS) --out $(BUILD)/signoff/linnet_htv_b0
+
+# scan shift through every chain, and a copy with one broken chain that must fail
+scan-shift: NETLIST = $(BUILD)/orfs/results/asap7/linnet_htv/base/6_final.v
+scan-shift:
+	bash tests/scan/run.sh $(NETLIST)
 
 # protocol models, outside CI
 model:

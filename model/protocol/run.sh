@@ -4,7 +4,7 @@
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
-build=${BUILD:-/var/cache/linnet_htv/model}
+build=${BUILD:-$here/../../build/model}
 threads=${THREADS:-8}
 mkdir -p "$build"
 

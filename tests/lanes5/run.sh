@@ -2,7 +2,7 @@
 # Build and run the testbench with five data lanes
 set -e
 cd "$(dirname "$0")/../.."
-build=${BUILD_DIR:-/var/cache/linnet_htv/bench/lanes5}
+build=${BUILD_DIR:-build/lanes5}
 mkdir -p "$build"
 
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

@@ -2,7 +2,7 @@
 # Four-state simulation of linnet_htv after reset (Icarus Verilog)
 set -e
 cd "$(dirname "$0")/../.."
-build=${BUILD_DIR:-/var/cache/linnet_htv/bench/xcheck}
+build=${BUILD_DIR:-build/xcheck}
 mkdir -p "$build"
 
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

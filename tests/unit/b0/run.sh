@@ -3,7 +3,7 @@
 set -e
 
 rtl=${B0_RTL:-build/b0/rtl}
-build=${UNIT_BUILD:-/var/cache/linnet_htv/unit_b0}
+build=${UNIT_BUILD:-build/unit_b0}
 tests=${*:-"priority fourth reset banks random"}
 
 mkdir -p "$build"

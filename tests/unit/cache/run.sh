@@ -3,7 +3,7 @@
 # Usage: tests/unit/cache/run.sh [test ...], from the repository root.
 set -e
 
-build=${BUILD:-/var/cache/linnet_htv/unit_cache}
+build=${BUILD:-$(cd "$(dirname "$0")/../../.." && pwd)/build/unit_cache}
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tests=${*:-"cold leaves last_write refill returns cascade clear reset stress stall"}
 

@@ -1,6 +1,6 @@
 # Unit tests of the stream, verdict and ring units
 ROOT := $(abspath ../../..)
-BUILD ?= /var/cache/linnet_htv/unit_front
+BUILD ?= $(ROOT)/build/unit_front
 VERILATOR_FLAGS := --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 
 COMMON := $(ROOT)/rtl/htv_pkg.sv $(ROOT)/rtl/htv_sync.sv $(ROOT)/rtl/htv_reset_sync.sv \

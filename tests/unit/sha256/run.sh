@@ -2,7 +2,7 @@
 # SHA-256 core and lane unit tests, run from the project root
 set -euo pipefail
 
-BUILD=${BUILD:-/var/cache/linnet_htv/unit_sha}
+BUILD=${BUILD:-$(cd "$(dirname "$0")/../../.." && pwd)/build/unit_sha}
 MODELS="model/cells/ICGx1_ASAP7_75t_L.sv"
 RTL="rtl/htv_pkg.sv rtl/htv_clock_gate.sv rtl/htv_sha256_core.sv"
 
