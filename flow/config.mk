@@ -83,7 +83,7 @@ export PRE_CTS_TCL = $(HTV_FLOW)/pre_cts.tcl
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HTV_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # routing

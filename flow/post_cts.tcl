@@ -3,6 +3,9 @@
 # SRAM clock pins back on the tree
 source $::env(HTV_FLOW_DIR)/sram_clocks.tcl
 
+# scan hops within clock leaves where they can be
+source $::env(HTV_FLOW_DIR)/scan_reorder.tcl
+
 # port budgets from the built tree
 read_sdc $::env(HTV_SDC)
 estimate_parasitics -placement
