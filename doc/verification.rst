@@ -122,6 +122,20 @@ Four-state reset check
 
 ``tests/xcheck/run.sh`` simulates the block in Icarus with four-state logic and the SRAM and clock-gate models. Both resets are low from time 0 and are released at 200 ns, and from 25 ns on every ``ready`` and ``valid`` on ``clk`` and ``ring_out_valid`` must be 0 or 1 at every edge. Data on a valid port must be known too. The run then reads two registers and sends a one-beat block and a stray page beat, and it expects one verdict and four ring words back. The script runs the same simulation again with the resets never asserted, and it fails unless that run reports the unknown outputs.
 
+Scan shift
+----------
+
+``make scan-shift`` shifts every scan chain of a gate-level netlist in Verilator, by default the final netlist of the flow. Both clocks run in phase at 100 MHz with ``scan_en`` and ``test_mode`` at 1 and both resets released. The cell models are generated at run time from the Liberty functions of the SS libraries, and the clock gate and SRAMs use the models in ``model/``. Each chain is flushed with zeros and its length measured with a single marker bit. A random pattern 64 bits longer than the longest chain is then shifted through and compared bit by bit at ``scan_out``, inverted when the length is odd because the scan flop has only a QN output. The sixteen lengths must add up to the number of scan flops in the netlist and match the flow's chain file. Verilator has two states, so unknown start values are set at random and show up as wrong bits rather than X. The script then moves one SI pin of chain 0 onto chain 1 and requires that copy to fail.
+
+On the netlists written from the placed database and from the first clock tree, all chains pass (12,547 flops: 818 or 819 on ``clk``, 541 and 542 on ``ring_clk``), and the broken copy fails with 447 of 1,702 bits wrong. A run takes about two minutes. The order of the flops inside a chain is not compared with the chain file, because a shift test cannot see it.
+
+Floorplan and scan check
+------------------------
+
+``scripts/check_floorplan.tcl`` holds the placed design (``make check-floorplan``) and the final one (``make check-final``) to the floorplan and scan targets: the L outline, starting utilization, keep-outs in the notch, macro rows and orientation, pin edges and order, routing layers, the supply grid and its feed points, scan flops and enables, and each chain from ``scan_in`` to ``scan_out`` on one clock. A chain may not end on a synchronizer's first stage, because that flop may be metastable when it drives the scan output. In the shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so endpoints behind a gate, and endpoints launched only from such registers, are counted and reported rather than failed. The sign-off command times them.
+
+The chain-end item was seen to fail on a copy of the placed database with the tail of chain 0 renamed as a synchronizer's first stage, and the feed-point item on a feed-point file that had been written by an older version of the grid script. The other items were seen to fail in earlier runs.
+
 Reference model
 ---------------
 
@@ -156,7 +170,7 @@ Not covered
 - Cache timing that the ports cannot place: a lookup in an exact cycle of a refill (DR-3, DR-4) and the B0 arbiter's age counter. Runs vary the timing at random, and the unit benches aim at those cycles.
 - The exact ring cycle in which the node leaves reset. The bench allows 1 to 7 dropped words after the release and otherwise waits eight ring cycles before its next frame.
 - Tag reuse on a block that fails without a lane for any reason other than a disabled engine.
-- Scan and ``test_mode``, which stay 0.
+- Scan and ``test_mode``, which stay 0 in the bench. The scan shift simulation covers shifting on the netlist.
 
 Results
 -------

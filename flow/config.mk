@@ -90,6 +90,9 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(HTV_FLOW)/global_route.tcl
+# About 60 edges at the inner corner and over bank 2 stay overflowed after every extra iteration
+# (runs/base-route.rst). The detailed router takes them from there.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(HTV_FLOW)/final_report.tcl

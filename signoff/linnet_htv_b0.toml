@@ -47,3 +47,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
+# clock-domain crossings, as in A0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_enable", "u_config_shadow.cfg_enable", "u_config_shadow.core_quiescent", "reset_stage[3]", "u_ring_node.snapshot_request", "u_counters.snapshot_acknowledge"]
+reason = "single control bits between clk and ring_clk through two-flop synchronizers: enable, the idle and in-reset reports, and the snapshot request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_word[*].g_config.value", "u_ring_node.ring_block_count"]
+to = ["u_config_shadow.cfg_level_base", "u_config_shadow.cfg_levels", "u_config_shadow.cfg_root", "u_config_shadow.cfg_salt", "u_config_shadow.cfg_block_count"]
+reason = "the ring locks root, salt and geometry while enabled, and the shadow loads them one synchronized edge after enable rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot"]
+to = ["u_ring_node.counter_copy"]
+reason = "the snapshot is held from capture until the next request, and the ring copies it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and releases through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+modes = ["func"]
+reason = "ring_rst_n asserts asynchronously and releases through the ring reset synchronizer"
