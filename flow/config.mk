@@ -89,10 +89,12 @@ export SETUP_SLACK_MARGIN = 0
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The flow sources FASTROUTE_TCL at the floorplan only, so the global route stage reads it again.
 export FASTROUTE_TCL = $(HTV_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HTV_FLOW)/global_route.tcl
 # About 60 edges at the inner corner and over bank 2 stay overflowed after every extra iteration
 # (runs/base-route.rst). The detailed router takes them from there.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(HTV_FLOW)/final_report.tcl

@@ -1,0 +1,60 @@
+base-route
+==========
+
+Global and detailed routing of the ``base-cts`` tree with the chains in leaf order (``make route``),
+through fill and the final report (``make finish``). Three global routes were stopped before the one
+that was kept.
+
+Global route
+------------
+
+The first two ran as the floorplan had left them, with every layer derated by 0.25 and the tree's
+non-default rules (double spacing) on 122 clock nets. The router did not clear its last overflow. It
+ran its 30 extra iterations, dropped the rule of one clock net and started again:
+
+::
+
+    [INFO GRT-0102] Start extra iteration 29/30
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_ring_node.g_word\[27\].g_config.u_word_gate.gated_clk
+    [INFO GRT-0102] Start extra iteration 1/30
+
+A probe of the same database with two extra iterations showed where the overflow was. Of 399
+overflowed edges, 187 were horizontal over bank 2 and the row channel (x 100 to 120, y 80 to 120),
+where M6 is the only horizontal layer and its supply straps already block part of it, 58 over the
+pending buffers, and 125 at the inner corner between bank 3, pending buffer 0 and the notch. With M6
+and M7 derated by 0.15, the probe ended with 59 edges, most of them at the inner corner.
+
+The next run still showed the old derates. ``FASTROUTE_TCL`` is sourced only at the floorplan, so
+the change had not reached the global route stage, and the router again dropped one rule every 10
+iterations. ``global_route.tcl`` is now also the stage's ``PRE_GLOBAL_ROUTE_TCL``, it takes the
+non-default rules off the clock nets, and the router passes what it cannot clear to the detailed
+router after 10 extra iterations.
+
+.. list-table:: Global route of the same tree
+   :header-rows: 1
+
+   * - run
+     - derate M6, M7
+     - clock rules
+     - overflowed edges
+     - time
+   * - 1 (scan in location order)
+     - 0.25
+     - kept
+     - not converged after 59 extra iterations
+     - stopped at 50 min
+   * - 2, 3
+     - 0.25
+     - kept
+     - not converged, one rule dropped each round
+     - stopped at 25 and 10 min
+   * - probe
+     - 0.15
+     - kept
+     - 59 after 2 iterations
+     - 5 min
+   * - kept
+     - 0.15
+     - off
+     - 5 after 10 iterations (M2 1, M3 1, M5 3)
+     - 12 min
