@@ -83,15 +83,23 @@ if {[info exists ::env(HTV_FLOW_SCAN_FREE)]} {
   set_false_path -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
 }
 
-# scan data, static while scan_en is low
+# scan data
+# The chains shift only in the shift mode. Here scan_en is held low and SI is not timed, and the
+# ports get the same 40% of the period that the shift mode gives every port.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set_input_delay {*}$core_clock 0 $core_scan_in
-set_output_delay {*}$core_clock 0 $core_scan_out
-set_input_delay {*}$ring_clock 0 [get_ports {scan_in[14] scan_in[15]}]
-set_output_delay {*}$ring_clock 0 [get_ports {scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_clock -max 500 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 500 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set ring_scan_in [get_ports {scan_in[14] scan_in[15]}]
+set ring_scan_out [get_ports {scan_out[14] scan_out[15]}]
+set_input_delay {*}$ring_clock -max 8000 $ring_scan_in
+set_input_delay {*}$ring_clock -min 0 $ring_scan_in
+set_output_delay {*}$ring_clock -max 8000 $ring_scan_out
+set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
 # Configuration words, status handshakes and the enable cross between clk and ring_clk through
 # synchronizers or qualified holding registers. Bound each crossing to one core period so the data

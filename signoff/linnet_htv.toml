@@ -38,12 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
 
-# scan data is static in the functional mode
+# scan data is not timed through SI in the functional mode: 40% of each clock's period, as in shift
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_pct = [0, 40]
+output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
