@@ -41,3 +41,19 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - not run
      - 10,767 cells and taps, 31,614 macros
+   * - ``base-cts``, location order
+     - clock tree with timing repair
+     - -70.4
+     - -1.30
+     - -119.8
+     - not converged in global route
+     - not run
+     - 12,176 cells and taps, 31,614 macros
+   * - ``base-cts``, leaf order
+     - clock tree with timing repair
+     - -70.3
+     - -1.33
+     - +10.0 (margin met)
+     - global route 5 edges
+     - not run
+     - 11,750 cells and taps, 31,614 macros
