@@ -6,7 +6,7 @@ B0_VERILOG = $(abspath $(patsubst rtl/%,$(B0_BUILD)/rtl/%,$(RTL)))
 A0_NETLIST ?= $(HTV_WORK)/results/asap7/linnet_htv/base/1_2_yosys.v
 B0_NETLIST ?= $(HTV_WORK)/results/asap7/linnet_htv/b0/1_2_yosys.v
 
-.PHONY: b0-rtl b0-unit b0-bench b0-synth b0-synth-check
+.PHONY: b0-rtl b0-unit b0-bench b0-synth b0-synth-check b0-eco
 
 # A0 RTL with the arbiter patch, and its design file
 b0-rtl:
@@ -31,3 +31,19 @@ b0-synth: b0-rtl
 # A0 keeps the arbiter and the fill stall, and B0 adds only the arbiter's change
 b0-synth-check: b0-synth
 	A0_NETLIST=$(A0_NETLIST) B0_NETLIST=$(B0_NETLIST) yosys -q -c eco/b0_synth_check.tcl
+
+# B0 arbiter on the routed A0 database, then the final report and GDS of the b0 variant
+A0_RESULTS = $(HTV_WORK)/results/asap7/linnet_htv/base
+B0_RESULTS = $(HTV_WORK)/results/asap7/linnet_htv/b0
+B0_ECO_START ?= $(A0_RESULTS)/6_final.odb
+B0_ECO_SDC ?= $(A0_RESULTS)/6_final.sdc
+
+b0-eco: HTV_VARIANT = b0
+b0-eco: b0-synth
+	$(HTV_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(HTV_TOP)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  HTV_ECO_START=$(abspath $(B0_ECO_START)) HTV_ECO_SDC=$(abspath $(B0_ECO_SDC)) \
+	  HTV_ECO_A0_ODB=$(A0_RESULTS)/1_synth.odb HTV_ECO_A0_NETLIST=$(A0_NETLIST) \
+	  HTV_ECO_B0_ODB=$(B0_RESULTS)/1_synth.odb HTV_ECO_B0_NETLIST=$(B0_NETLIST) \
+	  HTV_ECO_A0_CHAINS=$(A0_RESULTS)/linnet_htv.scan_chains
+	cp $(B0_ECO_SDC) $(B0_RESULTS)/6_1_fill.sdc
+	$(HTV_ORFS) NUM_CORES=4 do-6_report do-gds

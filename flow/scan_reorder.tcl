@@ -97,27 +97,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
   }
 
-  # the old tail's output hands the scan output to the new tail
+  # The scan output moves to the new tail. A buffer between the old tail and the port may serve
+  # functional loads too, so the port leaves it rather than the buffer moving, and the port net is
+  # buffered again by the repair at global route.
   set new_tail [lindex $order end]
   set output [[$new_tail findITerm QN] getNet]
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block "scan_[$new_tail getName]_qn"]
     [$new_tail findITerm QN] connect $output
   }
-  if {$output ne $tail_net} {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    if {[$port getNet] eq $tail_net} {
-      $port disconnect
-      $port connect $output
-    } else {
-      foreach iterm [$tail_net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && [htv_chain_next [[$inst findITerm Y] getNet]] eq [list port $port]} {
-          $iterm disconnect
-          $iterm connect $output
-        }
-      }
-    }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {[$port getNet] ne $output} {
+    $port disconnect
+    $port connect $output
   }
 
   # restitch
