@@ -97,9 +97,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
   }
 
-  # The scan output moves to the new tail. A buffer between the old tail and the port may serve
-  # functional loads too, so the port leaves it rather than the buffer moving, and the port net is
-  # buffered again by the repair at global route.
+  # The scan output moves to the new tail, through a buffer of its own. Its QN net also feeds
+  # functional logic, and the port must not hang on that net.
   set new_tail [lindex $order end]
   set output [[$new_tail findITerm QN] getNet]
   if {$output eq "NULL"} {
@@ -107,10 +106,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
     [$new_tail findITerm QN] connect $output
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
-  if {[$port getNet] ne $output} {
-    $port disconnect
-    $port connect $output
-  }
+  $port disconnect
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $port connect $port_net
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+  [$port_buffer findITerm A] connect $output
+  [$port_buffer findITerm Y] connect $port_net
+  $port_buffer setLocation {*}[$new_tail getLocation]
+  $port_buffer setPlacementStatus PLACED
 
   # restitch
   set previous $head_net

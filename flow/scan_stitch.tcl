@@ -109,15 +109,18 @@ foreach {clock count} {clk 14 ring_clk 2} {
       set previous [htv_output_net $block $inst]
     }
 
-    # The RTL ties each scan output low until the chains are stitched.
+    # The RTL ties each scan output low until the chains are stitched. The port then gets a buffer
+    # of its own, because the last flop's output also feeds functional logic.
     set port [$block findBTerm "scan_out\[$chain\]"]
-    set tie_net [$port getNet]
-    foreach iterm [$tie_net getITerms] {
+    set port_net [$port getNet]
+    foreach iterm [$port_net getITerms] {
       odb::dbInst_destroy [$iterm getInst]
     }
-    $port disconnect
-    odb::dbNet_destroy $tie_net
-    $port connect $previous
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect $port_net
+    $port_buffer setLocation {*}[[lindex $members end] getLocation]
+    $port_buffer setPlacementStatus PLACED
 
     set names {}
     foreach inst $members {
