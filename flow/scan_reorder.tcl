@@ -106,8 +106,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
     [$new_tail findITerm QN] connect $output
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
   $port disconnect
-  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  # The old net may keep functional loads. It must give up the port's name, or the written netlist
+  # would have a wire and a port bit of one name.
+  if {[$old_net getName] eq [$port getName]} {
+    $old_net rename "scan_tail_$chain"
+  }
+  set port_net [odb::dbNet_create $block [$port getName]]
   $port connect $port_net
   set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
   [$port_buffer findITerm A] connect $output

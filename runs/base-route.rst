@@ -58,3 +58,27 @@ router after 10 extra iterations.
      - off
      - 5 after 10 iterations (M2 1, M3 1, M5 3)
      - 12 min
+
+Equivalence after global route
+------------------------------
+
+The sign-off command's logic checks ran on the globally routed database while the detailed router
+worked (``--only size,structure,crossings,equiv``). Size, structure and crossings passed, and
+equivalence with the synthesized netlist did not:
+
+::
+
+    fail registers: 3 of 12551 registers' next states differ from the synthesised netlist:
+      g_lane[1].u_data_lane.u_core.schedule[469], u_counters.counter[45], u_ring_node.read_value[8]
+
+The placed database and the tree before the scan reorder both pass, so the reorder caused it. Where
+a buffer stood between a chain's old last flop and ``scan_out``, the reorder moved that buffer onto
+the new last flop, and a buffer that also fed functional logic then fed it from the wrong register.
+Both scan scripts now give each ``scan_out`` a buffer of its own. Rerun on the tree snapshot, that
+still left two registers unproved (``schedule[469]`` of lane 1 and ``read_value[8]`` of the ring),
+whose fan-in cones were unchanged. Their cones read the old tail's net through repair buffers, and
+that net kept the port's name (``scan_out[14]``) after the port left it, so the written netlist had a
+wire and a port bit of one name. The reorder now renames such a net, and the snapshot then passes
+every register (its 20 SRAM clock pins are still off the tree there, as expected). The database being
+routed carries the first fault, so its equivalence check must fail until the flow is rerun from the
+clock tree.
