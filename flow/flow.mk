@@ -12,7 +12,7 @@ HTV_ORFS = $(MAKE) -C $(FLOW_HOME) \
   FLOW_VARIANT=$(HTV_VARIANT) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
-.PHONY: synth floorplan place place-report check-floorplan ci-place cts route finish check-final views
+.PHONY: synth floorplan place place-report check-floorplan ci-place cts route finish check-final views picture
 
 synth:
 	$(HTV_ORFS) synth
@@ -62,3 +62,8 @@ views: finish
 	cp $(HTV_RESULTS)/6_final.v $(HTV_VIEWS)/linnet_htv.v
 	cp $(HTV_RESULTS)/6_final.spef $(HTV_VIEWS)/linnet_htv.spef
 	cp $(HTV_TOP)/constraints/linnet_htv_func.sdc $(HTV_TOP)/constraints/linnet_htv_shift.sdc $(HTV_VIEWS)/
+
+# layout picture of the routed block for the README
+HTV_PICTURE_ODB ?= $(HTV_RESULTS)/6_final.odb
+picture:
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture HTV_PICTURE_ODB=$(HTV_PICTURE_ODB) HTV_PICTURE_PNG=$(HTV_TOP)/build/picture/$(HTV_VARIANT).png

@@ -110,7 +110,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $port disconnect
   # The old net may keep functional loads. It must give up the port's name, or the written netlist
   # would have a wire and a port bit of one name.
-  if {[$old_net getName] eq [$port getName]} {
+  if {$old_net ne "NULL" && [$old_net getName] eq [$port getName]} {
     $old_net rename "scan_tail_$chain"
   }
   set port_net [odb::dbNet_create $block [$port getName]]
