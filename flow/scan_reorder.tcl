@@ -9,6 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Next scan flop or scan output behind a net, through buffers
 proc htv_chain_next {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
       return [list flop [$iterm getInst] $iterm]
@@ -106,18 +109,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
     [$new_tail findITerm QN] connect $output
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set old_net [$port getNet]
-  $port disconnect
-  # The old net may keep functional loads. It must give up the port's name, or the written netlist
-  # would have a wire and a port bit of one name.
-  if {$old_net ne "NULL" && [$old_net getName] eq [$port getName]} {
-    $old_net rename "scan_tail_$chain"
+  set port_buffer [$block findInst "scan_out_buffer_$chain"]
+  if {$port_buffer ne "NULL"} {
+    # the port's own buffer from stitching only moves its input
+    [$port_buffer findITerm A] disconnect
+    [$port_buffer findITerm A] connect $output
+  } else {
+    set old_net [$port getNet]
+    $port disconnect
+    # The old net may keep functional loads. It must give up the port's name, or the written
+    # netlist would have a wire and a port bit of one name.
+    if {$old_net ne "NULL" && [$old_net getName] eq [$port getName]} {
+      $old_net rename "scan_tail_$chain"
+    }
+    set port_net [odb::dbNet_create $block [$port getName]]
+    $port connect $port_net
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $output
+    [$port_buffer findITerm Y] connect $port_net
   }
-  set port_net [odb::dbNet_create $block [$port getName]]
-  $port connect $port_net
-  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
-  [$port_buffer findITerm A] connect $output
-  [$port_buffer findITerm Y] connect $port_net
   $port_buffer setLocation {*}[$new_tail getLocation]
   $port_buffer setPlacementStatus PLACED
 

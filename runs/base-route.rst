@@ -82,3 +82,42 @@ wire and a port bit of one name. The reorder now renames such a net, and the sna
 every register (its 20 SRAM clock pins are still off the tree there, as expected). The database being
 routed carries the first fault, so its equivalence check must fail until the flow is rerun from the
 clock tree.
+
+Detailed route
+--------------
+
+The detailed router took 1 h 16 min on 8 threads with a peak of 32.8 GB. Its violations fell from
+23,448 after the first pass to 3,043, 1,898 and 42, and four were left after the last iteration, with
+no antenna violation:
+
+::
+
+    violation type: Metal Spacing
+        srcs: obstruction: ... net:net22423
+        bbox = (171.1150, 182.4000) - (171.1800, 182.4320) on Layer M6
+
+All four are spacing to the notch's routing obstruction at x = 171.18, on M6 (``net22423``) and M2
+(``net21285``), next to the clock, reset and page request pins on the notch's west edge. The
+obstruction is drawn only in the database, so whether the GDS has a real spacing error there is for
+the DRC deck to say.
+
+The stock final report then stopped on the polygon die's own obstructions over the notch, which it
+tries to delete before writing the DEF (ODB-1111). ``final_report.tcl`` now skips those.
+
+.. image:: base-route.png
+
+The picture is the routed database drawn by ``make picture``: macros grey with their pin edge dark
+red, M2 and M3 dark green, M4 and M5 blue, M6 cyan and M7 magenta, the notch empty.
+
+.. list-table:: Routing of base-route
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - global route and repair
+     - 30 min 51 s
+     - 5 overflowed edges; setup WNS -80.5 ps, TNS -2.02 ns; hold -12.9 ps left by the repair
+   * - detailed route
+     - 1 h 16 min
+     - 4 spacing violations at the notch edge, 0 antenna violations, 887,051 vias

@@ -618,6 +618,9 @@ proc driving_master {net} {
 
 # Next stage of a chain behind a net, through buffers: a scan flop, a port name or nothing
 proc chain_next {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
       return [list flop [$iterm getInst]]
