@@ -57,3 +57,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 5 edges
      - not run
      - 11,750 cells and taps, 31,614 macros
+   * - ``base-route``
+     - detailed route, fill, GDS; sign-off groups
+     - -84.5 (sign-off, extracted)
+     - -1.46
+     - -40.4 (removal, shift); -22.0 (hold, FF)
+     - global route 5 edges
+     - 4 (router, at the notch edge)
+     - 82,504 cells in the netlist, 31,614 macros

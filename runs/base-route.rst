@@ -121,3 +121,51 @@ red, M2 and M3 dark green, M4 and M5 blue, M6 cyan and M7 magenta, the notch emp
    * - detailed route
      - 1 h 16 min
      - 4 spacing violations at the notch edge, 0 antenna violations, 887,051 vias
+
+Sign-off on the routed database
+-------------------------------
+
+The sign-off checks ran in groups on ``6_final.odb`` and ``6_final.gds``, each with its own output
+folder, while the session ran out (``signoff 1.6d``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, structure, crossings
+     - pass
+   * - equiv
+     - 3 of 12,551 registers differ (the reorder fault above)
+   * - placement, grid, macros, lvs
+     - pass
+   * - antenna
+     - not applicable, the kit has no antenna rules
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass
+   * - slack
+     - setup -84.5 ps at SS (34 endpoints, -1.46 ns), +264 ps at TT; hold -22.0 ps at FF on 14 shift
+       hops; removal -40.4 ps from ``rst_n`` at the reset synchronizers in shift
+   * - clocks
+     - clock-pin slew 87.2 ps at TT on 23 of 12,551 pins (ring word gates, limit 60); 124 of 581 port
+       registers more than 62.5 ps from the mean at SS, worst the page return registers at +81 ps;
+       skew 149 ps, insertion 511 ps at SS
+   * - electrical
+     - 78 pins over the 320 ps slew limit at SS, worst 516 ps; ``scan_in[4]``, ``scan_in[8]`` and
+       ``scan_out[15]`` without a port buffer
+   * - power, ir
+     - could not run: the workload gives a wrong verdict on the final netlist (the reorder fault)
+   * - drc, routing
+     - not finished in the session
+
+The own checks of the final layout: the scan shift simulation passes on ``6_final.v`` (all 16 chains,
+lengths adding up to 12,547, the broken copy fails), and the SLVT share is 7.4% of 82,504 cells. The
+chain file of this database was overwritten by a later, crashed rerun of the tree stage, so the
+lengths were checked against the flop count only.
+
+What each miss needs: the setup miss is in the SHA round and the hit compare, where the placed
+design already missed by 57 ps, so it needs a change of the RTL's pipeline or of synthesis, not of
+the flow. The port skew comes from the page return registers, which sit on a late branch of the
+tree. The clock-pin slew was set as a target of the tree builder at SS but not met behind the ring's
+word gates, which drive 32 flops each. The slew misses and the three unbuffered scan ports need a
+``repair_design`` after the scan reorder, which now moves nets after the stage's last repair.
