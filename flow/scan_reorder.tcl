@@ -33,26 +33,7 @@ proc htv_chain_next {net} {
   return {}
 }
 
-# Order of a group of flops: bands 5.4 um tall from the north, alternately west to east and back
-proc htv_band_order {entries band_height} {
-  set bands [dict create]
-  foreach entry $entries {
-    dict lappend bands [expr {int([lindex $entry 1] / $band_height)}] $entry
-  }
-  set order {}
-  set reverse 0
-  foreach band [lsort -integer -decreasing [dict keys $bands]] {
-    set row [lsort -real -index 0 [dict get $bands $band]]
-    if {$reverse} {
-      set row [lreverse $row]
-    }
-    foreach entry $row {
-      lappend order [lindex $entry 2]
-    }
-    set reverse [expr {!$reverse}]
-  }
-  return $order
-}
+source $::env(HTV_FLOW_DIR)/scan_order.tcl
 
 set chain_file [open $::env(RESULTS_DIR)/linnet_htv.scan_chains w]
 puts $chain_file "# Scan chains of linnet_htv, written by flow/scan_reorder.tcl: chain, clock, length, then the flops from scan_in to scan_out"
@@ -79,22 +60,22 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set leaves [dict create]
   foreach flop $members {
     lassign [$flop getLocation] x y
-    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $flop]
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $x $y $flop]
   }
   set centres {}
   dict for {leaf entries} $leaves {
-    set sum_x 0.0
-    set sum_y 0.0
+    set sum_x 0
+    set sum_y 0
     foreach entry $entries {
-      set sum_x [expr {$sum_x + [lindex $entry 0]}]
-      set sum_y [expr {$sum_y + [lindex $entry 1]}]
+      incr sum_x [lindex $entry 0]
+      incr sum_y [lindex $entry 1]
     }
     set count [llength $entries]
     lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
   }
   set order {}
-  foreach leaf [htv_band_order $centres 21.6] {
-    lappend order {*}[htv_band_order [dict get $leaves $leaf] 5.4]
+  foreach leaf [htv_band_order $centres [expr {round(21.6 * $dbu)}]] {
+    lappend order {*}[htv_band_order [dict get $leaves $leaf] [expr {round(5.4 * $dbu)}]]
   }
   if {[string match *first_stage* [[lindex $order end] getName]]} {
     set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]

@@ -50,28 +50,9 @@ foreach inst [$block getInsts] {
   dict lappend flops $root [list [lindex $location 0] [lindex $location 1] $inst]
 }
 
-# Serpentine order: bands 5.4 um tall from the north, alternately west to east and east to west.
-# Consecutive flops are then about a micron apart and each chain is a compact strip.
-proc htv_serpentine {entries dbu} {
-  set band_height [expr {round(5.4 * $dbu)}]
-  set bands [dict create]
-  foreach entry $entries {
-    dict lappend bands [expr {[lindex $entry 1] / $band_height}] $entry
-  }
-  set order {}
-  set reverse 0
-  foreach band [lsort -integer -decreasing [dict keys $bands]] {
-    set row [lsort -integer -index 0 [dict get $bands $band]]
-    if {$reverse} {
-      set row [lreverse $row]
-    }
-    foreach entry $row {
-      lappend order [lindex $entry 2]
-    }
-    set reverse [expr {!$reverse}]
-  }
-  return $order
-}
+# Serpentine order in bands 5.4 um tall, so consecutive flops are about a micron apart and each
+# chain is a compact strip
+source $::env(HTV_FLOW_DIR)/scan_order.tcl
 
 # Output net of a flop, made if the flop's QN is unused
 proc htv_output_net {block inst} {
@@ -89,7 +70,7 @@ puts $chain_file "# Scan chains of linnet_htv, written by flow/scan_stitch.tcl: 
 
 set chain 0
 foreach {clock count} {clk 14 ring_clk 2} {
-  set order [htv_serpentine [dict get $flops $clock] $dbu]
+  set order [htv_band_order [dict get $flops $clock] [expr {round(5.4 * $dbu)}]]
   set total [llength $order]
   for {set part 0} {$part < $count} {incr part} {
     set first [expr {$total * $part / $count}]

@@ -379,7 +379,7 @@ foreach left {0 2} {
   }
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[[$inst getMaster] getType] ne "BLOCK" && [um [$box xMin]] >= $x1 && [um [$box xMax]] <= $x2 && [um [$box yMax]] <= $field_top} {
+    if {[[$inst getMaster] getType] ni {BLOCK CORE_SPACER} && [um [$box xMin]] >= $x1 && [um [$box xMax]] <= $x2 && [um [$box yMax]] <= $field_top} {
       set channel_cells [expr {$channel_cells + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
     }
   }
@@ -476,18 +476,17 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {[[$shape getTechLayer] getName] in {M8 M9}} {
-        incr high_signal
-      }
+  # A routed wire has no shape access from Tcl, so its global route guides stand for its layers.
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] in {M8 M9}} {
+      incr high_signal
     }
   }
   foreach swire [$net getSWires] {
     incr high_signal
   }
 }
-check {$high_signal == 0} "no signal shape on M8 or M9 ($high_signal)"
+check {$high_signal == 0} "no signal shape or route guide on M8 or M9 ($high_signal)"
 set top_layers {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
