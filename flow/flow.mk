@@ -54,7 +54,7 @@ check-final: finish
 # Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC.
 # Each Liberty model comes from a session with only its own corner loaded.
 HTV_VIEWS ?= $(HTV_TOP)/build/views/$(HTV_VARIANT)
-views: finish
+views:
 	mkdir -p $(HTV_VIEWS)
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow HTV_VIEWS_DIR=$(HTV_VIEWS)
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast HTV_VIEWS_DIR=$(HTV_VIEWS)

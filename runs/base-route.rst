@@ -155,10 +155,19 @@ folder, while the session ran out (``signoff 1.6d``).
        ``scan_out[15]`` without a port buffer
    * - power, ir
      - could not run: the workload gives a wrong verdict on the final netlist (the reorder fault)
-   * - drc, routing
-     - not finished in the session
+   * - routing
+     - 2 spacing violations to the notch obstruction (``net21285`` on M2, ``net22423`` on M6), the
+       router's own four counted as two
+   * - drc
+     - not finished: 11 of 224 windows in 25 minutes gave 12,178 items, mostly via enclosure
+       (``V5.M6.AUX.2``, ``V7.M8.AUX.2``, ``V4.M5.AUX.2``, ``V6.M7.AUX.2``) and ``M4.S.5``; whether a
+       stock block shows the same classes was not checked
 
-The own checks of the final layout: the scan shift simulation passes on ``6_final.v`` (all 16 chains,
+Sign-off measures the die as the L's bounding box (109,076 um2, 342.36 by 318.60 um, utilization
+40.4% of the box), and the floorplan check measures 54.0% of the L's core with taps and buffers,
+without fillers. The bounding box joins both configurations as a goal.
+
+The own checks of the final layout: the floorplan check passes every item on ``6_final.odb``, the scan shift simulation passes on ``6_final.v`` (all 16 chains,
 lengths adding up to 12,547, the broken copy fails), and the SLVT share is 7.4% of 82,504 cells. The
 chain file of this database was overwritten by a later, crashed rerun of the tree stage, so the
 lengths were checked against the flop count only.

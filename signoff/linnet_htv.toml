@@ -95,3 +95,16 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage"]
 modes = ["func"]
 reason = "ring_rst_n asserts asynchronously and releases through the ring reset synchronizer"
+
+# frozen outline: the L's bounding box (the notch is measured by the floorplan check)
+[[goal]]
+figure = "die_area_um2"
+max = 109076
+
+[[goal]]
+figure = "die_width_um"
+max = 342.36
+
+[[goal]]
+figure = "die_height_um"
+max = 318.6

@@ -26,7 +26,7 @@ Figures come from the RTL of commit f3eee1d with `DATA_LANES` = 3 and the flow o
 | starting utilization | 52% of the L | 51.9% of the 80,384 um2 L core | `base-place` |
 | cells | about 50,000 placed (estimate) | 68,281 synthesized, 82,504 in the final netlist | `base-route` |
 | scan | 16 chains, 14 on `clk`, 2 on `ring_clk` | 818 or 819 flops on `clk`, 541 and 542 on `ring_clk`; shift simulation of the final netlist passes | `make scan-shift` |
-| routing layers | signals M1 to M7, M8 and M9 power | routed on M2 to M7; 4 spacing violations left by the router at the notch edge; LVS passes, DRC not finished | `base-route` |
+| routing layers | signals M1 to M7, M8 and M9 power | routed on M2 to M7; 2 spacing violations to the notch obstruction; LVS passes; DRC not finished (12,178 items in 11 of 224 windows, mostly via enclosure) | `base-route`, sign-off |
 | static IR drop | 2% per rail | not measured: the workload fails on the final netlist | none |
 | equivalence | final netlist equals synthesis | 3 of 12,551 registers differ (scan reorder fault, fixed in the scripts) | `base-route`, sign-off |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | `make function` |
@@ -44,7 +44,7 @@ Open, each listed in `signoff/pending`:
 - Setup misses by 85 ps at the slow corner, in the SHA round's `e` and `a` adders, the message schedule and the hit compare into the verdict queue. Hold misses by 22 ps on 14 shift hops at the fast corner, and the reset synchronizers' removal check misses by 40 ps in shift.
 - 78 pins exceed the 320 ps slew limit at SS, three scan ports have no port buffer, 23 clock pins of the ring's gated registers exceed 60 ps, and 124 of the 581 port registers sit more than 62.5 ps from the mean clock arrival.
 - The routed database predates the fix of the scan reorder, so its equivalence check fails and the workload gives a wrong verdict on its netlist, which also stops the power and IR drop checks. The flow must be rerun from the clock tree.
-- DRC on the GDS did not finish in the session, and a single complete sign-off run has not been made.
+- DRC on the GDS did not finish in the session, and its first windows show many via-enclosure items. Two routed nets are too close to the notch obstruction. A single complete sign-off run has not been made.
 - The design has 82,504 cells against the plan's estimate of about 50,000, at the smallest lane count (3). The SHA lanes came out at about 7,300 cells against 4,300 planned, and hold repair of the shift paths adds about 6,700 buffers.
 - The B0 ECO has not run on a routed database, and its grant misses setup into the A0 fill engine.
 - Mutant survivors in the distributor's tag-busy logic and four in the cache and tracker have no test that reaches them yet.
