@@ -37,7 +37,7 @@ Passing on `base-route`: size, structure, crossings, placement, grid, macros, LV
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the protocol models (`make model`), the RTL (frozen), the testbench with all twelve runs passing, coverage and mutants in CI, the own five-lane, four-state and scan shift simulations, the constraints of both modes with their crossings listed, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with the SRAM clocks ahead of the registers, and a first pass of the flow to GDS with LVS passing.
+Closed: the specification and interface, the review table, the protocol models (`make model`), the RTL (frozen), the testbench with all twelve runs passing, coverage and mutants in CI, the own five-lane, four-state and scan shift simulations, the constraints of both modes with their crossings listed, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with the SRAM clocks ahead of the registers, and a first pass of the flow to GDS with LVS passing. `make views` wrote the A0 hand-off views of `base-route` (GDS, LEF, Liberty at the slow and fast corners from a session each, netlist, SPEF and SDC), which carry its open misses.
 
 Open, each listed in `signoff/pending`:
 
