@@ -3,6 +3,10 @@
 // hash, the lookup and the block's framing are all known. When the digest is
 // already held at the final round, the compare shares the next cycle with the
 // chaining addition and the verdict is requested in that cycle as a hit.
+// Kept as a module through synthesis. Flattened, the 256-bit compare was mapped as a
+// chain of OR gates behind the SHA round's depth and missed setup at the verdict queue
+// (signoff setup report of run base-route).
+(* keep_hierarchy *)
 module htv_data_lane
   import htv_pkg::*;
 #(

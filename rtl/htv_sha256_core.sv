@@ -7,6 +7,9 @@
 // compression until data_ready, and it stops again when it finishes, so done
 // rises in the cycle after the final round and digest holds until the next
 // start.
+// Kept as a module through synthesis, so the lanes' compares are mapped apart from the
+// round and are not given its depth (signoff setup report of run base-route).
+(* keep_hierarchy *)
 module htv_sha256_core
   import htv_pkg::*;
 (

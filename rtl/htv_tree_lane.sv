@@ -3,6 +3,8 @@
 // parent digest, which is the root register for the top page and otherwise
 // an entry of the cached parent page. The match or mismatch goes back to the
 // tracker as a one-cycle result.
+// Kept as a module through synthesis, for the same reason as the data lane's compare.
+(* keep_hierarchy *)
 module htv_tree_lane
   import htv_pkg::*;
 #(
