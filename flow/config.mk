@@ -75,6 +75,11 @@ export POST_GLOBAL_PLACE_TCL = $(HTV_FLOW)/place_screen.tcl
 export POST_DETAIL_PLACE_TCL = $(HTV_FLOW)/place_repair.tcl
 export HTV_PLACE_TNS_PERCENT = 10
 
+# Slew and load repair aims 20% under the Liberty limits, because the extracted wires of the routed
+# layout load the long nets more than the placement and global route estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # clock tree
 # Strong buffers keep the tree short on the M5 estimate and the clock-pin slews low at SS.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
@@ -84,6 +89,8 @@ export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HTV_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# flow/shift_hold.tcl, after the tree stage
+export HTV_SHIFT_HOLD_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # routing
@@ -95,6 +102,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(HTV_FLOW)/global_route.tcl
 # About 60 edges at the inner corner and over bank 2 stay overflowed after every extra iteration
 # (runs/base-route.rst). The detailed router takes them from there.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# timing ECO on the routed database, in the detailed router's session
+export POST_DETAIL_ROUTE_TCL = $(HTV_FLOW)/route_eco.tcl
+export HTV_ROUTE_ECO_HOLD_MARGIN = 5
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(HTV_FLOW)/final_report.tcl

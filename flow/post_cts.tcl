@@ -9,6 +9,9 @@ source $::env(HTV_FLOW_DIR)/scan_reorder.tcl
 # port budgets from the built tree
 read_sdc $::env(HTV_SDC)
 estimate_parasitics -placement
+
+# The reorder leaves long shift hops and moved scan outputs, so slews are fixed again before timing.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 global_connect

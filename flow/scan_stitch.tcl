@@ -82,7 +82,19 @@ foreach {clock count} {clk 14 ring_clk 2} {
       set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
     }
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # The scan input gets a buffer at its pin, as the floorplan gave every port that had loads.
+    set input_port [$block findBTerm "scan_in\[$chain\]"]
+    set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+    [$input_buffer findITerm A] connect [$input_port getNet]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$input_buffer findITerm Y] connect $previous
+    set pin_box [$input_port getBBox]
+    set core [$block getCoreArea]
+    set buffer_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 1000)}]
+    set buffer_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 1000)}]
+    $input_buffer setLocation $buffer_x $buffer_y
+    $input_buffer setPlacementStatus PLACED
+
     foreach inst $members {
       set scan_input [$inst findITerm SI]
       $scan_input disconnect

@@ -138,20 +138,44 @@ dict for {name pins} $macros {
 detailed_placement
 estimate_parasitics -placement
 
-# Second pass: a macro more than 20 ps off moves to a feed chosen with its own measured delay.
-dict for {name entry} $buffers {
-  lassign $entry buffer assumed
-  set pin [lindex [dict get $macros $name] 0]
-  set arrival [htv_arrival $pin]
-  if {abs($arrival - $target) <= 20.0} {
-    continue
+# Further passes: a macro more than 20 ps off moves to a feed chosen with its own measured delay.
+# A new feed has its own input wire, so the delay changes with it, and each macro ends on the best
+# feed that any pass found.
+set best [dict create]
+for {set pass 0} {$pass < 4} {incr pass} {
+  dict for {name entry} $buffers {
+    lassign $entry buffer assumed
+    set input [$buffer findITerm A]
+    set error [expr {abs([htv_arrival [lindex [dict get $macros $name] 0]] - $target)}]
+    if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
+      dict set best $name [list [$input getNet] $error]
+    }
   }
-  set input [$buffer findITerm A]
-  set candidates [dict get $tree [dict get $roots $name]]
-  set delay [expr {$arrival - [lindex [lsearch -inline -index 0 $candidates [$input getNet]] 1]}]
-  lassign [$input getAvgXY] ok x y
-  $input disconnect
-  $input connect [htv_feed $candidates $x $y [expr {$target - $delay}] $dbu]
+  if {$pass == 3} {
+    break
+  }
+  dict for {name entry} $buffers {
+    lassign $entry buffer assumed
+    set arrival [htv_arrival [lindex [dict get $macros $name] 0]]
+    if {abs($arrival - $target) <= 20.0} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set candidates [dict get $tree [dict get $roots $name]]
+    set delay [expr {$arrival - [lindex [lsearch -inline -index 0 $candidates [$input getNet]] 1]}]
+    lassign [$input getAvgXY] ok x y
+    $input disconnect
+    $input connect [htv_feed $candidates $x $y [expr {$target - $delay}] $dbu]
+  }
+  estimate_parasitics -placement
+}
+dict for {name entry} $buffers {
+  set input [[lindex $entry 0] findITerm A]
+  set feed [lindex [dict get $best $name] 0]
+  if {[$input getNet] ne $feed} {
+    $input disconnect
+    $input connect $feed
+  }
 }
 estimate_parasitics -placement
 
