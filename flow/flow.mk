@@ -37,14 +37,20 @@ ci-place: place
 	$(MAKE) -f $(HTV_TOP)/flow/flow.mk check-floorplan
 	cd $(HTV_TOP) && signoff run signoff/linnet_htv.toml --early $(HTV_RESULTS)/3_place.odb --out $(HTV_WORK)/signoff_early
 
+# The shift mode's hold repair rewrites 4_cts.odb once for each new tree.
+HTV_SHIFT_HOLD_DONE = $(HTV_RESULTS)/4_shift_hold.done
 cts:
 	$(HTV_ORFS) cts
+	if [ ! -e $(HTV_SHIFT_HOLD_DONE) ] || [ $(HTV_RESULTS)/4_1_cts.odb -nt $(HTV_SHIFT_HOLD_DONE) ]; then \
+	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
+	  touch $(HTV_SHIFT_HOLD_DONE); \
+	fi
 
-route:
+route: cts
 	$(HTV_ORFS) route
 
 # fill, final report and GDS
-finish:
+finish: route
 	$(HTV_ORFS) finish
 
 # floorplan and scan targets again on the final layout
