@@ -103,10 +103,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(HTV_FLOW)/global_route.tcl
 # (runs/base-route.rst). The detailed router takes them from there.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# timing ECO on the routed database, in the detailed router's session
-export POST_DETAIL_ROUTE_TCL = $(HTV_FLOW)/route_eco.tcl
-export HTV_ROUTE_ECO_HOLD_MARGIN = 5
-
 # final report
 export PRE_FINAL_REPORT_TCL = $(HTV_FLOW)/final_report.tcl
 

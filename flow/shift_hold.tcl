@@ -10,13 +10,16 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
-# The port budgets count from the built tree's mean arrival, so the tree must be timed before the
-# constraints are read.
-set ::clock_tree_built 1
+# clock wires as the tree stage estimated them (pre_cts.tcl)
+set_wire_rc -clock -layer M5
 read_sdc $::env(HTV_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The port budgets count from the built tree's mean arrival, so the constraints are read again
+# once the tree is timed.
+set ::clock_tree_built 1
+read_sdc $::env(HTV_SHIFT_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # before
