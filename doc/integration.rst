@@ -85,4 +85,4 @@ The SRAM timing in the Liberty views rests on typical-only macro models, so the 
 Status
 ------
 
-Linnet-HTV is not signed off. RTL freeze has not been declared, neither revision has been through the flow, and no views have been built.
+Linnet-HTV is not signed off. The README of the repository lists what is closed and what is open, with the run and commit of each figure. The views of the latest A0 layout are built by ``make views``, and they carry that layout's open misses. The B0 revision has not been through the ECO on a routed A0 database.

@@ -65,3 +65,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 5 edges
      - 4 (router, at the notch edge)
      - 82,504 cells in the netlist, 31,614 macros
+   * - ``keep-place``
+     - detailed placement, SHA core and lanes kept as modules
+     - +9.7
+     - 0.00
+     - not measured (no tree)
+     - not run
+     - not run
+     - 10,797 cells and taps, 31,614 macros
