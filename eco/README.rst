@@ -26,14 +26,17 @@ Synthesis
 
 The arbiter module has ``keep_hierarchy``, and ORFS reads the RTL with ``read_slang --keep-hierarchy``, so the arbiter stays a module of its own in both netlists. In A0 its grant is a buffered copy of the fill request, and it still drives four gates of the fill engine's stall logic. Without the boundary, synthesis would fold the grant into the request and remove that logic.
 
-=========================== ====== ====== ======
-netlist                     A0     B0     change
-=========================== ====== ====== ======
-arbiter cells               182    278    +96
-arbiter flops               0      16     +16
-flops in the design         12551  12567  +16
-cells outside the arbiter   68082  68280  +198
-=========================== ====== ====== ======
+=================================== ====== ====== ======
+netlist                             A0     B0     change
+=================================== ====== ====== ======
+arbiter cells                       182    278    +96
+arbiter flops                       0      16     +16
+flops in the design                 12569  12585  +16
+top-level cells outside the arbiter 29973  30130  +157
+=================================== ====== ====== ======
+
+The figures are from ``make b0-synth-check`` on the RTL of commit 4aa9e0b, in which the SHA core and
+the lanes are modules of their own, so their cells are not counted at the top level.
 
 ABC maps the rest of the design afresh when the arbiter changes, so thousands of cells outside it change type although their RTL is the same. The ECO therefore copies only the arbiter module into the A0 database and keeps the A0 mapping everywhere else.
 
@@ -48,7 +51,7 @@ Every instance named ``u_page_cache.u_bank_arbiter/*`` is removed, the repair bu
 
 The 16 age flops are made as ``SDFHx1`` and join the nearest leaf net of the ``clk`` tree, at most four to a leaf. Their scan enable goes on the nearest net of the ``scan_en`` tree. A0 orders each chain by clock leaf, so the new flops go into a ``clk`` chain after a flop that shares a leaf with some of them, grouped by leaf and nearest first within a leaf. The link to the following flop is cut below any buffers that serve the scan path alone, so hold buffers stay in place. The chain file ``b0/linnet_htv.scan_chains`` is written in the A0 format.
 
-The new cells start at the mean place of their neighbours and are legalized with every A0 cell LOCKED. Fillers are removed first and put back after routing. Their names follow row and site, so away from the change they come back unchanged. B0 was mapped without places, so its drive strengths are those of synthesis. ``repair_design`` and ``repair_timing`` therefore run with every other net dont_touch, and so only new cells are sized and only nets that new cells touch are buffered. An A0 cell that the repair swaps to another threshold voltage keeps the swap, since its footprint and place stay. One that it sizes is set back. The changed nets are routed by an incremental global route, then the detailed router, which keeps the other wires. If the router stops with DRT-1231 on an untouched net, that net's wires are removed and the route runs once more.
+The new cells start at the mean place of their neighbours and are legalized with every A0 cell LOCKED. Fillers are removed first and put back after routing. Their names follow row and site, so away from the change they come back unchanged. B0 was mapped without places, so its drive strengths are those of synthesis. ``repair_design`` and ``repair_timing`` therefore run with every other net dont_touch, and so only new cells are sized and only nets that new cells touch are buffered. An A0 cell that the repair swaps to another threshold voltage keeps the swap, since its footprint and place stay. One that it sizes is set back. The changed nets are routed by an incremental global route, then the detailed router. In a new session the detailed router does not keep the other wires: a trial on the routed A0 database of run ``base-route`` ran its first pass over the whole block (10% in 4 minutes at 23 GB on four threads), so the ECO's detailed route takes about as long as the A0 route. If the router stops with DRT-1231 on an untouched net, that net's wires are removed and the route runs once more.
 
 Trials on the A0 clock tree database
 ------------------------------------
