@@ -125,9 +125,9 @@ Four-state reset check
 Scan shift
 ----------
 
-``make scan-shift`` shifts every scan chain of a gate-level netlist in Verilator, by default the final netlist of the flow. Both clocks run in phase at 100 MHz with ``scan_en`` and ``test_mode`` at 1 and both resets released. The cell models are generated at run time from the Liberty functions of the SS libraries, and the clock gate and SRAMs use the models in ``model/``. Each chain is flushed with zeros and its length measured with a single marker bit. A random pattern 64 bits longer than the longest chain is then shifted through and compared bit by bit at ``scan_out``, inverted when the length is odd because the scan flop has only a QN output. The sixteen lengths must add up to the number of scan flops in the netlist and match the flow's chain file. Verilator has two states, so unknown start values are set at random and show up as wrong bits rather than X. The script then moves one SI pin of chain 0 onto chain 1 and requires that copy to fail.
+``make scan-shift`` shifts every scan chain of a gate-level netlist in Verilator, by default the final netlist of the flow. Both clocks run in phase at 100 MHz with ``scan_en`` and ``test_mode`` at 1 and both resets released. The cell models are generated at run time from the Liberty functions of the SS libraries, and the clock gates (ICGx1 and the ICGx3 that the flow puts in its place) and SRAMs use the models in ``model/``. Each chain is flushed with zeros and its length measured with a single marker bit. A random pattern 64 bits longer than the longest chain is then shifted through and compared bit by bit at ``scan_out``, inverted when the length is odd because the scan flop has only a QN output. The sixteen lengths must add up to the number of scan flops in the netlist and match the flow's chain file. Verilator has two states, so unknown start values are set at random and show up as wrong bits rather than X. The script then moves one SI pin of chain 0 onto chain 1 and requires that copy to fail.
 
-On the netlists written from the placed database and from the first clock tree, all chains pass (12,547 flops: 818 or 819 on ``clk``, 541 and 542 on ``ring_clk``), and the broken copy fails with 447 of 1,702 bits wrong. A run takes about two minutes. The order of the flops inside a chain is not compared with the chain file, because a shift test cannot see it.
+On the final netlist of run ``keep-route`` all chains pass (12,553 flops: 819 or 820 on ``clk``, 541 and 542 on ``ring_clk``), and the broken copy fails with 447 of 1,704 bits wrong. The same held on the netlists of the placed database and the first clock tree of ``base-cts``. A run takes about two minutes. The order of the flops inside a chain is not compared with the chain file, because a shift test cannot see it.
 
 Floorplan and scan check
 ------------------------

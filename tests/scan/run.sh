@@ -52,7 +52,7 @@ done
 yosys -q -l "$build/cells.log" -p "$reads proc; abc -g AND,OR,XOR,MUX SDFH*; opt_clean; write_verilog -noattr $build/cells.v" \
   > /dev/null ||
   fail "yosys could not build the cell models (see $build/cells.log)"
-models="$build/cells.v $root/model/cells/ICGx1_ASAP7_75t_L.sv $(ls "$root"/model/sram/*.sv)"
+models="$build/cells.v $(ls "$root"/model/cells/*.sv "$root"/model/sram/*.sv)"
 
 # Build and run one netlist in its own folder, leaving the verdict in run.log
 simulate() {
