@@ -73,3 +73,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - not run
      - not run
      - 10,797 cells and taps, 31,614 macros
+   * - ``keep-route``
+     - detailed route, fill, GDS; complete sign-off run
+     - +1.6 (sign-off, extracted)
+     - 0.00
+     - -15.7 (SS, bank reads); -2.6 (FF)
+     - global route 0 edges
+     - 2 (router, bank 3 edge); 0 in the DRC deck
+     - 83,572 cells in the netlist, 31,614 macros
