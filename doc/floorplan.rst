@@ -69,6 +69,9 @@ cells (run ``lanes4-trial``).
    * - utilization
      - 51.9%
 
+The table is the synthesis of commit f3eee1d. With the SHA core and the lanes kept as modules
+(commit 4aa9e0b, run ``keep-place``) the floorplan check measures 52.3%.
+
 The outline is frozen with the RTL. A later synthesis that moves utilization by more than a point
 fails the floorplan check, and the outline is then recomputed by the formula above.
 
