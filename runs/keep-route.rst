@@ -17,7 +17,7 @@ first tree of this run left five pending buffers 10 to 36 ps behind the register
     SRAM clock of u_pending_array.g_buffer\[5\].u_pending_buf.u_ram on clknet_3_7_0_clk_regs at 480.4 ps, -36.4 ps ahead of the registers
 
 With the best-of-four rule every macro is 32 to 170 ps ahead, and no hold buffer drives an SRAM
-input. The smallest lead, 32 ps at pending buffer 1, is below the 100 ps planned.
+input. The smallest advance, 32 ps at pending buffer 1, is below the 100 ps planned.
 
 On the M5 clock wire estimate of the tree stage, the registers of ``clk`` arrive between 386.9 and
 516.8 ps at the slow corner (mean 444.2 ps), and those behind each clock gate within that range.
@@ -110,8 +110,8 @@ needed. The rows are gone now. ``runs/signoff.csv`` holds the run's main figures
     PASS  goals        5 of 5 items passed
 
 The hold misses at SS are reads of the cache banks. The bank's clock pin is at 304 ps, but the
-clock leaf of ``answer_digest`` arrives at 570 ps, 121 ps after the registers' mean, so the bank
-leads the register by 266 ps instead of the planned 100 and its read data can overtake the edge.
+clock leaf of ``answer_digest`` arrives at 570 ps, 121 ps after the registers' mean, so the bank is
+266 ps ahead of the register instead of the planned 100, and its read data can overtake the edge.
 The extracted clock wires made that branch later than the tree stage's estimate did. The five
 clock pins with 234 ps of slew belong to registers of the fill engine that hang on an upper net of
 the tree, not on a leaf. Both need the tree, so they are for the next run from the tree stage. The
