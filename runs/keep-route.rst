@@ -114,7 +114,9 @@ clock leaf of ``answer_digest`` arrives at 570 ps, 121 ps after the registers' m
 266 ps ahead of the register instead of the planned 100, and its read data can overtake the edge.
 The extracted clock wires made that branch later than the tree stage's estimate did. The five
 clock pins with 234 ps of slew belong to registers of the fill engine that hang on an upper net of
-the tree, not on a leaf. Both need the tree, so they are for the next run from the tree stage. The
+the tree, not on a leaf. The tree builder left them there: in the tree snapshot before any of our
+steps, ``u_fill_engine.high_half[108]`` already shares ``clknet_5_26_0_clk_regs`` with eleven leaf
+buffers. Both need the tree, so they are for the next run from the tree stage. The
 shift-mode margin left no hold miss on the ungated shift hops, and the two left at FF are 2.6 ps.
 
 .. list-table:: ``base-route`` against ``keep-route``, sign-off figures
