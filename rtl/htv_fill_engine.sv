@@ -22,8 +22,8 @@ module htv_fill_engine
   output logic [7:0]                  fill_read_row,
   input  logic [127:0]                fill_read_data,
 
-  // cache row write
-  output logic                        fill_write,
+  // cache row write, asked for a cycle ahead
+  output logic                        fill_request,
   output logic [ENTRY_BITS-1:0]       fill_row,
   output logic [DIGEST_BITS-1:0]      fill_data,
   input  logic                        fill_grant,
@@ -42,6 +42,7 @@ module htv_fill_engine
   logic [127:0]           high_half;
   logic                   last_row;
   logic                   next_row_read;
+  logic                   fill_write;
 
   assign fill_start = phase == IDLE && fill_pending && victim_found;
 
@@ -53,6 +54,10 @@ module htv_fill_engine
   // the new page's tag is written in the cycle after the victim is chosen
   assign fill_tag_write = phase == READ_HIGH;
   assign fill_write = phase == WRITE;
+
+  // The bank is asked for in the cycle before each row write. The grant then
+  // comes from the arbiter's flop in the write cycle itself.
+  assign fill_request = !cfg_clear && (phase == READ_LOW || (fill_write && !fill_grant));
   assign fill_done = phase == WRITE && fill_grant && last_row;
   assign fill_row = row;
   assign fill_data = {high_half, fill_read_data};

@@ -54,7 +54,7 @@ module htv_page_cache
   input  logic [INDEX_BITS-1:0]                      fill_index,
   output logic                                       victim_found,
   output logic [SLOT_BITS-1:0]                       victim_slot,
-  input  logic                                       fill_write,
+  input  logic                                       fill_request,
   input  logic [SLOT_BITS-1:0]                       fill_slot,
   input  logic [ENTRY_BITS-1:0]                      fill_row,
   input  logic [DIGEST_BITS-1:0]                     fill_data,
@@ -117,6 +117,14 @@ module htv_page_cache
   logic [2:0]                 bank_number;
   logic [7:0]                 bank_row;
 
+  // access stage
+  logic                       access_valid;
+  logic [REQUESTER_BITS-1:0]  access_id;
+  logic [1:0]                 access_status;
+  logic                       access_read;
+  logic [2:0]                 access_number;
+  logic [7:0]                 access_row;
+
   // read mux stage
   logic                       mux_valid;
   logic [REQUESTER_BITS-1:0]  mux_id;
@@ -141,7 +149,7 @@ module htv_page_cache
   logic [SLOT_BITS-1:0]       parent_slot;
 
   // decision
-  logic bank_stall;
+  logic access_stall;
   logic compare_commit;
   logic parent_known;
   logic absent;
@@ -160,6 +168,9 @@ module htv_page_cache
   logic [SLOTS-1:0]           used;
 
   // banks
+  logic                       lookup_request;
+  logic [2:0]                 lookup_bank;
+  logic [7:0]                 lookup_row;
   logic                       lookup_grant;
   logic [BANKS-1:0]           bank_enable;
   logic [BANKS-1:0]           bank_write;
@@ -222,7 +233,7 @@ module htv_page_cache
         end else if (compare_commit && compare_id == r && decide_answer) begin
           pin_valid[r] <= decide_hit;
           pin_slot[r] <= probe_slot;
-        end else if (bank_valid && bank_read && lookup_grant && bank_id == r) begin
+        end else if (access_valid && access_read && lookup_grant && access_id == r) begin
           pin_valid[r] <= 1'b0;
         end
       end
@@ -361,8 +372,8 @@ module htv_page_cache
   // decision
   // A lookup is not compared while the tracker rejects pages, so it either
   // joins a waiting list before the fail broadcast samples it or misses after.
-  assign bank_stall = bank_valid && bank_read && !lookup_grant;
-  assign compare_commit = compare_valid && !bank_stall && !reject_hold;
+  assign access_stall = access_valid && access_read && !lookup_grant;
+  assign compare_commit = compare_valid && !access_stall && !reject_hold;
 
   assign parent_known = compare_top || parent_hit || parent_pending;
   assign decide_hit = compare_depth == 0 && probe_hit;
@@ -398,13 +409,13 @@ module htv_page_cache
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_valid <= 1'b0;
-    end else if (!bank_stall) begin
+    end else if (!access_stall) begin
       bank_valid <= compare_commit && decide_answer;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!bank_stall) begin
+    if (!access_stall) begin
       bank_id <= compare_id;
       bank_status <= decide_hit ? LOOKUP_HIT : LOOKUP_WAIT;
       bank_read <= compare_valid && decide_hit;
@@ -413,20 +424,46 @@ module htv_page_cache
     end
   end
 
+  // access stage
+  // The arbiter chooses a cycle ahead, so a read in the bank stage asks for
+  // its bank and is read in the access stage if granted. A read that lost
+  // asks again, and holds the stages behind it.
+  assign lookup_request = access_stall || (bank_valid && bank_read);
+  assign lookup_bank = access_stall ? access_number : bank_number;
+  assign lookup_row = access_stall ? access_row : bank_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_valid <= 1'b0;
+    end else if (!access_stall) begin
+      access_valid <= bank_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!access_stall) begin
+      access_id <= bank_id;
+      access_status <= bank_status;
+      access_read <= bank_read;
+      access_number <= bank_number;
+      access_row <= bank_row;
+    end
+  end
+
   // read mux stage
   always_ff @(posedge clk) begin
     if (rst) begin
       mux_valid <= 1'b0;
     end else begin
-      mux_valid <= bank_valid && !bank_stall;
+      mux_valid <= access_valid && !access_stall;
     end
   end
 
   always_ff @(posedge clk) begin
-    mux_id <= bank_id;
-    mux_status <= bank_status;
+    mux_id <= access_id;
+    mux_status <= access_status;
     for (int k = 0; k < BANKS; k++) begin
-      mux_select[k] <= bank_valid && bank_read && bank_number == k;
+      mux_select[k] <= access_valid && access_read && access_number == k;
     end
   end
 
@@ -552,13 +589,13 @@ module htv_page_cache
   htv_bank_arbiter u_bank_arbiter (
     .clk            (clk),
     .rst            (rst),
-    .lookup_request (bank_valid && bank_read),
-    .lookup_bank    (bank_number),
-    .lookup_row     (bank_row),
-    .lookup_grant   (lookup_grant),
-    .fill_request   (fill_write),
+    .lookup_request (lookup_request),
+    .lookup_bank    (lookup_bank),
+    .lookup_row     (lookup_row),
+    .fill_request   (fill_request),
     .fill_bank      (fill_slot[SLOT_BITS-1:1]),
     .fill_row       ({fill_slot[0], fill_row}),
+    .lookup_grant   (lookup_grant),
     .fill_grant     (fill_grant),
     .bank_enable    (bank_enable),
     .bank_write     (bank_write),

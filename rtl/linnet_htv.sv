@@ -201,7 +201,7 @@ module linnet_htv
   logic                                       fill_done;
   logic                                       victim_found;
   logic [SLOT_BITS-1:0]                       victim_slot;
-  logic                                       fill_write;
+  logic                                       fill_request;
   logic [ENTRY_BITS-1:0]                      fill_row;
   logic [DIGEST_BITS-1:0]                     fill_data;
   logic                                       fill_grant;
@@ -387,7 +387,7 @@ module linnet_htv
     .fill_index(fill_index),
     .victim_found(victim_found),
     .victim_slot(victim_slot),
-    .fill_write(fill_write),
+    .fill_request(fill_request),
     .fill_slot(fill_slot),
     .fill_row(fill_row),
     .fill_data(fill_data),
@@ -499,7 +499,7 @@ module linnet_htv
     .fill_read_buffer(fill_read_buffer),
     .fill_read_row(fill_read_row),
     .fill_read_data(fill_read_data),
-    .fill_write(fill_write),
+    .fill_request(fill_request),
     .fill_row(fill_row),
     .fill_data(fill_data),
     .fill_grant(fill_grant),

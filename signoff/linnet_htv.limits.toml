@@ -91,12 +91,17 @@ output_ns = [0.0, 10.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
-# throughput on hits: at most 1425 cycles per 4 KB block is 2.3 GB/s at 800 MHz
+# throughput on hits: 2.3 GB/s at 800 MHz is at most 1424.7 cycles per 4 KB block
 [[goal]]
 figure = "bench_block_cycles"
-max = 1425
+max = 1424
 
 # hit verdict at most 6 cycles after the lane's final round
 [[goal]]
 figure = "bench_verdict_latency"
 max = 6
+
+# outline frozen at RTL freeze: the bounding box of the L, 342.36 um x 318.60 um
+[[goal]]
+figure = "die_area_um2"
+max = 109076
