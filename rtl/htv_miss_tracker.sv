@@ -154,7 +154,10 @@ module htv_miss_tracker
   logic                       preq_full;
   logic                       preq_accept;
 
-  localparam int WAKE_STAGES = 3;
+  // The wake leaves five cycles after the release or the reject, one more than the longest a
+  // WAIT answer takes after its join (bank, access, read mux and answer stages, and one access
+  // stall behind a read that lost its bank). A lane therefore has its WAIT before its wake.
+  localparam int WAKE_STAGES = 5;
 
   logic [WAKE_STAGES-1:0]                  wake_stage;
   logic [WAKE_STAGES-1:0][REQUESTERS-1:0]  wake_stage_ids;
