@@ -17,3 +17,6 @@ foreach layer [$tech getLayers] {
 }
 
 source $::env(HTV_FLOW_DIR)/scan_swap.tcl
+
+# bank arbiter nets for the B0 ECO
+source $::env(HTV_FLOW_DIR)/arbiter_nets.tcl

@@ -7,6 +7,17 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The nets kept for the B0 ECO (arbiter_nets.tcl) refuse any change of their pins, and a flop's
+# SI can sit on one. A scan pin is no resizer change, so they are opened here and kept again at
+# the end.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets $net
+    $net setDoNotTouch 0
+  }
+}
+
 # Next scan flop or scan output behind a net, through buffers
 proc htv_chain_next {net} {
   if {$net eq "NULL"} {
@@ -150,4 +161,8 @@ while {$removed} {
       set removed 1
     }
   }
+}
+
+foreach net $kept_nets {
+  $net setDoNotTouch 1
 }

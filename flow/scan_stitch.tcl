@@ -3,6 +3,17 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The nets kept for the B0 ECO (arbiter_nets.tcl) refuse any change of their pins, and a flop's
+# SI can sit on one. A scan pin is no resizer change, so they are opened here and kept again at
+# the end.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets $net
+    $net setDoNotTouch 0
+  }
+}
+
 # Clock port behind a clock pin, through clock gates and buffers
 proc htv_clock_root {net} {
   while {$net ne "NULL"} {
@@ -125,3 +136,7 @@ foreach {clock count} {clk 14 ring_clk 2} {
   }
 }
 close $chain_file
+
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
