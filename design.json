@@ -67,11 +67,11 @@
       "+test=framing",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
+      "+test=reset_min",
       "+test=config",
       "+test=backpressure",
-      "+test=races"
+      "+test=races",
+      "+test=bank_contention"
     ]
   },
   "spec": "doc/spec.rst",

@@ -51,7 +51,7 @@ A watchdog ends every run, and each wait has its own limit in cycles.
 Runs
 ----
 
-The runs are the plusargs entries of the bench in ``design.json``. Each is a few tens of thousands of ``clk`` cycles, and all twelve take about 5 s with Verilator.
+The runs are the plusargs entries of the bench in ``design.json``, which the sign-off command allows twelve of. Each is a few tens of thousands of ``clk`` cycles, and all twelve take about 9 s with Verilator.
 
 ====================== ====================================================================================
 run                    what it covers
@@ -64,11 +64,14 @@ run                    what it covers
 ``cold``               six levels; two blocks sharing the top three levels and a third on the first's leaf,
                        nine requests, returned newest first so that leaves complete before their parents
                        (DR-1); a later block on a cached leaf makes no request
-``corrupt``            three levels; a corrupt level-1 page fails both blocks below it and its waiting leaf;
-                       the pages are fetched again and pass; a corrupt leaf page checked on the second tree
-                       lane while the first is busy; a corrupt block; a page with a duplicate row; a
-                       late beat after a good page; strays to idle buffers, then a page through them; a block
-                       beyond ``BLOCK_COUNT`` with no request (DR-6)
+``corrupt``            three levels; the top page stays cached while the two slots older than it are
+                       evicted, and a new level-1 page then costs two requests (see Slot age); a corrupt
+                       level-1 page fails both blocks below it and its waiting leaf; the pages are fetched
+                       again and pass; a corrupt leaf page checked on the second tree lane while the first
+                       is busy; a corrupt block; a page with a duplicate row; a late beat after a good
+                       page; strays to idle buffers, then a page through them; six rounds of three blocks
+                       that fill all six tracker entries, with a different one of the six pages corrupt in
+                       each round; a block beyond ``BLOCK_COUNT`` with no request (DR-6)
 ``framing``            early ``tlast`` with beats after it, late and missing ``tlast``, one-beat blocks, a
                        fragment, a block out of range; a good block on every lane afterwards; ``rst_n`` part way
                        through a block and its remaining beats as fragments (DR-9)
@@ -83,12 +86,13 @@ run                    what it covers
 ``reset_min``          both resets at 160 ns from an unreset start with junk on the ring; ``rst_n`` at 160 ns in
                        each ``clk`` cycle of an enable write's crossing; ``ring_rst_n`` at 160 ns in each cycle of
                        two ring periods of counter snapshots and of the enable crossing; both at 160 ns a
-                       random time apart. Seed 1 takes even cycles and seed 2 odd ones
+                       random time apart
 ``config``             register read-back, frames for other nodes, unused addresses, idle words inside a
                        frame; locked writes refused; disable with blocks on missing pages and a first beat
                        waiting for a lane; one hit per lane and 40 one-beat blocks failed by the disabled
                        engine while ``verdict_ready`` is low, more than the verdict queue holds, so the stream
-                       must stall; a tag reused while disabled, which no lane holds; a first beat after a
+                       must stall; a tag reused while disabled, which no lane holds, once at random and then
+                       on each of the 256 tags in turn with two more blocks behind it; a first beat after a
                        disable with a block still being sent; new salt, root and geometry; a rejection that
                        leaves a page with beats to come, with enable refused until they arrive
 ``backpressure``       ``verdict_ready`` and ``preq_ready`` random and held low in windows, gaps on both
@@ -100,7 +104,10 @@ run                    what it covers
                        must stall for 6000 cycles; one tag for a missing block and then a hit, twice, the
                        second time with the older verdict held at the port; a tag reused on a hit in each
                        cycle from 8 before its verdict to 3 after; lookups timed around the last row write of
-                       a page (DR-4)
+                       a page (DR-4); two woken lookups around the rejection of a corrupt page, in eight
+                       rounds one cycle apart
+``bank_contention``    two levels; woken lookups and a fill in one bank on five banks, measured at the ports
+                       (see Bank contention); every page read again with no new request
 ====================== ====================================================================================
 
 Figures
@@ -111,6 +118,59 @@ Figures
 ``verdict_latency`` cannot be seen at the ports, because the final round is inside the lane. We take the time from a hit's first beat to its verdict. A lane that never waits for data runs a fixed 4225 cycles from a start that depends only on its first beats, and the pacing above gives every block the same first beats. A hit that ran alone gives the reference, and the figure is the worst excess of any steady hit over it plus the 2 cycles that the specification gives for a lone lane. The figure therefore shows contention at the verdict port, and it would not show a lone lane that is slower than 2 cycles.
 
 ``serial_block_cycles`` is the same interval for whole blocks sent one after another. ``steady_from_ns`` and ``steady_to_ns`` bound the steady state of the workload, for a power window.
+
+Bank contention
+---------------
+
+The bank arbiter decides a cycle ahead and keeps its choice in flops. The fill engine asks for the bank in the cycle before each row write and asks again in every cycle it is refused, so a fill asks every other cycle while it wins and every cycle while it loses. In A0 the fill always wins. In B0 the lookup wins unless the fill has lost three requests in a row. Neither the grant nor the slot of a page shows at the ports, so ``bank_contention`` builds the meeting from the slot order and measures it with verdict times.
+
+After reset the least recently used slot is the lowest one never used, so pages take slots 0, 1, 2 and so on in the order they are filled, and bank ``k`` gets the fills that land in slots ``2k`` and ``2k+1``. The top page takes slot 0 and two single pages take slots 1 and 2. Each round then sends three one-beat blocks, two on a page ``first`` and one on a page ``second``. A block that ``tlast`` truncated keeps its lane until its lookup is answered and sends its fail verdict right after, so the verdict times are the answer times plus a constant. The DMA holds the last beat of ``second`` until ``first`` is complete, so ``second`` is checked just after ``first``, fills the next slot and starts as soon as ``first`` is written. The two lanes woken by ``first`` then look up in consecutive cycles while ``second`` is written. Two numbers come out of each round:
+
+- the gap between the two woken verdicts, which is 1 when both lookups got the bank at once and 2 when one of them waited for a row write;
+- the end of the ``second`` fill, taken from the third verdict against the first. A first pair in slots 3 and 4, which sit in two banks, gives this value without contention (258 cycles). The cycles the fill was held are the measured value less the larger of 258 and the distance between the last beats of the two pages.
+
+Five later pairs share banks 3 to 7. The last beat of ``second`` is released one cycle later in each, which moves the fill's row writes against the two lookups. The run fails if a round shows any other combination than gap 2 with the fill not held (A0), gap 1 with the fill held 1 to 3 cycles (B0), or gap 1 with no meeting, and it needs a meeting on at least two banks. The blocks then read every page again, and a page written wrong by a held fill would fail its block. In the A0 bench of the sign-off run in Results and in ``make b0-bench`` the rounds gave:
+
+===== ===================== ============ ================ ============ ================
+bank  last beats apart      A0 gap       A0 fill held     B0 gap       B0 fill held
+===== ===================== ============ ================ ============ ================
+3     257                   2            0                1            1
+4     258                   2            0                1            1
+5     259                   2            -1               1            2
+6     260                   2            0                1            1
+7     261                   2            -1               1            2
+===== ===================== ============ ================ ============ ================
+
+A held value of -1 in A0 means that the first woken lookup waited a cycle as well. A monitor of the arbiter, compiled only into a scratch copy of the bench, counted the same losses per bank, and over all twelve runs of both revisions it saw no fill lose more than two requests in a row.
+
+Three lost requests, and the grant in the fourth cycle, cannot be reached at the ports with three data lanes. A bank holds two slots and one of them is being filled, so the lookups that meet the fill all read the page in the other slot. A leaf page is read only by data lanes, and a page of level 1 or higher only by the two tree lanes. Only a data lane's miss requests a page, and that lane waits on the page being filled or on a page below it until its own lookup is answered, so at most two data lanes are free to read. The arbiter unit bench checks the fourth-cycle grant, the cache unit bench reaches it with four lanes reading (see Unit benches), and a top-level run would need four data lanes, or five for a lookup that still asks in the fourth cycle.
+
+Slot age
+--------
+
+The top page of a three-level tree is read only when a level-1 page is checked, so it can become old while leaves fill around it. The first part of ``corrupt`` fills the first leaf and its parent before a second level-1 page is checked, which leaves them as the only used slots older than the top page. Twelve leaves below the second level-1 page take the slots that reset left unused, a thirteenth evicts the first parent and a fourteenth the first leaf. The top page must still be cached when a third level-1 page is checked, so that page and its leaf make exactly two requests. A victim choice that takes an extra old slot shows up as a third request.
+
+Unit benches
+------------
+
+``tests/unit/b0`` checks the B0 arbiter alone (``make b0-unit``, on the patched copy in ``build/b0``). Requests change on the falling edge, and the grants and bank controls are compared on the next falling edge with a model that takes the same decision at the rising edge and keeps it for the following cycle. The tests are lookup priority, grants only in the cycle after the request, the grant in the fourth cycle against a steady lookup on every bank, each way the age clears (a grant, a dropped request, a cycle without a lookup, ``rst``), independent banks, and 20,000 random cycles in which a refused requester asks again in the next cycle.
+
+``tests/unit/cache`` runs the page cache, tracker, pending buffers and fill engine together, on ``rtl`` or on the directory in ``CACHE_RTL``. Its ``stall`` test forces the arbiter to refuse 40% of fill requests at random. In ``contend`` four lanes read one page in a loop while the page for the other slot of its bank is filled, so their lookups reach the bank in bursts of four. The test fails if a fill is refused more than three requests in a row or a lookup twice in a row, and it then reads all 128 entries of the new page. On the B0 copy the fill meets lookups in 193 bank-cycles and is granted once after three refusals with a lookup still asking, which is the B0 aged grant under real traffic. On A0 the fill is never refused.
+
+============================================= ================ =========================================
+bench and RTL                                 result           notes
+============================================= ================ =========================================
+arbiter, B0 copy                              15 of 15 pass    five tests, three seeds each
+arbiter, fourth-cycle compare at 2            12 of 15 fail    ``priority`` passes
+arbiter, A0 RTL                               15 of 15 fail
+cache, A0 RTL                                 33 of 33 pass    eleven tests, three seeds each
+cache, B0 copy                                33 of 33 pass
+cache, lookup grant from the request          6 of 6 fail      ``stall`` and ``refill``
+cache, fill stepping on without a grant       3 of 6 fail      ``stall`` fails, ``refill`` passes
+cache, B0 copy without the aged grant         3 of 3 fail      ``contend``
+============================================= ================ =========================================
+
+The broken copies are one-line changes in scratch copies under ``build/b0_scratch``, and the RTL itself was not changed.
 
 Five lanes
 ----------
@@ -159,6 +219,8 @@ scenario                                   run
 ``truncated_block_stale_wake``             ``races``
 ``dr3_walk_over_refilled_slot``            ``backpressure`` reaches evictions, not this timing
 ``duplicate_beat``                         ``corrupt`` sends the missing row before the buffer is reused
+``lookup_in_reject_cycle``                 ``races``, stepped a cycle at a time, not seen at the ports
+``fill_stall_b0``                          ``bank_contention`` holds the fill two requests at most
 ========================================== ========================================================
 
 Not covered
@@ -167,7 +229,8 @@ Not covered
 - Lanes finishing in the same cycle. The stream cannot start two blocks in one cycle, so the DR-12 case is covered only by the drain rate and the lone-lane figure above.
 - A lone lane's latency from final round to verdict, which is taken from the specification.
 - The order of hits ahead of woken lanes among verdicts that leave together, because the lane of a block is not visible.
-- Cache timing that the ports cannot place: a lookup in an exact cycle of a refill (DR-3, DR-4) and the B0 arbiter's age counter. Runs vary the timing at random, and the unit benches aim at those cycles.
+- Cache timing that the ports cannot place: a lookup in an exact cycle of a refill (DR-3, DR-4) or of a rejection. Runs vary or step the timing, and the unit benches aim at those cycles.
+- The B0 grant after three lost requests, which three data lanes cannot bring about (see Bank contention). The unit benches cover it.
 - The exact ring cycle in which the node leaves reset. The bench allows 1 to 7 dropped words after the release and otherwise waits eight ring cycles before its next frame.
 - Tag reuse on a block that fails without a lane for any reason other than a disabled engine.
 - Scan and ``test_mode``, which stay 0 in the bench. The scan shift simulation covers shifting on the netlist.
@@ -175,25 +238,47 @@ Not covered
 Results
 -------
 
-On the RTL of this checkout, with Verilator 5.046, a 1.25 ns ``clk`` and three data lanes:
+The bench runs come from ``signoff run signoff/linnet_htv.toml --only lock,design,bench,coverage,mutants`` on the RTL of this checkout, with Verilator 5.046, a 1.25 ns ``clk`` and three data lanes. The B0 figures come from ``make b0-bench``. The five-lane and four-state simulations were repeated on the same RTL.
 
 ===================== ======= ======= =====================================================
 run                   result  seconds figures and notes
 ===================== ======= ======= =====================================================
-``workload``          pass    0.4     ``block_cycles`` 1410, ``verdict_latency`` 2
-``serial``            pass    0.2     ``serial_block_cycles`` 3128
-``cold``              pass    0.2
-``corrupt``           pass    0.5
+``workload``          pass    0.5     ``block_cycles`` 1410, ``verdict_latency`` 2
+``serial``            pass    0.3     ``serial_block_cycles`` 3128
+``cold``              pass    0.3
+``corrupt``           pass    1.9
 ``framing``           pass    0.2
 ``reset_core``        pass    0.4
-``reset_ring``        pass    0.3     5 words dropped after the release
-``reset_min`` seed 1  pass    0.7
-``reset_min`` seed 2  pass    0.6
-``config``            pass    0.4
-``backpressure``      pass    0.7
-``races``             pass    1.1
+``reset_ring``        pass    0.4     5 words dropped after the release
+``reset_min``         pass    0.7
+``config``            pass    0.8
+``backpressure``      pass    0.8
+``races``             pass    1.9
+``bank_contention``   pass    0.6     fill won on banks 3 to 7 (A0), held on all five (B0)
 five lanes            pass    0.2     ``verdict_latency`` 2, five queued verdicts in 5 cycles
-four-state            pass    0.9     fails as it should with the resets never asserted
+four-state            pass            fails as it should with the resets never asserted
 ===================== ======= ======= =====================================================
 
-Line coverage is 99.6% and branch coverage 99.0%. Of the mutants, 26 of 30 are caught over all modules and 15 of 20 in control logic. Five survivors sit in the distributor's tag-busy register: a tag never marked busy, or the wrong tag marked. With such a mutant the first beat of a busy tag still waits until the older verdict is accepted, both when the engine is disabled and when that verdict is held at the port, and a reused tag offered in every cycle around a verdict shows no difference either. Something else holds that beat, so we count the register as redundant at the ports. The other four are a victim choice, a tree-lane mismatch, a lookup decision and a waiting-list join in the cache and tracker, which no run has reached so far.
+All twelve runs pass on the B0 copy as well. The bench check took 90 s for A0 and 39 s for B0, most of it building the bench on a loaded machine. Line coverage is 99.6% (1082 of 1086) and branch coverage 99.0% (510 of 515).
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and two of the draw were proved equivalent and replaced. All 30 and all 20 are caught. An earlier run, on the bench before these runs were added and on the RTL before its latest wake change, caught 27 of 30 and 15 of 20. The eight survivors and the runs that now catch them:
+
+====== =========================================================================== ===================
+number change                                                                      caught by
+====== =========================================================================== ===================
+27     the busy bit of tag 175 is set by tag 171 and never by 175                  ``config``
+94     one tag (60) never marked busy                                              ``config``
+103    one tag (72) never marked busy                                              ``config``
+105    one tag marked free in place of busy                                        ``config``
+20     a mismatch in tracker entry 5 never recorded                                ``corrupt``
+92     every lookup that passes joins the waiting list of entry 3                  ``corrupt``
+24     one slot counted as a victim whenever it is older than the upper slots      ``bank_contention``
+107    the compare stage takes the match stage's requester id when it holds        ``races``
+====== =========================================================================== ===================
+
+Each tag-table mutant breaks a single tag. The runs reused random tags and never that one, which is why the busy bit looked redundant before. The sweep over all 256 tags in ``config`` reaches each. Entry 5 and entry 3 are used only when six pages are pending at once, which the six rounds in ``corrupt`` bring about with a different page corrupt in each. The victim mutant puts the first page after reset into its own slot and so shifts the slot order, which the bank pairs of ``bank_contention`` rely on. For a slot below 4 the shift shows nothing at the ports, and the mutant then acts only once the top page in that slot is older than the upper slots without being the oldest, which the Slot age part of ``corrupt`` arranges. Hand-made copies of this mutant for slots 0 to 6 all fail ``corrupt``, and those for slots 4 to 6 fail ``bank_contention`` too. The compare-stage mutant shows only while the compare stage is held with another lookup behind it, and the rejection rounds of ``races`` hold it in one of their eight steps.
+
+No mutant is left that we count as unreachable by legal stimulus. The mutation run checks only the A0 RTL.

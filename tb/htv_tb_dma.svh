@@ -35,6 +35,7 @@ longint      dma_start [6];
 int          dma_fault [6];
 int          dma_fault_row [6];
 int          dma_hold_at [6];
+longint      dma_done_cycle [6];
 longint      dma_seq [6];
 longint      dma_request_count = 0;
 
@@ -179,18 +180,23 @@ class dma;
     dma_start[buffer] = cycle + rand_range(dma_delay_min, dma_delay_max);
     dma_seq[buffer] = dma_request_count;
     dma_request_count++;
+    // a hold may come on top of one other fault
     dma_fault[buffer] = FAULT_NONE;
     dma_hold_at[buffer] = 256;
     foreach (dma_plans[i]) begin
-      if (dma_plans[i].page == page) begin
+      if (dma_plans[i].page == page && dma_plans[i].fault == FAULT_HOLD) begin
+        dma_hold_at[buffer] = dma_plans[i].row;
+        dma_plans.delete(i);
+        break;
+      end
+    end
+    foreach (dma_plans[i]) begin
+      if (dma_plans[i].page == page && dma_plans[i].fault != FAULT_HOLD) begin
         dma_fault[buffer] = dma_plans[i].fault;
         dma_fault_row[buffer] = dma_plans[i].row;
         dma_plans.delete(i);
         break;
       end
-    end
-    if (dma_fault[buffer] == FAULT_HOLD) begin
-      dma_hold_at[buffer] = dma_fault_row[buffer];
     end
 
     for (int row = 0; row < 256; row++) begin
@@ -260,6 +266,7 @@ class dma;
       dma_sent[b]++;
       if (dma_sent[b] == 256) begin
         dma_active[b] = 0;
+        dma_done_cycle[b] = cycle;
         if (dma_fault[b] == FAULT_DUPLICATE) begin
           dma::send_extra(b, dma_fault_row[b], dma::row_data(b, dma_fault_row[b]), 1, rand_range(1, 40));
         end

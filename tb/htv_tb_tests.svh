@@ -215,6 +215,10 @@ class tests;
     longint group;
     longint leaf [6];
     longint used [$];
+    longint uppers [$];
+    longint lower [18];
+    longint aged_leaf [16];
+    longint aged_used [$];
     int     id;
     int     requests;
 
@@ -227,9 +231,52 @@ class tests;
       used.push_back(leaf[i]);
       bench::add_tree_blocks(leaf[i], 8);
     end
+    uppers.push_back(group >> 7);
+    for (int i = 0; i < 18; i++) begin
+      uppers.push_back(tests::other_page(0, 128, uppers));
+      lower[i] = (uppers[i + 1] << 7) | longint'(rand_range(0, 127));
+      bench::add_tree_blocks(lower[i], 2);
+    end
+    for (int i = 0; i < 3; i++) begin
+      uppers.push_back(tests::other_page(0, 128, uppers));
+    end
+    aged_leaf[0] = (uppers[19] << 7) | longint'(rand_range(0, 127));
+    aged_leaf[15] = (uppers[21] << 7) | longint'(rand_range(0, 127));
+    for (int i = 1; i < 15; i++) begin
+      aged_leaf[i] = tests::other_page(uppers[20] << 7, 128, aged_used);
+      aged_used.push_back(aged_leaf[i]);
+    end
+    foreach (aged_leaf[i]) begin
+      bench::add_tree_blocks(aged_leaf[i], 1);
+    end
     dma_allow_duplicates = 1;
     dma_order = ORDER_RANDOM;
     bench::bring_up(3, 128 * 128 * 128);
+
+    // The top page is read only when a level-1 page is checked. The first
+    // leaf and its parent are filled before a second level-1 page is
+    // checked, so they are the only used slots older than the top page.
+    // Twelve leaves below the second level-1 page take the slots that reset
+    // left unused, a thirteenth evicts the first parent and a fourteenth the
+    // first leaf. A third level-1 page must then still find the top page.
+    void'(bench::queue_tree_block(aged_leaf[0]));
+    stream::wait_verdicts(40000);
+    void'(bench::queue_tree_block(aged_leaf[1]));
+    stream::wait_verdicts(40000);
+    for (int i = 2; i < 15; i += 3) begin
+      for (int k = i; k < i + 3 && k < 15; k++) begin
+        void'(bench::queue_tree_block(aged_leaf[k]));
+      end
+      stream::wait_verdicts(40000);
+    end
+    if (page_requests != 18) begin
+      fail($sformatf("%0d page requests for fifteen leaves below two level-1 pages", page_requests));
+    end
+    void'(bench::queue_tree_block(aged_leaf[15]));
+    stream::wait_verdicts(40000);
+    if (page_requests != 20) begin
+      fail($sformatf("a new level-1 page and its leaf made %0d requests", page_requests - 18));
+    end
 
     // a corrupt level-1 page fails both blocks that wait below it
     dma::plan(1, leaf[0] >> 7, FAULT_CORRUPT, rand_range(0, 255));
@@ -279,6 +326,29 @@ class tests;
     void'(bench::queue_tree_block(leaf[2]));
     stream::wait_verdicts(40000);
 
+    // Each lane's block needs a new level-1 page and a leaf below it, so
+    // three blocks fill all six tracker entries. One of the six pages is
+    // corrupt, another in each round, so that every entry in turn is
+    // rejected while the other lanes still wait on theirs.
+    for (int round = 0; round < 6; round++) begin
+      int ids [3];
+      int bad;
+
+      bad = round % 3;
+      if (round < 3) begin
+        dma::plan(1, lower[3 * round + bad] >> 7, FAULT_CORRUPT, rand_range(0, 255));
+      end else begin
+        dma::plan(0, lower[3 * round + bad], FAULT_CORRUPT, rand_range(0, 255));
+      end
+      for (int i = 0; i < 3; i++) begin
+        ids[i] = bench::queue_tree_block(lower[3 * round + i]);
+        if (i == bad) begin
+          tests::set_expect(ids[i], EXPECT_FAIL);
+        end
+      end
+      stream::wait_verdicts(60000);
+    end
+
     // a block beyond BLOCK_COUNT fails with no request
     requests = int'(page_requests);
     id = stream::new_job(128 * 128 * 128 + longint'(rand_range(0, 1000)), stream::free_tag());
@@ -287,7 +357,7 @@ class tests;
     if (page_requests != requests) begin
       fail("a block beyond BLOCK_COUNT made a page request");
     end
-    bench::check_counters(3, 4);
+    bench::check_counters(12, 13);
   endtask
 
   // early, late and missing tlast, one-beat blocks, fragments, and fragments after rst_n
@@ -573,17 +643,14 @@ class tests;
   endtask
 
   // Resets at their minimum length from a random start, in each cycle of the
-  // enable and counter transfers. The two seeds take alternate cycles.
+  // enable and counter transfers
   static task automatic test_reset_min();
-    int     seed;
     int     seq;
     bit     lost;
     int     junk;
     int     refused_enables;
 
     bench::start_bench(400000.0, 0);
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
 
     // run unreset from whatever state the simulator starts in, with ring junk
     refused_enables = 0;
@@ -611,7 +678,7 @@ class tests;
     stream::wait_verdicts(20000);
 
     // rst_n in each cycle of the enable crossing
-    for (int k = 8 + seed % 2; k < 56; k += 2) begin
+    for (int k = 8; k < 56; k++) begin
       bench::engine_disable();
       bench::wait_unlocked();
       ring::post(ring_header(OP_WRITE, 0, REG_CONTROL), 1, 0, 0, seq);
@@ -633,7 +700,7 @@ class tests;
     $display("%0d enable writes landed in a core reset and were refused", refused_enables);
 
     // ring_rst_n in each cycle of two ring periods of counter snapshots
-    for (int k = seed % 2; k < 32; k += 2) begin
+    for (int k = 0; k < 32; k++) begin
       @(posedge ring_clk);
       stream::wait_cycles(k);
       #(clk_period / 4.0);
@@ -649,7 +716,7 @@ class tests;
     // ring_rst_n in each cycle of the enable crossing
     bench::engine_disable();
     bench::wait_unlocked();
-    for (int k = seed % 2; k < 24; k += 2) begin
+    for (int k = 0; k < 24; k++) begin
       ring::post(ring_header(OP_WRITE, 0, REG_CONTROL), 1, 0, 0, seq);
       tests::wait_frame_sent(seq);
       stream::wait_cycles(k);
@@ -808,6 +875,25 @@ class tests;
     stream::wait_cycles(500);
     verdict_hold = 0;
     stream::wait_verdicts(10000);
+
+    // The same on every tag in turn, because the tag table keeps a busy bit
+    // for each tag and a fault in one of them shows on that tag alone. Two
+    // more blocks follow, so a reused first beat taken too early lets a
+    // second beat through behind it.
+    for (int tag = 0; tag < 256; tag++) begin
+      verdict_hold = 1;
+      id = stream::new_job(longint'(rand_range(0, 127)), tag, 0, 1, 1);
+      stream::queue_job(id);
+      id = stream::new_job(longint'(rand_range(0, 127)), tag, 0, 1, 1);
+      jobs[slot(id)].early_reuse = 1;
+      stream::queue_job(id);
+      for (int i = 1; i < 3; i++) begin
+        stream::queue_job(stream::new_job(longint'(rand_range(0, 127)), (tag + 85 * i) % 256, 0, 1, 1));
+      end
+      stream::wait_cycles(16);
+      verdict_hold = 0;
+      stream::wait_verdicts(2000);
+    end
     source_limit = lanes;
     bench::wait_unlocked();
 
@@ -949,6 +1035,7 @@ class tests;
     int     buffer;
     longint last_beat;
     longint latency;
+    longint reject_pages [$];
 
     bench::start_bench(600000.0, 1);
     bench::power_on_reset();
@@ -957,6 +1044,11 @@ class tests;
       pages[i] = tests::other_page(group, 128, used);
       used.push_back(pages[i]);
       bench::add_tree_blocks(pages[i], 6);
+    end
+    for (int i = 0; i < 16; i++) begin
+      reject_pages.push_back(tests::other_page(group, 128, used));
+      used.push_back(reject_pages[i]);
+      bench::add_tree_blocks(reject_pages[i], 1);
     end
     dma_allow_duplicates = 1;
     dma_order = ORDER_REVERSE;
@@ -1069,7 +1161,189 @@ class tests;
       end
       stream::wait_verdicts(40000);
     end
-    bench::check_counters(2, 2);
+
+    // Lookups around a rejection. Two one-beat blocks wait on a good page
+    // and a third on a corrupt one, whose last beat is held back until 261
+    // to 268 cycles after the good page's last beat, one cycle later in each
+    // round. The two lookups woken by the good page then reach the cache in
+    // the cycles around the rejection, which the ports do not show, and in
+    // one round the first is compared in the rejection's cycle with the
+    // second right behind it.
+    for (int round = 0; round < 8; round++) begin
+      longint good;
+      longint bad;
+      int     ids [3];
+      int     buffer;
+
+      good = reject_pages[2 * round];
+      bad = reject_pages[2 * round + 1];
+      dma::plan(0, bad, FAULT_CORRUPT, rand_range(0, 255));
+      dma::plan(0, bad, FAULT_HOLD, 255);
+      for (int i = 0; i < 3; i++) begin
+        ids[i] = stream::new_job(((i < 2 ? good : bad) << 7) | longint'(rand_range(0, 127)), stream::free_tag(), 0, 1, 1);
+        stream::queue_job(ids[i]);
+      end
+      buffer = -1;
+      while (buffer < 0) begin
+        @(posedge clk);
+        buffer = dma::buffer_of(0, good);
+      end
+      while (dma_active[buffer]) begin
+        @(posedge clk);
+      end
+      while (cycle < dma_done_cycle[buffer] + 261 + round) begin
+        @(posedge clk);
+      end
+      dma::release_page(0, bad);
+      stream::wait_verdicts(20000);
+    end
+    bench::check_counters(10, 10);
+  endtask
+
+  // One round of bank contention. Two one-beat blocks wait on page `first`
+  // and a third on page `second`. The DMA holds the last beat of `second`
+  // until `release_after` cycles after the last beat of `first`, so
+  // `second` is checked just after `first` and its fill follows, into the
+  // next slot. The two woken lookups of `first` then reach the bank while
+  // `second` may be written. A truncated block sends its verdict as soon as
+  // its lookup is answered, so the verdicts time the answers and the end of
+  // the second fill, which is measured from the first answer.
+  static task automatic contention_round(longint first, longint second, int release_after,
+                                         output longint gap, output longint offset, output longint beats_apart);
+    int ids [3];
+    int buffers [2];
+    longint times [3];
+    longint first_done;
+
+    dma::plan(0, second, FAULT_HOLD, 255);
+    for (int i = 0; i < 3; i++) begin
+      ids[i] = stream::new_job(bench::tree_block_in_page(i < 2 ? first : second), stream::free_tag(), 0, 1, 1);
+      stream::queue_job(ids[i]);
+    end
+    do begin
+      @(posedge clk);
+      buffers[0] = dma::buffer_of(0, first);
+      buffers[1] = dma::buffer_of(0, second);
+    end while (buffers[0] < 0 || buffers[1] < 0);
+    while (dma_active[buffers[0]]) begin
+      @(posedge clk);
+    end
+    first_done = dma_done_cycle[buffers[0]];
+    while (cycle < first_done + release_after) begin
+      @(posedge clk);
+    end
+    dma::release_page(0, second);
+    stream::wait_verdicts(20000);
+
+    for (int i = 0; i < 3; i++) begin
+      times[i] = jobs[slot(ids[i])].verdict_cycle;
+    end
+    if (times[1] < times[0]) begin
+      longint swap;
+      swap = times[0];
+      times[0] = times[1];
+      times[1] = swap;
+    end
+    gap = times[1] - times[0];
+    offset = times[2] - times[0];
+    beats_apart = dma_done_cycle[buffers[1]] - first_done;
+    $display("bank contention: last beats %0d cycles apart, answers %0d apart, second fill ends %0d cycles after the first answer",
+             beats_apart, gap, offset);
+  endtask
+
+  // Lookups and a fill on one bank. After reset the slots fill in order and
+  // the top page takes slot 0. Two single pages take slots 1 and 2, a pair
+  // in slots 3 and 4 sits in two banks and gives the timing without
+  // contention, a single page takes slot 5, and each later pair shares a
+  // bank. The second page of a pair is released a little later from round
+  // to round, which moves its row writes against the two woken lookups.
+  static task automatic test_bank_contention();
+    longint pages [15];
+    longint used [$];
+    longint gap;
+    longint offset;
+    longint base_gap;
+    longint base_offset;
+    longint beats_apart;
+    longint requests;
+    int     lookups_won;
+    int     fills_won;
+    int     longest;
+    string  held_banks;
+    string  won_banks;
+
+    bench::start_bench(300000.0, 1);
+    bench::power_on_reset();
+    for (int i = 0; i < 15; i++) begin
+      pages[i] = tests::other_page(0, 128, used);
+      used.push_back(pages[i]);
+      bench::add_tree_blocks(pages[i], 3);
+    end
+    dma_pick = PICK_RANDOM;
+    dma_delay_min = 0;
+    dma_delay_max = 20;
+    bench::bring_up(2, 128 * 128);
+
+    void'(bench::queue_tree_block(pages[0]));
+    void'(bench::queue_tree_block(pages[1]));
+    stream::wait_verdicts(20000);
+
+    tests::contention_round(pages[2], pages[3], 0, base_gap, base_offset, beats_apart);
+    if (base_gap != 1) begin
+      fail($sformatf("two woken lookups with no fill in their bank were answered %0d cycles apart", base_gap));
+    end
+
+    void'(bench::queue_tree_block(pages[4]));
+    stream::wait_verdicts(20000);
+
+    // In A0 the fill wins, each woken lookup waits a cycle and the answers
+    // come two cycles apart. In B0 the lookups win and the fill waits, but
+    // two lookups can hold it for two requests at most.
+    lookups_won = 0;
+    fills_won = 0;
+    longest = 0;
+    held_banks = "";
+    won_banks = "";
+    for (int bank = 3; bank < 8; bank++) begin
+      longint held;
+      // Without contention the second fill ends one fill after the first,
+      // or as long after it as its last beat came, whichever is later.
+      tests::contention_round(pages[2 * bank - 1], pages[2 * bank], int'(base_offset) + bank - 5, gap, offset, beats_apart);
+      held = offset - (beats_apart > base_offset ? beats_apart : base_offset);
+      $display("bank contention: bank %0d, second fill held %0d cycles", bank, held);
+      if (gap == 1 && held >= 1 && held <= 3) begin
+        lookups_won++;
+        longest = held > longest ? int'(held) : longest;
+        held_banks = $sformatf("%0s %0d(%0d)", held_banks, bank, held);
+      end else if (gap == 2 && held <= 0) begin
+        fills_won++;
+        won_banks = $sformatf("%0s %0d", won_banks, bank);
+      end else if (!(gap == 1 && held == 0)) begin
+        fail($sformatf("bank %0d: woken lookups %0d cycles apart and the fill held %0d cycles", bank, gap, held));
+      end
+    end
+    if (lookups_won > 0 && fills_won > 0) begin
+      fail("the fill won some banks and the lookups others");
+    end
+    if (lookups_won + fills_won < 2) begin
+      fail($sformatf("lookups met the fill in their bank on %0d banks", lookups_won + fills_won));
+    end
+    $display("bank contention: lookups won against the fill on %0d banks, held cycles by bank:%0s, longest hold %0d",
+             lookups_won, held_banks, longest);
+    $display("bank contention: the fill won against the lookups on %0d banks:%0s", fills_won, won_banks);
+
+    // Every page again with whole blocks, so a row that a held fill wrote
+    // wrong fails. The sixteen pages fill the sixteen slots, so none of
+    // them may be requested again.
+    requests = page_requests;
+    for (int i = 0; i < 15; i++) begin
+      void'(bench::queue_tree_block(pages[i]));
+    end
+    stream::wait_verdicts(60000);
+    if (page_requests != requests) begin
+      fail($sformatf("%0d pages requested again with all sixteen in the cache", page_requests - requests));
+    end
+    bench::check_counters(0, 0);
   endtask
 
   static task automatic run_test(string name);
@@ -1085,6 +1359,7 @@ class tests;
       "config": tests::test_config();
       "backpressure": tests::test_backpressure();
       "races": tests::test_races();
+      "bank_contention": tests::test_bank_contention();
       default: begin
         bench::start_bench(1000.0, 1);
         fail({"unknown test ", name});

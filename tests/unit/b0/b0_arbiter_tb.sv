@@ -46,46 +46,68 @@ module b0_arbiter_tb;
     expect_lookup = lookup_request && !(expect_fill && lookup_bank == fill_bank);
   end
 
-  // Inputs change on the falling edge, so the outputs are compared just
-  // before the rising edge that the model and the counters share.
+  // expected outputs for the cycle after each edge
+  logic             want_fill = 1'b0;
+  logic             want_lookup = 1'b0;
+  logic [BANKS-1:0] want_enable = '0;
+  logic [BANKS-1:0] want_write = '0;
+  logic [2:0]       want_fill_bank;
+  logic [2:0]       want_lookup_bank;
+  logic [7:0]       want_fill_row;
+  logic [7:0]       want_lookup_row;
+  int               want_lost;
+  bit               checking = 1'b0;
+
+  // Requests change on the falling edge and are sampled on the rising one,
+  // where the model takes the same decision as the arbiter and keeps it for
+  // the cycle that follows.
   always @(posedge clk) begin
-    logic [BANKS-1:0] want_enable;
-    logic [BANKS-1:0] want_write;
-
     cycle++;
-    want_enable = '0;
-    want_write = '0;
-    if (expect_fill) begin
-      want_enable[fill_bank] = 1'b1;
-      want_write[fill_bank] = 1'b1;
+    want_fill <= !rst && expect_fill;
+    want_lookup <= !rst && expect_lookup;
+    want_enable <= '0;
+    want_write <= '0;
+    if (!rst && expect_fill) begin
+      want_enable[fill_bank] <= 1'b1;
+      want_write[fill_bank] <= 1'b1;
     end
-    if (expect_lookup) begin
-      want_enable[lookup_bank] = 1'b1;
+    if (!rst && expect_lookup) begin
+      want_enable[lookup_bank] <= 1'b1;
     end
-
-    if (!rst) begin
-      if (fill_grant !== expect_fill) begin
-        fail($sformatf("fill_grant %b, expected %b at bank %0d after %0d lost", fill_grant, expect_fill, fill_bank, lost[fill_bank]));
-      end
-      if (lookup_grant !== expect_lookup) begin
-        fail($sformatf("lookup_grant %b, expected %b at bank %0d", lookup_grant, expect_lookup, lookup_bank));
-      end
-      if (bank_enable !== want_enable || bank_write !== want_write) begin
-        fail($sformatf("banks enabled %b writing %b, expected %b and %b", bank_enable, bank_write, want_enable, want_write));
-      end
-      if (expect_fill && bank_address[fill_bank] !== fill_row) begin
-        fail($sformatf("bank %0d address %h, expected fill row %h", fill_bank, bank_address[fill_bank], fill_row));
-      end
-      if (expect_lookup && bank_address[lookup_bank] !== lookup_row) begin
-        fail($sformatf("bank %0d address %h, expected lookup row %h", lookup_bank, bank_address[lookup_bank], lookup_row));
-      end
-    end
+    want_fill_bank <= fill_bank;
+    want_lookup_bank <= lookup_bank;
+    want_fill_row <= fill_row;
+    want_lookup_row <= lookup_row;
+    want_lost <= lost[fill_bank];
+    checking <= !rst;
 
     for (int k = 0; k < BANKS; k++) begin
       if (rst || !(fill_request && fill_bank == k) || expect_fill) begin
         lost[k] <= 0;
       end else begin
         lost[k] <= lost[k] + 1;
+      end
+    end
+  end
+
+  // Every output comes from a flop, so the falling edge sees them settled
+  // whatever the requests for the next cycle are.
+  always @(negedge clk) begin
+    if (checking) begin
+      if (fill_grant !== want_fill) begin
+        fail($sformatf("fill_grant %b, expected %b at bank %0d after %0d lost", fill_grant, want_fill, want_fill_bank, want_lost));
+      end
+      if (lookup_grant !== want_lookup) begin
+        fail($sformatf("lookup_grant %b, expected %b at bank %0d", lookup_grant, want_lookup, want_lookup_bank));
+      end
+      if (bank_enable !== want_enable || bank_write !== want_write) begin
+        fail($sformatf("banks enabled %b writing %b, expected %b and %b", bank_enable, bank_write, want_enable, want_write));
+      end
+      if (want_fill && bank_address[want_fill_bank] !== want_fill_row) begin
+        fail($sformatf("bank %0d address %h, expected fill row %h", want_fill_bank, bank_address[want_fill_bank], want_fill_row));
+      end
+      if (want_lookup && bank_address[want_lookup_bank] !== want_lookup_row) begin
+        fail($sformatf("bank %0d address %h, expected lookup row %h", want_lookup_bank, bank_address[want_lookup_bank], want_lookup_row));
       end
     end
   end
@@ -112,18 +134,17 @@ module b0_arbiter_tb;
     fill_row = 8'(row);
   endtask
 
-  // Hold a fill against a lookup on every cycle and return the cycle of
-  // its grant, counted from 1.
+  // Ask for a fill against a lookup at one bank in every cycle and return
+  // the request, counted from 1, whose grant came back in the next cycle.
   task automatic contend(int bank, int cycles, output int granted_in);
     granted_in = 0;
     for (int n = 1; n <= cycles; n++) begin
       request_lookup(bank, $urandom_range(255));
       request_fill(bank, $urandom_range(255));
-      #0.3;
+      step();
       if (granted_in == 0 && fill_grant) begin
         granted_in = n;
       end
-      step();
     end
   endtask
 
@@ -133,24 +154,36 @@ module b0_arbiter_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       request_lookup(bank, 8'h10 + bank);
       request_fill(bank, 8'h80 + bank);
-      #0.3;
+      step();
       if (fill_grant || !lookup_grant) begin
         fail($sformatf("bank %0d: a fresh fill took the bank from a lookup", bank));
       end
       if (bank_write[bank] || bank_address[bank] != 8'h10 + bank) begin
         fail($sformatf("bank %0d: the lookup's read did not reach the bank", bank));
       end
-      step();
       idle();
 
       // without a lookup at its bank the fill goes at once
       request_lookup((bank + 1) % BANKS, 8'h20);
       request_fill(bank, 8'h90);
-      #0.3;
+      step();
       if (!fill_grant || !lookup_grant) begin
         fail($sformatf("bank %0d: a fill and a lookup at different banks were not both granted", bank));
       end
+      idle();
+
+      // the grants belong to the cycle after the request, never to the request's own
+      request_lookup(bank, 8'h30);
+      #0.3;
+      if (lookup_grant || bank_enable != '0) begin
+        fail($sformatf("bank %0d: granted in the cycle of the request", bank));
+      end
       step();
+      lookup_request = 1'b0;
+      #0.3;
+      if (!lookup_grant || !bank_enable[bank]) begin
+        fail($sformatf("bank %0d: grant dropped when the request fell", bank));
+      end
       idle();
     end
   endtask
@@ -200,6 +233,9 @@ module b0_arbiter_tb;
       contend(bank, 2, granted_in);
       lookup_request = 1'b0;
       step();
+      if (!fill_grant) begin
+        fail($sformatf("bank %0d: fill without a lookup not granted", bank));
+      end
       contend(bank, 4, granted_in);
       if (granted_in != 4) begin
         fail($sformatf("bank %0d: fill after a free cycle granted in cycle %0d, expected 4", bank, granted_in));
@@ -245,17 +281,16 @@ module b0_arbiter_tb;
       contend(bank, 3, granted_in);
       request_lookup(other, 8'h33);
       request_fill(other, 8'h44);
-      #0.3;
+      step();
       if (fill_grant) begin
         fail($sformatf("bank %0d: fill granted by the age of bank %0d", other, bank));
       end
-      step();
       idle();
     end
   endtask
 
-  // Requests are held until granted, as the fill engine and the bank stage
-  // hold theirs, and the model checks every cycle.
+  // A requester that lost asks again in the next cycle, as the fill engine
+  // and the cache's access stage do, and the model checks every cycle.
   task automatic test_random();
     int fill_lost;
     int lookup_lost;
@@ -280,7 +315,7 @@ module b0_arbiter_tb;
         end
       end
 
-      #0.3;
+      step();
       fill_lost = fill_request && !fill_grant ? fill_lost + 1 : 0;
       lookup_lost = lookup_request && !lookup_grant ? lookup_lost + 1 : 0;
       if (fill_lost > 3) begin
@@ -289,7 +324,6 @@ module b0_arbiter_tb;
       if (lookup_lost > 1) begin
         fail($sformatf("lookup lost %0d cycles in a row", lookup_lost));
       end
-      step();
     end
     idle();
   endtask

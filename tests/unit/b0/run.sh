@@ -7,7 +7,7 @@ build=${UNIT_BUILD:-build/unit_b0}
 tests=${*:-"priority fourth reset banks random"}
 
 mkdir -p "$build"
-verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module b0_arbiter_tb -Mdir "$build/obj" -o b0_arbiter_tb \
   "$rtl/htv_pkg.sv" "$rtl/htv_bank_arbiter.sv" tests/unit/b0/b0_arbiter_tb.sv > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; exit 1; }

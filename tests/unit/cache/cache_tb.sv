@@ -95,7 +95,7 @@ module cache_tb;
   logic [REQUESTERS-1:0]                      release_waiters;
   logic                                       victim_found;
   logic [SLOT_BITS-1:0]                       victim_slot;
-  logic                                       fill_write;
+  logic                                       fill_request;
   logic [ENTRY_BITS-1:0]                      fill_row;
   logic [DIGEST_BITS-1:0]                     fill_data;
   logic                                       fill_grant;
@@ -146,7 +146,7 @@ module cache_tb;
     .fill_index          (fill_index),
     .victim_found        (victim_found),
     .victim_slot         (victim_slot),
-    .fill_write          (fill_write),
+    .fill_request        (fill_request),
     .fill_slot           (fill_slot),
     .fill_row            (fill_row),
     .fill_data           (fill_data),
@@ -255,7 +255,7 @@ module cache_tb;
     .fill_read_buffer (fill_read_buffer),
     .fill_read_row    (fill_read_row),
     .fill_read_data   (fill_read_data),
-    .fill_write       (fill_write),
+    .fill_request     (fill_request),
     .fill_row         (fill_row),
     .fill_data        (fill_data),
     .fill_grant       (fill_grant),
@@ -1378,7 +1378,7 @@ module cache_tb;
 
   always @(negedge clk) begin
     deny_fill <= deny_enabled && $urandom_range(99) < 40;
-    if (fill_write && !fill_grant) begin
+    if (u_fill_engine.fill_write && !fill_grant) begin
       denied_writes++;
     end
   end
@@ -1393,6 +1393,104 @@ module cache_tb;
       fail("no fill write was held");
     end
     $display("fill writes held: %0d", denied_writes);
+  endtask
+
+  // Fill requests refused in a row at each bank, and the grants that came
+  // after three refusals while a lookup asked for the same bank. The stall
+  // test refuses fills at random, so the limits hold only where asked for.
+  bit check_refusals = 1'b0;
+  int fill_refused [BANKS];
+  int longest_refusal = 0;
+  longint aged_grants [BANKS];
+  longint met_fill = 0;
+  int lookup_refused = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int k = 0; k < BANKS; k++) begin
+        if (u_page_cache.u_bank_arbiter.fill_want[k] && u_page_cache.u_bank_arbiter.lookup_want[k]) begin
+          met_fill++;
+        end
+        if (u_page_cache.u_bank_arbiter.fill_want[k] && !u_page_cache.u_bank_arbiter.fill_win[k]) begin
+          fill_refused[k]++;
+          if (fill_refused[k] > longest_refusal) begin
+            longest_refusal = fill_refused[k];
+          end
+        end else begin
+          if (u_page_cache.u_bank_arbiter.fill_win[k] && fill_refused[k] == 3 && u_page_cache.u_bank_arbiter.lookup_want[k]) begin
+            aged_grants[k]++;
+          end
+          fill_refused[k] = 0;
+        end
+        if (u_page_cache.u_bank_arbiter.lookup_want[k] && !u_page_cache.u_bank_arbiter.lookup_win[k]) begin
+          lookup_refused++;
+        end else if (u_page_cache.u_bank_arbiter.lookup_want[k]) begin
+          lookup_refused = 0;
+        end
+      end
+      if (check_refusals && longest_refusal > 3) begin
+        fail($sformatf("a fill was refused %0d requests in a row", longest_refusal));
+      end
+      if (check_refusals && lookup_refused > 1) begin
+        fail("a lookup was refused twice in a row");
+      end
+    end
+  end
+
+  // Four lanes read one page in a loop while a page for the other slot of
+  // its bank is filled. Each lane asks again as soon as it has its answer,
+  // so their lookups come in bursts of four on one bank.
+  bit hammer = 1'b0;
+
+  task automatic hammer_lane(input int lane, input int index);
+    logic [1:0] status;
+    logic [255:0] digest;
+    while (hammer) begin
+      int entry;
+      entry = int'($urandom_range(127));
+      lookup(lane, 0, index, entry, status, digest);
+      if (status != LOOKUP_HIT || digest != entry_digest(0, index, entry)) begin
+        fail($sformatf("lane %0d: lookup of page 0/%0d entry %0d answered %0d", lane, index, entry, status));
+      end
+    end
+  endtask
+
+  task automatic test_contend();
+    check_refusals = 1'b1;
+    configure(2, 128);
+
+    // the top page and page 0 take slots 0 and 1, page 1 takes slot 2
+    expect_block(0, 5, 1'b1);
+    expect_block(0, 128 + 5, 1'b1);
+    wait_idle();
+
+    hammer = 1'b1;
+    for (int lane = 1; lane < 5; lane++) begin
+      automatic int own_lane = lane;
+      lanes_running++;
+      fork
+        begin
+          hammer_lane(own_lane, 1);
+          lanes_running--;
+        end
+      join_none
+    end
+
+    // page 2 fills slot 3, in the same bank as page 1
+    expect_block(0, 2 * 128 + 7, 1'b1);
+    hammer = 1'b0;
+    wait_lanes();
+    for (int entry = 0; entry < 128; entry++) begin
+      expect_block(0, 2 * 128 + entry, 1'b1);
+    end
+    wait_idle();
+
+    $display("fill met lookups in %0d bank-cycles, longest run of refusals %0d, grants after three refusals against a lookup by bank: %0d %0d %0d %0d %0d %0d %0d %0d",
+             met_fill, longest_refusal, aged_grants[0], aged_grants[1], aged_grants[2], aged_grants[3],
+             aged_grants[4], aged_grants[5], aged_grants[6], aged_grants[7]);
+    if (met_fill == 0) begin
+      fail("no lookup met the fill in its bank");
+    end
   endtask
 
   initial begin
@@ -1424,6 +1522,7 @@ module cache_tb;
       "reset": test_reset();
       "stress": test_stress();
       "stall": test_stall();
+      "contend": test_contend();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_counters(test_name);
