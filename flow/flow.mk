@@ -69,6 +69,21 @@ views:
 	cp $(HTV_RESULTS)/6_final.spef $(HTV_VIEWS)/linnet_htv.spef
 	cp $(HTV_TOP)/constraints/linnet_htv_func.sdc $(HTV_TOP)/constraints/linnet_htv_shift.sdc $(HTV_VIEWS)/
 
+# Views against their database: pins, outline, model ports and arcs against the port budgets.
+# A database kept under another variant is given with HTV_VIEWS_DB.
+HTV_VIEWS_DB ?= $(HTV_RESULTS)/6_final.odb
+HTV_VIEWS_SPEF ?= $(basename $(HTV_VIEWS_DB)).spef
+HTV_VIEWS_CHECK ?= $(HTV_TOP)/build/check_views/$(HTV_VARIANT)
+.PHONY: check-views
+check-views:
+	rm -f $(HTV_VIEWS_CHECK)/database_*.txt
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/check_views.tcl RUN_LOG_NAME_STEM=check_views_slow CORNERS=slow \
+	  HTV_VIEWS_DB=$(abspath $(HTV_VIEWS_DB)) HTV_VIEWS_SPEF=$(abspath $(HTV_VIEWS_SPEF)) HTV_VIEWS_CHECK=$(HTV_VIEWS_CHECK)
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/check_views.tcl RUN_LOG_NAME_STEM=check_views_fast CORNERS=fast \
+	  HTV_VIEWS_DB=$(abspath $(HTV_VIEWS_DB)) HTV_VIEWS_SPEF=$(abspath $(HTV_VIEWS_SPEF)) HTV_VIEWS_CHECK=$(HTV_VIEWS_CHECK)
+	python3 $(HTV_TOP)/scripts/check_views.py --views $(HTV_VIEWS) --database $(HTV_VIEWS_CHECK) \
+	  --sdc $(HTV_TOP)/constraints/linnet_htv_func.sdc
+
 # layout picture of the routed block for the README
 HTV_PICTURE_ODB ?= $(HTV_RESULTS)/6_final.odb
 picture:
