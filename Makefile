@@ -7,7 +7,7 @@ SIM_MODELS := $(wildcard model/sram/*.sv) $(wildcard model/cells/*.sv)
 JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all lint function ci model signoff slvt lanes5 xcheck clean final-slvt signoff-a0 signoff-b0 scan-shift b0-views
+.PHONY: all lint function ci model signoff slvt lanes5 xcheck clean final-slvt signoff-a0 signoff-b0 scan-shift b0-views b0-check-views
 
 all: lint
 
@@ -40,7 +40,7 @@ slvt:
 # sign-off runs of both revisions. Every step runs even when an earlier one fails, and the target
 # fails if any did.
 FINAL := $(BUILD)/orfs/results/asap7/linnet_htv/base
-SIGNOFF_STEPS := ci lanes5 xcheck finish views check-final final-slvt scan-shift b0-eco b0-views signoff-a0 signoff-b0
+SIGNOFF_STEPS := ci lanes5 xcheck finish views check-views check-final final-slvt scan-shift b0-eco b0-views b0-check-views signoff-a0 signoff-b0
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -54,6 +54,9 @@ final-slvt:
 
 b0-views:
 	$(MAKE) views HTV_VARIANT=b0
+
+b0-check-views:
+	$(MAKE) check-views HTV_VARIANT=b0
 
 signoff-a0:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/linnet_htv
