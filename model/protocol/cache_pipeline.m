@@ -7,12 +7,16 @@ const
   PAGES: 3;
   ROWS: 2;
 
+  -- bank number that stands for no request
+  NO_BANK: (SLOTS + 1) / 2;
+
   -- arbiter revision: false is A0 (fill first), true is B0 (lookup first unless aged)
   B0: false;
 
-  -- The block lets a fill win after it has waited four cycles. Two requesters
-  -- cannot hold a bank that long, so the model lets it win after one lost
-  -- cycle, which exercises the same stall and the same counter reset.
+  -- The block grants a fill after three lost requests. Each lost request
+  -- needs one more lane asking for the bank in the next cycle, so the model
+  -- grants after one, which three lanes reach. It exercises the same stall
+  -- and counter reset.
   AGE_LIMIT: 1;
 
   -- Each fix can be switched off to show the failure it prevents.
@@ -31,6 +35,21 @@ const
   -- ends, and a state that only repeats itself and is not quiet is a deadlock.
   LOOKUP_BUDGET: 0;
 
+  -- The fill writes the new tag in READ_HIGH, the cycle after its choice, and
+  -- first asks for the bank in READ_LOW. With this off it skips READ_HIGH and
+  -- asks a cycle sooner than the RTL does.
+  READ_HIGH_CYCLE: true;
+
+  -- With this set the fill also asks for the bank in a granted write cycle.
+  -- The RTL never does, and the setting only serves to show the fill grant
+  -- checks failing.
+  ASK_AFTER_GRANT: false;
+
+  -- With this set a run fails unless an aged B0 fill takes the bank from a
+  -- lookup. Two lanes never get there, because one of them always waits on
+  -- the page under fill.
+  COVER_AGED_GRANT: false;
+
 type
   LaneId: scalarset(LANES);
   BufId: scalarset(ENTRIES);
@@ -40,6 +59,7 @@ type
   RowData: 0..PAGES;
   RowIndex: 0..ROWS - 1;
   BankIndex: 0..(SLOTS - 1) / 2;
+  BankChoice: 0..NO_BANK;
   Age: 0..AGE_LIMIT;
   PinCount: 0..LANES;
   QueueIndex: 0..LANES - 1;
@@ -48,7 +68,7 @@ type
 
   LaneState: enum {LaneIdle, LaneQueued, LaneTag, LaneRead, LaneWaiting};
   EntryState: enum {EntryFree, EntryFetching, EntryVerified, EntryFilling, EntryRejected};
-  FillState: enum {FillIdle, FillWriting};
+  FillState: enum {FillIdle, FillReadHigh, FillReadLow, FillWrite};
   EventKind: enum {EventNone, EventVerify, EventReject, EventDrain};
 
   Lane: record
@@ -71,17 +91,27 @@ type
     waiters: array[LaneId] of boolean;
   end;
 
+  -- written records the rows this fill has had written, for the grant checks
   Fill: record
     state: FillState;
     entry: BufId;
     slot: SlotIndex;
     row: RowIndex;
+    written: array[RowIndex] of boolean;
   end;
 
   Stage: record
     valid: boolean;
     lane: LaneId;
     slot: SlotIndex;
+  end;
+
+  -- arbiter flops, set from the requests of the cycle before
+  Arbiter: record
+    lookup_grant: boolean;
+    fill_grant: boolean;
+    fill_slot: SlotIndex;
+    fill_row: RowIndex;
   end;
 
   Broadcast: record
@@ -96,7 +126,9 @@ var
   queue: array[QueueIndex] of LaneId;
   queue_count: QueueCount;
   tag_stage: Stage;
-  read_stage: Stage;
+  bank_stage: Stage;
+  access_stage: Stage;
+  arbiter: Arbiter;
   slots: array[SlotIndex] of Slot;
   entries: array[BufId] of Entry;
   fill_queue: array[0..ENTRIES - 1] of BufId;
@@ -132,45 +164,56 @@ begin
   return (forall l: LaneId do lanes[l].state = LaneIdle end)
        & (forall b: BufId do entries[b].state = EntryFree end)
        & fill.state = FillIdle
+       & !arbiter.lookup_grant
+       & !arbiter.fill_grant
        & !broadcast.valid
        & (LOOKUP_BUDGET = 0 | lookups_left = 0);
 end;
 
--- arbitration and tag compare of the current cycle, shared by guard and body
+-- stalls, requests and tag compare of the current cycle, shared by guard and body
 
-function FillGrant(): boolean;
+function AccessStall(): boolean;
 begin
-  if fill.state != FillWriting then
-    return false;
-  end;
-  if !read_stage.valid | Bank(fill.slot) != Bank(read_stage.slot) then
-    return true;
-  end;
-  return !B0 | age[Bank(fill.slot)] = AGE_LIMIT;
+  return access_stage.valid & !arbiter.lookup_grant;
 end;
 
-function ReadGrant(): boolean;
+function FillMoves(): boolean;
 begin
-  if !read_stage.valid then
-    return false;
-  end;
-  if fill.state != FillWriting | Bank(fill.slot) != Bank(read_stage.slot) then
-    return true;
-  end;
-  return !FillGrant();
+  return fill.state = FillWrite & (arbiter.fill_grant | !FIX_FILL_STALL);
 end;
 
 function Completing(): boolean;
 begin
-  return fill.state = FillWriting & fill.row = ROWS - 1 & (FillGrant() | !FIX_FILL_STALL);
+  return FillMoves() & fill.row = ROWS - 1;
+end;
+
+-- bank that each requester asks for in this cycle, or none
+function LookupRequest(): BankChoice;
+begin
+  if AccessStall() then
+    return Bank(access_stage.slot);
+  end;
+  if bank_stage.valid then
+    return Bank(bank_stage.slot);
+  end;
+  return NO_BANK;
+end;
+
+function FillRequest(): BankChoice;
+begin
+  if fill.state = FillReadLow
+     | (fill.state = FillWrite & FIX_FILL_STALL & (!arbiter.fill_grant | ASK_AFTER_GRANT)) then
+    return Bank(fill.slot);
+  end;
+  return NO_BANK;
 end;
 
 function TagMoves(): boolean;
 begin
-  return tag_stage.valid & (!read_stage.valid | ReadGrant());
+  return tag_stage.valid & !AccessStall();
 end;
 
--- slot that the tag stage sends to the bank read this cycle, or SLOTS
+-- slot that the tag stage sends to the bank stage this cycle, or SLOTS
 function TagHitSlot(): VictimChoice;
 var p: PageId;
 begin
@@ -190,7 +233,10 @@ end;
 function Candidate(v: SlotIndex): boolean;
 begin
   return slots[v].pins = 0
-       & (!FIX_HIT_GUARD | ((!read_stage.valid | read_stage.slot != v) & TagHitSlot() != v));
+       & (!FIX_HIT_GUARD
+          | ((!bank_stage.valid | bank_stage.slot != v)
+             & (!access_stage.valid | access_stage.slot != v)
+             & TagHitSlot() != v));
 end;
 
 function Choosing(): boolean;
@@ -231,8 +277,13 @@ begin
   queue_count := 0;
   undefine tag_stage;
   tag_stage.valid := false;
-  undefine read_stage;
-  read_stage.valid := false;
+  undefine bank_stage;
+  bank_stage.valid := false;
+  undefine access_stage;
+  access_stage.valid := false;
+  undefine arbiter;
+  arbiter.lookup_grant := false;
+  arbiter.fill_grant := false;
   for s: SlotIndex do
     undefine slots[s].page;
     slots[s].valid := false;
@@ -274,8 +325,11 @@ rule "clock"
   & (!Choosing() -> victim = SLOTS)
 ==>
 var
-  fill_grant: boolean;
-  read_grant: boolean;
+  access_stall: boolean;
+  lookup_bank: BankChoice;
+  fill_bank: BankChoice;
+  lookup_win: boolean;
+  fill_win: boolean;
   completing: boolean;
   complete_entry: BufId;
   complete_slot: SlotIndex;
@@ -298,7 +352,9 @@ var
   next_slots: array[SlotIndex] of Slot;
   next_entries: array[BufId] of Entry;
   next_tag: Stage;
-  next_read: Stage;
+  next_bank: Stage;
+  next_access: Stage;
+  next_arbiter: Arbiter;
   next_fill: Fill;
   next_broadcast: Broadcast;
   retry: boolean;
@@ -308,37 +364,73 @@ begin
   next_slots := slots;
   next_entries := entries;
   next_tag := tag_stage;
-  next_read := read_stage;
+  next_bank := bank_stage;
+  next_access := access_stage;
   next_fill := fill;
   undefine next_broadcast;
   next_broadcast.valid := false;
   retry := false;
-
-  -- bank arbiter
-  fill_grant := FillGrant();
-  read_grant := ReadGrant();
+  access_stall := AccessStall();
   choosing := Choosing();
-  if fill.state = FillWriting then
-    if fill_grant then
-      age[Bank(fill.slot)] := 0;
-    else
-      assert age[Bank(fill.slot)] < AGE_LIMIT "aged fill lost the bank";
-      age[Bank(fill.slot)] := age[Bank(fill.slot)] + 1;
+
+  -- requests for the next cycle
+  lookup_bank := LookupRequest();
+  fill_bank := FillRequest();
+
+  -- bank arbiter choice, registered
+  fill_win := fill_bank != NO_BANK;
+  if fill_win & fill_bank = lookup_bank & B0 then
+    fill_win := age[fill_bank] = AGE_LIMIT;
+  end;
+  lookup_win := lookup_bank != NO_BANK & !(fill_win & fill_bank = lookup_bank);
+  if fill_bank != NO_BANK & !fill_win then
+    assert age[fill_bank] < AGE_LIMIT "aged fill lost the bank";
+  end;
+
+  undefine next_arbiter;
+  next_arbiter.lookup_grant := lookup_win;
+  next_arbiter.fill_grant := fill_win;
+  if fill_win then
+    next_arbiter.fill_slot := fill.slot;
+    next_arbiter.fill_row := fill.row;
+  end;
+
+  -- age counters, B0 only
+  if B0 then
+    for k: BankIndex do
+      if fill_bank = k & !fill_win then
+        age[k] := age[k] + 1;
+      else
+        age[k] := 0;
+      end;
     end;
   end;
 
-  -- fill row write
-  completing := false;
-  if fill.state = FillWriting & (fill_grant | !FIX_FILL_STALL) then
-    if fill_grant then
-      next_slots[fill.slot].rows[fill.row] := entries[fill.entry].page;
+  -- fill row write from the arbiter flops
+  if arbiter.fill_grant then
+    if fill.state != FillIdle & fill.slot = arbiter.fill_slot then
+      assert !fill.written[arbiter.fill_row] "fill granted twice for one row";
     end;
+    assert fill.state = FillWrite & fill.slot = arbiter.fill_slot & fill.row = arbiter.fill_row
+      "fill written outside its write cycle";
+    next_slots[arbiter.fill_slot].rows[arbiter.fill_row] := entries[fill.entry].page;
+    next_fill.written[fill.row] := true;
+  end;
+
+  -- fill engine
+  completing := false;
+  if fill.state = FillReadHigh then
+    next_fill.state := FillReadLow;
+  elsif fill.state = FillReadLow then
+    next_fill.state := FillWrite;
+  elsif FillMoves() then
     if fill.row = ROWS - 1 then
       completing := true;
       complete_entry := fill.entry;
       complete_slot := fill.slot;
     else
       next_fill.row := fill.row + 1;
+      next_fill.state := FillReadLow;
     end;
   end;
 
@@ -348,10 +440,10 @@ begin
     reject_entry := event_entry;
   end;
 
-  -- bank read and hit answer
-  if read_grant then
-    l := read_stage.lane;
-    s := read_stage.slot;
+  -- access stage read and hit answer
+  if access_stage.valid & arbiter.lookup_grant then
+    l := access_stage.lane;
+    s := access_stage.slot;
     assert slots[s].rows[lanes[l].row] = lanes[l].page
       "lane read a digest of another or partly written page";
     if lanes[l].woken then
@@ -360,15 +452,20 @@ begin
     end;
     undefine next_lanes[l];
     next_lanes[l].state := LaneIdle;
-    undefine next_read;
-    next_read.valid := false;
+  end;
+
+  -- bank stage into the access stage
+  if !access_stall then
+    next_access := bank_stage;
+    undefine next_bank;
+    next_bank.valid := false;
   end;
 
   -- tag compare
   tag_moves := false;
   tag_hit_slot := SLOTS;
   join := false;
-  if tag_stage.valid & (!read_stage.valid | read_grant) then
+  if TagMoves() then
     tag_moves := true;
     l := tag_stage.lane;
     p := lanes[l].page;
@@ -381,9 +478,9 @@ begin
     end;
     tag_hit_slot := TagHitSlot();
     if tag_hit_slot != SLOTS then
-      next_read.valid := true;
-      next_read.lane := l;
-      next_read.slot := tag_hit_slot;
+      next_bank.valid := true;
+      next_bank.lane := l;
+      next_bank.slot := tag_hit_slot;
       next_lanes[l].state := LaneRead;
     else
       assert !lanes[l].woken "woken lane missed the cache";
@@ -501,10 +598,17 @@ begin
 
   -- victim choice for the next fill
   if choosing then
-    next_fill.state := FillWriting;
+    if READ_HIGH_CYCLE then
+      next_fill.state := FillReadHigh;
+    else
+      next_fill.state := FillReadLow;
+    end;
     next_fill.entry := fill_queue[0];
     next_fill.slot := victim;
     next_fill.row := 0;
+    for r: RowIndex do
+      next_fill.written[r] := false;
+    end;
     next_entries[fill_queue[0]].state := EntryFilling;
     if FIX_VICTIM_INVALID then
       next_slots[victim].valid := false;
@@ -551,7 +655,9 @@ begin
   slots := next_slots;
   entries := next_entries;
   tag_stage := next_tag;
-  read_stage := next_read;
+  bank_stage := next_bank;
+  access_stage := next_access;
+  arbiter := next_arbiter;
   fill := next_fill;
   broadcast := next_broadcast;
   queue := next_queue;
@@ -570,12 +676,15 @@ end;
 
 invariant "cached page fully written"
   forall s: SlotIndex do
-    (slots[s].valid & !(fill.state = FillWriting & fill.slot = s))
+    (slots[s].valid & !(fill.state != FillIdle & fill.slot = s))
       -> forall r: RowIndex do slots[s].rows[r] = slots[s].page end
   end;
 
 invariant "slot under fill is invalid"
-  fill.state = FillWriting & FIX_VICTIM_INVALID -> !slots[fill.slot].valid;
+  fill.state != FillIdle & FIX_VICTIM_INVALID -> !slots[fill.slot].valid;
 
 invariant "pin count equals woken lanes"
   forall s: SlotIndex do slots[s].pins = PinHolders(s) end;
+
+cover "aged fill took the bank from a lookup"
+  !COVER_AGED_GRANT | (B0 & arbiter.fill_grant & access_stage.valid & !arbiter.lookup_grant);

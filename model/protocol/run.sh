@@ -33,6 +33,7 @@ check() {
   local status=$? seconds=$((SECONDS - start))
   local counts=$(grep -E "^\s+[0-9]+ states, [0-9]+ rules fired" "$build/$name.log" | tail -1 | sed -E 's/^\s+//; s/ in [0-9]+s\.//')
   local found=$(grep -A 2 "error trace for the error" "$build/$name.log" | sed -n 3p | sed -E 's/^\s+//')
+  [ -z "$found" ] && found=$(grep -m 1 -E '^\s+cover ".*" not hit' "$build/$name.log" | sed -E 's/^\s+//')
   [ $status -eq 124 ] && found="timeout"
 
   local verdict
@@ -42,7 +43,7 @@ check() {
     [ $status -ne 0 ] && [ $status -ne 124 ] && grep -qF "$expect" <<< "$found" && verdict=ok || verdict=FAIL
   fi
   [ $verdict = ok ] || failed=1
-  printf '%-4s %-24s %-9s %6ds  %s\n' "$verdict" "$name" "$model" "$seconds" "${counts:-no count}"
+  printf '%-4s %-30s %-16s %6ds  %s\n' "$verdict" "$name" "$model" "$seconds" "${counts:-no count}"
   [ -n "$found" ] && printf '     %s\n' "$found"
 }
 
@@ -75,8 +76,11 @@ check duplicate_landing tracker_messages "Assertion failed" "$budget DUPLICATES=
 # pipeline model with every fix, A0 and B0
 check pipeline_a0 cache_pipeline pass "SLOTS=3"
 check pipeline_b0 cache_pipeline pass "SLOTS=3 B0=true"
+check pipeline_a0_three_lanes cache_pipeline pass "LANES=3"
+check pipeline_b0_three_lanes cache_pipeline pass "LANES=3 B0=true COVER_AGED_GRANT=true"
 check pipeline_a0_drain cache_pipeline pass "LOOKUP_BUDGET=4"
 check pipeline_b0_drain cache_pipeline pass "LOOKUP_BUDGET=4 B0=true"
+check pipeline_b0_three_lanes_drain cache_pipeline pass "LANES=3 LOOKUP_BUDGET=4 B0=true COVER_AGED_GRANT=true"
 check pipeline_refetch cache_pipeline pass "LOOKUP_BUDGET=4 REJECT_REFETCH=true"
 
 # pipeline model, each fix removed
@@ -84,10 +88,19 @@ check dr3_pipeline cache_pipeline "Assertion failed" "FIX_VICTIM_INVALID=false"
 check dr4_pipeline cache_pipeline "Assertion failed" "FIX_RELEASE_HIT=false"
 check case2_fill_stall cache_pipeline "invariant" "B0=true FIX_FILL_STALL=false"
 check case2_fill_stall_a0 cache_pipeline pass "FIX_FILL_STALL=false"
-check hit_guard cache_pipeline "Assertion failed" "FIX_HIT_GUARD=false"
-check hit_guard_b0 cache_pipeline pass "B0=true FIX_HIT_GUARD=false"
+check hit_guard cache_pipeline "Assertion failed" "FIX_HIT_GUARD=false READ_HIGH_CYCLE=false"
+check hit_guard_read_high cache_pipeline pass "FIX_HIT_GUARD=false"
+check hit_guard_b0 cache_pipeline pass "B0=true FIX_HIT_GUARD=false READ_HIGH_CYCLE=false"
 check reject_fail cache_pipeline "Assertion failed" "FIX_REJECT_FAIL=false"
 check one_broadcast cache_pipeline deadlock "LOOKUP_BUDGET=4 FIX_ONE_BROADCAST=false"
+
+# pipeline model, grant checks on a faulty fill and an unreached cover.
+# One thread keeps the search breadth-first, so the shortest trace and its
+# message come first.
+check fill_ask_after_grant cache_pipeline "fill granted twice for one row" "ASK_AFTER_GRANT=true" --threads 1
+check fill_ask_after_last_row cache_pipeline "fill written outside its write cycle" \
+  "ROWS=1 ASK_AFTER_GRANT=true" --threads 1
+check aged_grant_two_lanes cache_pipeline "not hit" "LOOKUP_BUDGET=4 B0=true COVER_AGED_GRANT=true"
 
 [ $failed -eq 0 ] && echo "model checks passed" || echo "model checks FAILED"
 exit $failed
