@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The miss tracker, the page cache and the fill engine share state that several requesters read and write at once, so we model-checked their protocol before writing the RTL. Two Murphi models sit in ``model/protocol``. The message model (``tracker_messages.m``) follows a block from the stream to the verdict port as messages between units, with the tracker, the page DMA, the tree lanes, the fill and the ring's enable. The pipeline model (``cache_pipeline.m``) follows the cache side cycle by cycle: lookup queue, tag compare, bank arbiter, fill row writes, pin counts, victim choice and the release broadcast, with only the stalls and bypasses listed below. ``make model`` runs both with Rumur. It is not part of CI.
+The miss tracker, the page cache and the fill engine share state that several requesters read and write at once, so we model-checked their protocol before writing the RTL. The pipeline model has since been brought up to the bank arbiter as changed after the RTL freeze, which registers its choice a cycle ahead. Two Murphi models sit in ``model/protocol``. The message model (``tracker_messages.m``) follows a block from the stream to the verdict port as messages between units, with the tracker, the page DMA, the tree lanes, the fill and the ring's enable. The pipeline model (``cache_pipeline.m``) follows the cache side cycle by cycle: lookup queue, tag compare, bank and access stages, bank arbiter, fill row writes, pin counts, victim choice and the release broadcast, with only the stalls and bypasses listed below. ``make model`` runs both with Rumur. It is not part of CI.
 
 Rules for the RTL
 -----------------
@@ -17,7 +17,7 @@ These rules are binding for the tracker, cache, fill engine and distributor. Mos
 #. The wake bus carries one broadcast a cycle. A reject that falls in the cycle of a release is held for one cycle, and lookups that match the held entry in the meantime still join its list.
 #. A slot's pin count rises for every requester woken with pass and for every child entry that waits on it or is allocated under it, and falls when that requester's repeated lookup, or the child's tree lane, reads the digest. A woken lane's repeated lookup and a tree lane's parent lookup always hit.
 #. The victim is the least recently used slot that is not pinned and has no bank read pending. The lookup whose tag compare hits a slot in the choosing cycle, and a child allocated under it in that cycle, count as pending. The victim's valid bit clears in the cycle it is chosen.
-#. The fill engine advances only on a grant from the bank arbiter. Without a grant the row write, the buffer read behind it, the tag update and the release all hold. A0 always grants, so B0 changes only the arbiter.
+#. The fill engine asks for the bank in the cycle before each row write and writes the row only when the registered fill grant is high in its write cycle. Without the grant it asks again, and the row write, the buffer read behind it, the tag update and the release all hold. A0 grants every fill request, so B0 changes only the arbiter.
 #. A block truncated by an early ``tlast`` keeps its lane and its tag until its lookup or its wait is answered. Only then does the lane send its fail verdict and free itself.
 #. While the engine is disabled, a first beat is taken without a lane and failed at once with a verdict for its tag. Its later beats are dropped.
 #. ``tracker_idle`` is 1 only when every entry is free, which includes every rejected entry having received all 256 beats of its request. The core is quiescent when it is disabled and the tracker, lanes, tags, verdict queue, broadcast and fill engine are all idle.
@@ -68,7 +68,9 @@ The pipeline model
 
 One rule firing is one clock cycle. Its inputs are at most one new lookup, at most one tracker event (a page verified, rejected, or a rejected page drained) and the victim, which may be any slot that the rules allow. Everything is computed from the registered state and written at the end of the cycle, as in the RTL.
 
-In each cycle the bank arbiter grants the fill's row write and the pending bank read, or only one of them when both need the same bank. A0 grants the fill, and B0 grants the read unless the fill has lost once before. A granted read answers its lookup with the row it reads. The tag stage compares the head lookup with the tag table and the tracker entries and moves to the bank read when that stage is free or being granted, which is the only lookup stall. A hit goes to the read, a match with an entry joins its list, and a miss allocates a free entry or goes back to the tail of the queue. The two bypasses are the hit on an entry whose last row is written in that cycle and the fail for an entry rejected in that cycle. The fill writes one row per grant, and its last write sets the tag, samples the waiters into the broadcast, raises the pin count and frees the entry. The broadcast reaches the lanes in the next cycle, and woken lanes queue their repeated lookups.
+The bank arbiter decides a cycle ahead. It takes the banks that the lookup side and the fill ask for in one cycle and registers its choice, so both grants come from flops and are valid in the cycle of the access. When both ask for the same bank, A0 grants the fill, and B0 grants the lookup unless the fill has already lost once. The tag stage compares the head lookup with the tag table and the tracker entries. A hit moves on to the bank stage, which asks for its bank, and then to the access stage, where the row is read if the lookup grant is high. A read that lost asks again from the access stage and holds the bank and tag stages behind it. This is the only lookup stall. The read answers its lookup and releases a woken lane's pin. A match with an entry joins its list, and a miss allocates a free entry or goes back to the tail of the queue. The two bypasses are the hit on an entry whose last row is written in that cycle and the fail for an entry rejected in that cycle.
+
+The fill follows the fill engine's phases. In READ_HIGH, the cycle after its choice, the fill writes the tag and asks for nothing. READ_LOW asks for the bank, and in the WRITE cycle after it the row is written if the fill grant is high. A write that lost stays in WRITE and asks again. A granted write goes back to READ_LOW for the next row. On the last row it sets the tag, samples the waiters into the broadcast, raises the pin count and frees the entry instead. The row is written at the slot and row held in the arbiter's flops, not from the fill's own state, so a grant that reaches the fill in the wrong cycle fails a check. The broadcast reaches the lanes in the next cycle, and woken lanes queue their repeated lookups.
 
 .. list-table:: Sizes of the pipeline model
    :header-rows: 1
@@ -78,7 +80,7 @@ In each cycle the bank arbiter grants the fill's row write and the pending bank 
      - model
    * - requesters
      - 7
-     - 2
+     - 2, and 3 in the three-lane runs
    * - tracker entries
      - 6
      - 2
@@ -91,11 +93,11 @@ In each cycle the bank arbiter grants the fill's row write and the pending bank 
    * - pages
      - any
      - 3
-   * - lost grants before a B0 fill wins
-     - 3 (granted in its fourth cycle of waiting)
+   * - lost requests before a B0 fill wins
+     - 3 (granted on its fourth request)
      - 1
 
-The block lets a B0 fill win in the fourth cycle that it waits, after three lost grants. Two requesters cannot keep a bank busy that long, so the model lets the fill win after one lost cycle. This exercises the same stall and the same counter reset.
+The block grants a B0 fill on its fourth request, after three lost ones. Each lost request needs one more lane that asks for the same bank in the next cycle, and while a page is filled at least one lane waits on it. Two lanes therefore never bring a fill that has lost once up against a lookup again. The model grants the fill after one lost request, which three lanes can reach, and this exercises the same stall and the same counter reset. The three-lane B0 runs carry a cover that fails them unless an aged fill takes the bank from a lookup. A trial outside ``make model`` with four lanes, five lookups and the fill granted after two lost requests was stopped unfinished after about five minutes with 2 threads, so two and three lost requests are left to the arbiter and cache unit benches (Linnet-HTV verification, section Unit benches).
 
 Properties
 ----------
@@ -118,6 +120,9 @@ Properties
    * - ownership
      - a slot under fill is invalid, and its rows are written only by that fill
      - pipeline
+   * - ownership
+     - a fill row is written only in the fill's write cycle, at the slot and row that the fill asked for, and only once
+     - pipeline
    * - data
      - a lane reads a digest only from a fully written slot of its own page, verified under its own configuration
      - both
@@ -139,6 +144,9 @@ Properties
    * - order
      - one verdict per block, for a busy tag
      - message
+   * - order
+     - an aged B0 fill is never refused the bank, and in the three-lane runs one takes it from a lookup
+     - pipeline
    * - deadlock
      - in a bounded run every state with no move left is quiet (no lane, tag, entry, request or fill busy)
      - both
@@ -148,7 +156,7 @@ A page with any row that did not come from its own request never matches. This s
 Results
 -------
 
-.. list-table:: ``make model`` with 8 threads
+.. list-table:: ``make model`` with 2 threads
    :header-rows: 1
 
    * - run
@@ -160,59 +168,76 @@ Results
      - unbounded stream and ring
      - 6,462,276
      - 37,192,156
-     - 46
+     - 184
    * - ``messages_drain``
      - 3 blocks, 2 enables, deadlock check
      - 7,058,138
      - 39,802,277
-     - 51
+     - 216
    * - ``messages_returns``
      - 2 blocks, 1 enable, a duplicated and a stray beat
      - 4,772,644
      - 32,387,960
-     - 38
+     - 166
    * - ``messages_resets``
      - 3 blocks, 2 enables, stream fragments, one core reset
      - 15,301,972
      - 95,301,548
-     - 125
+     - 515
    * - ``messages_deep``
      - three levels, 3 blocks, 2 enables
      - 17,799,686
      - 101,286,317
-     - 129
+     - 545
    * - ``messages_deep_unbounded``
      - three levels, unbounded stream and ring
      - 13,743,929
      - 79,489,694
-     - 100
+     - 410
    * - ``pipeline_a0``
      - A0, 3 slots in two banks
-     - 119,005
-     - 976,270
-     - 3
+     - 219,985
+     - 1,647,490
+     - 18
    * - ``pipeline_b0``
      - B0, 3 slots in two banks
-     - 118,861
-     - 984,622
-     - 3
+     - 219,985
+     - 1,647,490
+     - 18
+   * - ``pipeline_a0_three_lanes``
+     - A0, 3 lanes
+     - 641,170
+     - 7,722,915
+     - 71
+   * - ``pipeline_b0_three_lanes``
+     - B0, 3 lanes, aged grant covered
+     - 639,586
+     - 7,719,747
+     - 71
    * - ``pipeline_a0_drain``
      - A0, 4 lookups, deadlock check
-     - 52,329
-     - 381,548
-     - 1
+     - 88,761
+     - 603,452
+     - 6
    * - ``pipeline_b0_drain``
      - B0, 4 lookups, deadlock check
-     - 52,137
-     - 382,940
-     - 1
+     - 88,761
+     - 603,452
+     - 6
+   * - ``pipeline_b0_three_lanes_drain``
+     - B0, 3 lanes, 4 lookups, deadlock check, aged grant covered
+     - 348,141
+     - 3,634,217
+     - 38
    * - ``pipeline_refetch``
      - A0, 4 lookups, refetch in the reject cycle
-     - 52,485
-     - 383,108
-     - 1
+     - 88,917
+     - 605,012
+     - 6
 
-Every run passes. The times were taken on a shared 15-core machine. The whole of ``make model``, with the runs below that must fail, takes about nine minutes. Each run that must fail stops at its first error within about ten seconds. Its state count varies between runs, because the checker works in parallel.
+The runs in the table all pass. The figures come from one run of ``make model`` with ``THREADS=2`` on a shared 15-core machine, which took about 43 minutes, most of it in the message runs. Three of those took longer than five minutes with 2 threads. The message model has not changed since the previous ``make model`` with the default 8 threads, in which the same six runs reached the same states in 38 to 129 seconds. Each run that must fail stopped with its expected error within 30 seconds. Its state count varies between runs, because the checker works in parallel.
+
+In the three-lane B0 runs the cover of the aged grant is hit 864 times, and 336 times with four lookups. In the two-lane run that carries the cover (``aged_grant_two_lanes``, with four lookups) no lookup ever loses to an aged fill, and the two-lane A0 and B0 runs reach the same number of states.
 
 Review findings and hazards
 ---------------------------
@@ -279,8 +304,8 @@ Every fix has a constant in its model. Setting it to ``false`` must make the run
      - ``truncated_block_stale_wake``
    * - hit in the victim-choice cycle
      - ``FIX_HIT_GUARD``
-     - ``hit_guard``
-     - under A0 the slot hit in the tag stage is chosen in the same cycle, the first row write wins the bank, and the stalled read returns a row of the new page
+     - ``hit_guard``, with ``READ_HIGH_CYCLE`` off
+     - under A0, with a fill that asks right after its choice, the slot hit in the tag stage is chosen in the same cycle, the fill's first request wins the bank while the read asks from the bank stage, and the read returns row 0 of the new page
      - ``hit_during_victim_choice``
    * - lookup in the reject cycle
      - ``FIX_REJECT_FAIL``
@@ -300,7 +325,9 @@ Every fix has a constant in its model. Setting it to ``false`` must make the run
 
 The five further mode-change and pipeline cases of the design review are all confirmed by the models, and each stated fix closes its hazard. Disabling in mid-traffic deadlocks exactly as described. The fill stall matters only for B0, because an A0 fill never loses the bank, and with ``FIX_FILL_STALL`` off A0 still passes (run ``case2_fill_stall_a0``). A lookup of a draining rejected entry waits forever. Clearing entries with beats outstanding lets those beats land in new pages. A truncated block that gives up its lane leaves its requester id on a waiting list, and the next block on that lane receives the stale wake.
 
-The last four rows were found by the models. The hit guard was not in the plan. The plan clears the victim's valid bit when it is chosen, which protects lookups that compare later, but not one that has already hit and waits for the bank behind the fill. B0 is safe from it by priority (run ``hit_guard_b0`` passes without the guard), but A0 is not. The reject-cycle bypass and the single broadcast follow from the wake interface, which has one pass bit. The duplicated beat is a limit rather than a fault. The beat counter cannot tell a duplicate from a real beat, so the page fails, and the real last beat can later land in the next page of that buffer, which fails as well. No wrong page passes, and the engine recovers. The integration rule should therefore ask the page DMA to return every beat of a request exactly once.
+The last four rows were found by the models. The hit guard was not in the plan. The plan clears the victim's valid bit when it is chosen, which protects lookups that compare later, but not one that has already hit and waits for the bank behind the fill. With the fill engine as built, READ_HIGH puts the fill's first request a cycle after the read's, so the read always gets its bank first. Switching the guard off alone therefore gives no counterexample (run ``hit_guard_read_high`` passes). We keep the guard, because rule 9 also needs it for a child allocated under the victim in the choosing cycle, which this model does not have, and because the margin is only one cycle of the fill engine. With ``READ_HIGH_CYCLE`` off the model asks a cycle sooner, and A0 then fails without the guard. B0 is safe from it by priority (run ``hit_guard_b0`` passes with the early request). The reject-cycle bypass and the single broadcast follow from the wake interface, which has one pass bit. The duplicated beat is a limit rather than a fault. The beat counter cannot tell a duplicate from a real beat, so the page fails, and the real last beat can later land in the next page of that buffer, which fails as well. No wrong page passes, and the engine recovers. The integration rule should therefore ask the page DMA to return every beat of a request exactly once.
+
+Three more runs show that the grant checks and the cover can fail. With ``ASK_AFTER_GRANT`` set the fill also asks in a granted write cycle, which the RTL's ``!fill_grant`` term rules out. The extra grant then arrives in the next row's READ_LOW and gives "fill granted twice for one row" (run ``fill_ask_after_grant``). With one row a page it arrives after the fill has finished and gives "fill written outside its write cycle" (run ``fill_ask_after_last_row``). The cover of the aged grant is not hit with two lanes (run ``aged_grant_two_lanes``).
 
 Decisions
 ---------
@@ -314,18 +341,20 @@ We had to decide the following while writing the models. Each decision is either
 * The ring's view of the core and the core's view of the ring change after arbitrary delays, which covers every synchronizer latency. A ring disable needs the ring to have seen the core enabled.
 * A core reset clears the stream source and the page DMA with the core, because they share ``rst_n``.
 * In the pipeline model the wake reaches the lanes one cycle after the sample. The RTL registers it over more stages, which changes nothing while a woken requester stays in its waiting state until the wake arrives.
-* A B0 fill wins after one lost grant in the model, four in the block.
+* A B0 fill wins after one lost request in the model, three in the block.
 
 What the models leave out
 -------------------------
 
-The models do not hash. The lane FIFOs, hashing time, verdict latency, the verdict queue's priority of hits and the order of verdicts are left out, and so are the block-count check, counters, ring frames and test modes. Resets are instantaneous, so their minimum length is not checked here. The pipeline model has no tree lanes or DMA. Its tracker is reduced to events, so walks, cascades and buffers are covered by the message model only. Its requesters are two data lanes, and a tree lane's parent lookup, which is pinned, behaves like a woken lane's. It has no child entries either, so the part of rule 9 that counts a child allocated in the choosing cycle rests on the same argument as the hit, and no run checks it. The fill's two-cycle buffer read is not modelled. A fill that writes every cycle is the harder case for the hit guard.
+The models do not hash. The lane FIFOs, hashing time, verdict latency, the verdict queue's priority of hits and the order of verdicts are left out, and so are the block-count check, counters, ring frames and test modes. Resets are instantaneous, so their minimum length is not checked here.
+
+The pipeline model has no tree lanes or DMA. Its tracker is reduced to events, so walks, cascades and buffers are covered by the message model only. Its requesters are two or three data lanes, and a tree lane's parent lookup, which is pinned, behaves like a woken lane's. It has no child entries either, so the part of rule 9 that counts a child allocated in the choosing cycle rests on the same argument as the hit, and no run checks it. The bank and access stages carry only reads. In the RTL they also carry answers that need no read and never ask for a bank. The match stage is folded into the tag compare. The arbiter's flops hold only the fill's slot and row, and a lookup read takes its slot from the access stage, so only the fill's registered address is checked against its requester. ``cfg_clear`` and reset during a fill are not modelled, so the ``!cfg_clear`` term of the fill request is not checked here.
 
 The deadlock check covers bounded runs only. Starvation under endless traffic is not checked, for example a lookup that keeps retrying while other misses take every free entry.
 
 Running the models
 ------------------
 
-``make model`` calls ``model/protocol/run.sh``, which needs the Debian package ``rumur`` and ``gcc``. Each run copies a model into ``$BUILD`` (``/var/cache/linnet_htv/model`` by default), sets its constants, generates the checker and compiles it with ``-O2 -mcx16``. ``THREADS`` sets the checker threads (8 by default). A run name as argument runs only that run. The script prints one line per run with its states, rules fired and seconds, and the error for runs that must fail. It exits with 1 if any run passes or fails against its expectation. Every run must finish within five minutes, and a model that grows past that is cut down here first.
+``make model`` calls ``model/protocol/run.sh``, which needs the Debian package ``rumur`` and ``gcc``. Each run copies a model into ``$BUILD`` (``build/model`` by default), sets its constants, generates the checker and compiles it with ``-O2 -mcx16``. ``THREADS`` sets the checker threads (8 by default). A run name as argument runs only that run. The script prints one line per run with its states, rules fired and seconds, and the error for runs that must fail. For a run that must fail, the expected error can also be a cover that was not hit. Two runs pass ``--threads 1``, so that the search stays breadth-first and the shortest trace, with the expected message, is found first. The script exits with 1 if any run passes or fails against its expectation, and it stops a run after ten minutes and counts it as failed. With the default 8 threads every run must finish within five minutes, and a model that grows past that is cut down here first.
 
 Scenarios in ``tests/cases/protocol`` use one event per line. ``stream first tag=T block=B`` sends a first beat (``tlast`` makes it the only beat) and ``stream rest tag=T`` the other 255 beats with ``tlast`` on the last. ``return page=L/I beats=A-B`` returns those beats of the request for level ``L``, index ``I``, and ``corrupt`` spoils the data. ``expect`` lines state what must follow. ``ring`` lines are ring accesses. Lines with ``cycle`` are for the cache unit testbench and count from the first event of the scenario. Each file ends with what goes wrong without the fix.
