@@ -130,3 +130,28 @@ A further reading of the plan found five more cases. The plan was fixed for each
      - critical
      - The truncated block keeps its lane and tag until its lookup or wait is answered, then fails and frees the lane.
      - bench run framing and the message model, pass
+
+Changes after the RTL freeze
+----------------------------
+
+The B0 trials on the A0 tree database showed that the A0 structure could not take the B0 arbiter, so the arbiter's choice was registered a cycle ahead (commit dd3ea01). The change was reviewed in the same way by a reader who had not written it, with cycle tables from the RTL and simulations of their own. That review found SR-7, fixed in commit b0395ee, and worked the other cases without a fault: lookup and fill on one bank in every phase of a row write, reads that lose and retry, the B0 rule on more than one bank, ``cfg_clear`` and ``rst`` in each phase of a fill, and the paths from the arbiter's requests, of which none reaches an output without a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-6
+     - The B0 ECO trial on the A0 tree database missed setup by 388 ps at SS. The A0 fill grant was a buffered copy of the fill request, and the fill engine's stall logic hung on it. The B0 grant depends on the lookup's bank and the age counters and arrived about 400 ps after the clock, and the A0 logic behind it, which the ECO may not change, took about 900 ps more.
+     - critical
+     - The arbiter chooses a cycle ahead from the requests for the next cycle. Its choice, both grants and the bank controls leave flops, the fill engine asks in the cycle before each row write, and the page cache has an access stage for reads.
+     - B0 trial on the new tree database (runs/b0-trial.rst), the arbiter and cache unit benches, the bench on A0 and B0 RTL, and the pipeline model
+   * - SR-7
+     - With the access stage a WAIT answer reaches its lane four cycles after the join, or five behind a read that lost its bank, but the wake still left three cycles after the release. A lane that joined one cycle before the last row write or the reject saw its wake with its WAIT, ignored it and never woke.
+     - critical
+     - The wake leaves five cycles after the release or the reject.
+     - cache unit bench run last_write, which failed in every seed before the fix and passes now. The join behind a read that lost its bank was shown only in the review's own simulation, not in a committed test
