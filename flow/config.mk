@@ -75,9 +75,11 @@ export POST_GLOBAL_PLACE_TCL = $(HTV_FLOW)/place_screen.tcl
 export POST_DETAIL_PLACE_TCL = $(HTV_FLOW)/place_repair.tcl
 export HTV_PLACE_TNS_PERCENT = 10
 
-# Slew and load repair aims 20% under the Liberty limits, because the extracted wires of the routed
-# layout load the long nets more than the placement and global route estimates.
-export SLEW_MARGIN = 20
+# Slew and load repair aims under the Liberty limits, because the extracted wires of the routed
+# layout load the long nets more than the placement and global route estimates. Slews take 25%,
+# because a net across banks 1 and 2 of run keep-route went from 237 ps on the estimate to 327 ps
+# extracted (runs/route-fixes.rst).
+export SLEW_MARGIN = 25
 export CAP_MARGIN = 20
 
 # clock tree
@@ -102,6 +104,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(HTV_FLOW)/global_route.tcl
 # About 60 edges at the inner corner and over bank 2 stay overflowed after every extra iteration
 # (runs/base-route.rst). The detailed router takes them from there.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# timing ECO on the routed database, in the detailed router's session (flow/route_eco.tcl)
+export POST_DETAIL_ROUTE_TCL = $(HTV_FLOW)/route_eco.tcl
+export HTV_ROUTE_ECO_SETUP_MARGIN = 5
+export HTV_ROUTE_ECO_HOLD_MARGIN = 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(HTV_FLOW)/final_report.tcl

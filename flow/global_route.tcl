@@ -6,6 +6,15 @@ set_global_routing_layer_adjustment M2-M5 0.25
 # blockages there, so it takes a smaller derate than the layers below.
 set_global_routing_layer_adjustment M6-M7 0.11
 
+# Wire capacitance of M6 and M7 for the stage's estimate
+# The platform's table gives M6 0.176 and M7 0.147 fF/um. A fit of the extracted capacitance of run
+# keep-route to each net's routed length by layer gives 0.19 to 0.20 on M6 and about 0.17 on M7,
+# while the lower layers lie within about 10% of the table, mostly below it. That bias used half of
+# the slew margin on long M6 nets, and one of them left the repair at 237 ps and extracted at
+# 327 ps. The resistance stays as the platform has it.
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.196
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.167
+
 # The router drops one non-default rule of a clock net for every 15 further iterations while any
 # overflow is left, which took over 40 minutes on the 60 edges at the inner corner. The rules
 # (double spacing on the tree's upper nets) are taken off at the start instead.

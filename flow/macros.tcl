@@ -83,3 +83,19 @@ foreach left {0 2} {
   set x2 [lindex $columns [expr {$left + 1}]]
   create_blockage -region [list $x1 $margin $x2 $field_top] -max_density $::env(HTV_CHANNEL_DENSITY)
 }
+
+# Routing keep-out beside the corner bank
+# The last bank's back edge stands 1.1 from the notch, and both block M1 to M4, so the slit between
+# them holds no rows and no pins. The global router still dropped via stacks into it, and its first
+# M3 track lies 29 nm from the bank edge, too close for the M2 pad of a via (18 nm spacing). The slit
+# is closed on those four layers down to one M2 pitch above the south leg's core edge, which keeps
+# it clear of the top supply rail there.
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set x1 [expr {round(([lindex $columns 3] + $bank_width) * $dbu)}]
+set y1 [expr {round(($notch_y - $margin + 0.036) * $dbu)}]
+set x2 [expr {round($notch_x * $dbu)}]
+set y2 [expr {round($field_top * $dbu)}]
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+}
