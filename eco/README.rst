@@ -3,7 +3,7 @@ B0 ECO
 
 B0 changes only the bank arbiter. A lookup read wins its bank, and a fill write that has lost the bank three cycles in a row takes it in the fourth. Each of the eight banks counts the lost cycles of its fill in a two-bit age counter, which clears when the fill is granted or stops asking for that bank. A fill therefore waits at most three cycles, and a lookup at most one. We read the specification's "waited four cycles" as four cycles of request, the last one granted, because a two-bit counter cannot hold a fourth lost cycle.
 
-The change is ``b0_bank_arbiter.patch``. It keeps the arbiter's ports, so no other module changes, and the fill engine already holds its row write, buffer read, tag update and release while the grant is low.
+The change is ``b0_bank_arbiter.patch``. The arbiter takes the requests for the next cycle and keeps its choice, both grants and the bank controls in flops, in A0 and B0 alike. The patch changes only the choice ahead of those flops and adds the age counters, so the ports, the A0 flops and everything outside the arbiter stay as they are.
 
 Building B0
 -----------
@@ -24,55 +24,63 @@ target             what it does
 Synthesis
 ---------
 
-The arbiter module has ``keep_hierarchy``, and ORFS reads the RTL with ``read_slang --keep-hierarchy``, so the arbiter stays a module of its own in both netlists. In A0 its grant is a buffered copy of the fill request, and it still drives four gates of the fill engine's stall logic. Without the boundary, synthesis would fold the grant into the request and remove that logic.
+The arbiter module has ``keep_hierarchy``, and ORFS reads the RTL with ``read_slang --keep-hierarchy``, so the arbiter stays a module of its own in both netlists. ``make b0-synth-check`` reads both netlists and stops unless each grant leaves an arbiter flop directly or through one inverter, every A0 arbiter flop has a B0 twin of the same name, B0 adds exactly 16 flops and all of them in the arbiter, and the arbiter grows by at most 400 cells. It writes its table to ``b0_synth_check.txt`` beside the B0 netlist.
 
 =================================== ====== ====== ======
 netlist                             A0     B0     change
 =================================== ====== ====== ======
-arbiter cells                       182    278    +96
-arbiter flops                       0      16     +16
-flops in the design                 12569  12585  +16
-top-level cells outside the arbiter 29973  30130  +157
+arbiter cells                       259    364    +105
+arbiter flops                       34     50     +16
+flops in the design                 12638  12654  +16
+top-level cells outside the arbiter 30178  30128  -50
 =================================== ====== ====== ======
 
-The figures are from ``make b0-synth-check`` on the RTL of commit 4aa9e0b, in which the SHA core and
-the lanes are modules of their own, so their cells are not counted at the top level.
+The figures are from ``make b0-synth-check`` on the RTL of commit b0395ee. The SHA core and the lanes are modules of their own, so their cells are not counted at the top level. In both netlists each grant is an inverter on the QN of its flop (``fill_grant$_SDFF_PP0_``, ``lookup_grant$_SDFF_PP0_``). Given the A0 netlist of run ``keep-route``, whose grant was combinational, the check stops with ``fill_grant does not leave a flop of the arbiter in A0 and B0``.
 
-ABC maps the rest of the design afresh when the arbiter changes, so thousands of cells outside it change type although their RTL is the same. The ECO therefore copies only the arbiter module into the A0 database and keeps the A0 mapping everywhere else.
+ABC maps the rest of the design afresh when the arbiter changes, so cells outside it change type although their RTL is the same. The ECO therefore copies only the arbiter module into the A0 database and keeps the A0 mapping everywhere else.
 
-Global placement removes buffers, and with them the arbiter's buffer on ``fill_grant``. In the placed A0 database the four grant pins of the stall gates (``_070502_``, ``_070557_``, ``_071659_``, ``_110669_`` in the current netlist) sit on ``fill_write``, so the ECO has to move them onto the new arbiter's grant.
+The floorplan marks the arbiter's request and grant nets dont_touch (``flow/arbiter_nets.tcl``): ``fill_request``, ``fill_grant``, ``u_page_cache.lookup_request``, ``u_page_cache.lookup_grant``, ``u_page_cache.lookup_bank[*]`` and ``u_page_cache.lookup_row[*]``, 15 nets in all. They keep their names and stay unbuffered through placement, the tree and repair, and the ECO finds them by name.
 
 The ECO on the A0 database
 --------------------------
 
-``b0_eco.tcl`` runs through ORFS in the variant ``b0`` with four threads. It starts from ``base/6_final.odb`` and writes ``b0/6_1_fill.odb``, and ``make b0-eco`` then runs the stock ``do-6_report`` and ``do-gds`` on it with the A0 settings.
+``b0_eco.tcl`` runs through ORFS in the variant ``b0`` with four threads. It starts from ``base/6_final.odb`` and writes ``b0/6_1_fill.odb``, and ``make b0-eco`` then runs the stock ``do-6_report`` and ``do-gds`` on it with the A0 settings. The start database, its SDC and its chain file can be set with ``B0_ECO_START``, ``B0_ECO_SDC`` and ``B0_ECO_CHAINS``. With ``HTV_ECO_STOP=place`` or ``global_route`` the script stops after that step, writes ``6_0_eco_place`` or ``6_0_eco_global_route`` as a database and a Verilog netlist, and the report and GDS are skipped.
 
-Every instance named ``u_page_cache.u_bank_arbiter/*`` is removed, the repair buffers of A0 included, and the arbiter's cells are copied from the linked B0 netlist under their own names. The port map comes from the arbiter instance in the two Verilog netlists, because the linked databases are flat. At each input we find the A0 driver by its name in the A0 netlist, and every new pin goes on the nearest net of that driver's buffer tree. At each output we take the loads of the A0 port net by name and move them, or the buffer branch that serves only them, onto the new driver. This is how the four stall gates leave ``fill_write``, where global placement put them, and come back on ``fill_grant``.
+The port map comes from the arbiter instance in the two Verilog netlists, because the linked databases are flat. The script first looks up the 15 hook nets by their A0 names and stops if one is missing, is not dont_touch, or is driven from the wrong side. The requests connect to their hook nets directly. For the clock, the reset and the fill bank and row, we take the A0 driver of the port net by its name, and every new pin goes on the nearest net of that driver's buffer tree. The grants keep their hook nets. The bank controls go to the SRAMs, so each SRAM pin is found by its A0 name and followed back through repair and hold buffers to the net that the A0 arbiter drives, and the new driver takes that net over. The script stops if one output reaches more than one such net.
 
-The 16 age flops are made as ``SDFHx1`` and join the nearest leaf net of the ``clk`` tree, at most four to a leaf. Their scan enable goes on the nearest net of the ``scan_en`` tree. A0 orders each chain by clock leaf, so the new flops go into a ``clk`` chain after a flop that shares a leaf with some of them, grouped by leaf and nearest first within a leaf. The link to the following flop is cut below any buffers that serve the scan path alone, so hold buffers stay in place. The chain file ``b0/linnet_htv.scan_chains`` is written in the A0 format.
+The 34 A0 flops of the arbiter (both grants, the bank choices and the rows) are registers of B0 too. They stay where they are, on their clock leaves and in their scan chains, and only their D pins and the loads on their QN nets change. The script stops if an A0 flop has no B0 twin. Where the A0 flow put a placement buffer between an old gate and a kept flop's D, the buffer stays and the new D net goes on its input, because removing it would remove an A0 cell outside the arbiter. Every other instance named ``u_page_cache.u_bank_arbiter/*`` is removed, the A0 repair buffers under that name included, and the B0 arbiter's other cells are copied from the linked B0 netlist under their own names.
 
-The new cells start at the mean place of their neighbours and are legalized with every A0 cell LOCKED. Fillers are removed first and put back after routing. Their names follow row and site, so away from the change they come back unchanged. B0 was mapped without places, so its drive strengths are those of synthesis. ``repair_design`` and ``repair_timing`` therefore run with every other net dont_touch, and so only new cells are sized and only nets that new cells touch are buffered. An A0 cell that the repair swaps to another threshold voltage keeps the swap, since its footprint and place stay. One that it sizes is set back. The changed nets are routed by an incremental global route, then the detailed router. In a new session the detailed router does not keep the other wires: a trial on the routed A0 database of run ``base-route`` ran its first pass over the whole block (10% in 4 minutes at 23 GB on four threads), so the ECO's detailed route takes about as long as the A0 route. If the router stops with DRT-1231 on an untouched net, that net's wires are removed and the route runs once more.
+The 16 age flops are made as ``SDFHx1`` and join the nearest leaf net of the ``clk`` tree, at most four to a leaf. Their scan enable goes on the nearest net of the ``scan_en`` tree. A0 orders each chain by clock leaf, so the new flops go into a ``clk`` chain after a flop that shares a leaf with some of them, grouped by leaf and nearest first within a leaf. The link to the following flop is cut below any buffers that serve the scan path alone, so hold buffers stay in place. The chain file ``b0/linnet_htv.scan_chains`` is written in the A0 format, and ``make scan-shift NETLIST=...`` finds it beside the B0 netlist.
 
-Trials on the A0 clock tree database
-------------------------------------
+The new cells start at the mean place of their neighbours and are legalized with every A0 cell LOCKED. Fillers are removed first and put back after routing. Their names follow row and site, so away from the change they come back unchanged. B0 was mapped without places, so its drive strengths are those of synthesis. ``repair_design`` and ``repair_timing`` therefore run with every other net dont_touch, and so only new cells and the kept flops are sized and only nets that new cells touch are buffered. The hook nets stay dont_touch, so the grants are never buffered. An A0 cell that the repair swaps to another threshold voltage keeps the swap, since its footprint and place stay. One that it sizes is set back. Clock wires are estimated on M5, as in the tree stage. The changed nets are routed by an incremental global route, then the detailed router. In a new session the detailed router does not keep the other wires: a trial on the routed A0 database of run ``base-route`` ran its first pass over the whole block (10% in 4 minutes at 23 GB on four threads), so the ECO's detailed route takes about as long as the A0 route. If the router stops with DRT-1231 on an untouched net, that net's wires are removed and the route runs once more.
 
-Before the routed A0 database existed we ran the script up to placement on ``base/4_cts.odb`` (``HTV_ECO_STOP=place``), and up to global routing on ``base/5_1_grt.odb``. Slacks are estimated from placement, at the slow corner for setup and the fast corner for hold. The cell counts are those of the frozen check on a run from a copy of ``4_cts.odb`` with fillers added, as a routed database has them.
+The script prints the cells added and moved as the frozen check counts them. That check pairs cells by name, so a new cell that takes the name of a removed A0 cell counts as moved. It reports the arbiter's timing before and after the change: setup at the slow corner into the arbiter's flops, from the grant flops and from all of its flops, and hold at the fast corner.
 
-================================== ========== ==========
-figure                             A0         B0 trial
-================================== ========== ==========
-worst setup slack                  -77 ps     -388 ps
-worst setup slack through arbiter  +67 ps     -388 ps
-worst hold slack                   -86 ps     -86 ps
-worst hold slack through arbiter   +27 ps     +21 ps
-cells added (signoff frozen)                  259
-cells moved (signoff frozen)                  85
-eco_cells                                     344
-================================== ========== ==========
+Trial on the A0 clock tree database
+-----------------------------------
 
-The moved cells are new cells that reuse an A0 arbiter name, so the frozen check pairs them with the old ones. Equivalence with the B0 netlist passed on the trial, and failed as expected on the unchanged A0 placement (16 age registers without a partner). The frozen check passed, with the arbiter's name as its only exception and the fillers left out.
+Before the routed A0 database exists, the script runs up to placement on a copy of ``base/4_cts.odb`` (``HTV_ECO_STOP=place``, with ``B0_ECO_START``, ``B0_ECO_SDC`` and ``B0_ECO_CHAINS`` set to the copy). Run ``b0-trial`` did so on the tree of the RTL of commit b0395ee. Slacks are estimated from placement, setup at the slow corner and hold at the fast one.
 
-The B0 grant does not meet timing on the A0 fill engine. In A0 ``fill_grant`` is the fill request, which leaves a flop through one inverter, and the fill engine's stall logic was mapped for that early arrival. The B0 grant depends on the lookup's bank and the age counters, so it arrives about 400 ps after the clock, and the A0 stall logic behind it still takes about 900 ps to ``u_pending_array.beat_count``. Before repair the trial read -689 ps, and repair of the new logic alone brought it to -388 ps. Unplaced, the B0 netlist has 187 ps of slack on this path. The ECO cannot close it within its 400 cells, because the long part is A0 logic outside the arbiter. A registered grant or an earlier age decision in the RTL would.
+========================================== ========= =========
+figure                                     A0        B0 trial
+========================================== ========= =========
+setup into the arbiter's flops             +444.1 ps +334.7 ps
+setup into the fill grant flop             +715.6 ps +435.8 ps
+setup into the lookup grant flop           +586.7 ps +499.1 ps
+setup of the fill grant path               +102.7 ps +53.6 ps
+setup from the lookup grant flop           +352.9 ps +334.7 ps
+setup from the bank control flops to banks +552.2 ps +479.7 ps
+hold through the arbiter                   -0.3 ps   +10.6 ps
+cells added (signoff frozen)                         240
+cells moved (signoff frozen)                         116
+eco_cells                                            356
+========================================== ========= =========
+
+The moved cells are new cells that take the name of a removed A0 cell, so the frozen check pairs them with the old ones. No A0 cell moved. The frozen check and equivalence with the B0 netlist passed on the trial, and the scan shift simulation of its netlist passed with the age flops in chain 10.
+
+The trials on the previous RTL missed setup by 388 ps, because the combinational B0 grant drove about 900 ps of A0 stall logic in the fill engine. With the registered arbiter that logic starts at the grant flop, and the fill grant path keeps 53.6 ps. That is half of A0's margin on the same path, because the new grant inverter is an INVx1 on a net that stays unbuffered and the repair sizes nothing without a violation. The ECO has no shift-mode hold repair, and the new chain hops hold 18.3 ps in the shift mode at the fast corner against the 20 ps margin that the A0 flow gives its own hops.
+
+A run to ``HTV_ECO_STOP=global_route`` on the same copy left guides on only 406 nets. The tree database has no global route, so the router took up the changed nets on an empty grid. Whether it takes up the A0 routes of a routed database in a new session has not been checked.
 
 Sign-off
 --------

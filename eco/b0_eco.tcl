@@ -13,6 +13,8 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+# clock wires as the tree stage estimated them (flow/pre_cts.tcl)
+set_wire_rc -clock -layer M5
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -181,10 +183,49 @@ dict for {port name} $b0_ports {
 }
 puts "Arbiter ports: [llength $inputs] input bits, [llength $outputs] output bits"
 
-# Source net of each input in the A0 database: the driver of the port's A0 net, followed back
-# through synthesis buffers that the flow has removed since
+# Hook nets. The floorplan marks the arbiter's request and grant nets dont_touch, so they keep
+# their A0 names and stay unbuffered through placement, the tree and repair.
+set hooks [dict create]
+foreach port [dict keys $a0_ports] {
+  if {![regexp {^(fill_request|fill_grant|lookup_request|lookup_grant|lookup_bank\[\d+\]|lookup_row\[\d+\])$} $port]} {
+    continue
+  }
+  set name [dict get $a0_ports $port]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "hook net $name of arbiter port $port is missing from the A0 database"
+  }
+  if {![$net isDoNotTouch]} {
+    error "hook net $name of arbiter port $port is not dont_touch, so the flow may have buffered it"
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    error "hook net $name of arbiter port $port has no driver"
+  }
+  if {([lsearch -exact $outputs $port] >= 0) != [is_arbiter [$driver getInst]]} {
+    error "hook net $name of arbiter port $port is driven by [[$driver getInst] getName]"
+  }
+  dict set hooks $port $net
+}
+if {[dict size $hooks] != 15} {
+  error "found [dict size $hooks] of the 15 hook nets: [dict keys $hooks]"
+}
+puts "Found the 15 hook nets of the arbiter"
+
+# A dont_touch net refuses any change of its pins, so the hooks are opened for the edit and kept
+# again before the repair.
+dict for {port net} $hooks {
+  $net setDoNotTouch 0
+}
+
+# Source net of each other input (clock, reset, fill bank and row): the driver of the port's A0
+# net, found by its name and followed back through synthesis buffers that the flow has removed
 set sources [dict create]
 foreach port $inputs {
+  if {[dict exists $hooks $port]} {
+    dict set sources $port [dict get $hooks $port]
+    continue
+  }
   set net [$a0_block findNet [dict get $a0_ports $port]]
   set source NULL
   while {$source eq "NULL"} {
@@ -209,50 +250,52 @@ foreach port $inputs {
   dict set sources $port $source
 }
 
-# Loads of each output in the A0 database. Global placement removed the arbiter's buffer on
-# fill_grant and put the fill engine's stall gates on the fill request, so each load is found
-# by its name in the A0 netlist and moved wherever it sits now.
+# Net of each output. The grants are hook nets. The bank controls go to the SRAMs, so each SRAM pin
+# is found by its A0 name and followed back through repair and hold buffers to the net that the
+# A0 arbiter drives. The new driver takes that net over.
 set old_cells {}
 foreach inst [$block getInsts] {
   if {[is_arbiter $inst]} {
     lappend old_cells $inst
   }
 }
-set attachments [dict create]
+set port_nets [dict create]
 foreach port $outputs {
-  set pins {}
-  set a0_loads [tree_loads [$a0_block findNet [dict get $a0_ports $port]]]
-  foreach load $a0_loads {
+  if {[dict exists $hooks $port]} {
+    dict set port_nets $port [dict get $hooks $port]
+    continue
+  }
+  set nets {}
+  foreach load [tree_loads [$a0_block findNet [dict get $a0_ports $port]]] {
     if {[string match $prefix* $load]} {
       continue
     }
     set iterm [find_iterm $block $load]
-    if {$iterm eq "NULL"} {
-      error "load $load of $port is missing in the A0 database"
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "load $load of arbiter port $port is missing from the A0 database"
     }
-    # move the whole buffer branch when it serves only this port
+    set net [$iterm getNet]
     while {1} {
-      set net [$iterm getNet]
       set driver [driver_of $net]
-      if {$driver eq "NULL" || [is_arbiter [$driver getInst]] || ![is_buffer [$driver getInst]]} {
+      if {$driver ne "NULL" && [is_arbiter [$driver getInst]]} {
         break
       }
-      set foreign 0
-      foreach other [tree_loads $net] {
-        if {[lsearch -exact $a0_loads $other] < 0 && ![string match $prefix* $other]} {
-          set foreign 1
-        }
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+        error "load $load of arbiter port $port is not driven by the A0 arbiter"
       }
-      if {$foreign} {
-        break
-      }
-      set iterm [buffer_input [$driver getInst]]
+      set net [[buffer_input [$driver getInst]] getNet]
     }
-    if {[lsearch -exact $pins $iterm] < 0} {
-      lappend pins $iterm
-    }
+    lappend nets $net
   }
-  dict set attachments $port $pins
+  set nets [lsort -unique $nets]
+  if {[llength $nets] != 1} {
+    error "arbiter port $port reaches [llength $nets] nets driven by the A0 arbiter"
+  }
+  dict set port_nets $port [lindex $nets 0]
+}
+set port_net_names [lmap net [dict values $port_nets] {$net getName}]
+if {[llength [lsort -unique $port_net_names]] != [llength $outputs]} {
+  error "two arbiter outputs share a net in the A0 database"
 }
 
 # Anchors for the placement of the new cells: where the A0 arbiter read its inputs, and where
@@ -273,19 +316,67 @@ foreach port $inputs {
 }
 foreach port $outputs {
   set points {}
-  foreach iterm [dict get $attachments $port] {
-    lappend points [location $iterm]
+  foreach iterm [[dict get $port_nets $port] getITerms] {
+    if {![is_arbiter [$iterm getInst]]} {
+      lappend points [location $iterm]
+    }
   }
-  if {[llength $points] > 0} {
-    dict set anchors $port $points
-  }
+  dict set anchors $port $points
 }
 
-# A0 timing through the arbiter, placement parasitics
+# The arbiter's A0 flops (grants, bank choices and rows) are B0 registers too. Each stays where it
+# is, on its clock leaf and in its scan chain, and only its D pin and the loads of its QN change.
+set kept [dict create]
+set removed {}
+foreach inst $old_cells {
+  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    lappend removed $inst
+    continue
+  }
+  set b0_inst [$b0_block findInst [$inst getName]]
+  if {$b0_inst eq "NULL" || ![regexp {^DFF} [[$b0_inst getMaster] getName]]} {
+    error "A0 arbiter flop [$inst getName] has no B0 twin, and its scan chain would break"
+  }
+  dict set kept [$inst getName] $inst
+}
+set old_cells $removed
+puts "Keeping [dict size $kept] flops of the A0 arbiter"
+
+# Timing of the arbiter's flops: at the slow corner the choice into them, and from them the
+# grants into the fill engine and page cache and the bank controls into the SRAMs, and at the
+# fast corner hold at both ends
+proc report_arbiter_timing {flop_count} {
+  global prefix
+  estimate_parasitics -placement
+  set arbiter_flops [get_cells -filter "ref_name =~ SDFH*" $prefix*]
+  if {[llength $arbiter_flops] != $flop_count} {
+    error "found [llength $arbiter_flops] arbiter flops in the timer, not $flop_count"
+  }
+  set data_pins [get_pins -of_objects $arbiter_flops -filter "lib_pin_name == D"]
+  set scan_pins [get_pins -of_objects $arbiter_flops -filter "lib_pin_name == SI"]
+  set grant_flops [get_cells $prefix*_grant\$*]
+  if {[llength $grant_flops] != 2} {
+    error "found [llength $grant_flops] grant flops in the arbiter, not 2"
+  }
+  report_checks -path_delay max -corner slow -to $data_pins -digits 1
+  report_checks -path_delay max -corner slow -to $data_pins -group_path_count 60 \
+    -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay max -corner slow -from $grant_flops -digits 1
+  report_checks -path_delay max -corner slow -from $grant_flops -group_path_count 20 \
+    -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay max -corner slow -from $arbiter_flops -digits 1
+  report_checks -path_delay min -corner fast -to $data_pins -digits 1
+  report_checks -path_delay min -corner fast -from $arbiter_flops -digits 1
+  report_checks -path_delay min -corner fast -through [get_cells $prefix*] -digits 1
+  report_checks -path_delay min -corner fast -to $scan_pins -digits 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# A0 timing, placement parasitics
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_checks -path_delay max -through [get_cells $prefix*] -digits 1
-report_checks -path_delay min -through [get_cells $prefix*] -digits 1
+puts "A0 arbiter timing"
+report_arbiter_timing [dict size $kept]
 
 # A0 arbiter out
 set old_box ""
@@ -306,27 +397,7 @@ foreach inst $old_cells {
 }
 puts "Removed [llength $old_cells] cells of the A0 arbiter"
 
-# One net for each output. A net that the A0 arbiter drove alone is kept, and the stall gates
-# move off fill_write onto a net of their own.
-set port_nets [dict create]
-foreach port $outputs {
-  set pins [dict get $attachments $port]
-  set nets [lsort -unique [lmap iterm $pins {$iterm getNet}]]
-  set net [lindex $nets 0]
-  if {[llength $nets] == 1 && [driver_of $net] eq "NULL"
-      && [llength [$net getITerms]] == [llength $pins] && [llength [$net getBTerms]] == 0} {
-    dict set port_nets $port $net
-    continue
-  }
-  set net [odb::dbNet_create $block "${prefix}[string map {\[ \\\[ \] \\\]} $port]"]
-  foreach iterm $pins {
-    dict set touched [[$iterm getNet] getName] 1
-    $iterm disconnect
-    $iterm connect $net
-    puts "Moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to the $port output"
-  }
-  dict set port_nets $port $net
-}
+# Nets left without pins
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -335,18 +406,98 @@ foreach name [dict keys $touched] {
   }
 }
 
-# B0 arbiter in. The A0 flow swaps every flop for its scan twin, so the B0 flops are made as
-# SDFH directly.
+# B0 arbiter in
 set b0_nets [dict create]
 dict for {port name} $b0_ports {
   dict lappend b0_nets $name $port
 }
+dict for {name ports} $b0_nets {
+  foreach port $ports {
+    if {[llength $ports] > 1 && [lsearch -exact $outputs $port] >= 0} {
+      error "B0 net $name carries the arbiter ports $ports"
+    }
+  }
+}
 set internal_nets [dict create]
+set late_pins {}
+
+# Pin of a B0 cell on the net that B0 gives it: an output's A0 net, a new net inside the arbiter,
+# or for an input, later the nearest copy of its signal
+proc connect_b0 {iterm b0_name} {
+  global b0_nets port_nets late_pins internal_nets block prefix
+  if {[dict exists $b0_nets $b0_name]} {
+    set port [lindex [dict get $b0_nets $b0_name] 0]
+    if {[dict exists $port_nets $port]} {
+      $iterm connect [dict get $port_nets $port]
+    } else {
+      lappend late_pins [list $iterm $port]
+    }
+    return
+  }
+  if {![string match $prefix* $b0_name]} {
+    error "B0 net $b0_name is neither a port nor inside the arbiter"
+  }
+  if {![dict exists $internal_nets $b0_name]} {
+    # an A0 net of the same name may still be in use outside the arbiter
+    set net_name $b0_name
+    while {[$block findNet $net_name] ne "NULL"} {
+      append net_name _b0
+    }
+    dict set internal_nets $b0_name [odb::dbNet_create $block $net_name]
+  }
+  $iterm connect [dict get $internal_nets $b0_name]
+}
+
+# Each kept flop's QN net stays and takes the B0 loads. The QN nets are mapped before any new
+# cell is connected, so that no cell gets a new net in their place.
+dict for {name inst} $kept {
+  set b0_net [[[$b0_block findInst $name] findITerm QN] getNet]
+  set net [[$inst findITerm QN] getNet]
+  if {$b0_net eq "NULL" || $net eq "NULL"} {
+    error "flop $name has no QN net in A0 or B0"
+  }
+  set b0_name [$b0_net getName]
+  if {[dict exists $b0_nets $b0_name]} {
+    if {$net ne [dict get $port_nets [lindex [dict get $b0_nets $b0_name] 0]]} {
+      error "B0 flop $name drives an arbiter output from QN, and its A0 twin does not"
+    }
+  } elseif {[lsearch -exact [dict values $port_nets] $net] >= 0} {
+    error "A0 flop $name drives an arbiter output from QN, and its B0 twin does not"
+  } else {
+    dict set internal_nets $b0_name $net
+  }
+}
+
+# Placement buffers that the A0 flow put between the old logic and a kept flop's D stay where they
+# are, so the new D net goes on the input of the first one. Removing them would move A0 cells
+# outside the arbiter.
+dict for {name inst} $kept {
+  set iterm [$inst findITerm D]
+  while {[$iterm getNet] ne "NULL"} {
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [is_arbiter [$driver getInst]] || ![is_buffer [$driver getInst]]
+        || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set iterm [buffer_input [$driver getInst]]
+    puts "Keeping buffer [[$driver getInst] getName] in front of $name/D"
+  }
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+    dict unset touched [$old_net getName]
+    odb::dbNet_destroy $old_net
+  }
+  connect_b0 $iterm [[[[$b0_block findInst $name] findITerm D] getNet] getName]
+}
+
+# New cells. The A0 flow swaps every flop for its scan twin, so the age flops are made as SDFH
+# directly.
 set new_cells {}
 set flops {}
-set late_pins {}
 foreach b0_inst [$b0_block getInsts] {
-  if {![is_arbiter $b0_inst]} {
+  if {![is_arbiter $b0_inst] || [dict exists $kept [$b0_inst getName]]} {
     continue
   }
   set master_name [[$b0_inst getMaster] getName]
@@ -364,31 +515,11 @@ foreach b0_inst [$b0_block getInsts] {
     if {$b0_net eq "NULL" || [$b0_net getSigType] in {POWER GROUND}} {
       continue
     }
-    set iterm [$inst findITerm [[$b0_iterm getMTerm] getName]]
-    set name [$b0_net getName]
-    if {[dict exists $b0_nets $name]} {
-      set port [lindex [dict get $b0_nets $name] 0]
-      if {[dict exists $port_nets $port]} {
-        $iterm connect [dict get $port_nets $port]
-      } else {
-        # inputs are joined once the cells have their places
-        lappend late_pins [list $iterm $port]
-      }
-      continue
-    }
-    if {![string match $prefix* $name]} {
-      error "B0 net $name is neither a port nor inside the arbiter"
-    }
-    if {![dict exists $internal_nets $name]} {
-      # an A0 net of the same name may still be in use outside the arbiter
-      set net_name $name
-      while {[$block findNet $net_name] ne "NULL"} {
-        append net_name _b0
-      }
-      dict set internal_nets $name [odb::dbNet_create $block $net_name]
-    }
-    $iterm connect [dict get $internal_nets $name]
+    connect_b0 [$inst findITerm [[$b0_iterm getMTerm] getName]] [$b0_net getName]
   }
+}
+if {[llength $flops] != 16} {
+  error "B0 adds [llength $flops] flops to the arbiter, not the 16 age flops"
 }
 puts "Added [llength $new_cells] cells of the B0 arbiter, [llength $flops] of them flops"
 
@@ -477,6 +608,7 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
+puts "Removed $fillers fillers"
 
 # Legalize with every A0 cell LOCKED
 set locked {}
@@ -698,10 +830,13 @@ foreach chain $chains {
 }
 close $file
 
+dict for {port net} $hooks {
+  $net setDoNotTouch 1
+}
 global_connect
 
 # Every new pin is connected, and every changed net has a driver and a load
-foreach inst $new_cells {
+foreach inst [concat $new_cells [dict values $kept]] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
       error "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
@@ -719,8 +854,14 @@ foreach name [dict keys $touched] {
       incr loads
     }
   }
-  if {([driver_of $net] eq "NULL" && [llength [$net getBTerms]] == 0) || ($loads == 0 && [llength [$net getBTerms]] == 0)} {
-    puts "Warning: changed net $name has [llength [$net getITerms]] pins and [llength [$net getBTerms]] ports"
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  if {[driver_of $net] eq "NULL"} {
+    error "changed net $name has $loads loads and no driver"
+  }
+  if {$loads == 0} {
+    puts "Warning: changed net $name has a driver and no load"
   }
 }
 foreach inst $new_cells {
@@ -809,15 +950,38 @@ foreach inst $new_cells {
   }
 }
 
-# B0 timing through the arbiter
-estimate_parasitics -placement
-report_checks -path_delay max -through [get_cells $prefix*] -digits 1
-report_checks -path_delay min -through [get_cells $prefix*] -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# Cells added and moved. The frozen check pairs cells by name, so a new cell that takes the name
+# of a removed A0 cell counts there as moved, not added.
+proc report_eco_cells {} {
+  global block start_places old_names
+  set added 0
+  set renamed 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]] && ![[$inst getMaster] isFiller]} {
+      incr added
+      if {[lsearch -exact $old_names [$inst getName]] >= 0} {
+        incr renamed
+      }
+    }
+  }
+  set moved 0
+  dict for {name place} $start_places {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne $place} {
+      incr moved
+    }
+  }
+  puts "ECO cells: [expr {$added - $renamed}] added, [expr {$moved + $renamed}] moved\
+    ($moved A0 cells moved, $renamed new cells under A0 names), [llength $old_names] removed"
+}
+report_eco_cells
+
+puts "B0 arbiter timing"
+report_arbiter_timing [expr {[dict size $kept] + [llength $flops]}]
 
 if {!$route} {
   write_db $::env(RESULTS_DIR)/6_0_eco_place.odb
+  write_verilog $::env(RESULTS_DIR)/6_0_eco_place.v
   exit
 }
 
@@ -832,6 +996,7 @@ foreach name [dict keys $touched] {
 global_route -end_incremental -allow_congestion
 if {$stop eq "global_route"} {
   write_db $::env(RESULTS_DIR)/6_0_eco_global_route.odb
+  write_verilog $::env(RESULTS_DIR)/6_0_eco_global_route.v
   exit
 }
 
@@ -869,20 +1034,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Cells added and moved
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $start_places [$inst getName]] && ![[$inst getMaster] isFiller]} {
-    incr added
-  }
-}
-set moved 0
-dict for {name place} $start_places {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getLocation] ne $place} {
-    incr moved
-  }
-}
-puts "ECO cells: $added added, $moved moved, [llength $old_names] removed, $fillers fillers replaced"
+report_eco_cells
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -28,7 +28,7 @@ b0-bench: b0-rtl
 b0-synth: b0-rtl
 	$(MAKE) synth HTV_VARIANT=b0 VERILOG_FILES="$(B0_VERILOG)"
 
-# A0 keeps the arbiter and the fill stall, and B0 adds only the arbiter's change
+# both netlists keep the arbiter as a module with registered grants, and B0 adds only the age counters
 b0-synth-check: b0-synth
 	A0_NETLIST=$(A0_NETLIST) B0_NETLIST=$(B0_NETLIST) yosys -q -c eco/b0_synth_check.tcl
 
@@ -37,13 +37,17 @@ A0_RESULTS = $(HTV_WORK)/results/asap7/linnet_htv/base
 B0_RESULTS = $(HTV_WORK)/results/asap7/linnet_htv/b0
 B0_ECO_START ?= $(A0_RESULTS)/6_final.odb
 B0_ECO_SDC ?= $(A0_RESULTS)/6_final.sdc
+B0_ECO_CHAINS ?= $(A0_RESULTS)/linnet_htv.scan_chains
 
+# Trials stop early with HTV_ECO_STOP=place or global_route, and then skip the report and GDS.
 b0-eco: HTV_VARIANT = b0
 b0-eco: b0-synth
 	$(HTV_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(HTV_TOP)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  HTV_ECO_START=$(abspath $(B0_ECO_START)) HTV_ECO_SDC=$(abspath $(B0_ECO_SDC)) \
 	  HTV_ECO_A0_ODB=$(A0_RESULTS)/1_synth.odb HTV_ECO_A0_NETLIST=$(A0_NETLIST) \
 	  HTV_ECO_B0_ODB=$(B0_RESULTS)/1_synth.odb HTV_ECO_B0_NETLIST=$(B0_NETLIST) \
-	  HTV_ECO_A0_CHAINS=$(A0_RESULTS)/linnet_htv.scan_chains
+	  HTV_ECO_A0_CHAINS=$(abspath $(B0_ECO_CHAINS))
+ifeq ($(HTV_ECO_STOP),)
 	cp $(B0_ECO_SDC) $(B0_RESULTS)/6_1_fill.sdc
 	$(HTV_ORFS) NUM_CORES=4 do-6_report do-gds
+endif
