@@ -1,4 +1,7 @@
-# SRAM clock pins back on the tree, then timing repair with port budgets from the built tree
+# Tree structure and SRAM clock pins, then timing repair with port budgets from the built tree
+
+# branch buffers, leaves and shift chains
+source $::env(HTV_FLOW_DIR)/clock_tree.tcl
 
 # SRAM clock pins back on the tree
 source $::env(HTV_FLOW_DIR)/sram_clocks.tcl
@@ -20,7 +23,7 @@ global_connect
 set hold_buffers 0
 set macro_hold_buffers 0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
+  if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
     continue
   }
   incr hold_buffers
@@ -36,3 +39,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Hold buffers: $hold_buffers, of which $macro_hold_buffers drive an SRAM input"
+
+# every register and macro clock pin on a leaf
+htv_check_leaves
