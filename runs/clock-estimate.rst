@@ -1,12 +1,12 @@
-clock-estimate (draft)
-======================
+clock-estimate
+==============
 
 The tree stage times the clock tree on placement wires, with ``set_wire_rc -clock -layer M5``
 (19.3 ohm/um, 0.172 fF/um). The SRAM clock feeds, the scan order and the hold repair are all decided
 on that estimate, and in ``keep-route`` two of those decisions did not survive extraction: the
 bank reads into ``answer_digest`` miss hold by 15.7 ps at SS, and 84 port registers sit outside
-the 62.5 ps window. We compared the estimate with the extracted tree of ``keep-route`` to choose a
-better one.
+the 62.5 ps window. We compared the estimate with the extracted tree of ``keep-route`` to judge it
+against others.
 
 Method
 ------
@@ -85,7 +85,7 @@ Results
      - 10.5
      - 12.0 / 10.2
      - +20.0
-   * - 15 ohm/um, 0.17 fF/um (chosen)
+   * - 15 ohm/um, 0.17 fF/um (fitted)
      - 445.2
      - 258.4
      - 82 / 34
@@ -118,17 +118,22 @@ are long wires from ``g_lane[2].u_data_lane/delaynet_5_clk``, and M5 puts those 
 than the extraction relative to the register mean (57 ps in arrival), with 311 ps of slew at the
 buffer input where the extraction has 193 ps. Short leaf nets in crowded places come out too fast:
 the registers of ``u_config_shadow.cfg_level_base`` at the inner corner are 55 ps early relative to
-the mean on M5 and 57 ps early with the chosen estimate.
+the mean on M5 and 57 ps early with the fitted estimate.
 
-We chose 15 ohm/um and 0.17 fF/um, between M5 (19.3 ohm/um) and the M6 and M7 figures (11.9 and
-12.5 ohm/um), with about the M5 capacitance. It brings the register mean within 4 ps of the
+The fitted line of 15 ohm/um and 0.17 fF/um, between M5 (19.3 ohm/um) and the M6 and M7 figures
+(11.9 and 12.5 ohm/um) with about the M5 capacitance, brings the register mean within 4 ps of the
 extraction at SS, predicts 82 port registers outside the window where the extraction has 84 (M5
 predicts 137), and cuts the SRAM pin error from 16.8 to 12.5 ps rms. It is worse than M5 on the
 registers as a whole (13.5 against 11.3 ps rms), because short nets on the lower layers are then
-too fast. The tree stage (``pre_cts.tcl``) and the shift-mode hold repair (``shift_hold.tcl``)
-are to use the same line::
+too fast, and it reads the bank reads too good (next section).
 
-    set_wire_rc -clock -resistance 1.5E-02 -capacitance 1.7E-01
+We keep ``set_wire_rc -clock -layer M5`` in ``pre_cts.tcl`` and ``shift_hold.tcl``. The miss of
+``keep-route`` was the read hold of the cache banks, and there M5 is within 7 ps of the extraction
+while the fitted line reads 15 to 27 ps too good. M5 also spreads the port registers wider than the
+extraction does (137 outside the window against 84), so a tree that the tree stage balances on M5
+keeps its balance after extraction with room to spare, and M5 is the closest estimate for the
+registers as a whole. The fitted line is kept here as the one to use if the macro feeds and not the
+bank reads become the limit.
 
 Hold at the macros
 ------------------
@@ -143,10 +148,10 @@ does at the tree stage.
    * - macro
      - input, extracted
      - input, M5
-     - input, chosen
+     - input, fitted
      - read, extracted
      - read, M5
-     - read, chosen
+     - read, fitted
    * - lane FIFO 0
      - 22.9
      - 22.2
@@ -267,7 +272,7 @@ does at the tree stage.
      - 87.2
      - 76.4
 
-The chosen estimate is closer at the macro inputs. It is within 9 ps at every macro but banks 2
+The fitted estimate is closer at the macro inputs. It is within 9 ps at every macro but banks 2
 and 3 and pending buffers 0 and 3, which read 13 to 26 ps too good, where M5 errs by up to 27 ps.
 It is not better on the bank reads. There the capture leaves of ``answer_digest`` come out 13 ps
 earlier than extracted, so the read hold of banks 0 to 3 reads 15 to 27 ps too good, where M5 was
@@ -286,7 +291,7 @@ each macro's clock, four leaf buffers in each leg, one port register of each por
 registers with the largest error either way on M5.
 
 ===========================================================  =============  ==========  ========  =====  =========  ========  =====  =========
-pin                                                          kind           region      SS extr.  SS M5  SS chosen  FF extr.  FF M5  FF chosen
+pin                                                          kind           region      SS extr.  SS M5  SS fitted  FF extr.  FF M5  FF fitted
 ===========================================================  =============  ==========  ========  =====  =========  ========  =====  =========
 ``g_lane[0].u_fifo.u_storage/rclk``                          SRAM clock     north-west  319.1     341.7  324.6      193.4     208.0  191.4
 ``g_lane[1].u_fifo.u_storage/rclk``                          SRAM clock     north-west  317.8     336.9  320.6      192.3     203.4  187.9
@@ -345,6 +350,6 @@ The comparison rests on one routed tree, that of ``keep-route``, and on the flow
 (``6_final.spef``), not on the sign-off command's, which extracts afresh. The two agree on the
 register mean at SS (449.3 ps here, 449.3 ps in the sign-off run). The typical corner, where the
 sign-off command checks clock-pin slew, was not compared, and slews were compared only at the SRAM
-feeds. The chosen estimate has not yet been through a tree stage, so the skew and hold figures it
+feeds. The fitted estimate has not yet been through a tree stage, so the skew and hold figures it
 predicts for ``base`` are not measured. The scripts and tables of this comparison were scratch work
 in the build folder and are not kept in the repository.
