@@ -81,3 +81,27 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0 edges
      - 2 (router, bank 3 edge); 0 in the DRC deck
      - 83,572 cells in the netlist, 31,614 macros
+   * - ``reg-place``
+     - detailed placement of the registered arbiter (RTL of commit b0395ee)
+     - +10.1
+     - 0.00
+     - not measured (no tree)
+     - not run
+     - not run
+     - 42,456 um2 of cells and taps at 39% of the bounding box, 31,614 macros
+   * - ``b0-trial``
+     - B0 ECO on the tree database of ``reg-place``, stopped after placement
+     - +53.6 on the fill grant path (placement estimate)
+     - not measured
+     - +10.6 through the arbiter (FF)
+     - not run
+     - not run
+     - 356 cells added or moved
+   * - ``reg-keep-tree``
+     - the tree scripts of ``keep-route`` on ``reg-place``, detailed route, fill, GDS; layout groups of sign-off
+     - +15.1 (sign-off, extracted)
+     - 0.00
+     - -7.0 (SS, bank reads); -6.6 (FF, one scan hop)
+     - global route 0 edges
+     - 0 (router)
+     - 81,643 placed cells, 31,614 macros
