@@ -193,6 +193,41 @@ Every data lane and tree lane has its own request port. The cache answers on one
 
 A requester has at most one lookup outstanding. A data lane that is answered ``LOOKUP_WAIT`` issues no other lookup until its wake.
 
+Fill engine and bank arbiter
+----------------------------
+
+The fill engine writes a verified page into its slot through the page cache's bank arbiter. The arbiter chooses a cycle ahead, so a request names the next cycle and a grant the present one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - direction
+     - meaning
+   * - ``fill_request``
+     - 1
+     - fill engine to cache
+     - the fill wants its bank in the next cycle. Asserted in the cycle of the odd buffer row's read and in every write cycle without a grant, and never while ``cfg_clear`` is high
+   * - ``fill_slot``, ``fill_row``
+     - 4, 7
+     - fill engine to cache
+     - slot and entry of the row write. The bank is ``fill_slot >> 1`` and the bank row ``{fill_slot[0], fill_row}``
+   * - ``fill_data``
+     - 256
+     - fill engine to cache
+     - the row, valid in the write cycle
+   * - ``fill_grant``
+     - 1
+     - cache to fill engine
+     - from a flop of the arbiter. High in a write cycle when the row is written in that cycle. Without it the engine reads the odd row again and asks again
+   * - ``fill_done``
+     - 1
+     - fill engine to cache and tracker
+     - the last row is written in this cycle. The new tag becomes valid and the waiting list is released
+
+In A0 the fill wins every request, so each write cycle is granted and a page takes about 2 x 128 cycles. In B0 a lookup of the same bank wins unless the fill has lost three requests in a row.
+
 Tree lanes, tracker and pending buffers
 ---------------------------------------
 
