@@ -141,9 +141,27 @@ bank  last beats apart      A0 gap       A0 fill held     B0 gap       B0 fill h
 7     261                   2            -1               1            2
 ===== ===================== ============ ================ ============ ================
 
-A held value of -1 in A0 means that the first woken lookup waited a cycle as well. A monitor of the arbiter, compiled only into a scratch copy of the bench, counted the same losses per bank, and over all twelve runs of both revisions it saw no fill lose more than two requests in a row.
+A held value of -1 in A0 means that the first woken lookup waited a cycle as well.
 
-Three lost requests, and the grant in the fourth cycle, cannot be reached at the ports with three data lanes. A bank holds two slots and one of them is being filled, so the lookups that meet the fill all read the page in the other slot. A leaf page is read only by data lanes, and a page of level 1 or higher only by the two tree lanes. Only a data lane's miss requests a page, and that lane waits on the page being filled or on a page below it until its own lookup is answered, so at most two data lanes are free to read. The arbiter unit bench checks the fourth-cycle grant, the cache unit bench reaches it with four lanes reading (see Unit benches), and a top-level run would need four data lanes, or five for a lookup that still asks in the fourth cycle.
+To check these figures against the arbiter itself, we bound a small monitor into ``linnet_htv`` in a scratch build of the bench, which is not part of the bench or of ``design.json``. It watches ``fill_request`` and ``fill_grant`` between the fill engine and the page cache, counts every request that the grant of the next cycle refused, and counts per bank the grants that follow a set number of refusals in a row. In that build all twelve runs passed on the RTL of this checkout and on the B0 copy from ``make b0-rtl``. No A0 fill request was refused. The B0 runs with a refusal were these, and the other seven had none:
+
+==================== ============== ========= ==========================
+run                  fill requests  refused   longest run of refusals
+==================== ============== ========= ==========================
+``corrupt``          6915           3         1
+``reset_core``       1410           2         1
+``config``           2433           1         1
+``backpressure``     2945           1         1
+``bank_contention``  2055           7         2
+==================== ============== ========= ==========================
+
+With the count set to two refusals, the monitor found grants on banks 5 and 7 of ``bank_contention``, as the table above has them, and with one refusal on all five banks. No run gave a grant after three.
+
+Three refusals in a row, and the grant on the fourth request, cannot be reached at the ports with three data lanes, and the two tree lanes do not change this. Take a fill of bank ``k`` that asks in cycle ``c``, the cycle of its odd row read, as in the example of the specification (section Page cache and bank arbiter). A cycle in which the fill asks and no lookup read of bank ``k`` does is granted and clears the age, so three refusals need a read of bank ``k`` asking in each of ``c``, ``c+1`` and ``c+2``. Only one read asks in a cycle, from the bank stage or from an access stage that lost and holds the bank stage. In B0 a read loses only to an aged fill, so the three are different lookups that won in turn. A read that asks in ``c`` is answered in ``c+3`` at the earliest (access stage, read mux register, answer bus), and a requester has one lookup outstanding, so the three come from three requesters.
+
+The slot being filled is invalid from its victim choice to its last row write, so the three reads all hit the page in the other slot of bank ``k``. A data lane looks up only level 0, and a tree lane only the parent of the page it checks, at level 1 or higher. The three readers are therefore all data lanes on a leaf page or all tree lanes on an upper page, and with two tree lanes they must be the three data lanes. One of them is always busy, though. A page is requested only for a data lane's miss, because a tree lane's parent lookup always hits and the buffers drop beats that no request asked for. That lane waits on the page being filled or on a leaf below it, and a page below is checked only once its parent is cached, so the lane's wake comes with the last row write of this fill or later. A truncated block keeps its lane until that wake, and a lookup that found no free entry goes back into the queue rather than ending. At most two data lanes can read bank ``k`` during the fill, so the fill loses at most two requests in a row, which ``bank_contention`` reaches on banks 5 and 7.
+
+The arbiter unit bench checks the grant on the fourth request, and the cache unit bench reaches it with four lanes reading (see Unit benches). A top-level run would need four data lanes, or five for a lookup that still asks in the fourth cycle.
 
 Slot age
 --------
