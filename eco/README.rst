@@ -44,7 +44,7 @@ The floorplan marks the arbiter's request and grant nets dont_touch (``flow/arbi
 The ECO on the A0 database
 --------------------------
 
-``b0_eco.tcl`` runs through ORFS in the variant ``b0`` with four threads. It starts from ``base/6_final.odb`` and writes ``b0/6_1_fill.odb``, and ``make b0-eco`` then runs the stock ``do-6_report`` and ``do-gds`` on it with the A0 settings. The start database, its SDC and its chain file can be set with ``B0_ECO_START``, ``B0_ECO_SDC`` and ``B0_ECO_CHAINS``. With ``HTV_ECO_STOP=place`` or ``global_route`` the script stops after that step, writes ``6_0_eco_place`` or ``6_0_eco_global_route`` as a database and a Verilog netlist, and the report and GDS are skipped.
+``b0_eco.tcl`` runs through ORFS in the variant ``b0`` with the flow's eight threads, because its detailed route covers the whole block. It starts from ``base/6_final.odb`` and writes ``b0/6_1_fill.odb``, and ``make b0-eco`` then runs the stock ``do-6_report`` and ``do-gds`` on it with the A0 settings. The start database, its SDC and its chain file can be set with ``B0_ECO_START``, ``B0_ECO_SDC`` and ``B0_ECO_CHAINS``. With ``HTV_ECO_STOP=place`` or ``global_route`` the script stops after that step, writes ``6_0_eco_place`` or ``6_0_eco_global_route`` as a database and a Verilog netlist, and the report and GDS are skipped.
 
 The port map comes from the arbiter instance in the two Verilog netlists, because the linked databases are flat. The script first looks up the 15 hook nets by their A0 names and stops if one is missing, is not dont_touch, or is driven from the wrong side. The requests connect to their hook nets directly. For the clock, the reset and the fill bank and row, we take the A0 driver of the port net by its name, and every new pin goes on the nearest net of that driver's buffer tree. The grants keep their hook nets. The bank controls go to the SRAMs, so each SRAM pin is found by its A0 name and followed back through repair and hold buffers to the net that the A0 arbiter drives, and the new driver takes that net over. The script stops if one output reaches more than one such net.
 

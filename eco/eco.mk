@@ -42,12 +42,12 @@ B0_ECO_CHAINS ?= $(A0_RESULTS)/linnet_htv.scan_chains
 # Trials stop early with HTV_ECO_STOP=place or global_route, and then skip the report and GDS.
 b0-eco: HTV_VARIANT = b0
 b0-eco: b0-synth
-	$(HTV_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(HTV_TOP)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  HTV_ECO_START=$(abspath $(B0_ECO_START)) HTV_ECO_SDC=$(abspath $(B0_ECO_SDC)) \
 	  HTV_ECO_A0_ODB=$(A0_RESULTS)/1_synth.odb HTV_ECO_A0_NETLIST=$(A0_NETLIST) \
 	  HTV_ECO_B0_ODB=$(B0_RESULTS)/1_synth.odb HTV_ECO_B0_NETLIST=$(B0_NETLIST) \
 	  HTV_ECO_A0_CHAINS=$(abspath $(B0_ECO_CHAINS))
 ifeq ($(HTV_ECO_STOP),)
 	cp $(B0_ECO_SDC) $(B0_RESULTS)/6_1_fill.sdc
-	$(HTV_ORFS) NUM_CORES=4 do-6_report do-gds
+	$(HTV_ORFS) do-6_report do-gds
 endif
