@@ -152,3 +152,23 @@ Weaknesses and what was not run
   ``6_final.odb``, where the fillers and the A0 repair after the tree will differ.
 * Only frozen, equivalence and goals of the sign-off command ran. The B0 bench, gate-level
   simulation, timing and layout sign-off of B0 were not run.
+
+On the routed database
+----------------------
+
+``make b0-eco`` then ran twice on the routed database of ``reg-route`` (the first one, written after
+the route-session ECO, whose wires had lost their patches). With eight threads beside a sign-off
+run the full ECO was killed for memory at 10% of its detailed route, after 3 minutes 42 seconds at
+25.6 GB (``Killed``, make error 137). A second run stopped after the global route
+(``HTV_ECO_STOP=global_route``) and gave, on the global route estimate::
+
+    ECO cells: 239 added, 116 moved (0 A0 cells moved, 116 new cells under A0 names), 245 removed
+    fill grant flop into the fill engine: 80.8 ps slack (MET)
+    worst slack max -5.6
+    worst slack min 7.6
+
+The worst setup of -5.6 ps is an A0 path and is the same before and after the change, because this
+session times the routed A0 database on global route estimates and not on its extraction. The B0
+grant paths keep +80.8 ps. The ECO's detailed route, its extraction and the B0 sign-off were not
+run, so B0 is not signed off. In a new session the detailed router reroutes the whole block (about
+an hour at eight threads and 33 GB), so it cannot run beside another large job on this machine.
