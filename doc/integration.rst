@@ -3,7 +3,7 @@ Linnet-HTV integration notes
 
 The controller carries two instances of ``linnet_htv``, one for flash channels 0 to 7 and one for channels 8 to 15. Each instance sits between the read data path of its half, which sends it blocks and takes its verdicts, and the page DMA of the flash back end, which serves its page requests and sits in the block's notch. Both instances are nodes on the register ring. The ports and registers are specified in Linnet-HTV interface, and the design in Linnet-HTV block specification.
 
-The block is not signed off. The figures below come from run ``keep-route``, the last routed A0 layout (RTL of commit 4aa9e0b), unless another run is named. The RTL has changed since (see Revisions), so the next views come from a new run. The outline, the pin plan and the budgets do not change with it.
+The block is not signed off. The hand-off views come from run ``reg-route`` (RTL of commit b0395ee), the present A0 layout. Figures named with run ``keep-route`` (RTL of commit 4aa9e0b) are from the layout before it and were not measured again. The outline, the pin plan and the budgets are the same in both runs.
 
 Connections
 -----------
@@ -174,12 +174,12 @@ sign-off configuration       ``linnet_htv``                                ``lin
 views                        ``make views``, ``build/views/base``          ``make b0-views``, ``build/views/b0``
 ============================ ============================================= =============================================
 
-Both revisions now register the arbiter's choice a cycle ahead (commit dd3ea01), so that the grant to the fill engine leaves a flop and the B0 rule lies wholly before it. The details are in Linnet-HTV block specification, section Page cache and bank arbiter. Lookups keep their rate of one a cycle and take one more cycle to their answer. The hit verdict is unaffected because the lookup is off the verdict path, and the top-level bench gives 1410 cycles a block and a verdict latency of 2 cycles on the RTL of both revisions. Run ``keep-route`` predates this change. The B0 ECO has not yet run on a routed database.
+Both revisions now register the arbiter's choice a cycle ahead (commit dd3ea01), so that the grant to the fill engine leaves a flop and the B0 rule lies wholly before it. The details are in Linnet-HTV block specification, section Page cache and bank arbiter. Lookups keep their rate of one a cycle and take one more cycle to their answer. The hit verdict is unaffected because the lookup is off the verdict path, and the top-level bench gives 1410 cycles a block and a verdict latency of 2 cycles on the RTL of both revisions. Run ``keep-route`` predates this change, and run ``reg-route`` has it. The B0 ECO reached its global route on the routed A0 database of ``reg-route`` but was not routed or signed off.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of one variant to ``build/views/<variant>/``. The views in ``build/views/base`` were written from run ``keep-route``.
+``make views`` writes the views of one variant to ``build/views/<variant>/``. The views in ``build/views/base`` were written from run ``reg-route`` and pass ``make check-views``. Their mean ``clk`` arrival is 401.3 ps at SS on the flow's parasitics.
 
 ================ ========================== ==========================================================
 view             file                       content
@@ -209,4 +209,4 @@ The GDS is not compared by ``make check-views``. The models give no minimum cloc
 Open items
 ----------
 
-The README of the repository lists what is open, with the run and figure of each, and ``signoff/pending`` holds the open rows for the sign-off command. Every view of ``keep-route`` carries those misses.
+The README of the repository lists what is open, with the run and figure of each, and ``signoff/pending`` holds the open rows for the sign-off command. Every view of ``reg-route`` carries those misses.

@@ -105,3 +105,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0 edges
      - 0 (router)
      - 81,643 placed cells, 31,614 macros
+   * - ``reg-route``
+     - tree by cause on ``reg-place``, detailed route, route-session ECO (dropped), fill, GDS; complete sign-off run
+     - +16.1 (sign-off, extracted)
+     - 0.00
+     - +0.04
+     - global route 0 edges
+     - 0 (router); 0 in the DRC deck beyond the stock classes
+     - 82,284 cells in the netlist, 31,614 macros

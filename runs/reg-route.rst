@@ -79,3 +79,37 @@ there. The scan hops are the largest class, because the shift mode repairs every
 margin. The per-macro SRAM feeds moved the bank reads from almost none to 1,135, because they keep
 30 ps of input hold at every macro and leave the read side to the hold repair. Port paths come from
 the minimum input delay of 0 at every input port.
+
+Sign-off
+--------
+
+``signoff run --record`` (signoff 1.6d, 25 minutes at ``-j 10``) on the database routed without the
+ECO::
+
+    SIGNOFF FAIL linnet_htv (not signed off): 24 passed; failed: routing, slack, electrical; open: clocks
+    figures: ... power_mw=126.55 period_ns=1.25 setup_slack_ns=0.016093 hold_slack_ns=4.3e-05 ...
+    fail port_skew/func/SS/clk: 0.071264 ns (at most 0.0625), u_config_shadow.cfg_level_base[140]$_SDFF_PP0_/CLK at 0.5236, mean 0.4523; 1 of 581 port registers over
+    fail slew/func/TT: 70.85 ps (at most 60), u_ring_node.ring_block_count[20]$_DFF_P_/CLK; 4 of 12618 pins over
+
+``routing``, ``slack`` and ``electrical`` failed only on their pending rows from ``keep-route``, with
+nothing left under them ("remove the row"), and the rows were removed after the run. LVS, DRC (224
+windows), IR drop (1.64%), power, equivalence and the gate-level bench pass. Hold is met with
+0.04 ps to spare, so the shift-mode and tree-stage margins carry it, not the route.
+
+================================ ============== ==============
+figure                           keep-route     reg-route
+================================ ============== ==============
+setup at SS                      +1.6 ps        +16.1 ps
+worst hold                       -15.7 ps       +0.04 ps
+port registers outside window    84 of 581      1 of 581
+clock pins over 60 ps at TT      5 (233.9 ps)   4 (70.85 ps)
+signal pins over 320 ps          1              0
+router violations                2              0
+hold buffers                     8,640          6,960
+cells in the final netlist       83,572         82,284
+IR drop                          1.64%          1.64%
+================================ ============== ==============
+
+The own checks pass on the final layout: the floorplan and scan check (``make check-final``,
+starting utilization 52.4%), the SLVT share (8.23% of 82,284 cells), the scan shift simulation of
+the final netlist with its broken copy caught, and the view check of the hand-off views.
