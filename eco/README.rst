@@ -88,3 +88,8 @@ Sign-off
 ``signoff/linnet_htv_b0.toml`` has the same limits, modes and macros as A0. Its ``[frozen]`` table starts from the routed A0 database and keeps the ports, pin shapes and order, outline, clock tree and placement, so macros and every A0 cell stay where they are. Only the arbiter's instances are excepted, because the ECO removes its old gates and hangs its 16 new flops on existing clock leaves. A goal holds the cells added or moved to 400.
 
 The unit test covers lookup priority, the fill's grant in its fourth cycle, each way the age clears and the independence of the banks, on every bank, and a random run checked against a model of the rule. The top-level testbench passes every run on the B0 RTL, with the same figures as A0. Its traffic rarely makes the fill lose, though, and never three times in a row, so the aged grant is covered by the unit test alone. The ECO script had not run on a routed A0 database when this was written, and the layout sign-off of B0 has not run.
+
+On the routed database of run ``reg-route`` the ECO reached its global route with 355 cells added or
+moved and the fill grant path at +80.8 ps on the global route estimate (run record b0-trial). Its
+detailed route was killed for memory beside a sign-off run, after 3 minutes 42 seconds at 25.6 GB on
+eight threads, so B0 has no routed database, views or sign-off run yet.
