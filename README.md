@@ -18,7 +18,7 @@ Figures come from run `reg-route` and its sign-off run (runs/signoff.csv) unless
 | hold, removal | every corner and mode | met, worst +0.04 ps | `reg-route`, sign-off |
 | port budgets | 500, 560, 440, 440 ps; ring 10 ns | `sdc` and `constrained` pass; 1 of 581 port registers 71.3 ps from the mean arrival at SS against 62.5 | `reg-route`, sign-off |
 | clock tree | clock-pin slew 60 ps at TT | 70.85 ps on 4 of 12,618 pins (ring node registers); every sink on a leaf | `reg-route`, sign-off |
-| SRAM clocks | ahead of the registers that write them | set per macro with 30 ps of hold margin; no hold buffer at any SRAM input | `reg-route` |
+| SRAM clocks | ahead of the registers that write them | set per macro with 30 ps of hold margin; no hold buffer at any SRAM input after the tree stage (not counted after routing) | `reg-route` |
 | signal slew | 320 ps | no pin over | `reg-route`, sign-off |
 | throughput on hits | at most 1424 cycles a block (2.3 GB/s) | 1410 cycles (2.32 GB/s) | bench `workload` |
 | hit verdict latency | at most 6 cycles | 2 cycles; 5 queued verdicts leave in 5 cycles at 5 lanes | bench `workload`, `make lanes5` |
