@@ -1,7 +1,7 @@
 # B0 bank arbiter patched into the routed A0 database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set_thread_count 4
+set_thread_count $::env(NUM_CORES)
 
 set prefix "u_page_cache.u_bank_arbiter/"
 

@@ -12,7 +12,7 @@ HTV_ORFS = $(MAKE) -C $(FLOW_HOME) \
   FLOW_VARIANT=$(HTV_VARIANT) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
-.PHONY: synth floorplan place place-report check-floorplan ci-place cts route finish check-final views picture
+.PHONY: synth floorplan place place-report check-floorplan ci-place cts route clock-eco clock-eco-sinks finish check-final views picture
 
 synth:
 	$(HTV_ORFS) synth
@@ -49,8 +49,34 @@ cts:
 route: cts
 	$(HTV_ORFS) route
 
+# Clock ECO on the routed database (flow/clock_eco.tcl), from the router's database kept aside. It
+# rewrites 5_3_fillcell.odb once for each new route.
+HTV_ROUTED = $(HTV_RESULTS)/5_3_fillcell_route.odb
+HTV_CLOCK_ECO_DONE = $(HTV_RESULTS)/5_4_clock_eco.done
+HTV_CLOCK_ECO_SPEF = $(HTV_RESULTS)/5_4_clock_eco.spef
+clock-eco: route
+	if [ ! -e $(HTV_ROUTED) ] || [ $(HTV_RESULTS)/5_2_route.odb -nt $(HTV_ROUTED) ]; then \
+	  cp $(HTV_RESULTS)/5_3_fillcell.odb $(HTV_ROUTED); \
+	fi
+	if [ ! -e $(HTV_CLOCK_ECO_DONE) ] || [ $(HTV_ROUTED) -nt $(HTV_CLOCK_ECO_DONE) ]; then \
+	  $(MAKE) -f $(HTV_TOP)/flow/flow.mk clock-eco-sinks && \
+	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco \
+	    HTV_ECO_ODB=$(HTV_ROUTED) HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb && \
+	  touch $(HTV_CLOCK_ECO_DONE); \
+	fi
+
+# extraction of the routed database, then its clock sinks at each corner, one corner a session
+clock-eco-sinks:
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_clock_eco_extract \
+	  HTV_ECO_ODB=$(HTV_ROUTED) HTV_ECO_SPEF=$(HTV_CLOCK_ECO_SPEF)
+	for corner in slow:SS typical:TT fast:FF; do \
+	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco_sinks.tcl RUN_LOG_NAME_STEM=5_4_clock_eco_sinks_$${corner#*:} \
+	    CORNERS=$${corner%:*} HTV_ECO_ODB=$(HTV_ROUTED) HTV_ECO_SPEF=$(HTV_CLOCK_ECO_SPEF) \
+	    HTV_ECO_SINKS=$(HTV_RESULTS)/5_4_clock_eco_sinks_$${corner#*:}.tsv HTV_ECO_PATHS=$(HTV_RESULTS)/5_4_clock_eco_paths_$${corner#*:}.tsv || exit 1; \
+	done
+
 # fill, final report and GDS
-finish: route
+finish: clock-eco
 	$(HTV_ORFS) finish
 
 # floorplan and scan targets again on the final layout

@@ -1,0 +1,153 @@
+# Clock sinks of the routed database at one corner, for the clock ECO
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(HTV_ECO_ODB)
+read_spef $::env(HTV_ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(HTV_SDC)
+set_propagated_clock [all_clocks]
+
+# register latencies as the port budgets count them: midway between early and late, macros left out
+set corner $::env(CORNERS)
+set latency {}
+set mean {}
+foreach clock {clk ring_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict set mean $clock [expr {[dict get $means $corner] * 1e12}]
+  dict for {pin corners} $pins {
+    dict set latency $pin [list $clock [expr {[dict get $corners $corner] * 1e12}]]
+  }
+}
+
+# Port registers: every register that a data port reaches through logic, or that reaches one. The
+# test ports are held constant in the functional mode and the clocks are no data.
+set registers {}
+dict for {pin entry} $latency {
+  dict set registers [sta::sta_to_db_inst [$pin instance]] 1
+}
+proc is_macro {inst} {
+  [$inst getMaster] isBlock
+}
+set block [ord::get_db_block]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in {clk ring_clk scan_en test_mode} || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set inward [expr {[$bterm getIoType] eq "INPUT"}]
+  set nets [list $net]
+  set seen [dict create $net 1]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {$inward == [$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $registers $inst]} {
+          dict set port_registers [$inst getName] 1
+          continue
+        }
+        if {[is_macro $inst]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$inward != [$other isOutputSignal] || [$other getNet] eq "NULL"} {
+            continue
+          }
+          set other_net [$other getNet]
+          if {[$other_net getSigType] in {POWER GROUND CLOCK} || [dict exists $seen $other_net]} {
+            continue
+          }
+          dict set seen $other_net 1
+          lappend next $other_net
+        }
+      }
+    }
+    set nets $next
+  }
+}
+
+# Leaves that the ECO may change: those with a port register more than 40 ps from the mean, and those
+# with a clock pin slew over 45 ps (30 at FF).
+set slew_limit [expr {$corner eq "fast" ? 30 : 45}]
+set flagged {}
+dict for {pin entry} $latency {
+  lassign $entry clock time
+  set db_instance [sta::sta_to_db_inst [$pin instance]]
+  set far [expr {abs($time - [dict get $mean $clock]) > 40 && [dict exists $port_registers [$db_instance getName]]}]
+  if {$far || [get_property $pin slew_max] > $slew_limit} {
+    dict set flagged [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+
+# One line a register clock pin
+set out [open $::env(HTV_ECO_SINKS) w]
+puts $out "# corner $corner mean_clk [format %.2f [dict get $mean clk]] mean_ring_clk [format %.2f [dict get $mean ring_clk]]"
+puts $out "# pin instance net clock latency slew x y port"
+set counted 0
+set changeable {}
+dict for {pin entry} $latency {
+  lassign $entry clock time
+  set sta_net [get_nets -of_objects $pin]
+  set db_instance [sta::sta_to_db_inst [$pin instance]]
+  set net [[sta::sta_to_db_net $sta_net] getName]
+  set slew [expr {[get_property $pin slew_max] * 1.0}]
+  set location [$db_instance getLocation]
+  set port [dict exists $port_registers [$db_instance getName]]
+  if {$port && $clock eq "clk"} {
+    incr counted
+  }
+  if {[dict exists $flagged [get_full_name $sta_net]]} {
+    lappend changeable [$pin instance]
+  }
+  puts $out [join [list [get_full_name $pin] [$db_instance getName] $net $clock [format %.2f $time] [format %.2f $slew] \
+    [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}] $port] \t]
+}
+close $out
+
+# The worst paths into and out of every register on those leaves, so that the ECO can shift their
+# clocks and recompute each slack. One line a path: check, start, end and slack, with an empty name
+# for a port or a macro.
+proc register_name {pin} {
+  if {$pin eq "NULL" || [$pin is_top_level_port]} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    return ""
+  }
+  return [$inst getName]
+}
+set out [open $::env(HTV_ECO_PATHS) w]
+puts $out "# corner $corner: check start end slack"
+set seen {}
+foreach instance $changeable {
+  foreach direction {-to -from} {
+    foreach delay {max min} {
+      set paths [find_timing_paths $direction $instance -path_delay $delay -group_path_count 8 \
+        -endpoint_path_count 8 -unique_paths_to_endpoint]
+      foreach path $paths {
+        set start [register_name [get_property $path startpoint]]
+        set end [register_name [get_property $path endpoint]]
+        set key "$delay $start $end"
+        if {[dict exists $seen $key]} {
+          continue
+        }
+        dict set seen $key 1
+        puts $out [join [list [expr {$delay eq "max" ? "setup" : "hold"}] $start $end \
+          [format %.2f [get_property $path slack]]] \t]
+      }
+    }
+  }
+}
+close $out
+puts "Clock ECO sinks at $corner: [dict size $latency] register clock pins, $counted port registers on clk,\
+  [llength $changeable] registers on [dict size $flagged] leaves that the ECO may change"
