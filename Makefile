@@ -40,7 +40,7 @@ slvt:
 # sign-off runs of both revisions. Every step runs even when an earlier one fails, and the target
 # fails if any did.
 FINAL := $(BUILD)/orfs/results/asap7/linnet_htv/base
-SIGNOFF_STEPS := ci lanes5 xcheck finish views check-views check-final final-slvt scan-shift b0-eco b0-views b0-check-views signoff-a0 signoff-b0
+SIGNOFF_STEPS := ci lanes5 xcheck b0-aged finish views check-views check-final final-slvt scan-shift b0-eco b0-views b0-check-views signoff-a0 signoff-b0
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

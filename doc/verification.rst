@@ -163,6 +163,8 @@ The slot being filled is invalid from its victim choice to its last row write, s
 
 The arbiter unit bench checks the grant on the fourth request, and the cache unit bench reaches it with four lanes reading (see Unit benches). A top-level run would need four data lanes, or five for a lookup that still asks in the fourth cycle.
 
+``tests/aged/run.sh`` (``make b0-aged``) makes that run on the B0 copy at ``DATA_LANES`` 4, which is not the delivered lane count. Its rounds are those above with three lanes on ``first`` and the fourth on ``second``, and the blocks are whole, so the digests read during the meeting are checked too. Every page is then read again on entries 0 to 7, where the fill starts. A monitor in the harness follows the arbiter's ``fill_request``, ``fill_grant`` and ``fill_bank`` and counts per bank the fills granted after three refused requests, and the run fails unless two banks show one. Two passes, the second after a core reset with each release one cycle later, gave one such grant on each of banks 4, 5, 6 and 7. On the A0 RTL the functional checks pass, no fill request is refused and the run fails. Note that at four lanes no lookup asks in the fourth cycle, so a lookup that always won would pass as well, and a scratch copy of B0 without the age does. With ``--lanes 5`` a fifth lane asks then. That run also needs an aged grant against a waiting lookup on two banks and fails any fourth refusal in a row. It gave aged grants on banks 3 to 7 in both passes, against a waiting lookup on banks 4 to 7, and the copy without the age stops at a fill refused four times in a row.
+
 Slot age
 --------
 
@@ -256,7 +258,7 @@ Not covered
 Results
 -------
 
-The bench runs come from ``signoff run signoff/linnet_htv.toml --only lock,design,bench,coverage,mutants`` on the RTL of this checkout, with Verilator 5.046, a 1.25 ns ``clk`` and three data lanes. The B0 figures come from ``make b0-bench``. The five-lane and four-state simulations were repeated on the same RTL.
+The bench runs come from ``signoff run signoff/linnet_htv.toml --only lock,design,bench,coverage,mutants`` on the RTL of this checkout, with Verilator 5.046, a 1.25 ns ``clk`` and three data lanes. The B0 figures come from ``make b0-bench``. The five-lane and four-state simulations were repeated on the same RTL, and the aged grant runs come from ``make b0-aged``.
 
 ===================== ======= ======= =====================================================
 run                   result  seconds figures and notes
@@ -275,6 +277,8 @@ run                   result  seconds figures and notes
 ``bank_contention``   pass    0.6     fill won on banks 3 to 7 (A0), held on all five (B0)
 five lanes            pass    0.2     ``verdict_latency`` 2, five queued verdicts in 5 cycles
 four-state            pass            fails as it should with the resets never asserted
+aged grant, 4 lanes   pass    4.2     B0 copy, aged grants on banks 4 to 7, fails on A0
+aged grant, 5 lanes   pass    3.4     B0 copy, against a waiting lookup on banks 4 to 7
 ===================== ======= ======= =====================================================
 
 All twelve runs pass on the B0 copy as well. The bench check took 90 s for A0 and 39 s for B0, most of it building the bench on a loaded machine. Line coverage is 99.6% (1082 of 1086) and branch coverage 99.0% (510 of 515).

@@ -6,7 +6,7 @@ B0_VERILOG = $(abspath $(patsubst rtl/%,$(B0_BUILD)/rtl/%,$(RTL)))
 A0_NETLIST ?= $(HTV_WORK)/results/asap7/linnet_htv/base/1_2_yosys.v
 B0_NETLIST ?= $(HTV_WORK)/results/asap7/linnet_htv/b0/1_2_yosys.v
 
-.PHONY: b0-rtl b0-unit b0-bench b0-synth b0-synth-check b0-eco
+.PHONY: b0-rtl b0-unit b0-bench b0-aged b0-synth b0-synth-check b0-eco
 
 # A0 RTL with the arbiter patch, and its design file
 b0-rtl:
@@ -23,6 +23,12 @@ b0-unit: b0-rtl
 # top-level bench on the B0 RTL
 b0-bench: b0-rtl
 	signoff run $(B0_CONFIG) --only design,bench -j $(JOBS) --out $(BUILD)/signoff/b0_bench
+
+# top-level bench at four data lanes, which must reach the aged grant on two banks, and at five,
+# where the aged fill must also win against a waiting lookup
+b0-aged: b0-rtl
+	BUILD_DIR=$(BUILD)/aged sh tests/aged/run.sh
+	BUILD_DIR=$(BUILD)/aged/lanes5 sh tests/aged/run.sh --lanes 5
 
 # B0 synthesis, the same flow as A0 in its own variant
 b0-synth: b0-rtl
