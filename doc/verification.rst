@@ -1,7 +1,7 @@
 Linnet-HTV verification
 =======================
 
-The block is verified at its ports by a self-checking testbench, ``linnet_htv_tb``, written from Linnet-HTV interface and not from the RTL. It stands in for the parts around the block: the read data path that sends blocks and takes verdicts, the page DMA that serves page requests, and the ring master. It builds its own hash tree, computes every digest with its own SHA-256 and decides each verdict before the block is sent. Two small simulations cover what the main bench cannot. A build with five data lanes checks the hit latency of DR-12, and a four-state run in Icarus checks that no control output is unknown after reset. A reference model in Python gives the same verdicts at the level of transfers.
+The block is verified at its ports by a self-checking testbench, ``linnet_htv_tb``, written from Linnet-HTV interface and not from the RTL. It stands in for the parts around the block: the read data path that sends blocks and takes verdicts, the page DMA that serves page requests, and the ring master. It builds its own hash tree, computes every digest with its own SHA-256 and decides each verdict before the block is sent. Three small simulations cover what the main bench cannot. A build with five data lanes checks the hit latency of DR-12, a four-state run in Icarus checks that no control output is unknown after reset, and builds of the B0 copy with four and five data lanes reach the arbiter's aged grant. A reference model in Python gives the same verdicts at the level of transfers.
 
 How a block is checked
 ----------------------
@@ -250,7 +250,7 @@ Not covered
 - A lone lane's latency from final round to verdict, which is taken from the specification.
 - The order of hits ahead of woken lanes among verdicts that leave together, because the lane of a block is not visible.
 - Cache timing that the ports cannot place: a lookup in an exact cycle of a refill (DR-3, DR-4) or of a rejection. Runs vary or step the timing, and the unit benches aim at those cycles.
-- The B0 grant after three lost requests, which three data lanes cannot bring about (see Bank contention). The unit benches cover it.
+- The B0 grant after three lost requests at the delivered three data lanes, which cannot bring it about (see Bank contention). The unit benches and the four- and five-lane runs of ``make b0-aged`` reach it.
 - The exact ring cycle in which the node leaves reset. The bench allows 1 to 7 dropped words after the release and otherwise waits eight ring cycles before its next frame.
 - Tag reuse on a block that fails without a lane for any reason other than a disabled engine.
 - Scan and ``test_mode``, which stay 0 in the bench. The scan shift simulation covers shifting on the netlist.

@@ -16,6 +16,7 @@ target             what it does
 ``b0-rtl``         copies ``rtl/`` to ``build/b0/rtl``, applies the patch and writes ``build/b0/design.json`` naming the copy
 ``b0-unit``        runs the arbiter's unit test on the copy
 ``b0-bench``       runs the top-level testbench on the copy through ``signoff/linnet_htv_b0.toml``
+``b0-aged``        runs the testbench's files on the copy at four and five data lanes, which must reach the aged grant
 ``b0-synth``       synthesizes the copy with the A0 flow settings in the ORFS variant ``b0``
 ``b0-synth-check`` compares the A0 and B0 netlists
 ``b0-eco``         patches the routed A0 database and runs the final report and GDS of ``b0``
@@ -87,7 +88,7 @@ Sign-off
 
 ``signoff/linnet_htv_b0.toml`` has the same limits, modes and macros as A0. Its ``[frozen]`` table starts from the routed A0 database and keeps the ports, pin shapes and order, outline, clock tree and placement, so macros and every A0 cell stay where they are. Only the arbiter's instances are excepted, because the ECO removes its old gates and hangs its 16 new flops on existing clock leaves. A goal holds the cells added or moved to 400.
 
-The unit test covers lookup priority, the fill's grant in its fourth cycle, each way the age clears and the independence of the banks, on every bank, and a random run checked against a model of the rule. The top-level testbench passes every run on the B0 RTL, with the same figures as A0. Its traffic rarely makes the fill lose, though, and never three times in a row, so the aged grant is covered by the unit test alone. The ECO script had not run on a routed A0 database when this was written, and the layout sign-off of B0 has not run.
+The unit test covers lookup priority, the fill's grant in its fourth cycle, each way the age clears and the independence of the banks, on every bank, and a random run checked against a model of the rule. The top-level testbench passes every run on the B0 RTL, with the same figures as A0. At three data lanes its traffic cannot make the fill lose three times in a row (doc/verification.rst, Bank contention). ``make b0-aged`` runs the bench's files on the copy at four and five data lanes, with every verdict checked by the bench's model, and reaches the aged grant on banks 4 to 7 at four lanes and against a waiting lookup on banks 4 to 7 at five. The same harness fails on A0. The ECO script had not run on a routed A0 database when this was written, and the layout sign-off of B0 has not run.
 
 On the routed database of run ``reg-route`` the ECO reached its global route with 355 cells added or
 moved and the fill grant path at +80.8 ps on the global route estimate (run record b0-trial). Its

@@ -6,7 +6,7 @@ B0_VERILOG = $(abspath $(patsubst rtl/%,$(B0_BUILD)/rtl/%,$(RTL)))
 A0_NETLIST ?= $(HTV_WORK)/results/asap7/linnet_htv/base/1_2_yosys.v
 B0_NETLIST ?= $(HTV_WORK)/results/asap7/linnet_htv/b0/1_2_yosys.v
 
-.PHONY: b0-rtl b0-unit b0-bench b0-aged b0-synth b0-synth-check b0-eco
+.PHONY: b0-rtl b0-unit b0-bench b0-aged b0-synth b0-synth-check b0-eco b0-route-diff
 
 # A0 RTL with the arbiter patch, and its design file
 b0-rtl:
@@ -57,3 +57,8 @@ ifeq ($(HTV_ECO_STOP),)
 	cp $(B0_ECO_SDC) $(B0_RESULTS)/6_1_fill.sdc
 	$(HTV_ORFS) do-6_report do-gds
 endif
+
+# routes of A0 and B0 compared outside the arbiter
+b0-route-diff:
+	$(MAKE) route-diff ROUTE_BEFORE=$(A0_RESULTS)/6_final.odb ROUTE_AFTER=$(B0_RESULTS)/6_final.odb \
+	  ROUTE_EXCLUDE=u_page_cache.u_bank_arbiter/

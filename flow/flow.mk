@@ -12,7 +12,7 @@ HTV_ORFS = $(MAKE) -C $(FLOW_HOME) \
   FLOW_VARIANT=$(HTV_VARIANT) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
-.PHONY: synth floorplan place place-report check-floorplan ci-place cts route clock-eco clock-eco-sinks finish check-final views picture
+.PHONY: synth floorplan place place-report check-floorplan ci-place cts route clock-eco clock-eco-sinks route-diff finish check-final views picture
 
 synth:
 	$(HTV_ORFS) synth
@@ -109,6 +109,21 @@ check-views:
 	  HTV_VIEWS_DB=$(abspath $(HTV_VIEWS_DB)) HTV_VIEWS_SPEF=$(abspath $(HTV_VIEWS_SPEF)) HTV_VIEWS_CHECK=$(HTV_VIEWS_CHECK)
 	python3 $(HTV_TOP)/scripts/check_views.py --views $(HTV_VIEWS) --database $(HTV_VIEWS_CHECK) \
 	  --sdc $(HTV_TOP)/constraints/linnet_htv_func.sdc
+
+# Nets whose wires differ between two routed databases, for the ECO stages. Net names that start
+# with one of ROUTE_EXCLUDE are left out of the count.
+HTV_ROUTES = $(HTV_TOP)/build/routes
+ROUTE_BEFORE ?= $(HTV_ROUTED)
+ROUTE_AFTER ?= $(HTV_RESULTS)/5_3_fillcell.odb
+ROUTE_EXCLUDE ?=
+route-diff:
+	mkdir -p $(HTV_ROUTES)
+	HTV_ROUTE_ODB=$(abspath $(ROUTE_BEFORE)) HTV_ROUTE_GEOMETRY=$(HTV_ROUTES)/before.txt \
+	  openroad -no_splash -exit $(HTV_TOP)/scripts/route_geometry.tcl > $(HTV_ROUTES)/before.log
+	HTV_ROUTE_ODB=$(abspath $(ROUTE_AFTER)) HTV_ROUTE_GEOMETRY=$(HTV_ROUTES)/after.txt \
+	  openroad -no_splash -exit $(HTV_TOP)/scripts/route_geometry.tcl > $(HTV_ROUTES)/after.log
+	python3 $(HTV_TOP)/scripts/compare_routes.py $(HTV_ROUTES)/before.txt $(HTV_ROUTES)/after.txt \
+	  $(foreach prefix,$(ROUTE_EXCLUDE),--exclude '$(prefix)')
 
 # layout picture of the routed block for the README
 HTV_PICTURE_ODB ?= $(HTV_RESULTS)/6_final.odb
