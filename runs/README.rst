@@ -113,3 +113,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0 edges
      - 0 (router); 0 in the DRC deck beyond the stock classes
      - 82,284 cells in the netlist, 31,614 macros
+   * - ``clock-eco``
+     - clock ECO on the routed database of ``reg-route`` (one leaf moved, four leaf buffers), detailed route, fill, GDS; complete sign-off run
+     - +16.1 (sign-off, extracted)
+     - 0.00
+     - +0.68
+     - not reported (incremental global route of 10 nets)
+     - 0 (router); 0 in the DRC deck beyond the stock classes
+     - 82,288 cells in the netlist, 31,614 macros

@@ -4,16 +4,16 @@ linnet_htv,bench_serial_block_cycles,3128
 linnet_htv,bench_steady_from_ns,30719
 linnet_htv,bench_steady_to_ns,57003
 linnet_htv,bench_verdict_latency,2
-linnet_htv,cell_area_um2,11570.6
+linnet_htv,cell_area_um2,11571
 linnet_htv,core_area_um2,107653
 linnet_htv,die_area_um2,109076
 linnet_htv,excepted_endpoints,4016
 linnet_htv,exceptions,14
-linnet_htv,hold_slack_ns,4.3e-05
+linnet_htv,hold_slack_ns,0.000681
 linnet_htv,max_delays_ns,1.25
 linnet_htv,period_ns,1.25
 linnet_htv,power_mw,126.554
-linnet_htv,setup_slack_ns,0.016093
+linnet_htv,setup_slack_ns,0.016091
 linnet_htv,synth_cells,72633
 linnet_htv,timed_endpoints,57121
-linnet_htv,wire_length_um,901561
+linnet_htv,wire_length_um,901437

@@ -2,53 +2,52 @@
 
 Linnet-HTV is the hash-tree verification engine on an SSD controller's read path. It hashes every 4 KB block read from flash with salted SHA-256 and checks the digest against a tree of hash pages under a root register, fetching and verifying missing pages itself. It is one flat ASAP7 block at 800 MHz (SS, 0.63 V, 100 C) with 17 SRAM macros at three data lanes, in an L-shaped outline whose north-east notch holds the flash back end's page DMA. Two revisions are kept: A0, and B0, which changes the bank arbiter by an ECO on the routed A0 database.
 
-![Routed A0 design, run reg-route](runs/reg-route.png)
+![Routed A0 design, run clock-eco](runs/clock-eco.png)
 
-The picture is the routed A0 design of run `reg-route`, drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
+The picture is the routed A0 design of run `clock-eco`, drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: not signed off.** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The A0 flow ran to GDS as run `reg-route` (RTL of commit b0395ee, flow of commit dc7d725), and one complete `signoff run --record` with `signoff 1.6d` judged it. Setup, hold, slews, equivalence, the gate-level bench, power, IR drop, routing, DRC and LVS pass. One port register outside the skew window and four clock pins over the clock slew limit at TT are open, and the B0 ECO has not been routed. The recorded run still read the pending rows of the previous run, so it reports `routing`, `slack` and `electrical` as failed only because nothing under those rows failed any more ("remove the row"). The rows are removed in the same commit as these figures. Hold is met with 0.04 ps to spare.
+**Status: A0 is signed off, B0 is not.** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The A0 flow ran to its route as run `reg-route` (RTL of commit b0395ee, flow of commit dc7d725), and the clock ECO of commit 179aae1 on that routed database made run `clock-eco`. A complete `signoff run signoff/linnet_htv.toml --record` with `signoff 1.6d` gave `SIGNOFF PASS linnet_htv: 28 passed` on it (runs/signoff.csv), and the own checks of the final layout pass. The B0 ECO on that database is open (see below). Hold is met with 0.68 ps to spare.
 
 ## Targets and results
 
-Figures come from run `reg-route` and its sign-off run (runs/signoff.csv) unless another run is named. Timing is from the sign-off command on the extracted layout with 5% OCV and 35 ps of setup uncertainty. SRAM timing and power rest on typical-only fakeram views and are estimates.
+Figures come from run `clock-eco` and its sign-off run (runs/signoff.csv) unless another run is named. Timing is from the sign-off command on the extracted layout with 5% OCV and 35 ps of setup uncertainty. SRAM timing and power rest on typical-only fakeram views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS | setup met, +16.1 ps at SS | `reg-route`, sign-off |
-| hold, removal | every corner and mode | met, worst +0.04 ps | `reg-route`, sign-off |
-| port budgets | 500, 560, 440, 440 ps; ring 10 ns | `sdc` and `constrained` pass; 1 of 581 port registers 71.3 ps from the mean arrival at SS against 62.5 | `reg-route`, sign-off |
-| clock tree | clock-pin slew 60 ps at TT | 70.85 ps on 4 of 12,618 pins (ring node registers); every sink on a leaf | `reg-route`, sign-off |
+| core clock | 800 MHz (1.25 ns) at SS | setup met, +16.1 ps at SS | `clock-eco`, sign-off |
+| hold, removal | every corner and mode | met, worst +0.68 ps (FF) | `clock-eco`, sign-off |
+| port budgets | 500, 560, 440, 440 ps; ring 10 ns | `sdc` and `constrained` pass; every port register within 54.1 ps of the mean arrival against 62.5 | `clock-eco`, sign-off |
+| clock tree | clock-pin slew 60 ps at TT | 46.3 ps at most on 12,618 pins; every sink on a leaf | `clock-eco`, sign-off |
 | SRAM clocks | ahead of the registers that write them | set per macro with 30 ps of hold margin; no hold buffer at any SRAM input after the tree stage (not counted after routing) | `reg-route` |
-| signal slew | 320 ps | no pin over | `reg-route`, sign-off |
+| signal slew | 320 ps | no pin over | `clock-eco`, sign-off |
 | throughput on hits | at most 1424 cycles a block (2.3 GB/s) | 1410 cycles (2.32 GB/s) | bench `workload` |
 | hit verdict latency | at most 6 cycles | 2 cycles; 5 queued verdicts leave in 5 cycles at 5 lanes | bench `workload`, `make lanes5` |
-| SLVT share | at most 32% of cells | 8.23% of 82,284 cells in the final netlist | `make final-slvt` |
+| SLVT share | at most 32% of cells | 8.23% of 82,288 cells in the final netlist | `make final-slvt` |
 | starting utilization | 52% of the L | 52.4% of the 80,384 um2 L core | `make check-final` |
-| cells | about 50,000 placed (estimate) | 72,683 synthesized, 82,284 in the final netlist | `reg-route` |
-| die area | at most 109,076 um2 (bounding box of the L) | 109,076 um2 (342.36 by 318.60 um) | `reg-route`, sign-off |
+| cells | about 50,000 placed (estimate) | 72,633 synthesized, 82,288 in the final netlist | `clock-eco`, sign-off |
+| die area | at most 109,076 um2 (bounding box of the L) | 109,076 um2 (342.36 by 318.60 um) | `clock-eco`, sign-off |
 | scan | 16 chains, 14 on `clk`, 2 on `ring_clk` | 823 or 824 flops on `clk`, 541 and 542 on `ring_clk`; shift simulation of the final netlist passes | `make scan-shift` |
-| routing layers | signals M1 to M7, M8 and M9 power | routed on M2 to M7; 0 router violations; DRC 0 beyond the stock classes in 224 windows; LVS passes | `reg-route`, sign-off |
-| static IR drop | 2% per rail | 1.64% (11.5 mV), with 126.6 mW from the workload and the macros' estimated power | `reg-route`, sign-off |
-| equivalence | final netlist equals synthesis | passes | `reg-route`, sign-off |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | `reg-route`, sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 killed | `reg-route`, sign-off |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written by `make views`; `make check-views` passes | `reg-route` |
-| B0 ECO | at most 400 cells, signed off | 355 cells added or moved and the fill grant path at +80.8 ps after global route on the routed A0 database; detailed route and sign-off not run | `b0-trial` |
+| routing layers | signals M1 to M7, M8 and M9 power | routed on M2 to M7; 0 router violations; DRC 0 beyond the stock classes; LVS passes | `clock-eco`, sign-off |
+| static IR drop | 2% per rail | 1.64% (11.5 mV), with 126.6 mW from the workload and the macros' estimated power | `clock-eco`, sign-off |
+| equivalence | final netlist equals synthesis | passes | `clock-eco`, sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | `clock-eco`, sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 killed | `clock-eco`, sign-off |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written by `make views`; `make check-views` passes | `clock-eco` |
+| B0 ECO | at most 400 cells, signed off | 355 cells added or moved and the fill grant path at +80.8 ps after global route on the routed A0 database of `reg-route`; detailed route and sign-off not yet run on `clock-eco` | `b0-trial` |
 
-The specification estimated about 50,000 placed cells. Each SHA core synthesizes to about 7,200 cells against the 4,300 planned, so the design is 72,683 cells at the smallest lane count (3), and the flow adds its repair, clock and 6,960 hold buffers. Nothing is padded and nothing is cut; the per-unit table is in the specification's Size section.
+The specification estimated about 50,000 placed cells. Each SHA core synthesizes to about 7,200 cells against the 4,300 planned, so the design is 72,633 cells at the smallest lane count (3), and the flow adds its repair, clock and hold buffers. Nothing is padded and nothing is cut; the per-unit table is in the specification's Size section.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table (with the review of the registered arbiter), the protocol models (`make model`), the RTL, the testbench with all twelve runs passing, coverage and mutants with no survivor, the own five-lane, four-state and scan shift simulations, the constraints of both modes, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with every sink on a leaf and the SRAM clocks set per macro, and the A0 flow to GDS with timing, slews, equivalence, power, IR drop, routing, DRC and LVS passing. The hand-off views of A0 match their database.
+Closed: the specification and interface, the review table (with the review of the registered arbiter), the protocol models (`make model`), the RTL, the testbench with all twelve runs passing, coverage and mutants with no survivor, the own five-lane, four-state and scan shift simulations, the aged B0 grant at the ports at four and five data lanes (`make b0-aged`), the constraints of both modes, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with every sink on a leaf and the SRAM clocks set per macro, the clock ECO on the routed database, and A0 with `SIGNOFF PASS`. The hand-off views of A0 match their database.
 
-Open, each listed in `signoff/pending`:
+Open, each listed in `signoff/pending` where the sign-off command judges it:
 
-- One port register (`u_config_shadow.cfg_level_base[140]`) sits 71.3 ps from the mean clock arrival at SS against 62.5. Its leaf at the inner corner comes out about 55 ps later extracted than on every clock wire estimate tried (runs/clock-estimate.rst).
-- Four ring node clock pins have 70.85 ps of slew at TT against 60.
-- The B0 ECO ran on the routed A0 database to its global route (355 cells, every B0 grant path positive). Its detailed route reroutes the whole block in a new session, about an hour at 33 GB, and was killed for memory beside a sign-off run, so B0 has no routed database, views or sign-off.
-- The timing ECO inside the route session (`flow/route_eco.tcl`) is switched off: it changed only 216 nets in its second route, but extraction in that session drops the router's patches (runs/reg-route.rst).
-- `make signoff` has not been run end to end from a clean checkout as one command. Its steps ran one by one in this run.
-- The top-level bench cannot reach a B0 fill that loses three requests in a row at three data lanes (doc/verification.rst), so the aged grant is covered by the unit benches only.
+- The B0 ECO has not been routed and signed off on the database of `clock-eco`.
+- `make signoff` has not been run end to end from a clean checkout as one command. Its steps ran one by one for these runs.
+- At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
+- Hold at FF is met by 0.68 ps only, on a ring scan hop, and by 11.8 ps at SS.
+- The timing ECO inside the route session (`flow/route_eco.tcl`) is switched off: extraction in that session drops the router's patches (runs/reg-route.rst). The clock ECO runs as its own stage after the route instead.
 
 ## Using it
 
@@ -58,13 +57,14 @@ The project needs ORFS (in `$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Ver
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants, then the flow through placement, the floorplan check and `signoff run --early` in both modes |
 | `make function` | the function checks alone |
-| `make place`, `make cts`, `make route`, `make finish` | the flow into `build/orfs`, one stage at a time; `make cts` includes the shift-mode hold repair |
+| `make place`, `make cts`, `make route`, `make finish` | the flow into `build/orfs`, one stage at a time; `make cts` includes the shift-mode hold repair, and `make finish` the clock ECO on the routed database |
+| `make route-diff` | the nets whose wires differ between two routed databases |
 | `make picture` | the layout picture of the routed design |
 | `make views`, `make check-views` | GDS, LEF, Liberty at both corners, netlist, SPEF and SDC into `build/views`, and the check of each view against its database |
 | `make signoff` | everything from a clean checkout: the flow to GDS, the own checks, the B0 ECO and both sign-off runs |
 | `make scan-shift`, `make check-final`, `make final-slvt` | the own checks of the final layout |
 | `make model` | the protocol models (outside CI, needs the `rumur` package) |
 | `make lanes5`, `make xcheck` | the five-lane latency simulation and the four-state reset simulation |
-| `make b0-rtl`, `make b0-bench`, `make b0-eco` | the B0 RTL copy, its bench run and the ECO on the routed A0 database |
+| `make b0-rtl`, `make b0-bench`, `make b0-aged`, `make b0-eco` | the B0 RTL copy, its bench run, its four- and five-lane runs that reach the aged grant, and the ECO on the routed A0 database |
 
 `build/` is where everything is written. The documents are in `doc/` (start with `doc/spec.rst`), and `runs/` keeps the table of flow runs and a record of each that decided something.
