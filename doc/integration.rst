@@ -3,7 +3,7 @@ Linnet-HTV integration notes
 
 The controller carries two instances of ``linnet_htv``, one for flash channels 0 to 7 and one for channels 8 to 15. Each instance sits between the read data path of its half, which sends it blocks and takes its verdicts, and the page DMA of the flash back end, which serves its page requests and sits in the block's notch. Both instances are nodes on the register ring. The ports and registers are specified in Linnet-HTV interface, and the design in Linnet-HTV block specification.
 
-The block is not signed off. The hand-off views come from run ``reg-route`` (RTL of commit b0395ee), the present A0 layout. Figures named with run ``keep-route`` (RTL of commit 4aa9e0b) are from the layout before it and were not measured again. The outline, the pin plan and the budgets are the same in both runs.
+A0 is signed off on run ``clock-eco`` (RTL of commit b0395ee), the present A0 layout, and its hand-off views come from that run. B0 is not signed off yet. Figures named with run ``keep-route`` (RTL of commit 4aa9e0b) are from an earlier layout and were not measured again. The outline, the pin plan and the budgets are the same in every run since.
 
 Connections
 -----------
@@ -43,7 +43,7 @@ notch          from (171.18, 159.30) to (342.36, 318.60)
 
 The block leaves the notch empty on every layer. It has no rows, cells, routes or grid shapes there, and the floorplan check holds the notch keep-outs. Signals route on M2 to M7 and the power mesh uses M8 and M9, so chip-level routes do not cross the L.
 
-Pins are 0.384 um deep, inside the die, and on routing tracks. Vertical edges carry M4 pins and horizontal edges M5 pins. The table gives the centre of the first pin of each edge in run ``keep-route``, and the pins follow in the order shown at the given pitch.
+Pins are 0.384 um deep, inside the die, and on routing tracks. Vertical edges carry M4 pins and horizontal edges M5 pins. The table gives the centre of the first pin of each edge in the LEF of run ``clock-eco`` (the same as in ``keep-route``), and the pins follow in the order shown at the given pitch.
 
 ============== ============== ============================================================== ========== ===================
 edge           direction      pins in order                                                  pitch      first pin centre
@@ -86,7 +86,7 @@ ports                                            clock        ``func``         `
 
 Every minimum delay is 0, so data may change at the mean clock arrival. In ``shift`` every port's budget is 40% of the 10 ns period. The two resets have no budget in functional mode. They assert asynchronously and only need to reach their synchronizers within one core period, so they carry a 1.25 ns maximum delay that ignores clock latency, and no hold check. In ``shift`` the resets pass straight to the registers, so there they are timed with the budgets of their domains.
 
-Chip timing that counts from the clock port must add the mean arrival. On the flow's parasitics of ``keep-route``, from which the models were written, ``make check-views`` measured it at 392.2 ps (slow) and 247.7 ps (fast) for ``clk``, and at 279.8 ps and 179.2 ps for ``ring_clk``. The sign-off's own extraction of the same layout puts the ``clk`` mean at 449.3 ps at SS. The sign-off holds every port register within 62.5 ps of the mean arrival, and in ``keep-route`` 84 of 581 port registers were outside that window, up to 120.6 ps (README, open items).
+Chip timing that counts from the clock port must add the mean arrival. On the flow's parasitics of ``clock-eco``, from which the models were written, ``make check-views`` measured it at 401.3 ps (slow) and 252.0 ps (fast) for ``clk``, and at 265.1 ps and 173.3 ps for ``ring_clk``. The sign-off's own extraction of the same layout puts the ``clk`` mean at 452.3 ps at SS. The sign-off holds every port register within 62.5 ps of the mean arrival, and in ``clock-eco`` all 581 are within 54.1 ps at SS, 49.2 ps at TT and 46.4 ps at FF.
 
 Clocks and resets
 -----------------
@@ -119,11 +119,11 @@ mode             control                  clocks
 =========== ============ =========================== ==============================
 chains      clock        length (flops)              pins
 =========== ============ =========================== ==============================
-0 to 13     ``clk``      819 or 820                  north edge of the west leg
+0 to 13     ``clk``      823 or 824                  north edge of the west leg
 14, 15      ``ring_clk`` 541 and 542                 south edge, after the ring pins
 =========== ============ =========================== ==============================
 
-The lengths are those of the final netlist of ``keep-route`` (``make scan-shift``), 12,553 flops in all. One load takes about 8.2 us at 100 MHz. The flow orders each chain by clock leaf after the clock tree and writes the order of every chain to ``linnet_htv.scan_chains`` beside the database, which is delivered with the netlist. Each ``scan_in`` and ``scan_out`` has its own buffer at the port.
+The lengths are those of the final netlist of ``clock-eco`` (``make scan-shift``), 12,614 flops in all. One load takes about 8.2 us at 100 MHz. The flow orders each chain by clock leaf after the clock tree and writes the order of every chain to ``linnet_htv.scan_chains`` beside the database, which is delivered with the netlist. Each ``scan_in`` and ``scan_out`` has its own buffer at the port.
 
 Power
 -----
@@ -141,7 +141,7 @@ M9           vertical     1.6        10            mesh and supply pins, VDD at 
 
 The block expects bumps on a 50 um pitch with 16 um pads above it. VDD pads are centred at (25 + 50i, 25 + 50j) and VSS pads at (50 + 50i, 50 + 50j), and only pads wholly over the L count, which gives 30 VDD and 27 VSS pads. Two M9 straps of the pad's net lie under every pad, at the pad centre's x minus and plus 5 um. The static IR-drop analysis feeds each of those straps at three points, the pad centre and 6 um above and below it, which is 180 VDD and 162 VSS points. The list is kept in ``flow/linnet_htv_power_sources.toml``, and the floorplan check fails when it no longer matches the grid.
 
-From those points the block's drop is 1.64% (11.5 mV) with 126.4 mW, taken from the workload's activity and the macros' estimated power (``keep-route``, sign-off). The limit is 2% per rail inside the block. The drop in the bumps, the package and the chip grid comes on top and must fit the chip's share.
+From those points the block's drop is 1.64% (11.5 mV) with 126.6 mW, taken from the workload's activity and the macros' estimated power (``clock-eco``, sign-off). The limit is 2% per rail inside the block. The drop in the bumps, the package and the chip grid comes on top and must fit the chip's share.
 
 SRAM models
 -----------
@@ -149,8 +149,8 @@ SRAM models
 The 17 macros (8 ``fakeram7_256x256`` cache banks, 6 ``fakeram_256x128`` pending buffers and 3 ``fakeregfile_128x64`` lane FIFOs) have typical-only Liberty views, and the flow loads the same view at both corners. The constraints derate the macros by 10% early and late instead of the 5% used on the cells. The following rest on these views and are estimates:
 
 - the bank read path into the read mux register, with its SRAM clock to output of 218 ps,
-- the 50 ps hold of every macro input, which the block meets by running each SRAM clock ahead of the registers (32 to 170 ps in ``keep-route``) and not by hold buffers,
-- the 61 bank reads that miss hold by up to 15.7 ps at SS in ``keep-route``, because the typical view does not slow down with the tree,
+- the 50 ps hold of every macro input, which the block meets by running each SRAM clock ahead of the registers that write it, set per macro with 30 ps of margin, and not by hold buffers,
+- the hold of the bank reads into the read mux register, the worst hold path at SS in ``clock-eco`` at +11.8 ps, because the typical view does not slow down with the tree,
 - the macro power of 5, 3 and 1.5 mW per macro, and so the power and IR-drop figures above.
 
 The macros have no layout in the kit, so they are empty cells in the GDS. No port path runs through a macro, so the port arcs of the block's Liberty views do not depend on these models.
@@ -174,12 +174,12 @@ sign-off configuration       ``linnet_htv``                                ``lin
 views                        ``make views``, ``build/views/base``          ``make b0-views``, ``build/views/b0``
 ============================ ============================================= =============================================
 
-Both revisions now register the arbiter's choice a cycle ahead (commit dd3ea01), so that the grant to the fill engine leaves a flop and the B0 rule lies wholly before it. The details are in Linnet-HTV block specification, section Page cache and bank arbiter. Lookups keep their rate of one a cycle and take one more cycle to their answer. The hit verdict is unaffected because the lookup is off the verdict path, and the top-level bench gives 1410 cycles a block and a verdict latency of 2 cycles on the RTL of both revisions. Run ``keep-route`` predates this change, and run ``reg-route`` has it. The B0 ECO reached its global route on the routed A0 database of ``reg-route`` but was not routed or signed off.
+Both revisions now register the arbiter's choice a cycle ahead (commit dd3ea01), so that the grant to the fill engine leaves a flop and the B0 rule lies wholly before it. The details are in Linnet-HTV block specification, section Page cache and bank arbiter. Lookups keep their rate of one a cycle and take one more cycle to their answer. The hit verdict is unaffected because the lookup is off the verdict path, and the top-level bench gives 1410 cycles a block and a verdict latency of 2 cycles on the RTL of both revisions. Run ``keep-route`` predates this change, and runs ``reg-route`` and ``clock-eco`` have it. The B0 ECO reached its global route on the routed A0 database of ``reg-route`` but was not routed or signed off there.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of one variant to ``build/views/<variant>/``. The views in ``build/views/base`` were written from run ``reg-route`` and pass ``make check-views``. Their mean ``clk`` arrival is 401.3 ps at SS on the flow's parasitics.
+``make views`` writes the views of one variant to ``build/views/<variant>/``. The views in ``build/views/base`` were written from run ``clock-eco`` and pass ``make check-views``. Their mean ``clk`` arrival is 401.3 ps at SS on the flow's parasitics.
 
 ================ ========================== ==========================================================
 view             file                       content
@@ -200,7 +200,7 @@ Each Liberty model comes from a session with only its own corner loaded. The vie
 
 ``make check-views`` holds the views to the database they came from (``HTV_VIEWS_DB`` names a database kept under another variant). It compares the LEF pins, with their layers and shapes, against the block terminals and the pin plan above, and the LEF size and shapes against the L. It compares the Liberty ports, netlist ports and SPEF ports with their directions against the terminals, and the SDC copies against the committed files. It also holds each Liberty port arc to its budget. A budget of B ps leaves the block the period minus B, counted from the mean arrival M. An input's setup arc plus M, or an output's clock-to-output arc minus M, must fit in that time with the 35 ps setup uncertainty on top, and an input's hold arc minus M, plus 8 ps, must not reach past its minimum delay. The arcs count from the clock port and so contain the tree's insertion, while the budgets count from M, which is why we add or subtract M before comparing. M is measured with the same parasitics, corner and constraints that wrote the models.
 
-On the views of ``keep-route`` every port fits its budget at both corners, without OCV. The smallest margin was 165.7 ps on ``verdict_tag[1]`` (524.3 of 690 ps at SS), followed by ``s_axis_tready`` (560.6 of 750 ps). The first views of ``keep-route`` failed the check on two defects of the views step: the LEF obstructed the whole bounding box on all 20 layers, and both Liberty models listed ``VDD`` and ``VSS`` as plain input pins. With the clipping and supply pins above, the views of ``keep-route`` written again pass the check, and a copy with the notch obstructed on M5 fails it.
+On the views of ``clock-eco`` every port fits its budget at both corners, without OCV. The smallest margin is 211.5 ps on the setup arc of ``verdict_ready`` (478.5 of 690 ps at SS), followed by ``verdict_tag[5]`` (432.9 of 690 ps) and ``s_axis_tready`` (479.1 of 750 ps). The first views of ``keep-route`` failed the check on two defects of the views step: the LEF obstructed the whole bounding box on all 20 layers, and both Liberty models listed ``VDD`` and ``VSS`` as plain input pins. With the clipping and supply pins above, the views of ``keep-route`` written again pass the check, and a copy with the notch obstructed on M5 fails it.
 
 The models also carry 92 combinational arcs from ``rst_n``, ``ring_rst_n`` and ``test_mode`` to outputs through the port gating, and timing arcs on ``scan_en`` and ``test_mode``, because they were written with both test pins free instead of held at 0. The check accepts those arcs and lists them, and chip timing should hold both pins at 0 in functional mode.
 
@@ -209,4 +209,4 @@ The GDS is not compared by ``make check-views``. The models give no minimum cloc
 Open items
 ----------
 
-The README of the repository lists what is open, with the run and figure of each, and ``signoff/pending`` holds the open rows for the sign-off command. Every view of ``reg-route`` carries those misses.
+The README of the repository lists what is open, with the run and figure of each, and ``signoff/pending`` holds the open rows for the sign-off command. The A0 views of ``clock-eco`` come from a signed-off layout, and B0 has no views yet.
