@@ -107,14 +107,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(HTV_FLOW)/global_route.tcl
 # (runs/base-route.rst). The detailed router takes them from there.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Timing ECO on the routed database, in the detailed router's session (flow/route_eco.tcl). It is
-# off: extract_parasitics in that session drops the router's patches from every wire, and run
-# reg-route came out of it with 30,669 M2 minimum-area violations (runs/reg-route.rst). The routed
-# database is the one the hook saves before it extracts, which is what the stage writes without it.
-# export POST_DETAIL_ROUTE_TCL = $(HTV_FLOW)/route_eco.tcl
-export HTV_ROUTE_ECO_SETUP_MARGIN = 5
-export HTV_ROUTE_ECO_HOLD_MARGIN = 10
-
 # final report
 export PRE_FINAL_REPORT_TCL = $(HTV_FLOW)/final_report.tcl
 

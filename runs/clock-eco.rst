@@ -106,3 +106,7 @@ leaf lost its far sink to ``clkbuf_eco_1`` and so got a little earlier.
 The own checks pass on the final layout: ``make check-final`` (starting utilization 52.4% of the L
 core), ``make final-slvt`` (8.23% of 82,288 cells), ``make scan-shift`` (16 chains, and the copy with
 a broken chain fails) and ``make check-views`` on the views that ``make views`` wrote from it.
+
+The timing ECO inside the route session (``flow/route_eco.tcl``), switched off since run
+``reg-route`` because extraction in that session drops the router's patches, was removed once this
+stage worked. Runs ``route-fixes`` and ``reg-route`` describe it as of commit dc7d725.

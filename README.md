@@ -47,7 +47,6 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 - `make signoff` has not been run end to end from a clean checkout as one command. Its steps ran one by one for these runs.
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
 - Hold at FF is met by 0.68 ps only, on a ring scan hop, and by 11.8 ps at SS.
-- The timing ECO inside the route session (`flow/route_eco.tcl`) is switched off: extraction in that session drops the router's patches (runs/reg-route.rst). The clock ECO runs as its own stage after the route instead.
 
 ## Using it
 
