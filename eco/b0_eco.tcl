@@ -1000,36 +1000,9 @@ if {$stop eq "global_route"} {
   exit
 }
 
-# The detailed router can stop on a pin without an access point (DRT-1231) on a net that was
-# not changed. That net's wires go as well, and the route runs once more.
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/6_0_eco_maze.log -verbose 1]
-utl::teeStringBegin
-set failed [catch {detailed_route {*}$route_arguments} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
-  set retry {}
-  foreach line [split $route_log \n] {
-    if {[string match *DRT-1231* $line]} {
-      foreach word [regexp -all -inline {[^\s()]+/[^\s()]+} $line] {
-        set iterm [find_iterm $block $word]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          lappend retry [$iterm getNet]
-        }
-      }
-    }
-  }
-  if {[llength $retry] == 0} {
-    error $message
-  }
-  foreach net [lsort -unique $retry] {
-    puts "Routing [$net getName] again after DRT-1231"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_arguments
-}
+source $::env(HTV_FLOW_DIR)/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(RESULTS_DIR)/6_0_eco_maze.log
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -360,40 +360,8 @@ if {[info exists ::env(HTV_ECO_STOP)] && $::env(HTV_ECO_STOP) eq "global_route"}
   exit
 }
 
-# The detailed router can stop on a pin without an access point (DRT-1231) on a net that was not
-# changed. That net's wires go as well, and the route runs once more.
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_clock_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/5_4_clock_eco_maze.log -verbose 1]
-utl::teeStringBegin
-set failed [catch {detailed_route {*}$route_arguments} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
-  set retry {}
-  foreach line [split $route_log \n] {
-    if {[string match *DRT-1231* $line]} {
-      foreach word [regexp -all -inline {[^\s()]+/[^\s()]+} $line] {
-        set slash [string last / $word]
-        set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
-        if {$inst ne "NULL"} {
-          set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
-          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend retry [$iterm getNet]
-          }
-        }
-      }
-    }
-  }
-  if {[llength $retry] == 0} {
-    error $message
-  }
-  foreach net [lsort -unique $retry] {
-    note "[$net getName] routed again after DRT-1231"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_arguments
-}
+source $::env(HTV_FLOW_DIR)/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/5_4_clock_eco_drc.rpt $::env(RESULTS_DIR)/5_4_clock_eco_maze.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
