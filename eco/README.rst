@@ -53,7 +53,7 @@ The 34 A0 flops of the arbiter (both grants, the bank choices and the rows) are 
 
 The 16 age flops are made as ``SDFHx1`` and join the nearest leaf net of the ``clk`` tree, at most four to a leaf. Their scan enable goes on the nearest net of the ``scan_en`` tree. A0 orders each chain by clock leaf, so the new flops go into a ``clk`` chain after a flop that shares a leaf with some of them, grouped by leaf and nearest first within a leaf. The link to the following flop is cut below any buffers that serve the scan path alone, so hold buffers stay in place. The chain file ``b0/linnet_htv.scan_chains`` is written in the A0 format, and ``make scan-shift NETLIST=...`` finds it beside the B0 netlist.
 
-The new cells start at the mean place of their neighbours and are legalized with every A0 cell LOCKED. Fillers are removed first and put back after routing. Their names follow row and site, so away from the change they come back unchanged. B0 was mapped without places, so its drive strengths are those of synthesis. ``repair_design`` and ``repair_timing`` therefore run with every other net dont_touch, and so only new cells and the kept flops are sized and only nets that new cells touch are buffered. The hook nets stay dont_touch, so the grants are never buffered. An A0 cell that the repair swaps to another threshold voltage keeps the swap, since its footprint and place stay. One that it sizes is set back. Clock wires are estimated on M5, as in the tree stage. The changed nets are routed by an incremental global route, then the detailed router. In a new session the detailed router does not keep the other wires: a trial on the routed A0 database of run ``base-route`` ran its first pass over the whole block (10% in 4 minutes at 23 GB on four threads), so the ECO's detailed route takes about as long as the A0 route. If the router stops with DRT-1231 on an untouched net, that net's wires are removed and the route runs once more.
+The new cells start at the mean place of their neighbours and are legalized with every A0 cell LOCKED. Fillers are removed first and put back after routing. Their names follow row and site, so away from the change they come back unchanged. B0 was mapped without places, so its drive strengths are those of synthesis. Every new gate whose output net is slower than the Liberty's 320 ps less the flow's 25% slew margin is first sized up, smallest stronger size first, because a size costs no cell of the ECO and a buffer does. ``repair_design`` (with the A0 flow's slew and load margins) and ``repair_timing`` then run with every other net dont_touch, and so only new cells and the kept flops are sized and only nets that new cells touch are buffered. After the incremental global route the new gates are sized once more on the global routes, without a second repair. The hook nets stay dont_touch, so the grants are never buffered. An A0 cell that the repair swaps to another threshold voltage keeps the swap, since its footprint and place stay. One that it sizes is set back. Clock wires are estimated on M5, as in the tree stage. The changed nets are routed by an incremental global route, then the detailed router. In a new session the detailed router sweeps the whole die, so the ECO's detailed route takes about 40 minutes and 37 GB on eight threads, but it keeps the other wires: on the first routed B0 run 315 of 84,311 nets outside the arbiter changed (``make b0-route-diff``), the reconnected nets and their neighbours in the channel (runs/b0-eco.rst). If the router stops with DRT-1231 on an untouched net, that net's wires are removed and the route runs once more.
 
 The script prints the cells added and moved as the frozen check counts them. That check pairs cells by name, so a new cell that takes the name of a removed A0 cell counts as moved. It reports the arbiter's timing before and after the change: setup at the slow corner into the arbiter's flops, from the grant flops and from all of its flops, and hold at the fast corner.
 
@@ -88,9 +88,6 @@ Sign-off
 
 ``signoff/linnet_htv_b0.toml`` has the same limits, modes and macros as A0. Its ``[frozen]`` table starts from the routed A0 database and keeps the ports, pin shapes and order, outline, clock tree and placement, so macros and every A0 cell stay where they are. Only the arbiter's instances are excepted, because the ECO removes its old gates and hangs its 16 new flops on existing clock leaves. A goal holds the cells added or moved to 400.
 
-The unit test covers lookup priority, the fill's grant in its fourth cycle, each way the age clears and the independence of the banks, on every bank, and a random run checked against a model of the rule. The top-level testbench passes every run on the B0 RTL, with the same figures as A0. At three data lanes its traffic cannot make the fill lose three times in a row (doc/verification.rst, Bank contention). ``make b0-aged`` runs the bench's files on the copy at four and five data lanes, with every verdict checked by the bench's model, and reaches the aged grant on banks 4 to 7 at four lanes and against a waiting lookup on banks 4 to 7 at five. The same harness fails on A0. The ECO script had not run on a routed A0 database when this was written, and the layout sign-off of B0 has not run.
+The unit test covers lookup priority, the fill's grant in its fourth cycle, each way the age clears and the independence of the banks, on every bank, and a random run checked against a model of the rule. The top-level testbench passes every run on the B0 RTL, with the same figures as A0. At three data lanes its traffic cannot make the fill lose three times in a row (doc/verification.rst, Bank contention). ``make b0-aged`` runs the bench's files on the copy at four and five data lanes, with every verdict checked by the bench's model, and reaches the aged grant on banks 4 to 7 at four lanes and against a waiting lookup on banks 4 to 7 at five. The same harness fails on A0.
 
-On the routed database of run ``reg-route`` the ECO reached its global route with 355 cells added or
-moved and the fill grant path at +80.8 ps on the global route estimate (run record b0-trial). Its
-detailed route was killed for memory beside a sign-off run, after 3 minutes 42 seconds at 25.6 GB on
-eight threads, so B0 has no routed database, views or sign-off run yet.
+On the routed database of run ``reg-route`` the ECO reached its global route with 355 cells added or moved and the fill grant path at +80.8 ps on the global route estimate (run record b0-trial). On the signed-off A0 database of run ``clock-eco`` it was routed (run record b0-eco). That first routed B0 passed every sign-off group but ``electrical``, with 92 pins over the slew limit at SS on new arbiter nets, which led to the sizing passes above.

@@ -878,77 +878,153 @@ foreach inst $new_cells {
 # so is every A0 cell on those nets, which the resizer must be free to buffer. An A0 cell that
 # it swaps for another threshold voltage keeps the swap, because its place and footprint stay,
 # and one that it sizes is set back.
-set held {}
-set free_loads [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} {
-    continue
+# Stronger sizes of each new combinational cell, smallest first, outside the flow's dont_use list
+proc stronger_masters {master} {
+  if {![regexp {^([A-Z0-9]+x)(p?[0-9]+(?:p[0-9]+)?)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> base size flavor library]} {
+    return {}
   }
-  set free 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $is_new [[$iterm getInst] getName]]} {
-      set free 1
+  set drive [expr {[string map {p .} [string trimleft $size p]] * ([string index $size 0] eq "p" ? 0.1 : 1.0)}]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^[string map {. \\.} $base](p?\[0-9\]+(?:p\[0-9\]+)?)f?$library\$" $name -> other]} {
+        continue
+      }
+      set other_drive [expr {[string map {p .} [string trimleft $other p]] * ([string index $other 0] eq "p" ? 0.1 : 1.0)}]
+      set usable 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set usable 0
+        }
+      }
+      if {$usable && $other_drive > $drive} {
+        lappend found [list $other_drive $candidate]
+      }
     }
   }
-  if {!$free || [$net getSigType] eq "CLOCK" || [string match scan_en* [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  } else {
-    foreach iterm [$net getITerms] {
-      dict set free_loads [[$iterm getInst] getName] 1
-    }
-  }
+  return [lmap entry [lsort -real -index 0 $found] { lindex $entry 1 }]
 }
-set masters [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $is_new [$inst getName]]} {
-    continue
+
+proc load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  dict set masters [$inst getName] [$inst getMaster]
-  if {![dict exists $free_loads [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
+  return $worst
+}
+
+# A new gate with a slow output net is sized up before the resizer buffers it, because a size
+# costs no cell of the ECO's 400 and a buffer does. The limit is the Liberty's 320 ps less the
+# flow's slew margin.
+proc size_new_drivers {} {
+  global block is_new
+  set limit [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+  set sized 0
+  foreach name [dict keys $is_new] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[load_slew $net] <= $limit} {
+        continue
+      }
+      set start [[$inst getMaster] getName]
+      foreach master [stronger_masters $start] {
+        $inst swapMaster $master
+        if {[load_slew $net] <= $limit} {
+          break
+        }
+      }
+      puts "Sized [$inst getName] from $start to [[$inst getMaster] getName], [format %.0f [load_slew $net]] ps at its loads"
+      incr sized
+    }
+  }
+  puts "Sized up $sized new cells"
+}
+
+proc repair_new_logic {parasitics} {
+  global block is_new new_cells start_places locked touched
+  set held {}
+  set free_loads [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set free 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $is_new [[$iterm getInst] getName]]} {
+        set free 1
+      }
+    }
+    if {!$free || [$net getSigType] eq "CLOCK" || [string match scan_en* [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    } else {
+      foreach iterm [$net getITerms] {
+        dict set free_loads [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $is_new [$inst getName]]} {
+      continue
+    }
+    dict set masters [$inst getName] [$inst getMaster]
+    if {![dict exists $free_loads [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  estimate_parasitics $parasitics
+  size_new_drivers
+  estimate_parasitics $parasitics
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getWidth] != [$master getWidth]} {
+      puts "Setting [$inst getName] back from [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+    }
+  }
+
+  # Repair buffers are placed with the other new cells
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
+      dict set is_new [$inst getName] 1
+      lappend new_cells $inst
+      puts "Repair added [$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement -max_displacement {40 20}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
   }
 }
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-foreach object $held {
-  $object setDoNotTouch 0
-}
-dict for {name master} $masters {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getWidth] != [$master getWidth]} {
-    puts "Setting [$inst getName] back from [[$inst getMaster] getName] to [$master getName]"
-    $inst swapMaster $master
-  }
-}
-
-# Repair buffers are placed with the other new cells
-foreach inst [$block getInsts] {
-  if {![dict exists $start_places [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
-    dict set is_new [$inst getName] 1
-    lappend new_cells $inst
-    puts "Repair added [$inst getName] ([[$inst getMaster] getName])"
-  }
-}
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement -max_displacement {40 20}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
+repair_new_logic -placement
 
 # Cells added and moved. The frozen check pairs cells by name, so a new cell that takes the name
 # of a removed A0 cell counts there as moved, not added.
@@ -994,6 +1070,23 @@ foreach name [dict keys $touched] {
 }
 # Congestion is allowed here as in the A0 flow, and left to the detailed router.
 global_route -end_incremental -allow_congestion
+
+# The repair on placement alone left 92 pins over the 320 ps slew limit at SS once extracted (first
+# routed B0 run), on new nets whose routes came out longer than their estimate. New gates are sized
+# again on the global routes. A second repair there added 47 buffers and took the ECO over its 400
+# cells, so this pass only sizes.
+global_route -start_incremental
+estimate_parasitics -global_routing
+size_new_drivers
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement -max_displacement {40 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -allow_congestion
+report_eco_cells
 if {$stop eq "global_route"} {
   write_db $::env(RESULTS_DIR)/6_0_eco_global_route.odb
   write_verilog $::env(RESULTS_DIR)/6_0_eco_global_route.v
