@@ -174,7 +174,7 @@ sign-off configuration       ``linnet_htv``                                ``lin
 views                        ``make views``, ``build/views/base``          ``make b0-views``, ``build/views/b0``
 ============================ ============================================= =============================================
 
-Both revisions now register the arbiter's choice a cycle ahead (commit dd3ea01), so that the grant to the fill engine leaves a flop and the B0 rule lies wholly before it. The details are in Linnet-HTV block specification, section Page cache and bank arbiter. Lookups keep their rate of one a cycle and take one more cycle to their answer. The hit verdict is unaffected because the lookup is off the verdict path, and the top-level bench gives 1410 cycles a block and a verdict latency of 2 cycles on the RTL of both revisions. Run ``keep-route`` predates this change, and runs ``reg-route`` and ``clock-eco`` have it. The B0 ECO reached its global route on the routed A0 database of ``reg-route`` but was not routed or signed off there.
+Both revisions now register the arbiter's choice a cycle ahead (commit dd3ea01), so that the grant to the fill engine leaves a flop and the B0 rule lies wholly before it. The details are in Linnet-HTV block specification, section Page cache and bank arbiter. Lookups keep their rate of one a cycle and take one more cycle to their answer. The hit verdict is unaffected because the lookup is off the verdict path, and the top-level bench gives 1410 cycles a block and a verdict latency of 2 cycles on the RTL of both revisions. Run ``keep-route`` predates this change, and runs ``reg-route`` and ``clock-eco`` have it. The B0 ECO was routed on the signed-off A0 database of ``clock-eco`` (run ``b0-eco``), and its sign-off run fails only on 9 pins just over the slew limit at SS (README, open items).
 
 Hand-off views
 --------------
@@ -209,4 +209,4 @@ The GDS is not compared by ``make check-views``. The models give no minimum cloc
 Open items
 ----------
 
-The README of the repository lists what is open, with the run and figure of each, and ``signoff/pending`` holds the open rows for the sign-off command. The A0 views of ``clock-eco`` come from a signed-off layout, and B0 has no views yet.
+The README of the repository lists what is open, with the run and figure of each, and ``signoff/pending`` holds the open rows for the sign-off command. The A0 views of ``clock-eco`` come from a signed-off layout. The B0 views in ``build/views/b0`` come from run ``b0-eco`` on that layout, which is not signed off, and they pass ``make b0-check-views``.

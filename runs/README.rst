@@ -121,3 +121,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - not reported (incremental global route of 10 nets)
      - 0 (router); 0 in the DRC deck beyond the stock classes
      - 82,288 cells in the netlist, 31,614 macros
+   * - ``b0-eco`` (run A)
+     - B0 ECO on ``clock-eco``, detailed route, fill, GDS; complete B0 sign-off run
+     - +15.5 (sign-off, extracted)
+     - 0.00
+     - +0.22
+     - not reported (incremental global route)
+     - 0 (router); 0 in the DRC deck beyond the stock classes; 92 slew pins over at SS
+     - 355 ECO cells; 82,398 cells in the netlist, 31,614 macros

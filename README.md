@@ -6,7 +6,7 @@ Linnet-HTV is the hash-tree verification engine on an SSD controller's read path
 
 The picture is the routed A0 design of run `clock-eco`, drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: A0 is signed off, B0 is not.** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The A0 flow ran to its route as run `reg-route` (RTL of commit b0395ee, flow of commit dc7d725), and the clock ECO of commit 179aae1 on that routed database made run `clock-eco`. A complete `signoff run signoff/linnet_htv.toml --record` with `signoff 1.6d` gave `SIGNOFF PASS linnet_htv: 28 passed` on it (runs/signoff.csv), and the own checks of the final layout pass. The B0 ECO on that database is open (see below). Hold is met with 0.68 ps to spare.
+**Status: A0 is signed off, B0 is not.** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The A0 flow ran to its route as run `reg-route` (RTL of commit b0395ee, flow of commit dc7d725), and the clock ECO of commit 179aae1 on that routed database made run `clock-eco`. A complete `signoff run signoff/linnet_htv.toml --record` with `signoff 1.6d` gave `SIGNOFF PASS linnet_htv: 28 passed` on it (runs/signoff.csv), and the own checks of the final layout pass. The B0 ECO of commit e313ee9 on that database (run `b0-eco`, run C) passes every B0 sign-off group but `electrical`, where 9 pins are over the 320 ps slew limit at SS by at most 1 ps. Hold is met with 0.68 ps to spare in A0.
 
 ## Targets and results
 
@@ -33,20 +33,21 @@ Figures come from run `clock-eco` and its sign-off run (runs/signoff.csv) unless
 | coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | `clock-eco`, sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 killed | `clock-eco`, sign-off |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written by `make views`; `make check-views` passes | `clock-eco` |
-| B0 ECO | at most 400 cells, signed off | 355 cells added or moved and the fill grant path at +80.8 ps after global route on the routed A0 database of `reg-route`; detailed route and sign-off not yet run on `clock-eco` | `b0-trial` |
+| B0 ECO | at most 400 cells, signed off to the same limits | 358 cells added or moved; frozen table, equivalence, setup, hold, clocks, routing, DRC and LVS pass; 9 pins over 320 ps of slew at SS, worst 321.0 ps | `b0-eco` (run C), B0 sign-off |
 
 The specification estimated about 50,000 placed cells. Each SHA core synthesizes to about 7,200 cells against the 4,300 planned, so the design is 72,633 cells at the smallest lane count (3), and the flow adds its repair, clock and hold buffers. Nothing is padded and nothing is cut; the per-unit table is in the specification's Size section.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table (with the review of the registered arbiter), the protocol models (`make model`), the RTL, the testbench with all twelve runs passing, coverage and mutants with no survivor, the own five-lane, four-state and scan shift simulations, the aged B0 grant at the ports at four and five data lanes (`make b0-aged`), the constraints of both modes, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with every sink on a leaf and the SRAM clocks set per macro, the clock ECO on the routed database, and A0 with `SIGNOFF PASS`. The hand-off views of A0 match their database.
+Closed: the specification and interface, the review table (with the review of the registered arbiter), the protocol models (`make model`), the RTL, the testbench with all twelve runs passing, coverage and mutants with no survivor, the own five-lane, four-state and scan shift simulations, the aged B0 grant at the ports at four and five data lanes (`make b0-aged`), the constraints of both modes, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with every sink on a leaf and the SRAM clocks set per macro, the clock ECO on the routed database, and A0 with `SIGNOFF PASS`. The hand-off views of A0 and B0 match their databases.
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
-- The B0 ECO has not been routed and signed off on the database of `clock-eco`.
+- B0 is not signed off. Its sign-off run fails only `electrical`: 9 pins on new arbiter nets are over the 320 ps slew limit at SS, the worst at 321.0 ps. The first routed B0 had 92 such pins up to 481 ps, and sizing the new gates before buffering them brought it there within the 400-cell budget (runs/b0-eco.rst). The B0 views are written and match their database.
 - `make signoff` has not been run end to end from a clean checkout as one command. Its steps ran one by one for these runs.
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
-- Hold at FF is met by 0.68 ps only, on a ring scan hop, and by 11.8 ps at SS.
+- Hold at FF is met by 0.68 ps in A0 (a ring scan hop) and by 0.22 ps in the first routed B0 (a page return input), and by about 12 ps at SS.
+- No release 1.0 section yet, because B0 is not signed off.
 
 ## Using it
 
