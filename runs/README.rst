@@ -129,3 +129,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - not reported (incremental global route)
      - 0 (router); 0 in the DRC deck beyond the stock classes; 92 slew pins over at SS
      - 355 ECO cells; 82,398 cells in the netlist, 31,614 macros
+   * - ``b0-eco`` (run C)
+     - the same with the new gates sized first on placement and on the global routes; complete B0 sign-off run
+     - +15.0 (sign-off, extracted)
+     - 0.00
+     - +0.68
+     - not reported (incremental global route)
+     - 0 (router); 0 in the DRC deck beyond the stock classes; 9 slew pins over at SS, worst 321.0 ps
+     - 358 ECO cells; 82,401 cells in the netlist, 31,614 macros

@@ -103,7 +103,16 @@ figure                            run A               run C
 ECO cells (added and moved)       355                 358
 slew pins over 320 ps at SS       92, worst 481.2 ps  9, worst 321.0 ps
 slew pins over 320 ps at TT       10, worst 353.0 ps  0
+setup, SS                         +15.5 ps            +15.0 ps
+hold, FF                          +0.22 ps            +0.68 ps
+cells in the final netlist        82,398              82,401
 ================================= =================== ===================
+
+Every other group passed: ``SIGNOFF FAIL linnet_htv_b0 (not signed off): 28 passed; failed:
+electrical``. Its figures are in runs/signoff.csv.
+
+Outside the arbiter 357 of 84,311 nets changed their wires against A0 (``make b0-route-diff``), and
+the B0 views, ``make b0-check-views`` and the scan shift simulation of the B0 netlist passed again.
 
 The nine pins are a little over the limit only at SS, so the next step is to size or swap to SLVT
 the few drivers left, on the routed database, where a swap between threshold voltages needs no new

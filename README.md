@@ -46,7 +46,8 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 - B0 is not signed off. Its sign-off run fails only `electrical`: 9 pins on new arbiter nets are over the 320 ps slew limit at SS, the worst at 321.0 ps. The first routed B0 had 92 such pins up to 481 ps, and sizing the new gates before buffering them brought it there within the 400-cell budget (runs/b0-eco.rst). The B0 views are written and match their database.
 - `make signoff` has not been run end to end from a clean checkout as one command. Its steps ran one by one for these runs.
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
-- Hold at FF is met by 0.68 ps in A0 (a ring scan hop) and by 0.22 ps in the first routed B0 (a page return input), and by about 12 ps at SS.
+- Hold at FF is met by 0.68 ps in A0 and in B0 (a ring scan hop), and by about 12 ps at SS.
+- Three clock-tree nets are driven by SLVT repeaters that the stage repair put in (`wire15785`, `wire15786` and `wire15788`, `BUFx16f` and `BUFx12f`), where the specification's budget has clock buffers in LVT. Sign-off does not judge it, and the SLVT share stays at 8.23%.
 - No release 1.0 section yet, because B0 is not signed off.
 
 ## Using it
