@@ -7,7 +7,7 @@ SIM_MODELS := $(wildcard model/sram/*.sv) $(wildcard model/cells/*.sv)
 JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all lint function ci model signoff slvt lanes5 xcheck clean final-slvt signoff-a0 signoff-b0 scan-shift b0-views b0-check-views
+.PHONY: all lint function ci model signoff slvt lanes5 xcheck clean final-slvt signoff-a0 signoff-b0 scan-shift b0-views b0-check-views b0-final-slvt b0-scan-shift
 
 all: lint
 
@@ -40,7 +40,7 @@ slvt:
 # sign-off runs of both revisions. Every step runs even when an earlier one fails, and the target
 # fails if any did.
 FINAL := $(BUILD)/orfs/results/asap7/linnet_htv/base
-SIGNOFF_STEPS := ci lanes5 xcheck b0-aged finish views check-views check-final final-slvt scan-shift b0-eco b0-views b0-check-views signoff-a0 signoff-b0
+SIGNOFF_STEPS := ci lanes5 xcheck b0-aged finish views check-views check-final final-slvt scan-shift b0-eco b0-views b0-check-views b0-final-slvt b0-scan-shift signoff-a0 signoff-b0
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -57,6 +57,12 @@ b0-views:
 
 b0-check-views:
 	$(MAKE) check-views HTV_VARIANT=b0
+
+b0-final-slvt:
+	python3 scripts/slvt_share.py $(BUILD)/orfs/results/asap7/linnet_htv/b0/6_final.v
+
+b0-scan-shift:
+	bash tests/scan/run.sh $(BUILD)/orfs/results/asap7/linnet_htv/b0/6_final.v
 
 signoff-a0:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/linnet_htv

@@ -19,7 +19,8 @@ target             what it does
 ``b0-aged``        runs the testbench's files on the copy at four and five data lanes, which must reach the aged grant
 ``b0-synth``       synthesizes the copy with the A0 flow settings in the ORFS variant ``b0``
 ``b0-synth-check`` compares the A0 and B0 netlists
-``b0-eco``         patches the routed A0 database and runs the final report and GDS of ``b0``
+``b0-eco``         patches the routed A0 database, swaps the drivers of slow nets, and runs the final report and GDS of ``b0``
+``b0-slew-swap``   extracts the routed B0 database and swaps the drivers of nets over the slew limit (part of ``b0-eco``)
 ================== ==============================================================
 
 Synthesis
@@ -45,7 +46,7 @@ The floorplan marks the arbiter's request and grant nets dont_touch (``flow/arbi
 The ECO on the A0 database
 --------------------------
 
-``b0_eco.tcl`` runs through ORFS in the variant ``b0`` with the flow's eight threads, because its detailed route covers the whole block. It starts from ``base/6_final.odb`` and writes ``b0/6_1_fill.odb``, and ``make b0-eco`` then runs the stock ``do-6_report`` and ``do-gds`` on it with the A0 settings. The start database, its SDC and its chain file can be set with ``B0_ECO_START``, ``B0_ECO_SDC`` and ``B0_ECO_CHAINS``. With ``HTV_ECO_STOP=place`` or ``global_route`` the script stops after that step, writes ``6_0_eco_place`` or ``6_0_eco_global_route`` as a database and a Verilog netlist, and the report and GDS are skipped.
+``b0_eco.tcl`` runs through ORFS in the variant ``b0`` with the flow's eight threads, because its detailed route covers the whole block. It starts from ``base/6_final.odb`` and writes the routed ``b0/6_0_eco_route.odb``. ``make b0-eco`` then runs the threshold swaps below, which write ``b0/6_1_fill.odb``, and the stock ``do-6_report`` and ``do-gds`` on it with the A0 settings. The start database, its SDC and its chain file can be set with ``B0_ECO_START``, ``B0_ECO_SDC`` and ``B0_ECO_CHAINS``. With ``HTV_ECO_STOP=place`` or ``global_route`` the script stops after that step, writes ``6_0_eco_place`` or ``6_0_eco_global_route`` as a database and a Verilog netlist, and the report and GDS are skipped.
 
 The port map comes from the arbiter instance in the two Verilog netlists, because the linked databases are flat. The script first looks up the 15 hook nets by their A0 names and stops if one is missing, is not dont_touch, or is driven from the wrong side. The requests connect to their hook nets directly. For the clock, the reset and the fill bank and row, we take the A0 driver of the port net by its name, and every new pin goes on the nearest net of that driver's buffer tree. The grants keep their hook nets. The bank controls go to the SRAMs, so each SRAM pin is found by its A0 name and followed back through repair and hold buffers to the net that the A0 arbiter drives, and the new driver takes that net over. The script stops if one output reaches more than one such net.
 
@@ -54,6 +55,11 @@ The 34 A0 flops of the arbiter (both grants, the bank choices and the rows) are 
 The 16 age flops are made as ``SDFHx1`` and join the nearest leaf net of the ``clk`` tree, at most four to a leaf. Their scan enable goes on the nearest net of the ``scan_en`` tree. A0 orders each chain by clock leaf, so the new flops go into a ``clk`` chain after a flop that shares a leaf with some of them, grouped by leaf and nearest first within a leaf. The link to the following flop is cut below any buffers that serve the scan path alone, so hold buffers stay in place. The chain file ``b0/linnet_htv.scan_chains`` is written in the A0 format, and ``make scan-shift NETLIST=...`` finds it beside the B0 netlist.
 
 The new cells start at the mean place of their neighbours and are legalized with every A0 cell LOCKED. Fillers are removed first and put back after routing. Their names follow row and site, so away from the change they come back unchanged. B0 was mapped without places, so its drive strengths are those of synthesis. Every new gate whose output net is slower than the Liberty's 320 ps less the flow's 25% slew margin is first sized up, smallest stronger size first, because a size costs no cell of the ECO and a buffer does. ``repair_design`` (with the A0 flow's slew and load margins) and ``repair_timing`` then run with every other net dont_touch, and so only new cells and the kept flops are sized and only nets that new cells touch are buffered. After the incremental global route the new gates are sized once more on the global routes, without a second repair. The hook nets stay dont_touch, so the grants are never buffered. An A0 cell that the repair swaps to another threshold voltage keeps the swap, since its footprint and place stay. One that it sizes is set back. Clock wires are estimated on M5, as in the tree stage. The changed nets are routed by an incremental global route, then the detailed router. In a new session the detailed router sweeps the whole die, so the ECO's detailed route takes about 40 minutes and 37 GB on eight threads, but it keeps the other wires: on the first routed B0 run 315 of 84,311 nets outside the arbiter changed (``make b0-route-diff``), the reconnected nets and their neighbours in the channel (runs/b0-eco.rst). If the router stops with DRT-1231 on an untouched net, that net's wires are removed and the route runs once more.
+
+Threshold swaps after routing
+-----------------------------
+
+Some nets still come out of extraction a little over the 320 ps slew limit at SS, because the sizing passes judge them on estimates. The worst on run C was ``u_page_cache.lookup_request``, an A0 net whose ``OAI21x1`` driver gained nine arbiter loads in B0, at 321.0 ps. ``make b0-slew-swap`` extracts the routed database in a session of its own (``flow/clock_eco_extract.tcl``), and ``b0_slew_swap.tcl`` then loads it with the slow and fast Liberty and the A0 SDC. Every net with a load over 310 ps at the slow corner has its driver swapped for the next lower threshold of the same cell (RVT to LVT, LVT to SLVT). The twins have the same footprint and pins, so no wire changes and no cell moves, and the frozen check counts the swap as a resize, not as a cell added or moved. A swap is kept only if the paths through the cell keep their setup slack at the slow corner and their hold slack at the fast corner, or 5 ps of each. The stage stops with an error if a net is left over 310 ps, and it writes its lines to ``6_0_eco_slew_swap.rpt``. The 10 ps below the limit cover the difference between this extraction and sign-off's. On the database of run A, with 92 pins up to 481 ps, the stage swapped 5 drivers and stopped with ``10 nets left over 310.0 ps``.
 
 The script prints the cells added and moved as the frozen check counts them. That check pairs cells by name, so a new cell that takes the name of a removed A0 cell counts as moved. It reports the arbiter's timing before and after the change: setup at the slow corner into the arbiter's flops, from the grant flops and from all of its flops, and hold at the fast corner.
 

@@ -1102,4 +1102,4 @@ check_placement
 
 report_eco_cells
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_0_eco_route.odb

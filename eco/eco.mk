@@ -6,7 +6,7 @@ B0_VERILOG = $(abspath $(patsubst rtl/%,$(B0_BUILD)/rtl/%,$(RTL)))
 A0_NETLIST ?= $(HTV_WORK)/results/asap7/linnet_htv/base/1_2_yosys.v
 B0_NETLIST ?= $(HTV_WORK)/results/asap7/linnet_htv/b0/1_2_yosys.v
 
-.PHONY: b0-rtl b0-unit b0-bench b0-aged b0-synth b0-synth-check b0-eco b0-route-diff
+.PHONY: b0-rtl b0-unit b0-bench b0-aged b0-synth b0-synth-check b0-eco b0-slew-swap b0-route-diff
 
 # A0 RTL with the arbiter patch, and its design file
 b0-rtl:
@@ -54,9 +54,20 @@ b0-eco: b0-synth
 	  HTV_ECO_B0_ODB=$(B0_RESULTS)/1_synth.odb HTV_ECO_B0_NETLIST=$(B0_NETLIST) \
 	  HTV_ECO_A0_CHAINS=$(abspath $(B0_ECO_CHAINS))
 ifeq ($(HTV_ECO_STOP),)
+	$(MAKE) -C $(HTV_TOP) b0-slew-swap HTV_VARIANT=b0
 	cp $(B0_ECO_SDC) $(B0_RESULTS)/6_1_fill.sdc
 	$(HTV_ORFS) do-6_report do-gds
 endif
+
+# Extraction of the routed B0 database in a session of its own, then threshold swaps of the drivers
+# of nets over the slew limit (eco/b0_slew_swap.tcl), from 6_0_eco_route.odb to 6_1_fill.odb
+b0-slew-swap: HTV_VARIANT = b0
+b0-slew-swap:
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
+	  HTV_ECO_ODB=$(B0_RESULTS)/6_0_eco_route.odb HTV_ECO_SPEF=$(B0_RESULTS)/6_0_eco_route.spef
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/eco/b0_slew_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_slew_swap \
+	  HTV_ECO_ODB=$(B0_RESULTS)/6_0_eco_route.odb HTV_ECO_SPEF=$(B0_RESULTS)/6_0_eco_route.spef \
+	  HTV_ECO_SDC=$(abspath $(B0_ECO_SDC)) HTV_ECO_OUTPUT=$(B0_RESULTS)/6_1_fill.odb
 
 # routes of A0 and B0 compared outside the arbiter
 b0-route-diff:
