@@ -3,7 +3,7 @@ Linnet-HTV integration notes
 
 The controller carries two instances of ``linnet_htv``, one for flash channels 0 to 7 and one for channels 8 to 15. Each instance sits between the read data path of its half, which sends it blocks and takes its verdicts, and the page DMA of the flash back end, which serves its page requests and sits in the block's notch. Both instances are nodes on the register ring. The ports and registers are specified in Linnet-HTV interface, and the design in Linnet-HTV block specification.
 
-A0 is signed off on run ``clock-eco`` (RTL of commit b0395ee), the present A0 layout, and its hand-off views come from that run. B0 is not signed off yet. Figures named with run ``keep-route`` (RTL of commit 4aa9e0b) are from an earlier layout and were not measured again. The outline, the pin plan and the budgets are the same in every run since.
+Release 1.0 delivers both revisions. A0 is signed off on run ``clock-eco`` (RTL of commit b0395ee), and B0 on run ``b0-eco`` (run D), the B0 ECO on that layout. The hand-off views of each revision come from those runs. Figures named with run ``keep-route`` (RTL of commit 4aa9e0b) are from an earlier layout and were not measured again. The outline, the pin plan and the budgets are the same in every run since.
 
 Connections
 -----------
@@ -174,7 +174,7 @@ sign-off configuration       ``linnet_htv``                                ``lin
 views                        ``make views``, ``build/views/base``          ``make b0-views``, ``build/views/b0``
 ============================ ============================================= =============================================
 
-Both revisions now register the arbiter's choice a cycle ahead (commit dd3ea01), so that the grant to the fill engine leaves a flop and the B0 rule lies wholly before it. The details are in Linnet-HTV block specification, section Page cache and bank arbiter. Lookups keep their rate of one a cycle and take one more cycle to their answer. The hit verdict is unaffected because the lookup is off the verdict path, and the top-level bench gives 1410 cycles a block and a verdict latency of 2 cycles on the RTL of both revisions. Run ``keep-route`` predates this change, and runs ``reg-route`` and ``clock-eco`` have it. The B0 ECO was routed on the signed-off A0 database of ``clock-eco`` (run ``b0-eco``), and its sign-off run fails only on 9 pins just over the slew limit at SS (README, open items).
+Both revisions now register the arbiter's choice a cycle ahead (commit dd3ea01), so that the grant to the fill engine leaves a flop and the B0 rule lies wholly before it. The details are in Linnet-HTV block specification, section Page cache and bank arbiter. Lookups keep their rate of one a cycle and take one more cycle to their answer. The hit verdict is unaffected because the lookup is off the verdict path, and the top-level bench gives 1410 cycles a block and a verdict latency of 2 cycles on the RTL of both revisions. Run ``keep-route`` predates this change, and runs ``reg-route`` and ``clock-eco`` have it. The B0 ECO was routed on the signed-off A0 database of ``clock-eco`` (run ``b0-eco``). It adds or moves 358 cells for the arbiter (its logic and the buffers of its new nets) and swaps one A0 driver outside it (``_50496_``, ``OAI21x1`` in LVT to SLVT, in place) for the slew of its new arbiter loads. Seen from outside, B0 differs from A0 only in timing: its setup slack at SS is 15.0 ps against 16.1, and its port registers lie within 53.2 ps of the mean ``clk`` arrival against 54.1. Chip integration should read each revision's own Liberty and SPEF.
 
 Hand-off views
 --------------
@@ -209,4 +209,4 @@ The GDS is not compared by ``make check-views``. The models give no minimum cloc
 Open items
 ----------
 
-The README of the repository lists what is open, with the run and figure of each, and ``signoff/pending`` holds the open rows for the sign-off command. The A0 views of ``clock-eco`` come from a signed-off layout. The B0 views in ``build/views/b0`` come from run ``b0-eco`` on that layout, which is not signed off, and they pass ``make b0-check-views``.
+The README of the repository lists what is open, with the run and figure of each, and ``signoff/pending`` holds the open rows for the sign-off command. The A0 views of ``clock-eco`` and the B0 views of ``b0-eco`` (run D) come from signed-off layouts, and pass ``make check-views`` and ``make b0-check-views``. ``make signoff`` has not yet run as one command from an empty ``build/``.

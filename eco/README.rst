@@ -96,4 +96,4 @@ Sign-off
 
 The unit test covers lookup priority, the fill's grant in its fourth cycle, each way the age clears and the independence of the banks, on every bank, and a random run checked against a model of the rule. The top-level testbench passes every run on the B0 RTL, with the same figures as A0. At three data lanes its traffic cannot make the fill lose three times in a row (doc/verification.rst, Bank contention). ``make b0-aged`` runs the bench's files on the copy at four and five data lanes, with every verdict checked by the bench's model, and reaches the aged grant on banks 4 to 7 at four lanes and against a waiting lookup on banks 4 to 7 at five. The same harness fails on A0.
 
-On the routed database of run ``reg-route`` the ECO reached its global route with 355 cells added or moved and the fill grant path at +80.8 ps on the global route estimate (run record b0-trial). On the signed-off A0 database of run ``clock-eco`` it was routed (run record b0-eco). That first routed B0 passed every sign-off group but ``electrical``, with 92 pins over the slew limit at SS on new arbiter nets, which led to the sizing passes above.
+On the routed database of run ``reg-route`` the ECO reached its global route with 355 cells added or moved and the fill grant path at +80.8 ps on the global route estimate (run record b0-trial). On the signed-off A0 database of run ``clock-eco`` it was routed (run record b0-eco). That first routed B0 passed every sign-off group but ``electrical``, with 92 pins over the slew limit at SS on new arbiter nets, which led to the sizing passes above. With them, run C left 9 pins on one net up to 321.0 ps, and the threshold swap of that net's driver after routing gave run D, which passes every group: ``SIGNOFF PASS linnet_htv_b0: 29 passed``.

@@ -137,3 +137,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - not reported (incremental global route)
      - 0 (router); 0 in the DRC deck beyond the stock classes; 9 slew pins over at SS, worst 321.0 ps
      - 358 ECO cells; 82,401 cells in the netlist, 31,614 macros
+   * - ``b0-eco`` (run D)
+     - run C's route with the driver of its one slow net swapped from LVT to SLVT after extraction (``make b0-slew-swap``), fill, GDS; complete B0 sign-off run, ``SIGNOFF PASS``
+     - +15.0 (sign-off, extracted)
+     - 0.00
+     - +0.68
+     - no new routing
+     - 0 (router); 0 in the DRC deck beyond the stock classes; 0 slew pins over, worst 307.4 ps at SS
+     - 358 ECO cells; 82,401 cells in the netlist, 31,614 macros

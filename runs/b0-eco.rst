@@ -114,6 +114,52 @@ electrical``. Its figures are in runs/signoff.csv.
 Outside the arbiter 357 of 84,311 nets changed their wires against A0 (``make b0-route-diff``), and
 the B0 views, ``make b0-check-views`` and the scan shift simulation of the B0 netlist passed again.
 
-The nine pins are a little over the limit only at SS, so the next step is to size or swap to SLVT
-the few drivers left, on the routed database, where a swap between threshold voltages needs no new
-routing. It was not tried in this session.
+Threshold swap after routing (run D)
+------------------------------------
+
+All nine pins are loads of one net, ``u_page_cache.lookup_request``, an A0 net that feeds the
+arbiter. Its driver ``_50496_`` is an ``OAI21x1`` in LVT outside the arbiter, which the ECO's
+repair may not size. In A0 it drove one arbiter gate, and in B0 it drives nine spread along the
+channel. Its own output slew at SS was 303 ps, so most of the 321 ps came from the driver, not from
+the wire.
+
+The new stage ``make b0-slew-swap`` (``eco/b0_slew_swap.tcl``, commit 0153b81) extracts the routed
+database in a session of its own and swaps the driver of every net with a load over 310 ps at SS
+for its lower-threshold twin, which has the same footprint and pins. No wire changes and no cell
+moves. On the routed database of run C (``6_0_eco_route.odb``, the run C route under the stage's
+new input name)::
+
+    Slew swap: before: setup 15.0 ps at the slow corner, hold -0.9 ps at the fast corner
+    Slew swap: 1 nets with a load over 310.0 ps at the slow corner
+    Slew swap: u_page_cache.lookup_request: _50496_ OAI21x1_ASAP7_75t_L -> OAI21x1_ASAP7_75t_SL, load slew 321.0 -> 279.6 ps, setup 371.1 -> 391.8 ps, hold 96.3 -> 92.2 ps
+    Slew swap: 1 drivers swapped, 0 nets left over 310.0 ps
+
+The hold figure of -0.9 ps is the flow's own, from the ORFS fast Liberty and this extraction; the
+sign-off command reads +0.68 ps at FF on the same route. The stage was run twice on that database,
+the second time with the committed script, and both wrote the same ``6_1_fill.odb`` byte for byte.
+On the database of run A, as a bad input, it swapped 5 drivers, set back 10 whose nets stayed over
+310 ps, and stopped with ``10 nets left over 310.0 ps of slew at the slow corner``.
+
+``do-6_report`` and ``do-gds`` then ran on the swapped database, followed by ``make b0-views``,
+``make b0-check-views`` (pass), ``make b0-final-slvt`` (8.31% of the cells) and ``make
+b0-scan-shift`` (pass). The complete sign-off run with ``--record`` (signoff 1.6d)::
+
+    PASS  frozen       7 of 7 items passed, 374 s
+    PASS  electrical   13 of 13 items passed, 410 s
+    SIGNOFF PASS linnet_htv_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+================================= =================== ===================
+figure                            run C               run D
+================================= =================== ===================
+ECO cells (added and moved)       358                 358
+cells resized (frozen check)      not kept            110
+slew pins over 320 ps at SS       9, worst 321.0 ps   0, worst 307.4 ps
+setup, SS                         +15.0 ps            +15.0 ps
+hold, FF                          +0.68 ps            +0.68 ps
+port register skew, SS (clk)      not recorded        53.2 ps
+static IR drop                    not recorded        1.33%
+SLVT share                        not recorded        8.31%
+================================= =================== ===================
+
+The worst slew at SS is now 307.4 ps on the scan enable pin of the age flop ``fill_age[9]``, whose
+net passed the stage's 310 ps screen. The recorded figures in runs/signoff.csv did not move.

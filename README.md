@@ -6,49 +6,52 @@ Linnet-HTV is the hash-tree verification engine on an SSD controller's read path
 
 The picture is the routed A0 design of run `clock-eco`, drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: A0 is signed off, B0 is not.** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The A0 flow ran to its route as run `reg-route` (RTL of commit b0395ee, flow of commit dc7d725), and the clock ECO of commit 179aae1 on that routed database made run `clock-eco`. A complete `signoff run signoff/linnet_htv.toml --record` with `signoff 1.6d` gave `SIGNOFF PASS linnet_htv: 28 passed` on it (runs/signoff.csv), and the own checks of the final layout pass. The B0 ECO of commit e313ee9 on that database (run `b0-eco`, run C) passes every B0 sign-off group but `electrical`, where 9 pins are over the 320 ps slew limit at SS by at most 1 ps. Hold is met with 0.68 ps to spare in A0.
+**Status: A0 and B0 are signed off (release 1.0).** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The A0 flow ran to its route as run `reg-route` (RTL of commit b0395ee, flow of commit dc7d725), and the clock ECO of commit 179aae1 on that routed database made run `clock-eco`. The B0 ECO of commit e313ee9 on that database, with the threshold swap of commit 0153b81 after its route, made run `b0-eco` (run D). Complete sign-off runs with `--record` (`signoff 1.6d`) gave `SIGNOFF PASS linnet_htv: 28 passed` on A0 and `SIGNOFF PASS linnet_htv_b0: 29 passed` on B0 (runs/signoff.csv), and the own checks of both final layouts pass. `make signoff` has not yet run end to end from an empty `build/`: each of its steps ran on its own for these runs.
 
 ## Targets and results
 
-Figures come from run `clock-eco` and its sign-off run (runs/signoff.csv) unless another run is named. Timing is from the sign-off command on the extracted layout with 5% OCV and 35 ps of setup uncertainty. SRAM timing and power rest on typical-only fakeram views and are estimates.
+Figures come from the sign-off runs of `clock-eco` (A0) and `b0-eco` run D (B0), recorded in runs/signoff.csv, unless a check of our own is named. Timing is from the sign-off command on the extracted layout with 5% OCV and 35 ps of setup uncertainty. SRAM timing and power rest on typical-only fakeram views and are estimates.
 
-| target | specification | measured | run |
+| target | specification | A0, run `clock-eco` | B0, run `b0-eco` (D) |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS | setup met, +16.1 ps at SS | `clock-eco`, sign-off |
-| hold, removal | every corner and mode | met, worst +0.68 ps (FF) | `clock-eco`, sign-off |
-| port budgets | 500, 560, 440, 440 ps; ring 10 ns | `sdc` and `constrained` pass; every port register within 54.1 ps of the mean arrival against 62.5 | `clock-eco`, sign-off |
-| clock tree | clock-pin slew 60 ps at TT | 46.3 ps at most on 12,618 pins; every sink on a leaf | `clock-eco`, sign-off |
-| SRAM clocks | ahead of the registers that write them | set per macro with 30 ps of hold margin; no hold buffer at any SRAM input after the tree stage (not counted after routing) | `reg-route` |
-| signal slew | 320 ps | no pin over | `clock-eco`, sign-off |
-| throughput on hits | at most 1424 cycles a block (2.3 GB/s) | 1410 cycles (2.32 GB/s) | bench `workload` |
-| hit verdict latency | at most 6 cycles | 2 cycles; 5 queued verdicts leave in 5 cycles at 5 lanes | bench `workload`, `make lanes5` |
-| SLVT share | at most 32% of cells | 8.23% of 82,288 cells in the final netlist | `make final-slvt` |
-| starting utilization | 52% of the L | 52.4% of the 80,384 um2 L core | `make check-final` |
-| cells | about 50,000 placed (estimate) | 72,633 synthesized, 82,288 in the final netlist | `clock-eco`, sign-off |
-| die area | at most 109,076 um2 (bounding box of the L) | 109,076 um2 (342.36 by 318.60 um) | `clock-eco`, sign-off |
-| scan | 16 chains, 14 on `clk`, 2 on `ring_clk` | 823 or 824 flops on `clk`, 541 and 542 on `ring_clk`; shift simulation of the final netlist passes | `make scan-shift` |
-| routing layers | signals M1 to M7, M8 and M9 power | routed on M2 to M7; 0 router violations; DRC 0 beyond the stock classes; LVS passes | `clock-eco`, sign-off |
-| static IR drop | 2% per rail | 1.64% (11.5 mV), with 126.6 mW from the workload and the macros' estimated power | `clock-eco`, sign-off |
-| equivalence | final netlist equals synthesis | passes | `clock-eco`, sign-off |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | `clock-eco`, sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 killed | `clock-eco`, sign-off |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written by `make views`; `make check-views` passes | `clock-eco` |
-| B0 ECO | at most 400 cells, signed off to the same limits | 358 cells added or moved; frozen table, equivalence, setup, hold, clocks, routing, DRC and LVS pass; 9 pins over 320 ps of slew at SS, worst 321.0 ps | `b0-eco` (run C), B0 sign-off |
+| core clock | 800 MHz (1.25 ns) at SS | setup met, +16.1 ps | setup met, +15.0 ps |
+| hold, removal | every corner and mode | met, worst +0.68 ps (FF) | met, worst +0.68 ps (FF) |
+| port budgets | 500, 560, 440, 440 ps; ring 10 ns | `sdc` and `constrained` pass; port registers within 54.1 ps of the mean arrival at SS (window 62.5) | pass; within 53.2 ps |
+| clock tree | clock-pin slew 60 ps at TT | 46.3 ps at most; every sink on a leaf | 46.3 ps; the 16 age flops on existing leaves |
+| signal slew | 320 ps | no pin over | no pin over, worst 307.4 ps at SS |
+| throughput on hits | at most 1424 cycles a block (2.3 GB/s) | 1410 cycles (2.32 GB/s), bench `workload` | 1410 cycles |
+| hit verdict latency | at most 6 cycles | 2 cycles; 5 queued verdicts leave in 5 cycles at 5 lanes (`make lanes5`) | 2 cycles |
+| SLVT share | at most 32% of cells | 8.23% of 82,288 (`make final-slvt`) | 8.31% of 82,401 (`make b0-final-slvt`) |
+| starting utilization | 52% of the L | 52.4% of the 80,384 um2 L core (`make check-final`) | outline and macros frozen from A0 |
+| cells | about 50,000 placed (estimate) | 72,633 synthesized, 82,288 in the final netlist | 358 added or moved against 400; 82,401 in the final netlist |
+| die area | at most 109,076 um2 (bounding box of the L) | 109,076 um2 (342.36 by 318.60 um) | the same |
+| scan | 16 chains, 14 on `clk`, 2 on `ring_clk` | 823 or 824 flops on `clk`, 541 and 542 on `ring_clk`; shift simulation passes (`make scan-shift`) | the age flops in chain 10 (840); shift simulation passes (`make b0-scan-shift`) |
+| routing layers | signals M1 to M7, M8 and M9 power | routed on M2 to M7; 0 router violations; DRC 0 beyond the stock classes; LVS passes | the same |
+| static IR drop | 2% per rail | 1.64% (11.5 mV), with 126.6 mW from the workload and the macros' estimated power | 1.33% (9.3 mV) |
+| equivalence | final netlist equals synthesis | passes | passes, against the synthesized patched RTL |
+| frozen A0 database | B0: clock tree and macros frozen | | ports, pins, outline, clock tree and placement unchanged outside the arbiter |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | 99.6% of lines, 98.1% of branches |
+| mutants | 85% of all, 70% in control | 30 of 30 and 20 of 20 killed | 30 of 30 and 20 of 20 killed |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written by `make views`; `make check-views` passes | `make b0-views`; `make b0-check-views` passes |
 
 The specification estimated about 50,000 placed cells. Each SHA core synthesizes to about 7,200 cells against the 4,300 planned, so the design is 72,633 cells at the smallest lane count (3), and the flow adds its repair, clock and hold buffers. Nothing is padded and nothing is cut; the per-unit table is in the specification's Size section.
 
+## Release 1.0
+
+Release 1.0 hands over both revisions from the databases of runs `clock-eco` (A0) and `b0-eco` run D (B0). Their figures come from the scripts of commit 0153b81 and earlier, as listed in the status above, and from the sign-off runs recorded in runs/signoff.csv. Chip integration reads doc/integration.rst, which lists each view, its corner, and the differences between A0 and B0. The views are built by `make views` and `make b0-views` and are not kept in the repository.
+
+One item is open at the release: `make signoff` has not run as one command from an empty `build/`. It takes about seven hours on eight threads, two thirds of them in the three detailed routes. Its steps ran one by one on the commits named above, and the scripts changed since then only by moving the ECO detailed route into a shared file (`flow/eco_route.tcl`) and by the B0 route's output name. The row `make_signoff` in `signoff/pending` keeps it listed.
+
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table (with the review of the registered arbiter), the protocol models (`make model`), the RTL, the testbench with all twelve runs passing, coverage and mutants with no survivor, the own five-lane, four-state and scan shift simulations, the aged B0 grant at the ports at four and five data lanes (`make b0-aged`), the constraints of both modes, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with every sink on a leaf and the SRAM clocks set per macro, the clock ECO on the routed database, and A0 with `SIGNOFF PASS`. The hand-off views of A0 and B0 match their databases.
+Closed: the specification and interface, the review table (with the review of the registered arbiter), the protocol models (`make model`), the RTL, the testbench with all twelve runs passing, coverage and mutants with no survivor, the own five-lane, four-state and scan shift simulations, the aged B0 grant at the ports at four and five data lanes (`make b0-aged`), the constraints of both modes, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with every sink on a leaf and the SRAM clocks set per macro, the clock ECO on the routed database, A0 with `SIGNOFF PASS`, the B0 ECO with `SIGNOFF PASS`, and the hand-off views of both revisions, which match their databases.
 
-Open, each listed in `signoff/pending` where the sign-off command judges it:
+Open:
 
-- B0 is not signed off. Its sign-off run fails only `electrical`: 9 pins on new arbiter nets are over the 320 ps slew limit at SS, the worst at 321.0 ps. The first routed B0 had 92 such pins up to 481 ps, and sizing the new gates before buffering them brought it there within the 400-cell budget (runs/b0-eco.rst). The B0 views are written and match their database.
-- `make signoff` has not been run end to end from a clean checkout as one command. Its steps ran one by one for these runs.
+- `make signoff` has not been run end to end from a clean checkout as one command (row `make_signoff` in `signoff/pending`).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
-- Hold at FF is met by 0.68 ps in A0 and in B0 (a ring scan hop), and by about 12 ps at SS.
+- Hold at FF is met by 0.68 ps in A0 and in B0 (a ring scan hop), and by about 12 ps at SS. The flow's own timing, with the ORFS fast Liberty, reads -0.9 ps on the routed B0 database.
 - Three clock-tree nets are driven by SLVT repeaters that the flow's repair put in (`wire15785`, `wire15786` and `wire15788`, `BUFx16f` and `BUFx12f`), where the specification's budget has clock buffers in LVT. Sign-off does not judge it, and the SLVT share stays at 8.23%.
-- No release 1.0 section yet, because B0 is not signed off.
 
 ## Using it
 
@@ -66,6 +69,7 @@ The project needs ORFS (in `$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Ver
 | `make scan-shift`, `make check-final`, `make final-slvt` | the own checks of the final layout |
 | `make model` | the protocol models (outside CI, needs the `rumur` package) |
 | `make lanes5`, `make xcheck` | the five-lane latency simulation and the four-state reset simulation |
-| `make b0-rtl`, `make b0-bench`, `make b0-aged`, `make b0-eco` | the B0 RTL copy, its bench run, its four- and five-lane runs that reach the aged grant, and the ECO on the routed A0 database |
+| `make b0-rtl`, `make b0-bench`, `make b0-aged`, `make b0-eco` | the B0 RTL copy, its bench run, its four- and five-lane runs that reach the aged grant, and the ECO on the routed A0 database with its threshold swaps after routing |
+| `make b0-views`, `make b0-check-views`, `make b0-final-slvt`, `make b0-scan-shift` | the B0 views and the own checks of the B0 layout |
 
 `build/` is where everything is written. The documents are in `doc/` (start with `doc/spec.rst`), and `runs/` keeps the table of flow runs and a record of each that decided something.
