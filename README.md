@@ -38,9 +38,9 @@ The specification estimated about 50,000 placed cells. Each SHA core synthesizes
 
 ## Release 1.0
 
-Release 1.0 hands over both revisions from the databases of runs `clock-eco` (A0) and `b0-eco` run D (B0). Their figures come from the scripts of commit 0153b81 and earlier, as listed in the status above, and from the sign-off runs recorded in runs/signoff.csv. Chip integration reads doc/integration.rst, which lists each view, its corner, and the differences between A0 and B0. The views are built by `make views` and `make b0-views` and are not kept in the repository.
+Release 1.0 hands over both revisions from the databases of runs `clock-eco` (A0) and `b0-eco` run D (B0). Their figures come from the scripts of commit 0153b81 and earlier, as listed in the status above, and from the sign-off runs recorded in runs/signoff.csv. `signoff run signoff/linnet_htv.toml --release`, which also holds the main figures to runs/signoff.csv, gave `SIGNOFF PASS linnet_htv: 29 passed` on A0. Chip integration reads doc/integration.rst, which lists each view, its corner, and the differences between A0 and B0. The views are built by `make views` and `make b0-views` and are not kept in the repository.
 
-One item is open at the release: `make signoff` has not run as one command from an empty `build/`. It takes about seven hours on eight threads, two thirds of them in the three detailed routes. Its steps ran one by one on the commits named above, and the scripts changed since then only by moving the ECO detailed route into a shared file (`flow/eco_route.tcl`) and by the B0 route's output name. The row `make_signoff` in `signoff/pending` keeps it listed.
+One item is open at the release: `make signoff` has not run as one command from an empty `build/`. It takes about seven hours on eight threads, three of them in the three detailed routes (A0, its clock ECO and the B0 ECO). Its steps ran one by one on the commits named above, and the scripts changed since then only by moving the ECO detailed route into a shared file (`flow/eco_route.tcl`) and by the B0 route's output name. The row `make_signoff` in `signoff/pending` keeps it listed.
 
 ## What is closed and what is open
 
