@@ -145,3 +145,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - no new routing
      - 0 (router); 0 in the DRC deck beyond the stock classes; 0 slew pins over, worst 307.4 ps at SS
      - 358 ECO cells; 82,401 cells in the netlist, 31,614 macros
+   * - ``clean-rebuild``
+     - ``make signoff`` from an empty ``build/`` on commit 7413cac: A0 through its clock ECO and final report, stopped before the B0 ECO
+     - +10.4 (global route estimate)
+     - 0.00
+     - +6.6 (global route estimate)
+     - global route 0
+     - 0 (router); sign-off's clocks group alone: FAIL, ``clk`` port skew 100.5 ps at SS (159 of 581 over 62.5), 2 clock pins at 109.9 ps at TT
+     - 83,148 cells in the netlist, 31,614 macros
