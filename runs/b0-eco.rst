@@ -161,5 +161,8 @@ static IR drop                    not recorded        1.33%
 SLVT share                        not recorded        8.31%
 ================================= =================== ===================
 
+A later ``signoff run signoff/linnet_htv_b0.toml --release`` on the same database, which also holds the
+main figures to runs/signoff.csv, gave ``SIGNOFF PASS linnet_htv_b0: 30 passed``.
+
 The worst slew at SS is now 307.4 ps on the scan enable pin of the age flop ``fill_age[9]``, whose
 net passed the stage's 310 ps screen. The recorded figures in runs/signoff.csv did not move.

@@ -38,7 +38,7 @@ The specification estimated about 50,000 placed cells. Each SHA core synthesizes
 
 ## Release 1.0
 
-Release 1.0 hands over both revisions from the databases of runs `clock-eco` (A0) and `b0-eco` run D (B0). Their figures come from the scripts of commit 0153b81 and earlier, as listed in the status above, and from the sign-off runs recorded in runs/signoff.csv. `signoff run signoff/linnet_htv.toml --release`, which also holds the main figures to runs/signoff.csv, gave `SIGNOFF PASS linnet_htv: 29 passed` on A0. Chip integration reads doc/integration.rst, which lists each view, its corner, and the differences between A0 and B0. The views are built by `make views` and `make b0-views` and are not kept in the repository.
+Release 1.0 hands over both revisions from the databases of runs `clock-eco` (A0) and `b0-eco` run D (B0). Their figures come from the scripts of commit 0153b81 and earlier, as listed in the status above, and from the sign-off runs recorded in runs/signoff.csv. `signoff run signoff/linnet_htv.toml --release`, which also holds the main figures to runs/signoff.csv, gave `SIGNOFF PASS linnet_htv: 29 passed` on A0, and the same with `signoff/linnet_htv_b0.toml` gave `SIGNOFF PASS linnet_htv_b0: 30 passed` on B0. Chip integration reads doc/integration.rst, which lists each view, its corner, and the differences between A0 and B0. The views are built by `make views` and `make b0-views` and are not kept in the repository.
 
 One item is open at the release: `make signoff` has not run as one command from an empty `build/`. It takes about seven hours on eight threads, three of them in the three detailed routes (A0, its clock ECO and the B0 ECO). The released A0 database is also not exactly what the committed flow builds. Run `reg-route` took its synthesis and placement from run `reg-keep-tree`, which was placed with a 20% slew margin before commit 96a5e3b raised the flow's margin to 25% (runs/reg-route.rst). A rebuild from a clean checkout of commit 7413cac (run `clean-rebuild`) had the same synthesis and global placement, and its placement repair then put in 12 more cells (81,582 against 81,570), so from there it built a new A0 database. That database routed with no violations, but its clock tree left the `clk` port registers up to 100.5 ps from the mean arrival at SS against the window of 62.5 ps (159 of 581 over, sign-off's clocks group), and the clock ECO could move only one of their leaves. The timing reports of that group also show hold misses of up to 18.4 ps on the page return inputs and one pin at 346 ps of slew. The released tree came out close enough for the ECO to finish the job, and this one did not, so the tree stage does not yet hold the port window by itself, and the committed flow does not rebuild a database that passes sign-off. The row `make_signoff` in `signoff/pending` lists this.
 
