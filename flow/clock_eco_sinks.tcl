@@ -20,60 +20,14 @@ foreach clock {clk ring_clk} {
   }
 }
 
-# Port registers: every register that a data port reaches through logic, or that reaches one. The
-# test ports are held constant in the functional mode and the clocks are no data.
+# port registers
+source $::env(HTV_FLOW_DIR)/clock_leaves.tcl
 set registers {}
 dict for {pin entry} $latency {
   dict set registers [sta::sta_to_db_inst [$pin instance]] 1
 }
-proc is_macro {inst} {
-  [$inst getMaster] isBlock
-}
 set block [ord::get_db_block]
-set port_registers {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {$name in {clk ring_clk scan_en test_mode} || [$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set inward [expr {[$bterm getIoType] eq "INPUT"}]
-  set nets [list $net]
-  set seen [dict create $net 1]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {$inward == [$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[dict exists $registers $inst]} {
-          dict set port_registers [$inst getName] 1
-          continue
-        }
-        if {[is_macro $inst]} {
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {$inward != [$other isOutputSignal] || [$other getNet] eq "NULL"} {
-            continue
-          }
-          set other_net [$other getNet]
-          if {[$other_net getSigType] in {POWER GROUND CLOCK} || [dict exists $seen $other_net]} {
-            continue
-          }
-          dict set seen $other_net 1
-          lappend next $other_net
-        }
-      }
-    }
-    set nets $next
-  }
-}
+set port_registers [htv_port_registers $registers]
 
 # Leaves that the ECO may change: those with a port register more than 40 ps from the mean, and those
 # with a clock pin slew over 45 ps (30 at FF).

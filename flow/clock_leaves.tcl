@@ -116,3 +116,55 @@ proc htv_check_leaves {} {
   }
   puts "Every clock sink is on a leaf net"
 }
+
+# Port registers: every register that a data port reaches through logic, or that reaches one. The
+# test ports are held constant in the functional mode and the clocks are no data. The argument is a
+# dict whose keys are the database instances of the registers.
+proc htv_port_registers {registers} {
+  set block [ord::get_db_block]
+  set port_registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk ring_clk scan_en test_mode} || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    set seen [dict create $net 1]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {$inward == [$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[dict exists $registers $inst]} {
+            dict set port_registers [$inst getName] 1
+            continue
+          }
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {$inward != [$other isOutputSignal] || [$other getNet] eq "NULL"} {
+              continue
+            }
+            set other_net [$other getNet]
+            if {[$other_net getSigType] in {POWER GROUND CLOCK} || [dict exists $seen $other_net]} {
+              continue
+            }
+            dict set seen $other_net 1
+            lappend next $other_net
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $port_registers
+}

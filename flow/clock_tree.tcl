@@ -295,3 +295,58 @@ foreach entry [lsort -index 0 -integer -decreasing $by_size] {
   }
 }
 puts "Shift hops: [llength $hops] in [dict size $chains] chains, [htv_hops_on_one_leaf $hops] on one leaf after $swaps swaps ($same_before before)"
+
+# Far sinks to the nearest leaf of their gate
+# The tree builder's clustering leaves a few registers on a leaf whose buffer is far away. In run
+# clean-rebuild one bit of a ring word sat beside the miss tracker, 52 um from its leaf buffer, and
+# its clock pin came out of extraction at 110 ps of slew at TT. A sink more than 25 um from its leaf
+# buffer moves to the leaf of the same gate whose buffer is nearest, if that one is less than half
+# as far and has room.
+set far_limit [expr {25 * $dbu}]
+set leaf_places [dict create]
+dict for {domain entries} [htv_leaf_nets] {
+  foreach entry $entries {
+    lassign $entry net count capacity x y
+    dict set leaf_places $net [list $domain $count $capacity $x $y]
+  }
+}
+set moved_far 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {![htv_clock_sink $iterm] || [$iterm getNet] eq "NULL" || ![dict exists $leaf_places [$iterm getNet]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [dict get $leaf_places $net] domain count capacity x y
+    lassign [$iterm getAvgXY] ok sink_x sink_y
+    set own [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$own <= $far_limit} {
+      continue
+    }
+    set best ""
+    set best_distance 0
+    dict for {other place} $leaf_places {
+      lassign $place other_domain other_count other_capacity other_x other_y
+      if {$other eq $net || $other_domain ne $domain || $other_count >= $other_capacity} {
+        continue
+      }
+      set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best_distance > 0.5 * $own} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict set leaf_places $net [list $domain [expr {$count - 1}] $capacity $x $y]
+    set place [dict get $leaf_places $best]
+    dict set leaf_places $best [lreplace $place 1 1 [expr {[lindex $place 1] + 1}]]
+    puts [format "Moved %s/%s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [[$iterm getMTerm] getName] \
+      [$net getName] [expr {$own / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr moved_far
+  }
+}
+puts "Moved $moved_far far sinks to nearer leaves of their gate"

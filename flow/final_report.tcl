@@ -13,3 +13,18 @@ proc odb::dbObstruction_destroy {obstruction} {
     ::htv_destroy_obstruction $obstruction
   }
 }
+
+# The final report reads its SPEF once, which annotates one corner only, and its hold at the fast
+# corner then came out up to 6 ps away from sign-off's. Each corner of the session reads it here.
+if {[info commands ::htv_read_spef] eq ""} {
+  rename ::read_spef ::htv_read_spef
+  proc ::read_spef {args} {
+    if {"-corner" in $args} {
+      uplevel 1 [list ::htv_read_spef {*}$args]
+      return
+    }
+    foreach corner $::env(CORNERS) {
+      uplevel 1 [list ::htv_read_spef -corner $corner {*}$args]
+    }
+  }
+}

@@ -62,8 +62,21 @@ clock-eco: route
 	  $(MAKE) -f $(HTV_TOP)/flow/flow.mk clock-eco-sinks && \
 	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco \
 	    HTV_ECO_ODB=$(HTV_ROUTED) HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb && \
+	  $(MAKE) -f $(HTV_TOP)/flow/flow.mk slew-swap && \
 	  touch $(HTV_CLOCK_ECO_DONE); \
 	fi
+
+# Extraction of the database after the clock ECO, then threshold swaps of the drivers of nets over
+# the slew limit (flow/slew_swap.tcl), in place
+HTV_SWAP_SPEF = $(HTV_RESULTS)/5_5_slew_swap.spef
+.PHONY: slew-swap
+slew-swap:
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco_extract.tcl RUN_LOG_NAME_STEM=5_5_slew_swap_extract \
+	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_SWAP_SPEF)
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_slew_swap \
+	  HTV_SWAP_REPORT=$(HTV_WORK)/reports/asap7/linnet_htv/$(HTV_VARIANT)/5_5_slew_swap.rpt \
+	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_SWAP_SPEF) \
+	  HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb
 
 # extraction of the routed database, then its clock sinks at each corner, one corner a session
 clock-eco-sinks:

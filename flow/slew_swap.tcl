@@ -1,10 +1,10 @@
-# Threshold swaps on the routed B0 database, for pins over the slew limit once extracted
+# Threshold swaps on a routed database, for pins over the slew limit once extracted
 
-# The ECO's gates are sized on placement and on global routes, but a few A0 drivers that gained
-# arbiter loads come out of extraction just over the limit. A driver of such a net is swapped for
-# its lower-threshold twin, which has the same footprint and pins, so no wire changes and no cell
-# moves. A swap is kept only if the paths through the cell keep their setup slack at the slow
-# corner and their hold slack at the fast corner, or the margins below.
+# Repair works on placement and global route estimates, and a few drivers come out of extraction
+# just over the limit (on A0 after the clock ECO, and on B0 where A0 drivers gained arbiter loads).
+# A driver of such a net is swapped for its lower-threshold twin, which has the same footprint and
+# pins, so no wire changes and no cell moves. A swap is kept only if the paths through the cell keep
+# their setup slack at the slow corner and their hold slack at the fast corner, or the margins below.
 
 set_thread_count $::env(NUM_CORES)
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -23,7 +23,7 @@ set slew_target 310.0
 set setup_margin 5.0
 set hold_margin 5.0
 set flavors {R L SL}
-set report [open $::env(REPORTS_DIR)/6_0_eco_slew_swap.rpt w]
+set report [open $::env(HTV_SWAP_REPORT) w]
 
 proc note {line} {
   global report

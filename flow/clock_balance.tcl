@@ -1,0 +1,432 @@
+# Port registers balanced on the global routes
+#
+# The tree stage decides on placement wires, which do not see the clock nets' detours around the
+# inner corner. In run clean-rebuild the register tree came out 27 ps later against the lane cores
+# than the tree stage had estimated, and the port registers at the inner corner 60 ps later, so 182
+# port registers missed the 62.5 ps window after extraction. The global routes see those detours
+# (14.6 ps rms against extraction, 25.2 on placement wires). This step runs once, right after the
+# stage's first global route and ahead of its repairs. It takes out the tree builder's delay
+# buffers at the top of a branch where that brings port registers into the window, then moves
+# leaves whose port registers are still too late or too early to an upper net of their own clock
+# gate that is nearer the mean. Every sink stays on a leaf.
+
+source /opt/signoff/sdc.tcl
+source $::env(HTV_FLOW_DIR)/clock_leaves.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(REPORTS_DIR)/5_1_clock_balance.rpt w]
+fconfigure $report -buffering line
+
+# Window on the global routes. The rest of the 62.5 ps covers the difference to extraction.
+set window 40.0
+
+# Delay of a single-pin stub wire on the clock layers, in ps per um at SS and FF
+set stub_delay {slow 0.25 fast 0.15}
+
+# Register clock latencies against the mean of clk, in ps: {instance {clock slow fast}}. The ring
+# clock's window is a share of its 20 ns period and is far from binding.
+proc htv_balance_offsets {} {
+  estimate_parasitics -global_routing
+  set offsets {}
+  foreach clock {clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      set values [list $clock]
+      foreach corner {slow fast} {
+        lappend values [expr {([dict get $corners $corner] - [dict get $means $corner]) * 1e12}]
+      }
+      dict set offsets [sta::sta_to_db_inst [$pin instance]] $values
+    }
+  }
+  return $offsets
+}
+
+# Rising clock arrival at a pin, in ps: {slow fast}
+proc htv_balance_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  foreach clock [dict keys $times] {
+    return [list [expr {[dict get $times $clock slow] * 1e12}] [expr {[dict get $times $clock fast] * 1e12}]]
+  }
+  return ""
+}
+
+# Port registers outside the window and the worst offsets: {outside late early}
+proc htv_balance_summary {offsets ports window} {
+  set outside 0
+  set late 0.0
+  set early 0.0
+  dict for {inst entry} $offsets {
+    if {![dict exists $ports [$inst getName]]} {
+      continue
+    }
+    lassign $entry clock slow fast
+    set high [expr {max($slow, $fast)}]
+    set low [expr {min($slow, $fast)}]
+    if {$high > $window || $low < -$window} {
+      incr outside
+    }
+    set late [expr {max($late, $high)}]
+    set early [expr {min($early, $low)}]
+  }
+  return [list $outside $late $early]
+}
+
+# mean offset of the registers behind each clock gate, and of those on no gate
+proc htv_balance_families {offsets} {
+  set sums [dict create]
+  dict for {inst entry} $offsets {
+    set domain [htv_clock_domain [[$inst findITerm CLK] getNet]]
+    dict lappend sums $domain [lindex $entry 1]
+  }
+  set lines {}
+  dict for {domain values} $sums {
+    if {[llength $values] >= 50} {
+      lappend lines [format "%s: %d registers at %+.1f ps" $domain [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+  }
+  return [join $lines "; "]
+}
+
+proc htv_balance_cost {summary} {
+  lassign $summary outside late early
+  return [expr {1000.0 * $outside + max($late, -$early)}]
+}
+
+# Registers below a net, through buffers, inverters and clock gates
+proc htv_balance_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[htv_clock_sink $iterm]} {
+      lappend found $inst
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[htv_balance_registers [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+proc htv_balance_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set offsets [htv_balance_offsets]
+# Both clocks' registers bound the search for port registers, so that it never runs through the ring.
+set registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    dict set registers $inst 1
+  }
+}
+set ports [htv_port_registers $registers]
+set before [htv_balance_summary $offsets $ports $window]
+set counted 0
+dict for {inst entry} $offsets {
+  if {[dict exists $ports [$inst getName]]} {
+    incr counted
+  }
+}
+puts $report "Port registers of clk: $counted; outside +-$window ps on the global routes: [lindex $before 0],\
+  latest [format %+.1f [lindex $before 1]] ps, earliest [format %+.1f [lindex $before 2]] ps"
+puts $report "Families at SS: [htv_balance_families $offsets]"
+
+# Delay buffers at the tops of branches
+# The tree builder balances whole branches by delay buffers ahead of them. Taking one out moves
+# its branch earlier by the buffer's stage, and the clock's mean by that stage times the branch's
+# share of the clock's registers. Buffers go one at a time while that lowers the count of port
+# registers outside the window, or else the worst offset.
+set counts {}
+dict for {inst entry} $offsets {
+  dict incr counts [lindex $entry 0]
+}
+global_route -start_incremental
+set removed 0
+while {1} {
+  set cost [htv_balance_cost [htv_balance_summary $offsets $ports $window]]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [[$inst findITerm Y] getNet]
+    set load [htv_balance_load $output]
+    if {$load eq "" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set arrival_in [htv_balance_arrival $input]
+    set arrival_out [htv_balance_arrival $load]
+    if {$arrival_in eq "" || $arrival_out eq ""} {
+      continue
+    }
+    set below {}
+    foreach register [htv_balance_registers $output] {
+      if {[dict exists $offsets $register]} {
+        lappend below $register
+      }
+    }
+    if {![llength $below]} {
+      continue
+    }
+    set clock [lindex [dict get $offsets [lindex $below 0]] 0]
+    set share [expr {double([llength $below]) / [dict get $counts $clock]}]
+    set stage {}
+    foreach corner {0 1} {
+      lappend stage [expr {[lindex $arrival_out $corner] - [lindex $arrival_in $corner]}]
+    }
+    set trial $offsets
+    set inside [dict create]
+    foreach register $below {
+      dict set inside $register 1
+    }
+    dict for {register entry} $trial {
+      lassign $entry register_clock slow fast
+      if {$register_clock ne $clock} {
+        continue
+      }
+      set slow [expr {$slow + [lindex $stage 0] * $share}]
+      set fast [expr {$fast + [lindex $stage 1] * $share}]
+      if {[dict exists $inside $register]} {
+        set slow [expr {$slow - [lindex $stage 0]}]
+        set fast [expr {$fast - [lindex $stage 1]}]
+      }
+      dict set trial $register [list $register_clock $slow $fast]
+    }
+    set trial_cost [htv_balance_cost [htv_balance_summary $trial $ports $window]]
+    if {$trial_cost < $cost && ($best eq "" || $trial_cost < [lindex $best 1])} {
+      set best [list $inst $trial_cost $trial $stage [llength $below]]
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best inst trial_cost trial stage count
+  set input_net [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  puts $report [format "Removed %s (%.1f ps at SS, %.1f at FF) ahead of %d registers" [$inst getName] {*}$stage $count]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+  set offsets $trial
+}
+global_route -end_incremental
+if {$removed} {
+  set offsets [htv_balance_offsets]
+}
+set after_buffers [htv_balance_summary $offsets $ports $window]
+puts $report "After $removed delay buffers out: outside [lindex $after_buffers 0], latest\
+  [format %+.1f [lindex $after_buffers 1]] ps, earliest [format %+.1f [lindex $after_buffers 2]] ps"
+puts $report "Families at SS: [htv_balance_families $offsets]"
+
+# Port leaves on branches of their own
+# The leaves whose port registers lie outside the window are grouped by the upper net that feeds
+# them. Each group gets a new buffer at the centre of its leaf buffers, fed from the upper net of
+# the same clock gate whose pin has the arrival that the group needs: the arrival at the input of
+# the group's present feed buffer, less the group's mean offset. The new buffer then stands in for
+# the feed buffer with a share of its loads, and the upper net gains a single pin. Moving the
+# leaves one by one onto upper nets instead loads those nets with many stubs and came out later
+# than predicted on the global routes.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set branches 0
+set reach [expr {100.0 * $dbu}]
+
+# taps of the upper nets: {net {domain {{x y slow fast} ...}}}
+proc htv_balance_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![htv_tree_buffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set upper 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [htv_tree_buffer [$iterm getInst]]} {
+        set upper 1
+      }
+    }
+    if {!$upper} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set arrival [htv_balance_arrival $iterm]
+      if {$arrival eq ""} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $x $y {*}$arrival]
+    }
+    dict set taps $net [list [htv_clock_domain $net] $points]
+  }
+  return $taps
+}
+
+# Two rounds, the second on the new global routes, where a group that came out too early or too late
+# moves its new buffer again.
+for {set round 1} {$round <= 2} {incr round} {
+  set taps [htv_balance_taps]
+
+  # leaves with port registers outside the window, grouped by their feed net
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![htv_tree_buffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {[dict exists $taps $net]} {
+      continue
+    }
+    set slow_values {}
+    set values {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {[htv_clock_sink $iterm] && [dict exists $ports [$sink getName]] && [dict exists $offsets $sink]} {
+        lassign [dict get $offsets $sink] clock slow fast
+        lappend slow_values $slow
+        lappend values $slow $fast
+      }
+    }
+    if {![llength $values]} {
+      continue
+    }
+    set high [tcl::mathfunc::max {*}$values]
+    set low [tcl::mathfunc::min {*}$values]
+    if {$high > $window || $low < -$window} {
+      dict lappend groups [[$inst findITerm A] getNet] \
+        [list $inst [tcl::mathfunc::max {*}$slow_values] [tcl::mathfunc::min {*}$slow_values] $high $low]
+    }
+  }
+
+  set moved_groups 0
+  global_route -start_incremental
+  dict for {feed members} $groups {
+    set feed_driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feed_driver [$iterm getInst]
+      }
+    }
+    if {$feed_driver eq "" || ![htv_tree_buffer $feed_driver]} {
+      puts $report "[$feed getName]: fed from no buffer, [llength $members] leaves left"
+      continue
+    }
+    set feed_arrival [htv_balance_arrival [$feed_driver findITerm A]]
+    set high -1e9
+    set low 1e9
+    set slow_high -1e9
+    set slow_low 1e9
+    set centre_x 0.0
+    set centre_y 0.0
+    foreach member $members {
+      lassign $member inst member_slow_high member_slow_low member_high member_low
+      set high [expr {max($high, $member_high)}]
+      set low [expr {min($low, $member_low)}]
+      set slow_high [expr {max($slow_high, $member_slow_high)}]
+      set slow_low [expr {min($slow_low, $member_slow_low)}]
+      lassign [$inst getLocation] x y
+      set centre_x [expr {$centre_x + $x / double([llength $members])}]
+      set centre_y [expr {$centre_y + $y / double([llength $members])}]
+    }
+    set needed [expr {($slow_high + $slow_low) / 2.0}]
+    set target [expr {[lindex $feed_arrival 0] - $needed}]
+    set domain [htv_clock_domain $feed]
+    set best ""
+    dict for {net entry} $taps {
+      lassign $entry net_domain points
+      if {$net_domain ne $domain || $net eq $feed} {
+        continue
+      }
+      foreach point $points {
+        lassign $point x y slow fast
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance > $reach} {
+          continue
+        }
+        set microns [expr {$distance / $dbu}]
+        set arrival [expr {$slow + [dict get $stub_delay slow] * $microns}]
+        set error [expr {abs($arrival - $target)}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+          set best [list $net $error $microns $arrival]
+        }
+      }
+    }
+    if {$best eq "" || [lindex $best 1] > abs($needed) - 5.0} {
+      puts $report [format "%s: %d leaves, port registers %+.1f to %+.1f ps, no better tap" [$feed getName] \
+        [llength $members] $low $high]
+      continue
+    }
+    lassign $best net error microns arrival
+    # A group that is the whole of its feed net takes the feed buffer itself to the new tap.
+    set others 0
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isInputSignal] && [htv_tree_buffer [$iterm getInst]]} {
+        incr others
+      }
+    }
+    set others [expr {$others - [llength $members]}]
+    if {$others == 0} {
+      set input [$feed_driver findITerm A]
+      $input disconnect
+      $input connect $net
+      $feed_driver setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
+      set name [$feed_driver getName]
+    } else {
+      incr branches
+      set name clkbuf_port_$branches
+      set branch [odb::dbInst_create $block $buffer_master $name]
+      set branch_net [odb::dbNet_create $block clknet_port_$branches]
+      $branch_net setSigType CLOCK
+      $branch setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
+      $branch setPlacementStatus PLACED
+      [$branch findITerm A] connect $net
+      [$branch findITerm Y] connect $branch_net
+      foreach member $members {
+        set input [[lindex $member 0] findITerm A]
+        $input disconnect
+        $input connect $branch_net
+      }
+    }
+    incr moved_groups
+    puts $report [format "%s: %d leaves with port registers %+.1f to %+.1f ps on %s, fed from %s %.1f um away,\
+      predicted %+.1f ps" [$feed getName] [llength $members] $low $high $name [$net getName] $microns \
+      [expr {$arrival - [lindex $feed_arrival 0]}]]
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+  set offsets [htv_balance_offsets]
+  set summary [htv_balance_summary $offsets $ports $window]
+  puts $report "Round $round: $moved_groups groups moved, $branches on new buffers: outside [lindex $summary 0], latest [format %+.1f [lindex $summary 1]] ps,\
+    earliest [format %+.1f [lindex $summary 2]] ps"
+  if {!$moved_groups} {
+    break
+  }
+}
+puts $report "Families at SS: [htv_balance_families $offsets]"
+close $report
+puts "Clock balance on the global routes: port registers outside +-$window ps from [lindex $before 0] to [lindex $summary 0]"
+htv_check_leaves
