@@ -35,18 +35,34 @@ NETLIST ?= $(BUILD)/orfs/results/asap7/linnet_htv/base/1_2_yosys.v
 slvt:
 	python3 scripts/slvt_share.py $(NETLIST)
 
-# Everything from a clean checkout: function checks and placement (ci), the own simulations, the
-# flow to GDS with the hand-off views, the own checks of the final layout, the B0 ECO, and the
-# sign-off runs of both revisions. Every step runs even when an earlier one fails, and the target
-# fails if any did.
+# Everything from a clean checkout: the function checks and own simulations of the RTL, the A0 flow
+# to GDS with its views and the own checks of the final layout, the B0 ECO with the same, and the
+# sign-off runs of both revisions. The RTL checks run beside the A0 flow and the A0 checks beside
+# the B0 ECO, because they need little memory. The sign-off runs come last, one after the other,
+# because one beside a detailed route ran the machine out of memory (runs/b0-eco.rst). Every step
+# runs even when an earlier one fails, and the target fails if any did.
 FINAL := $(BUILD)/orfs/results/asap7/linnet_htv/base
-SIGNOFF_STEPS := ci lanes5 xcheck b0-aged finish views check-views check-final final-slvt scan-shift b0-eco b0-views b0-check-views b0-final-slvt b0-scan-shift signoff-a0 signoff-b0
+SIGNOFF_RTL := function lanes5 xcheck b0-aged
+SIGNOFF_A0 := ci-place finish
+SIGNOFF_A0_CHECKS := views check-views check-final final-slvt scan-shift
+SIGNOFF_B0 := b0-eco b0-views b0-check-views b0-final-slvt b0-scan-shift
+SIGNOFF_RUNS := signoff-a0 signoff-b0
+SIGNOFF_LOGS := $(BUILD)/make_signoff
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.failed; \
+	run_steps() { for step in "$$@"; do \
+	  echo "make signoff: $$step started $$(date -u +%H:%M)"; \
+	  $(MAKE) $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 || touch $(SIGNOFF_LOGS)/$$step.failed; \
+	  echo "make signoff: $$step ended $$(date -u +%H:%M)"; \
+	done; }; \
+	run_steps $(SIGNOFF_RTL) & rtl_job=$$!; \
+	run_steps $(SIGNOFF_A0); \
+	run_steps $(SIGNOFF_A0_CHECKS) & checks_job=$$!; \
+	run_steps $(SIGNOFF_B0); \
+	wait $$rtl_job $$checks_job; \
+	run_steps $(SIGNOFF_RUNS); \
+	failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed steps: $$failed(logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 final-slvt:
@@ -65,10 +81,10 @@ b0-scan-shift:
 	bash tests/scan/run.sh $(BUILD)/orfs/results/asap7/linnet_htv/b0/6_final.v
 
 signoff-a0:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/linnet_htv
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out $(BUILD)/signoff/linnet_htv
 
 signoff-b0:
-	signoff run signoff/linnet_htv_b0.toml -j $(JOBS) --out $(BUILD)/signoff/linnet_htv_b0
+	signoff run signoff/linnet_htv_b0.toml -j $(JOBS) --record --out $(BUILD)/signoff/linnet_htv_b0
 
 # scan shift through every chain, and a copy with one broken chain that must fail
 scan-shift: NETLIST = $(BUILD)/orfs/results/asap7/linnet_htv/base/6_final.v

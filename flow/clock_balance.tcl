@@ -1,14 +1,22 @@
-# Port registers balanced on the global routes
+# Port registers balanced on global routes, between the tree stage and the global route stage
 #
 # The tree stage decides on placement wires, which do not see the clock nets' detours around the
 # inner corner. In run clean-rebuild the register tree came out 27 ps later against the lane cores
 # than the tree stage had estimated, and the port registers at the inner corner 60 ps later, so 182
-# port registers missed the 62.5 ps window after extraction. The global routes see those detours
-# (14.6 ps rms against extraction, 25.2 on placement wires). This step runs once, right after the
-# stage's first global route and ahead of its repairs. It takes out the tree builder's delay
-# buffers at the top of a branch where that brings port registers into the window, then moves
-# leaves whose port registers are still too late or too early to an upper net of their own clock
-# gate that is nearer the mean. Every sink stays on a leaf.
+# port registers missed the 62.5 ps window after extraction. Global routes see those detours
+# (14.6 ps rms against extraction, 25.2 on placement wires). This session routes the tree
+# database globally as the global route stage will, takes out the tree builder's delay buffers at
+# the top of a branch where that brings port registers into the window, and then gives leaves whose
+# port registers are still too late or too early a branch buffer of their own, fed from an upper net
+# of their own clock gate that is nearer the mean. Every sink stays on a leaf. It runs in a session
+# of its own because the stage's repair refuses the parasitics after a clock net has changed under
+# an incremental global route (EST-0104), and the stage then routes the balanced tree afresh.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source $::env(HTV_FLOW_DIR)/global_route.tcl
+pin_access
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
 source /opt/signoff/sdc.tcl
 source $::env(HTV_FLOW_DIR)/clock_leaves.tcl
@@ -16,7 +24,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(REPORTS_DIR)/5_1_clock_balance.rpt w]
+set report [open $::env(REPORTS_DIR)/4_3_clock_balance.rpt w]
 fconfigure $report -buffering line
 
 # Window on the global routes. The rest of the 62.5 ps covers the difference to extraction.
@@ -150,52 +158,64 @@ puts $report "Families at SS: [htv_balance_families $offsets]"
 # its branch earlier by the buffer's stage, and the clock's mean by that stage times the branch's
 # share of the clock's registers. Buffers go one at a time while that lowers the count of port
 # registers outside the window, or else the worst offset.
+# Every arrival is read before the netlist changes. A timing query between an edit and the end of
+# the incremental route leaves the parasitics estimator in a state that the stage's repair then
+# refuses (EST-0104).
 set counts {}
 dict for {inst entry} $offsets {
   dict incr counts [lindex $entry 0]
 }
-global_route -start_incremental
-set removed 0
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set output [[$inst findITerm Y] getNet]
+  set load [htv_balance_load $output]
+  if {$load eq "" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set arrival_in [htv_balance_arrival $input]
+  set arrival_out [htv_balance_arrival $load]
+  if {$arrival_in eq "" || $arrival_out eq ""} {
+    continue
+  }
+  set below {}
+  foreach register [htv_balance_registers $output] {
+    if {[dict exists $offsets $register]} {
+      lappend below $register
+    }
+  }
+  if {![llength $below]} {
+    continue
+  }
+  set stage {}
+  foreach corner {0 1} {
+    lappend stage [expr {[lindex $arrival_out $corner] - [lindex $arrival_in $corner]}]
+  }
+  lappend delay_buffers [list $inst $stage $below]
+}
+
+# choice on the predicted offsets
+set chosen {}
 while {1} {
   set cost [htv_balance_cost [htv_balance_summary $offsets $ports $window]]
   set best ""
-  foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} {
-      continue
-    }
-    set input [$inst findITerm A]
-    set output [[$inst findITerm Y] getNet]
-    set load [htv_balance_load $output]
-    if {$load eq "" || [$input getNet] eq "NULL"} {
-      continue
-    }
-    set arrival_in [htv_balance_arrival $input]
-    set arrival_out [htv_balance_arrival $load]
-    if {$arrival_in eq "" || $arrival_out eq ""} {
-      continue
-    }
-    set below {}
-    foreach register [htv_balance_registers $output] {
-      if {[dict exists $offsets $register]} {
-        lappend below $register
-      }
-    }
-    if {![llength $below]} {
+  foreach entry $delay_buffers {
+    lassign $entry inst stage below
+    if {$inst in $chosen} {
       continue
     }
     set clock [lindex [dict get $offsets [lindex $below 0]] 0]
     set share [expr {double([llength $below]) / [dict get $counts $clock]}]
-    set stage {}
-    foreach corner {0 1} {
-      lappend stage [expr {[lindex $arrival_out $corner] - [lindex $arrival_in $corner]}]
-    }
     set trial $offsets
     set inside [dict create]
     foreach register $below {
       dict set inside $register 1
     }
-    dict for {register entry} $trial {
-      lassign $entry register_clock slow fast
+    dict for {register values} $trial {
+      lassign $values register_clock slow fast
       if {$register_clock ne $clock} {
         continue
       }
@@ -216,9 +236,17 @@ while {1} {
     break
   }
   lassign $best inst trial_cost trial stage count
+  lappend chosen $inst
+  puts $report [format "Removed %s (%.1f ps at SS, %.1f at FF) ahead of %d registers" [$inst getName] {*}$stage $count]
+  set offsets $trial
+}
+
+# removal: the buffer's loads move to its input net
+set removed [llength $chosen]
+global_route -start_incremental
+foreach inst $chosen {
   set input_net [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  puts $report [format "Removed %s (%.1f ps at SS, %.1f at FF) ahead of %d registers" [$inst getName] {*}$stage $count]
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
@@ -227,8 +255,6 @@ while {1} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
-  incr removed
-  set offsets $trial
 }
 global_route -end_incremental
 if {$removed} {
@@ -321,20 +347,24 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
 
+  # arrivals at the feed buffers, read before any edit
+  set feed_arrivals [dict create]
+  dict for {feed members} $groups {
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [htv_tree_buffer [$iterm getInst]]} {
+        dict set feed_arrivals $feed [list [$iterm getInst] [htv_balance_arrival [[$iterm getInst] findITerm A]]]
+      }
+    }
+  }
+
   set moved_groups 0
   global_route -start_incremental
   dict for {feed members} $groups {
-    set feed_driver ""
-    foreach iterm [$feed getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set feed_driver [$iterm getInst]
-      }
-    }
-    if {$feed_driver eq "" || ![htv_tree_buffer $feed_driver]} {
+    if {![dict exists $feed_arrivals $feed] || [lindex [dict get $feed_arrivals $feed] 1] eq ""} {
       puts $report "[$feed getName]: fed from no buffer, [llength $members] leaves left"
       continue
     }
-    set feed_arrival [htv_balance_arrival [$feed_driver findITerm A]]
+    lassign [dict get $feed_arrivals $feed] feed_driver feed_arrival
     set high -1e9
     set low 1e9
     set slow_high -1e9
@@ -430,3 +460,8 @@ puts $report "Families at SS: [htv_balance_families $offsets]"
 close $report
 puts "Clock balance on the global routes: port registers outside +-$window ps from [lindex $before 0] to [lindex $summary 0]"
 htv_check_leaves
+
+# The port budgets count from the new tree's mean arrival.
+read_sdc $::env(HTV_SDC)
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_sdc $::env(RESULTS_DIR)/4_cts.sdc

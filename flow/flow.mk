@@ -37,13 +37,19 @@ ci-place: place
 	$(MAKE) -f $(HTV_TOP)/flow/flow.mk check-floorplan
 	cd $(HTV_TOP) && signoff run signoff/linnet_htv.toml --early $(HTV_RESULTS)/3_place.odb --out $(HTV_WORK)/signoff_early
 
-# The shift mode's hold repair rewrites 4_cts.odb once for each new tree.
+# The shift mode's hold repair, then the port register balance on global routes, each rewrite
+# 4_cts.odb once for each new tree.
 HTV_SHIFT_HOLD_DONE = $(HTV_RESULTS)/4_shift_hold.done
+HTV_CLOCK_BALANCE_DONE = $(HTV_RESULTS)/4_clock_balance.done
 cts:
 	$(HTV_ORFS) cts
 	if [ ! -e $(HTV_SHIFT_HOLD_DONE) ] || [ $(HTV_RESULTS)/4_1_cts.odb -nt $(HTV_SHIFT_HOLD_DONE) ]; then \
 	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
 	  touch $(HTV_SHIFT_HOLD_DONE); \
+	fi
+	if [ ! -e $(HTV_CLOCK_BALANCE_DONE) ] || [ $(HTV_SHIFT_HOLD_DONE) -nt $(HTV_CLOCK_BALANCE_DONE) ]; then \
+	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_balance.tcl RUN_LOG_NAME_STEM=4_3_clock_balance && \
+	  touch $(HTV_CLOCK_BALANCE_DONE); \
 	fi
 
 route: cts

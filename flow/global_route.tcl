@@ -37,10 +37,5 @@ if {[info commands ::htv_global_route] eq ""} {
       lappend args -allow_congestion
     }
     uplevel 1 [list ::htv_global_route {*}$args]
-    # The port registers are balanced once, on the stage's first full route (flow/clock_balance.tcl).
-    if {"-start_incremental" ni $args && "-end_incremental" ni $args && ![info exists ::htv_clock_balanced]} {
-      set ::htv_clock_balanced 1
-      uplevel #0 [list source $::env(HTV_FLOW_DIR)/clock_balance.tcl]
-    }
   }
 }

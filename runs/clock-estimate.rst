@@ -343,6 +343,44 @@ pin                                                          kind           regi
 mean of the clk registers                                                               449.3     462.9  445.2      268.8     276.0  258.4
 ===========================================================  =============  ==========  ========  =====  =========  ========  =====  =========
 
+Placement and global routes on the rebuilt tree
+-----------------------------------------------
+
+The A0 of run ``clean-rebuild`` missed the port window by 100.5 ps at SS, while its tree stage had
+put every port register within 62.5 ps on the placement estimate. We compared that tree three ways
+at SS and FF: the tree stage's estimate (``4_cts.odb``, ``set_wire_rc -clock -layer M5`` after the
+platform's layer table), a global route of the final netlist in a session of its own
+(``estimate_parasitics -global_routing``), and the extraction that the clock ECO read before it
+changed anything. That global route left some overflow, unlike the stage's own, so it is a little
+noisier than the stage would be. Errors are of each pin's offset from the mean of the ``clk``
+registers, ext minus estimate, over 11,533 registers of which 583 are port registers.
+
+================================ =========== =========== ==================== ====================
+estimate                         rms, all    rms, ports  mean error, ports    port offsets (ext:
+                                 SS / FF     SS          SS                   -67.7 to +102.7)
+================================ =========== =========== ==================== ====================
+placement, M5 clock wires        25.2 / 19.2 30.2        +27.4                -48.7 to +55.8
+global routes                    14.6 / --   19.2        +12.6                -55.9 to +95.9
+================================ =========== =========== ==================== ====================
+
+The errors are not spread evenly. They follow the clock families, the registers behind each clock
+gate and those on no gate. At SS the registers on no gate, which hold every port register, sat
++37.3 ps from the mean once extracted, +10.6 ps on the placement estimate and +22.8 ps on the global
+routes, while the data lanes' core registers sat between -18 and -47 ps. The leaves at the inner
+corner were worst: the placement estimate had them at about +22 ps and extraction at +80 to +103.
+The extracted nets show why. The delay net between the tree builder's two delay buffers at the root
+spans 33 um but carries 18.4 fF, about 100 um of routed wire, and the level-4 net that feeds the
+inner-corner leaves carries 31.9 fF for two loads 35 and 107 um away. Both run around the inner
+corner, where the channels are full, and the placement estimate sees only their straight length.
+Per hop, away from the corner, the placement estimate stayed within 1 ps on average for hops under
+100 um.
+
+So the placement estimate cannot hold the port window at the inner corner, and the global routes
+see most of the detours. The flow now balances the port registers once on the global routes, right
+after the global route stage's first route (``flow/clock_balance.tcl``, run record
+``tree-balance``), and the clock ECO after the detailed route handles what is left on the
+extraction. These comparisons were scratch sessions outside the repository.
+
 What was not done
 -----------------
 
