@@ -59,7 +59,7 @@ The new cells start at the mean place of their neighbours and are legalized with
 Threshold swaps after routing
 -----------------------------
 
-Some nets still come out of extraction a little over the 320 ps slew limit at SS, because the sizing passes judge them on estimates. The worst on run C was ``u_page_cache.lookup_request``, an A0 net whose ``OAI21x1`` driver gained nine arbiter loads in B0, at 321.0 ps. ``make b0-slew-swap`` extracts the routed database in a session of its own (``flow/clock_eco_extract.tcl``), and ``b0_slew_swap.tcl`` then loads it with the slow and fast Liberty and the A0 SDC. Every net with a load over 310 ps at the slow corner has its driver swapped for the next lower threshold of the same cell (RVT to LVT, LVT to SLVT). The twins have the same footprint and pins, so no wire changes and no cell moves, and the frozen check counts the swap as a resize, not as a cell added or moved. A swap is kept only if the paths through the cell keep their setup slack at the slow corner and their hold slack at the fast corner, or 5 ps of each. The stage stops with an error if a net is left over 310 ps, and it writes its lines to ``6_0_eco_slew_swap.rpt``. The 10 ps below the limit cover the difference between this extraction and sign-off's. On the database of run A, with 92 pins up to 481 ps, the stage swapped 5 drivers and stopped with ``10 nets left over 310.0 ps``.
+Some nets still come out of extraction a little over the 320 ps slew limit at SS, because the sizing passes judge them on estimates. The worst on run C was ``u_page_cache.lookup_request``, an A0 net whose ``OAI21x1`` driver gained nine arbiter loads in B0, at 321.0 ps. ``make b0-slew-swap`` extracts the routed database in a session of its own (``flow/clock_eco_extract.tcl``), and ``flow/slew_swap.tcl``, which the A0 flow also runs after its clock ECO, then loads it with the slow and fast Liberty and the A0 SDC. Every net with a load over 310 ps at the slow corner has its driver swapped for the next lower threshold of the same cell (RVT to LVT, LVT to SLVT). The twins have the same footprint and pins, so no wire changes and no cell moves, and the frozen check counts the swap as a resize, not as a cell added or moved. A swap is kept only if the paths through the cell keep their setup slack at the slow corner and their hold slack at the fast corner, or 5 ps of each. The stage stops with an error if a net is left over 310 ps, and it writes its lines to ``6_0_eco_slew_swap.rpt``. The 10 ps below the limit cover the difference between this extraction and sign-off's. On the database of run A, with 92 pins up to 481 ps, the stage swapped 5 drivers and stopped with ``10 nets left over 310.0 ps``.
 
 The script prints the cells added and moved as the frozen check counts them. That check pairs cells by name, so a new cell that takes the name of a removed A0 cell counts as moved. It reports the arbiter's timing before and after the change: setup at the slow corner into the arbiter's flops, from the grant flops and from all of its flops, and hold at the fast corner.
 

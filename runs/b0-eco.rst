@@ -123,7 +123,7 @@ repair may not size. In A0 it drove one arbiter gate, and in B0 it drives nine s
 channel. Its own output slew at SS was 303 ps, so most of the 321 ps came from the driver, not from
 the wire.
 
-The new stage ``make b0-slew-swap`` (``eco/b0_slew_swap.tcl``, commit 0153b81) extracts the routed
+The new stage ``make b0-slew-swap`` (``eco/b0_slew_swap.tcl`` at commit 0153b81, now ``flow/slew_swap.tcl``) extracts the routed
 database in a session of its own and swaps the driver of every net with a load over 310 ps at SS
 for its lower-threshold twin, which has the same footprint and pins. No wire changes and no cell
 moves. On the routed database of run C (``6_0_eco_route.odb``, the run C route under the stage's
