@@ -153,3 +153,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - 0 (router); sign-off's clocks group alone: FAIL, ``clk`` port skew 100.5 ps at SS (159 of 581 over 62.5), 2 clock pins at 109.9 ps at TT
      - 83,148 cells in the netlist, 31,614 macros
+   * - ``tree-balance``
+     - ``clean-rebuild``'s placement, tree stage with far sinks moved, port register balance on global routes, route, clock ECO, threshold swap, GDS; complete sign-off run
+     - +5.2 (sign-off, extracted)
+     - 0.00
+     - -11.4 at FF (2 endpoints), -0.06 at SS (1)
+     - global route 0
+     - 0 (router); 0 in the DRC deck beyond the stock classes; clocks pass, ``clk`` port registers within 49.8 ps at SS; ``SIGNOFF FAIL`` on hold only
+     - 82,126 cells in the netlist, 31,614 macros

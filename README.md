@@ -6,7 +6,7 @@ Linnet-HTV is the hash-tree verification engine on an SSD controller's read path
 
 The picture is the routed A0 design of run `clock-eco`, drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: the released A0 and B0 databases are signed off (release 1.0), but a rebuild from a clean checkout does not yet pass sign-off (run `clean-rebuild`).** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The A0 flow ran to its route as run `reg-route` (RTL of commit b0395ee, flow of commit dc7d725), and the clock ECO of commit 179aae1 on that routed database made run `clock-eco`. The B0 ECO of commit e313ee9 on that database, with the threshold swap of commit 0153b81 after its route, made run `b0-eco` (run D). Complete sign-off runs with `--record` (`signoff 1.6d`) gave `SIGNOFF PASS linnet_htv: 28 passed` on A0 and `SIGNOFF PASS linnet_htv_b0: 29 passed` on B0 (runs/signoff.csv), and the own checks of both final layouts pass. `make signoff` has not yet run end to end from an empty `build/`. The A0 placement of these runs predates the flow's present slew margin, and the rebuilt A0 misses the port skew window (Release 1.0 below).
+**Status: the released A0 and B0 databases are signed off (release 1.0), but a rebuild from a clean checkout does not yet pass sign-off. The rebuilt A0 of run `tree-balance` fails only hold, on three endpoints by at most 11.4 ps.** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The A0 flow ran to its route as run `reg-route` (RTL of commit b0395ee, flow of commit dc7d725), and the clock ECO of commit 179aae1 on that routed database made run `clock-eco`. The B0 ECO of commit e313ee9 on that database, with the threshold swap of commit 0153b81 after its route, made run `b0-eco` (run D). Complete sign-off runs with `--record` (`signoff 1.6d`) gave `SIGNOFF PASS linnet_htv: 28 passed` on A0 and `SIGNOFF PASS linnet_htv_b0: 29 passed` on B0 (runs/signoff.csv), and the own checks of both final layouts pass. `make signoff` has not yet run end to end from an empty `build/`. A rebuild places A0 afresh (Release 1.0 below), and with the port register balance of commit 80ce86b its clock tree now passes sign-off's clocks group, but hold misses on three endpoints (run `tree-balance`).
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ The specification estimated about 50,000 placed cells. Each SHA core synthesizes
 
 Release 1.0 hands over both revisions from the databases of runs `clock-eco` (A0) and `b0-eco` run D (B0). Their figures come from the scripts of commit 0153b81 and earlier, as listed in the status above, and from the sign-off runs recorded in runs/signoff.csv. `signoff run signoff/linnet_htv.toml --release`, which also holds the main figures to runs/signoff.csv, gave `SIGNOFF PASS linnet_htv: 29 passed` on A0, and the same with `signoff/linnet_htv_b0.toml` gave `SIGNOFF PASS linnet_htv_b0: 30 passed` on B0. Chip integration reads doc/integration.rst, which lists each view, its corner, and the differences between A0 and B0. The views are built by `make views` and `make b0-views` and are not kept in the repository.
 
-One item is open at the release: `make signoff` has not run as one command from an empty `build/`. It takes about seven hours on eight threads, three of them in the three detailed routes (A0, its clock ECO and the B0 ECO). The released A0 database is also not exactly what the committed flow builds. Run `reg-route` took its synthesis and placement from run `reg-keep-tree`, which was placed with a 20% slew margin before commit 96a5e3b raised the flow's margin to 25% (runs/reg-route.rst). A rebuild from a clean checkout of commit 7413cac (run `clean-rebuild`) had the same synthesis and global placement, and its placement repair then put in 12 more cells (81,582 against 81,570), so from there it built a new A0 database. That database routed with no violations, but its clock tree left the `clk` port registers up to 100.5 ps from the mean arrival at SS against the window of 62.5 ps (159 of 581 over, sign-off's clocks group), and the clock ECO could move only one of their leaves. The timing reports of that group also show hold misses of up to 18.4 ps on the page return inputs and one pin at 346 ps of slew. The released tree came out close enough for the ECO to finish the job, and this one did not, so the tree stage does not yet hold the port window by itself, and the committed flow does not rebuild a database that passes sign-off. The row `make_signoff` in `signoff/pending` lists this.
+One item is open at the release: `make signoff` has not run as one command from an empty `build/`. It takes about six hours on eight threads, most of them in the three detailed routes (A0, its clock ECO and the B0 ECO) and the two sign-off runs. The released A0 database is also not exactly what the committed flow builds. Run `reg-route` took its synthesis and placement from run `reg-keep-tree`, which was placed with a 20% slew margin before commit 96a5e3b raised the flow's margin to 25% (runs/reg-route.rst). A rebuild from a clean checkout of commit 7413cac (run `clean-rebuild`) had the same synthesis and global placement, and its placement repair then put in 12 more cells, so from there it built a new A0 database. Its clock tree left the `clk` port registers up to 100.5 ps from the mean arrival at SS against the window of 62.5 ps, because the tree stage's placement estimate does not see the clock nets' detours around the inner corner (runs/clock-estimate.rst). The flow now balances the port registers on global routes between the tree stage and the global route stage (commit 80ce86b). Run `tree-balance` rebuilt A0 from that placement with it: port registers within 49.8 ps at SS, clock-pin slew 38.5 ps at TT, setup +5.2 ps, and every sign-off group passes except slack, where hold misses on three endpoints (-11.4 ps at FF on the scan-in path of chain 11, -0.06 ps at SS on a scan hop). The global route stage now repairs hold to 25 ps for that. The B0 ECO has not been redone on the rebuilt A0. The row `make_signoff` in `signoff/pending` lists this.
 
 ## What is closed and what is open
 
@@ -48,7 +48,8 @@ Closed: the specification and interface, the review table (with the review of th
 
 Open:
 
-- `make signoff` has not been run end to end from a clean checkout as one command. A clean build places A0 afresh instead of rebuilding the released database, and in run `clean-rebuild` its clock tree left port registers up to 100.5 ps from the mean arrival at SS against the window of 62.5, which the clock ECO could not bring in, so a rebuild fails sign-off's clocks group (row `make_signoff` in `signoff/pending`, runs/clean-rebuild.rst). The cause is in the tree stage, which places the leaves of the port registers in the north-west corner and at the inner corner of the L late.
+- `make signoff` has not been run end to end from a clean checkout as one command. A clean build places A0 afresh instead of rebuilding the released database. Run `tree-balance`, that A0 built by the present flow from the tree stage on, fails sign-off only on hold (three endpoints, worst -11.4 ps at FF), and the global route stage's hold margin has been raised to 25 ps for it but not yet through a route (row `make_signoff` in `signoff/pending`, runs/tree-balance.rst). The B0 ECO has not been redone on a rebuilt A0.
+- Setup on the rebuilt A0 is +5.2 ps at SS, against +16.1 ps on the released one. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
 - Hold at FF is met by 0.68 ps in A0 and in B0 (a ring scan hop), and by about 12 ps at SS. The flow's own timing, with the ORFS fast Liberty, reads -0.9 ps on the routed B0 database.
 - Three clock-tree nets are driven by SLVT repeaters that the flow's repair put in (`wire15785`, `wire15786` and `wire15788`, `BUFx16f` and `BUFx12f`), where the specification's budget has clock buffers in LVT. Sign-off does not judge it, and the SLVT share stays at 8.23%.
@@ -61,11 +62,11 @@ The project needs ORFS (in `$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Ver
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants, then the flow through placement, the floorplan check and `signoff run --early` in both modes |
 | `make function` | the function checks alone |
-| `make place`, `make cts`, `make route`, `make finish` | the flow into `build/orfs`, one stage at a time; `make cts` includes the shift-mode hold repair, and `make finish` the clock ECO on the routed database |
+| `make place`, `make cts`, `make route`, `make finish` | the flow into `build/orfs`, one stage at a time; `make cts` includes the shift-mode hold repair and the port register balance on global routes, and `make finish` the clock ECO and the threshold swaps on the routed database |
 | `make route-diff` | the nets whose wires differ between two routed databases |
 | `make picture` | the layout picture of the routed design |
 | `make views`, `make check-views` | GDS, LEF, Liberty at both corners, netlist, SPEF and SDC into `build/views`, and the check of each view against its database |
-| `make signoff` | everything from a clean checkout: the flow to GDS, the own checks, the B0 ECO and both sign-off runs |
+| `make signoff` | everything from a clean checkout: the flow to GDS, the own checks, the B0 ECO and both sign-off runs with `--record`, the RTL checks beside the A0 flow and the A0 checks beside the B0 ECO; a log per step in `build/make_signoff` |
 | `make scan-shift`, `make check-final`, `make final-slvt` | the own checks of the final layout |
 | `make model` | the protocol models (outside CI, needs the `rumur` package) |
 | `make lanes5`, `make xcheck` | the five-lane latency simulation and the four-state reset simulation |
