@@ -39,10 +39,3 @@ if {[info commands ::htv_global_route] eq ""} {
     uplevel 1 [list ::htv_global_route {*}$args]
   }
 }
-
-# Hold margin of this stage's repair
-# The stage repairs hold on global routes. In run tree-balance a scan-in port's path to the first flop
-# of its chain and one scan hop, which it had left with the 10 ps margin, came out of extraction
-# 11.4 ps short at FF and 0.1 ps short at SS, so this stage repairs hold to 25 ps. The tree stage
-# keeps 10 ps, because this stage repairs again on better wires.
-set ::env(HOLD_SLACK_MARGIN) 25

@@ -103,17 +103,26 @@ failing run stand only here.
 Hold is what is left. The scan-in path of chain 11 runs from ``scan_in[11]`` through the port buffer
 and two repair buffers to the first flop of the chain, ``u_page_cache.answer_digest[11]``, whose leaf
 is 56 ps later than the mean at FF, against an input delay of 0 from the mean. The global route
-stage's hold repair had left it with its 10 ps margin, and extraction took that and 11.4 ps more. In
+stage repairs hold to a 10 ps margin on its own estimate, and extraction put this path 11.4 ps
+short. In
 a scratch session on the routed database with its own extraction, ``repair_timing -hold
 -hold_margin 5`` put in 16 cells and reached +5.0 ps at SS and +5.3 ps at FF in the flow's timing,
-with setup unchanged, so the misses are few and small. The cause is the global route stage's
-estimate of hold, so the next change raises that stage's hold margin to 25 ps
-(``flow/global_route.tcl``) instead of adding an ECO route, which would cost another detailed route
-of the whole die.
+with setup unchanged, so the misses are few and small.
+
+A wider hold margin at the global route stage was judged at that stage and dropped. With
+``HOLD_SLACK_MARGIN`` at 25 ps for the stage's repair, on the same balanced tree, the repair found
+11,199 endpoints under the margin against 548 at 10 ps, and it had put in 465 buffers with the
+worst endpoint still at -61.3 ps in its table when it was stopped::
+
+    [INFO RSZ-0046] Found 11199 endpoints with hold violations.
+          160 |       0 |     465 |            0 |    +0.1% | -61.261 | -422.861 | u_miss_tracker.operand_base[21]$_DFFE_PP_/SI
+
+So the next step is a repair of the three misses on the routed database, where the extraction is
+known. The clock ECO already runs a detailed route of the whole die in its own session, and the hold
+repair can share it.
 
 What was not run
 ----------------
 
-The B0 ECO on this database and its sign-off, and ``make signoff`` as one command. The balance ran
-on the tree of commit 80ce86b, and the raised hold margin of the global route stage has been judged
-only at that stage (HOLD25).
+The B0 ECO on this database and its sign-off, the hold repair on the routed database as a flow stage,
+and ``make signoff`` as one command. The balance ran with the flow of commit 80ce86b.
