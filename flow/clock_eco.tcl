@@ -10,6 +10,7 @@
 
 set_thread_count $::env(NUM_CORES)
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HTV_ECO_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -164,6 +165,42 @@ global_route -start_incremental
 remove_fillers
 set touched {}
 set added {}
+
+# Hold on the extracted routes
+# The global route stage repairs hold to 10 ps on its own estimate, and in run tree-balance three
+# endpoints came out of extraction up to 11.4 ps short at FF. A wider margin at that stage put
+# 11,199 endpoints under it. Here the few that extraction leaves under 5 ps get hold buffers, timed
+# on the extraction of this database, before the clock changes below. The new buffers are
+# legalized and routed with the clock ECO's own.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(HTV_ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(HTV_ECO_SDC)
+set_propagated_clock [all_clocks]
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold $inst 1
+}
+set_cmd_units -time ps
+note [format "hold before repair: %.1f ps at SS, %.1f ps at FF; setup %.1f ps at SS" \
+  [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
+repair_timing -hold -hold_margin 5 -setup_margin 0
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_hold $inst]} {
+    continue
+  }
+  lappend added $inst
+  incr hold_buffers
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+note [format "%d hold buffers; hold %.1f ps at SS, %.1f ps at FF; setup %.1f ps at SS" $hold_buffers \
+  [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
 
 # Port registers outside the window: their leaf moves to the upper net of the sibling leaf that
 # brings them nearest the mean at every corner, within reach of the leaf's buffer.
@@ -324,7 +361,7 @@ dict for {net members} $leaves {
 }
 
 note "$moved leaves moved, $buffered leaf buffers added"
-if {$moved + $buffered == 0} {
+if {$moved + $buffered + $hold_buffers == 0} {
   error "the clock ECO found nothing to change"
 }
 

@@ -67,7 +67,8 @@ clock-eco: route
 	if [ ! -e $(HTV_CLOCK_ECO_DONE) ] || [ $(HTV_ROUTED) -nt $(HTV_CLOCK_ECO_DONE) ]; then \
 	  $(MAKE) -f $(HTV_TOP)/flow/flow.mk clock-eco-sinks && \
 	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco \
-	    HTV_ECO_ODB=$(HTV_ROUTED) HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb && \
+	    HTV_ECO_ODB=$(HTV_ROUTED) HTV_ECO_SPEF=$(HTV_CLOCK_ECO_SPEF) HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc \
+	    HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb && \
 	  $(MAKE) -f $(HTV_TOP)/flow/flow.mk slew-swap && \
 	  touch $(HTV_CLOCK_ECO_DONE); \
 	fi

@@ -117,12 +117,21 @@ worst endpoint still at -61.3 ps in its table when it was stopped::
     [INFO RSZ-0046] Found 11199 endpoints with hold violations.
           160 |       0 |     465 |            0 |    +0.1% | -61.261 | -422.861 | u_miss_tracker.operand_base[21]$_DFFE_PP_/SI
 
-So the next step is a repair of the three misses on the routed database, where the extraction is
-known. The clock ECO already runs a detailed route of the whole die in its own session, and the hold
-repair can share it.
+So the three misses get a repair of their own on the routed database, where the extraction is
+known. The clock ECO already runs a detailed route of the whole die in its own session, and since
+commit HOLDCOMMIT it repairs hold to 5 ps on the same extraction before its clock changes, and
+routes the hold buffers with its own. Run on this database up to its incremental global route
+(``HTV_ECO_STOP=global_route``), a session of its own, it gave (``5_4_clock_eco.rpt``)::
+
+    hold before repair: -0.1 ps at SS, -7.7 ps at FF; setup 5.2 ps at SS
+    17 hold buffers; hold 5.7 ps at SS, 5.3 ps at FF; setup 5.2 ps at SS
+    0 leaves moved, 1 leaf buffers added
+    36 nets changed
+
+The detailed route, the final report and a sign-off run of that database have not been run.
 
 What was not run
 ----------------
 
-The B0 ECO on this database and its sign-off, the hold repair on the routed database as a flow stage,
-and ``make signoff`` as one command. The balance ran with the flow of commit 80ce86b.
+The B0 ECO on this database and its sign-off, the clock ECO with its hold repair through its detailed
+route, and ``make signoff`` as one command. The balance ran with the flow of commit 80ce86b.

@@ -40,7 +40,7 @@ The specification estimated about 50,000 placed cells. Each SHA core synthesizes
 
 Release 1.0 hands over both revisions from the databases of runs `clock-eco` (A0) and `b0-eco` run D (B0). Their figures come from the scripts of commit 0153b81 and earlier, as listed in the status above, and from the sign-off runs recorded in runs/signoff.csv. `signoff run signoff/linnet_htv.toml --release`, which also holds the main figures to runs/signoff.csv, gave `SIGNOFF PASS linnet_htv: 29 passed` on A0, and the same with `signoff/linnet_htv_b0.toml` gave `SIGNOFF PASS linnet_htv_b0: 30 passed` on B0. Chip integration reads doc/integration.rst, which lists each view, its corner, and the differences between A0 and B0. The views are built by `make views` and `make b0-views` and are not kept in the repository.
 
-One item is open at the release: `make signoff` has not run as one command from an empty `build/`. It takes about six hours on eight threads, most of them in the three detailed routes (A0, its clock ECO and the B0 ECO) and the two sign-off runs. The released A0 database is also not exactly what the committed flow builds. Run `reg-route` took its synthesis and placement from run `reg-keep-tree`, which was placed with a 20% slew margin before commit 96a5e3b raised the flow's margin to 25% (runs/reg-route.rst). A rebuild from a clean checkout of commit 7413cac (run `clean-rebuild`) had the same synthesis and global placement, and its placement repair then put in 12 more cells, so from there it built a new A0 database. Its clock tree left the `clk` port registers up to 100.5 ps from the mean arrival at SS against the window of 62.5 ps, because the tree stage's placement estimate does not see the clock nets' detours around the inner corner (runs/clock-estimate.rst). The flow now balances the port registers on global routes between the tree stage and the global route stage (commit 80ce86b). Run `tree-balance` rebuilt A0 from that placement with it: port registers within 49.8 ps at SS, clock-pin slew 38.5 ps at TT, setup +5.2 ps, and every sign-off group passes except slack, where hold misses on three endpoints (-11.4 ps at FF on the scan-in path of chain 11, -0.06 ps at SS on a scan hop). A global 25 ps hold margin at the global route stage was judged there and dropped (11,199 endpoints under it), so the next step is a scripted hold repair on the routed database, in the clock ECO's session. The B0 ECO has not been redone on the rebuilt A0. The row `make_signoff` in `signoff/pending` lists this.
+One item is open at the release: `make signoff` has not run as one command from an empty `build/`. It takes about six hours on eight threads, most of them in the three detailed routes (A0, its clock ECO and the B0 ECO) and the two sign-off runs. The released A0 database is also not exactly what the committed flow builds. Run `reg-route` took its synthesis and placement from run `reg-keep-tree`, which was placed with a 20% slew margin before commit 96a5e3b raised the flow's margin to 25% (runs/reg-route.rst). A rebuild from a clean checkout of commit 7413cac (run `clean-rebuild`) had the same synthesis and global placement, and its placement repair then put in 12 more cells, so from there it built a new A0 database. Its clock tree left the `clk` port registers up to 100.5 ps from the mean arrival at SS against the window of 62.5 ps, because the tree stage's placement estimate does not see the clock nets' detours around the inner corner (runs/clock-estimate.rst). The flow now balances the port registers on global routes between the tree stage and the global route stage (commit 80ce86b). Run `tree-balance` rebuilt A0 from that placement with it: port registers within 49.8 ps at SS, clock-pin slew 38.5 ps at TT, setup +5.2 ps, and every sign-off group passes except slack, where hold misses on three endpoints (-11.4 ps at FF on the scan-in path of chain 11, -0.06 ps at SS on a scan hop). A global 25 ps hold margin at the global route stage was judged there and dropped (11,199 endpoints under it). The clock ECO now repairs hold on the extracted routes in its own session (17 buffers, +5.3 ps at FF in the flow's timing up to its global route), which has not yet been through a detailed route and sign-off. The B0 ECO has not been redone on the rebuilt A0. The row `make_signoff` in `signoff/pending` lists this.
 
 ## What is closed and what is open
 
@@ -48,7 +48,7 @@ Closed: the specification and interface, the review table (with the review of th
 
 Open:
 
-- `make signoff` has not been run end to end from a clean checkout as one command. A clean build places A0 afresh instead of rebuilding the released database. Run `tree-balance`, that A0 built by the present flow from the tree stage on, fails sign-off only on hold (three endpoints, worst -11.4 ps at FF). A scratch repair on the routed database needed 16 cells to reach +5 ps, and it is not yet a stage of the flow (row `make_signoff` in `signoff/pending`, runs/tree-balance.rst). The B0 ECO has not been redone on a rebuilt A0.
+- `make signoff` has not been run end to end from a clean checkout as one command. A clean build places A0 afresh instead of rebuilding the released database. Run `tree-balance`, that A0 built by the present flow from the tree stage on, fails sign-off only on hold (three endpoints, worst -11.4 ps at FF). The clock ECO on the routed database now repairs those (17 hold buffers up to its global route), not yet carried through its detailed route and sign-off (row `make_signoff` in `signoff/pending`, runs/tree-balance.rst). The B0 ECO has not been redone on a rebuilt A0.
 - Setup on the rebuilt A0 is +5.2 ps at SS, against +16.1 ps on the released one. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
 - Hold at FF is met by 0.68 ps in A0 and in B0 (a ring scan hop), and by about 12 ps at SS. The flow's own timing, with the ORFS fast Liberty, reads -0.9 ps on the routed B0 database.
