@@ -119,7 +119,7 @@ worst endpoint still at -61.3 ps in its table when it was stopped::
 
 So the three misses get a repair of their own on the routed database, where the extraction is
 known. The clock ECO already runs a detailed route of the whole die in its own session, and since
-commit HOLDCOMMIT it repairs hold to 5 ps on the same extraction before its clock changes, and
+commit 484ecfa it repairs hold to 5 ps on the same extraction before its clock changes, and
 routes the hold buffers with its own. Run on this database up to its incremental global route
 (``HTV_ECO_STOP=global_route``), a session of its own, it gave (``5_4_clock_eco.rpt``)::
 
