@@ -161,3 +161,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - 0 (router); 0 in the DRC deck beyond the stock classes; clocks pass, ``clk`` port registers within 49.8 ps at SS; ``SIGNOFF FAIL`` on hold only
      - 82,126 cells in the netlist, 31,614 macros
+   * - ``tree-balance``, clock ECO with hold repair
+     - the routed database above, clock ECO of commit c74674c (hold repair to 5 ps, detailed route), threshold swap, GDS; sign-off slack group only
+     - +5.24 (sign-off, extracted)
+     - 0.00
+     - +1.94
+     - global route 0
+     - 0 (router); other groups not run
+     - 82,143 cells in the netlist, 31,614 macros

@@ -128,10 +128,40 @@ routes the hold buffers with its own. Run on this database up to its incremental
     0 leaves moved, 1 leaf buffers added
     36 nets changed
 
-The detailed route, the final report and a sign-off run of that database have not been run.
+Clock ECO with the hold repair, through its route
+--------------------------------------------------
+
+We then ran the clock ECO of commit c74674c to the end on the same routed database, in its own
+session on eight threads (extraction and sink tables kept from the first run), followed by the
+threshold swap stage, the fill, the final report and the GDS. The hold repair and the clock edits
+were the same as up to the global route. The detailed route of the whole die took 35.7 min, with a
+peak of 34.2 GB::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 04:10:57, elapsed time = 00:35:44, memory = 31770.33 (MB), peak = 34210.24 (MB)
+
+The swap stage's own extraction read setup +5.2 ps at SS and hold +1.6 ps at FF, and found no net
+over 310 ps. Hold at FF came out 3.7 ps below the figure on the incremental global route. We did not
+trace which wires made the difference. ``signoff run --only slack``
+on the final layout, with its own extraction::
+
+    PASS  slack        45 of 45 items passed, 328 s
+    figures: period_ns=1.25 setup_slack_ns=0.005237 hold_slack_ns=0.001936
+
+=============================== ======================= ============================
+figure                          before the hold repair  after, through the route
+=============================== ======================= ============================
+hold, sign-off                  -11.4 ps at FF          +1.94 ps
+setup, sign-off                 +5.2 ps                 +5.24 ps
+hold buffers added by the ECO   0                       17
+router violations               0                       0
+=============================== ======================= ============================
+
+The other sign-off groups were not run again on this layout. The same flow, from an empty
+``build/``, is the subject of run ``clean-signoff``.
 
 What was not run
 ----------------
 
-The B0 ECO on this database and its sign-off, the clock ECO with its hold repair through its detailed
-route, and ``make signoff`` as one command. The balance ran with the flow of commit 80ce86b.
+The B0 ECO on this database and its sign-off, and a complete sign-off run after the clock ECO's
+hold repair. The balance ran with the flow of commit 80ce86b.
