@@ -185,6 +185,9 @@ foreach inst [$block getInsts] {
 set_cmd_units -time ps
 note [format "hold before repair: %.1f ps at SS, %.1f ps at FF; setup %.1f ps at SS" \
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
+# This session reads the database alone, so the flow's dont-use list is set here. Without it the
+# repair chose HB4xp67 delay cells, which the platform bars (run clean-signoff).
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin 5 -setup_margin 0
 set hold_buffers 0
 foreach inst [$block getInsts] {

@@ -691,5 +691,23 @@ foreach inst [$block getInsts] {
 set share [expr {100.0 * $slvt / $cells}]
 check {$share <= 32.0} "SLVT [format %.1f $share]% of $cells cells, limit 32%"
 
+# Cells on the flow's dont-use list
+# The scan flops and the clock gates on the list are placed on purpose, by the scan swap and the
+# clock gate wrapper, so only the other patterns count.
+set barred {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {$pattern ni {SDF* ICG*} && [string match $pattern [$master getName]]} {
+      lappend barred "[$inst getName] ([$master getName])"
+      break
+    }
+  }
+}
+check {[llength $barred] == 0} "no cell from the dont-use list ([llength $barred]: [lrange $barred 0 2])"
+
 puts "[expr {$failures ? "FLOORPLAN CHECK FAIL" : "FLOORPLAN CHECK PASS"}] ($failures failed)"
 exit [expr {$failures ? 1 : 0}]
