@@ -169,3 +169,27 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - 0 (router); other groups not run
      - 82,143 cells in the netlist, 31,614 macros
+   * - ``clean-signoff``, A0
+     - ``make signoff`` from a clean checkout of commit c74674c: flow to GDS, own checks, complete sign-off run
+     - +5.24 (sign-off, extracted)
+     - 0.00
+     - +1.94 at FF
+     - global route 0
+     - 0 (router); 0 in the DRC deck beyond the stock classes; ``SIGNOFF PASS``; floorplan and scan check failed (17 cells from the dont-use list)
+     - 82,143 cells in the netlist, 31,614 macros
+   * - ``clean-signoff``, B0
+     - the same command's B0 ECO on that A0, threshold swap, GDS, complete sign-off run
+     - +4.80 (sign-off, extracted)
+     - 0.00
+     - -0.11 at SS (1 endpoint)
+     - global route 0
+     - 0 (router); ``SIGNOFF FAIL`` on hold only; 361 ECO cells
+     - 82,257 cells in the netlist, 31,614 macros
+   * - ``tree-balance``, clock ECO of commit 82c7cda
+     - the routed database of ``tree-balance``, clock ECO with the dont-use list set, threshold swap, GDS, own checks; sign-off slack, clocks and electrical groups
+     - +5.26 (sign-off, extracted)
+     - 0.00
+     - +1.84 at FF
+     - global route 0
+     - 0 (router); floorplan and scan check passes; other groups not run
+     - 82,144 cells in the netlist, 31,614 macros

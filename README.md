@@ -2,11 +2,11 @@
 
 Linnet-HTV is the hash-tree verification engine on an SSD controller's read path. It hashes every 4 KB block read from flash with salted SHA-256 and checks the digest against a tree of hash pages under a root register, fetching and verifying missing pages itself. It is one flat ASAP7 block at 800 MHz (SS, 0.63 V, 100 C) with 17 SRAM macros at three data lanes, in an L-shaped outline whose north-east notch holds the flash back end's page DMA. Two revisions are kept: A0, and B0, which changes the bank arbiter by an ECO on the routed A0 database.
 
-![Routed A0 design, run clock-eco](runs/clock-eco.png)
+![Routed A0 design, run clean-signoff](runs/clean-signoff.png)
 
-The picture is the routed A0 design of run `clock-eco`, drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
+The picture is the routed A0 design of run `clean-signoff`, rebuilt from a clean checkout of commit c74674c and drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: the released A0 and B0 databases are signed off (release 1.0), but a rebuild from a clean checkout does not yet pass sign-off. The rebuilt A0 of run `tree-balance` fails only hold, on three endpoints by at most 11.4 ps.** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The A0 flow ran to its route as run `reg-route` (RTL of commit b0395ee, flow of commit dc7d725), and the clock ECO of commit 179aae1 on that routed database made run `clock-eco`. The B0 ECO of commit e313ee9 on that database, with the threshold swap of commit 0153b81 after its route, made run `b0-eco` (run D). Complete sign-off runs with `--record` (`signoff 1.6d`) gave `SIGNOFF PASS linnet_htv: 28 passed` on A0 and `SIGNOFF PASS linnet_htv_b0: 29 passed` on B0 (runs/signoff.csv), and the own checks of both final layouts pass. `make signoff` has not yet run end to end from an empty `build/`. A rebuild places A0 afresh (Release 1.0 below), and with the port register balance of commit 80ce86b its clock tree now passes sign-off's clocks group, but hold misses on three endpoints (run `tree-balance`).
+**Status: the released A0 and B0 databases are signed off (release 1.0). One `make signoff` from a clean checkout of commit c74674c (run `clean-signoff`) rebuilt both revisions in 4 h 47 min. The rebuilt A0 gives `SIGNOFF PASS linnet_htv: 28 passed`. The rebuilt B0 fails sign-off on hold at SS on one endpoint by 0.11 ps, and the floorplan and scan check of the rebuilt A0 failed on 17 delay cells from the flow's dont-use list. Commit 82c7cda corrects that cause, and has not yet been through a complete `make signoff`.** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The released A0 is run `clock-eco` (RTL of commit b0395ee, route of run `reg-route` with the flow of commit dc7d725, clock ECO of commit 179aae1), and the released B0 is run `b0-eco` (run D: ECO of commit e313ee9, threshold swap of commit 0153b81). Their complete sign-off runs with `--record` (`signoff 1.6d`) gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed` (runs/signoff.csv), and the own checks of both final layouts pass.
 
 ## Targets and results
 
@@ -36,11 +36,29 @@ Figures come from the sign-off runs of `clock-eco` (A0) and `b0-eco` run D (B0),
 
 The specification estimated about 50,000 placed cells. Each SHA core synthesizes to about 7,200 cells against the 4,300 planned, so the design is 72,633 cells at the smallest lane count (3), and the flow adds its repair, clock and hold buffers. Nothing is padded and nothing is cut; the per-unit table is in the specification's Size section.
 
+### Rebuild from a clean checkout
+
+Run `clean-signoff` is `make signoff JOBS=8` on a clean checkout of commit c74674c with an empty `build/` (runs/clean-signoff.rst). Its figures come from the two sign-off runs and the own checks of that command. They are not in runs/signoff.csv, which keeps the release's figures.
+
+| target | A0, run `clean-signoff` | B0, run `clean-signoff` |
+|---|---|---|
+| sign-off | `SIGNOFF PASS linnet_htv: 28 passed` | `SIGNOFF FAIL linnet_htv_b0`: 28 passed, slack failed |
+| core clock, setup at SS | +5.24 ps | +4.80 ps |
+| hold, worst | +1.94 ps (FF) | -0.11 ps at SS, one bank read (missed) |
+| `clk` port registers at SS (window 62.5) | within 49.8 ps | within 49.4 ps |
+| clock-pin slew at TT (limit 60) | 38.5 ps | 38.5 ps |
+| signal slew at SS (limit 320) | 304.5 ps at most | 304.5 ps at most |
+| static IR drop | 1.64% | 1.33% |
+| SLVT share | 8.21% of 82,143 | 8.29% of 82,257 |
+| ECO cells (limit 400) | | 361 |
+| floorplan and scan check | failed: 17 `HB4xp67` cells from the dont-use list, where the chain trace stops (cause fixed in commit 82c7cda) | not part of the B0 steps |
+| scan shift, views check | pass | pass |
+
 ## Release 1.0
 
 Release 1.0 hands over both revisions from the databases of runs `clock-eco` (A0) and `b0-eco` run D (B0). Their figures come from the scripts of commit 0153b81 and earlier, as listed in the status above, and from the sign-off runs recorded in runs/signoff.csv. `signoff run signoff/linnet_htv.toml --release`, which also holds the main figures to runs/signoff.csv, gave `SIGNOFF PASS linnet_htv: 29 passed` on A0, and the same with `signoff/linnet_htv_b0.toml` gave `SIGNOFF PASS linnet_htv_b0: 30 passed` on B0. Chip integration reads doc/integration.rst, which lists each view, its corner, and the differences between A0 and B0. The views are built by `make views` and `make b0-views` and are not kept in the repository.
 
-One item is open at the release: `make signoff` has not run as one command from an empty `build/`. It takes about six hours on eight threads, most of them in the three detailed routes (A0, its clock ECO and the B0 ECO) and the two sign-off runs. The released A0 database is also not exactly what the committed flow builds. Run `reg-route` took its synthesis and placement from run `reg-keep-tree`, which was placed with a 20% slew margin before commit 96a5e3b raised the flow's margin to 25% (runs/reg-route.rst). A rebuild from a clean checkout of commit 7413cac (run `clean-rebuild`) had the same synthesis and global placement, and its placement repair then put in 12 more cells, so from there it built a new A0 database. Its clock tree left the `clk` port registers up to 100.5 ps from the mean arrival at SS against the window of 62.5 ps, because the tree stage's placement estimate does not see the clock nets' detours around the inner corner (runs/clock-estimate.rst). The flow now balances the port registers on global routes between the tree stage and the global route stage (commit 80ce86b). Run `tree-balance` rebuilt A0 from that placement with it: port registers within 49.8 ps at SS, clock-pin slew 38.5 ps at TT, setup +5.2 ps, and every sign-off group passes except slack, where hold misses on three endpoints (-11.4 ps at FF on the scan-in path of chain 11, -0.06 ps at SS on a scan hop). A global 25 ps hold margin at the global route stage was judged there and dropped (11,199 endpoints under it). The clock ECO now repairs hold on the extracted routes in its own session (17 buffers, +5.3 ps at FF in the flow's timing up to its global route), which has not yet been through a detailed route and sign-off. The B0 ECO has not been redone on the rebuilt A0. The row `make_signoff` in `signoff/pending` lists this.
+One item is open at the release: the committed flow does not rebuild the released databases, and what it does rebuild has not yet passed one complete `make signoff`. Run `reg-route`, and so `clock-eco`, took its placement from run `reg-keep-tree`, placed with a 20% slew margin before commit 96a5e3b raised it to 25% (runs/reg-route.rst), so a clean build places A0 afresh. The first such rebuild (run `clean-rebuild`) missed the port register window (100.5 ps against 62.5), because the tree stage's estimate does not see the clock nets' detours around the inner corner (runs/clock-estimate.rst). The port register balance on global routes (commit 80ce86b) fixed that in run `tree-balance`, whose only miss was hold on three endpoints (-11.4 ps at FF), and the clock ECO's hold repair on the extracted routes (commit 484ecfa) fixed that in turn (+1.94 ps in sign-off's slack group, runs/tree-balance.rst). Run `clean-signoff` then ran `make signoff` end to end on commit c74674c: `SIGNOFF PASS` on A0, a 0.11 ps hold miss at SS on B0, and a failed floorplan and scan check on A0 (Rebuild from a clean checkout, above). The row `make_signoff` in `signoff/pending` lists this.
 
 ## What is closed and what is open
 
@@ -48,10 +66,10 @@ Closed: the specification and interface, the review table (with the review of th
 
 Open:
 
-- `make signoff` has not been run end to end from a clean checkout as one command. A clean build places A0 afresh instead of rebuilding the released database. Run `tree-balance`, that A0 built by the present flow from the tree stage on, fails sign-off only on hold (three endpoints, worst -11.4 ps at FF). The clock ECO on the routed database now repairs those (17 hold buffers up to its global route), not yet carried through its detailed route and sign-off (row `make_signoff` in `signoff/pending`, runs/tree-balance.rst). The B0 ECO has not been redone on a rebuilt A0.
-- Setup on the rebuilt A0 is +5.2 ps at SS, against +16.1 ps on the released one. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst).
+- `make signoff` from a clean checkout (run `clean-signoff`, commit c74674c) ran every step, and A0 passed sign-off, but two steps failed. The floorplan and scan check of the rebuilt A0 stopped its chain trace at 17 `HB4xp67` delay cells that the clock ECO's hold repair chose, because that session never set the flow's dont-use list. The scan shift simulation of the same netlist passes, so the chains are intact. Commit 82c7cda sets the list and makes the check fail on any such cell. On run `tree-balance`'s routed database the corrected clock ECO put in 18 hold buffers from the list, and the floorplan and scan check then passes, as do the scan shift simulation and sign-off's slack, clocks and electrical groups (setup +5.26 ps, hold +1.84 ps, runs/clean-signoff.rst). The rebuilt B0 misses hold at SS by 0.11 ps on one bank read (`u_page_cache.answer_digest[7]`, +6.9 ps on the A0 database, cause not traced), and no step of the B0 flow reads hold at SS on its extracted routes, so nothing caught it before sign-off (rows `make_signoff` and `linnet_htv_b0:slack` in `signoff/pending`, runs/clean-signoff.rst).
+- Setup on the rebuilt A0 is +5.24 ps at SS (+4.80 ps on the rebuilt B0), against +16.1 ps on the released one. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst). Hold on the rebuilt A0 is +1.94 ps at FF, on the input `pret_beat[1]`, which leaves little margin for flat timing at the top.
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
-- Hold at FF is met by 0.68 ps in A0 and in B0 (a ring scan hop), and by about 12 ps at SS. The flow's own timing, with the ORFS fast Liberty, reads -0.9 ps on the routed B0 database.
+- Hold at FF is met by 0.68 ps in the released A0 and B0 (a ring scan hop), and by about 12 ps at SS. The flow's own timing, with the ORFS fast Liberty, reads -0.9 ps on the routed B0 database.
 - Three clock-tree nets are driven by SLVT repeaters that the flow's repair put in (`wire15785`, `wire15786` and `wire15788`, `BUFx16f` and `BUFx12f`), where the specification's budget has clock buffers in LVT. Sign-off does not judge it, and the SLVT share stays at 8.23%.
 
 ## Using it
