@@ -115,7 +115,7 @@ placed on purpose. On this run's final database the new item fails as it should:
 It passes on the released A0 database and on this run's placement.
 
 The corrected clock ECO on run tree-balance's database
------------------------------------------------------
+------------------------------------------------------
 
 We ran the clock ECO of commit 82c7cda on the routed database of run ``tree-balance``, which is
 the same as this run's up to the clock ECO, then the threshold swap, the fill, the final report,
