@@ -101,8 +101,8 @@ Floorplan and scan check
 The chains are intact. The scan shift simulation of the same netlist shifted every chain and
 passed. The check traces a chain through buffer cells only (``BUF*``), and the clock ECO's hold
 repair had put 17 ``HB4xp67`` delay cells on scan and bank-read paths, among them the scan paths
-of chains 1, 2, 7, 9, 11 and 14, where the trace stopped. The platform bars those cells (``*xp*`` in the flow's dont-use list).
-The clock ECO runs in a session that reads the database alone, and the list was never set there, so
+of chains 1, 2, 7, 9, 11 and 14, where the trace stopped. The platform bars those cells (``*xp*``
+in the flow's dont-use list). The clock ECO runs in a session that reads the database alone, and the list was never set there, so
 ``repair_timing`` was free to choose them. Sign-off does not judge the list, and its DRC and LVS
 groups passed with the cells in place.
 
@@ -120,8 +120,8 @@ The corrected clock ECO on run tree-balance's database
 We ran the clock ECO of commit 82c7cda on the routed database of run ``tree-balance``, which is
 the same as this run's up to the clock ECO, then the threshold swap, the fill, the final report,
 the GDS and the own checks of the final layout. The first attempt was killed for memory in its
-detailed route, beside this run's B0 sign-off, and was run again after it. With the dont-use list
-set, the repair chose buffers from the flow's list::
+detailed route, beside this run's A0 sign-off, and was run again. With the dont-use list set, the
+repair kept to cells outside it::
 
     Clock ECO: 18 hold buffers; hold 5.7 ps at SS, 5.3 ps at FF; setup 5.2 ps at SS
     Slew swap: after: setup 5.3 ps at the slow corner, hold 1.6 ps at the fast corner
