@@ -70,11 +70,17 @@ From ``build/make_signoff/signoff-b0.log``::
 
 The B0 miss is one read of bank 4 into the page cache's answer register. The same endpoint had
 +6.9 ps of hold at SS on the A0 database (``timing/func/SS/sta.tsv`` of the A0 run), and its cells
-are the same in both netlists (``_31364_``, ``_31366_``, ``hold17292``). So the 7 ps came from the
-B0 ECO's routes or from the loads on the clock nets of that path. We did not trace which. The B0
-ECO repairs hold on its placement estimate, and its threshold swap stage reads hold only at FF
-after the route (+1.6 ps there), so no step of the B0 flow reads hold at SS on the extracted
-routes.
+are the same in both netlists (``_31364_``, ``_31366_``, ``hold17292``). The 7 ps came from two clock nets
+that the B0 ECO's detailed route changed. We timed the path on both databases with sign-off's SS
+parasitics, without OCV (slack +6.9 ps on A0, -0.1 ps on B0), and every cell delay on the data
+path agrees to 0.01 ps. On the capture side, ``clkbuf_4_12_0_clk_regs`` drives 4.3 fF more (35.7
+against 40.0 fF) and its wire to ``clkbuf_5_24_0_clk_regs`` takes 43.5 ps against 40.5, so the
+register's clock comes 5.1 ps later. On the launch side, the wire from ``clkbuf_1_1__f_clk`` to
+``sram_clkbuf_7`` takes 58.6 ps against 60.2, so the bank's clock comes 1.9 ps earlier. The router
+of a new session moves clock wires near the changed nets, although the clock tree's cells are
+frozen. The B0 ECO repairs hold on its placement estimate, and its threshold swap stage reads hold
+only at FF after the route (+1.6 ps there), so no step of the B0 flow reads hold at SS on the
+extracted routes.
 
 ================================ ======================== ======================== ====================
 figure                           ``tree-balance`` (A0)    ``clean-signoff`` A0     ``clean-signoff`` B0

@@ -66,7 +66,7 @@ Closed: the specification and interface, the review table (with the review of th
 
 Open:
 
-- `make signoff` from a clean checkout (run `clean-signoff`, commit c74674c) ran every step, and A0 passed sign-off, but two steps failed. The floorplan and scan check of the rebuilt A0 stopped its chain trace at 17 `HB4xp67` delay cells that the clock ECO's hold repair chose, because that session never set the flow's dont-use list. The scan shift simulation of the same netlist passes, so the chains are intact. Commit 82c7cda sets the list and makes the check fail on any such cell. On run `tree-balance`'s routed database the corrected clock ECO put in 18 hold buffers from the list, and the floorplan and scan check then passes, as do the scan shift simulation and sign-off's slack, clocks and electrical groups (setup +5.26 ps, hold +1.84 ps, runs/clean-signoff.rst). The rebuilt B0 misses hold at SS by 0.11 ps on one bank read (`u_page_cache.answer_digest[7]`, +6.9 ps on the A0 database, cause not traced), and no step of the B0 flow reads hold at SS on its extracted routes, so nothing caught it before sign-off (rows `make_signoff` and `linnet_htv_b0:slack` in `signoff/pending`, runs/clean-signoff.rst).
+- `make signoff` from a clean checkout (run `clean-signoff`, commit c74674c) ran every step, and A0 passed sign-off, but two steps failed. The floorplan and scan check of the rebuilt A0 stopped its chain trace at 17 `HB4xp67` delay cells that the clock ECO's hold repair chose, because that session never set the flow's dont-use list. The scan shift simulation of the same netlist passes, so the chains are intact. Commit 82c7cda sets the list and makes the check fail on any such cell. On run `tree-balance`'s routed database the corrected clock ECO put in 18 hold buffers from the list, and the floorplan and scan check then passes, as do the scan shift simulation and sign-off's slack, clocks and electrical groups (setup +5.26 ps, hold +1.84 ps, runs/clean-signoff.rst). The rebuilt B0 misses hold at SS by 0.11 ps on one bank read (`u_page_cache.answer_digest[7]`, +6.9 ps on the A0 database), because the B0 ECO's detailed route moved two clock wires and put the capture register's clock 5.1 ps later and the bank's 1.9 ps earlier, and no step of the B0 flow reads hold at SS on its extracted routes, so nothing caught it before sign-off (rows `make_signoff` and `linnet_htv_b0:slack` in `signoff/pending`, runs/clean-signoff.rst).
 - Setup on the rebuilt A0 is +5.24 ps at SS (+4.80 ps on the rebuilt B0), against +16.1 ps on the released one. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst). Hold on the rebuilt A0 is +1.94 ps at FF, on the input `pret_beat[1]`, which leaves little margin for flat timing at the top.
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
 - Hold at FF is met by 0.68 ps in the released A0 and B0 (a ring scan hop), and by about 12 ps at SS. The flow's own timing, with the ORFS fast Liberty, reads -0.9 ps on the routed B0 database.
