@@ -60,7 +60,8 @@ ifeq ($(HTV_ECO_STOP),)
 endif
 
 # Extraction of the routed B0 database in a session of its own, then threshold swaps of the drivers
-# of nets over the slew limit (flow/slew_swap.tcl), from 6_0_eco_route.odb to 6_1_fill.odb
+# of nets over the slew limit and, for hold, of cells on paths under 3 ps at either corner
+# (flow/slew_swap.tcl), from 6_0_eco_route.odb to 6_1_fill.odb
 b0-slew-swap: HTV_VARIANT = b0
 b0-slew-swap:
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
@@ -68,7 +69,8 @@ b0-slew-swap:
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_slew_swap \
 	  HTV_SWAP_REPORT=$(HTV_WORK)/reports/asap7/linnet_htv/b0/6_0_eco_slew_swap.rpt \
 	  HTV_ECO_ODB=$(B0_RESULTS)/6_0_eco_route.odb HTV_ECO_SPEF=$(B0_RESULTS)/6_0_eco_route.spef \
-	  HTV_ECO_SDC=$(abspath $(B0_ECO_SDC)) HTV_ECO_OUTPUT=$(B0_RESULTS)/6_1_fill.odb
+	  HTV_ECO_SDC=$(abspath $(B0_ECO_SDC)) HTV_ECO_OUTPUT=$(B0_RESULTS)/6_1_fill.odb \
+	  HTV_HOLD_SWAP_TARGET=3
 
 # routes of A0 and B0 compared outside the arbiter
 b0-route-diff:

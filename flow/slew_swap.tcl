@@ -133,9 +133,143 @@ dict for {name net} $nets {
 
 note "after: [worst]"
 note "$swapped drivers swapped, $missed nets left over $slew_target ps"
-close $report
 if {$missed > 0} {
+  close $report
   error "$missed nets left over $slew_target ps of slew at the slow corner"
 }
+
+# Hold by threshold swaps, where HTV_HOLD_SWAP_TARGET is set (the B0 ECO). The ECO's detailed route
+# moves a few A0 clock wires by some ps, and in the clean rebuild that took one bank read at the
+# slow corner from +6.9 ps to -0.11 ps of hold (run clean-signoff); a new buffer would need another
+# route, which moves the clock wires again. Instead, each endpoint under the target at either corner
+# has the cells of its worst hold path swapped for their higher-threshold twin, nearest the
+# endpoint first, until it reaches the target. A swap is kept only if the endpoint gains, every path
+# through the cell keeps its setup slack at the slow corner (or the setup margin), its hold slack at
+# both corners (or the target), and its output net stays under the slew target.
+proc slower_twin {master_name} {
+  global db flavors
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master_name -> stem flavor]} {
+    return NULL
+  }
+  set index [lsearch -exact $flavors $flavor]
+  if {$index <= 0} {
+    return NULL
+  }
+  set twin [$db findMaster $stem[lindex $flavors $index-1]]
+  # only a threshold that the flow reads (ASAP7_USE_VT) has timing here
+  if {$twin eq "NULL" || [get_lib_cells -quiet */[$twin getName]] eq ""} {
+    return NULL
+  }
+  return $twin
+}
+
+proc endpoint_hold {pin corner} {
+  set path [find_timing_paths -to $pin -path_delay min -corner $corner]
+  if {[llength $path] == 0} {
+    return 1e6
+  }
+  return [get_property [lindex $path 0] slack]
+}
+
+proc output_slew {cell} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      set worst [expr {max($worst, [worst_load_slew $net])}]
+    }
+  }
+  return $worst
+}
+
+if {[info exists ::env(HTV_HOLD_SWAP_TARGET)] && $::env(HTV_HOLD_SWAP_TARGET) ne ""} {
+  set hold_target $::env(HTV_HOLD_SWAP_TARGET)
+  set hold_swaps 0
+  set short 0
+  foreach corner {slow fast} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000\
+        -endpoint_path_count 1 -slack_max $hold_target] {
+      lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    note "hold: [llength $endpoints] endpoints under $hold_target ps at the $corner corner"
+    foreach name $endpoints {
+      set pin [get_pins $name]
+      set start_slack [endpoint_hold $pin $corner]
+      set tried [dict create]
+      while {[endpoint_hold $pin $corner] < $hold_target} {
+        set path [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0]
+        set candidate ""
+        foreach point [lreverse [get_property $path points]] {
+          set cell [get_cells -quiet -of_objects [get_property $point pin]]
+          if {$cell eq "" || [dict exists $tried [get_full_name $cell]]} {
+            continue
+          }
+          set inst [sta::sta_to_db_inst $cell]
+          if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]
+              || [slower_twin [[$inst getMaster] getName]] eq "NULL"
+              || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]} {
+            continue
+          }
+          set candidate $cell
+          break
+        }
+        if {$candidate eq ""} {
+          break
+        }
+        dict set tried [get_full_name $candidate] 1
+        set inst [sta::sta_to_db_inst $candidate]
+        set start [$inst getMaster]
+        set twin [slower_twin [$start getName]]
+        if {[$twin getWidth] != [$start getWidth]} {
+          continue
+        }
+        set endpoint_before [endpoint_hold $pin $corner]
+        set setup_before [slack_through $candidate max slow]
+        set hold_slow_before [slack_through $candidate min slow]
+        set hold_fast_before [slack_through $candidate min fast]
+        $inst swapMaster $twin
+        set endpoint_after [endpoint_hold $pin $corner]
+        set setup_after [slack_through $candidate max slow]
+        set hold_slow_after [slack_through $candidate min slow]
+        set hold_fast_after [slack_through $candidate min fast]
+        set slew_after [output_slew $candidate]
+        set line "[get_full_name $candidate] [$start getName] -> [$twin getName] for $name:\
+          [format %.2f $endpoint_before] -> [format %.2f $endpoint_after] ps at the $corner corner,\
+          setup [format %.1f $setup_before] -> [format %.1f $setup_after] ps, output slew\
+          [format %.1f $slew_after] ps"
+        if {$endpoint_after <= $endpoint_before || $slew_after > $slew_target
+            || $setup_after < min($setup_before, $setup_margin)
+            || $hold_slow_after < min($hold_slow_before, $hold_target)
+            || $hold_fast_after < min($hold_fast_before, $hold_target)} {
+          $inst swapMaster $start
+          note "hold: $line, set back"
+          continue
+        }
+        note "hold: $line"
+        incr hold_swaps
+      }
+      set end_slack [endpoint_hold $pin $corner]
+      if {$end_slack < $hold_target} {
+        note "hold: $name stays at [format %.2f $end_slack] ps at the $corner corner\
+          (from [format %.2f $start_slack] ps)"
+        incr short
+      }
+    }
+  }
+  note "hold: $hold_swaps cells swapped, $short endpoints left under $hold_target ps"
+  foreach corner {slow fast} {
+    note "hold after the swaps: [format %.2f [sta::worst_slack -min -corner $corner]] ps at the $corner\
+      corner, setup [format %.2f [sta::worst_slack -max -corner slow]] ps at the slow corner"
+  }
+  # A miss of sign-off's limit stops the flow; an endpoint between 0 and the target is reported.
+  foreach corner {slow fast} {
+    if {[sta::worst_slack -min -corner $corner] < 0} {
+      close $report
+      error "hold below 0 ps at the $corner corner after the threshold swaps"
+    }
+  }
+}
+close $report
 
 write_db $::env(HTV_ECO_OUTPUT)
