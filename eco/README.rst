@@ -61,6 +61,10 @@ Threshold swaps after routing
 
 Some nets still come out of extraction a little over the 320 ps slew limit at SS, because the sizing passes judge them on estimates. The worst on run C was ``u_page_cache.lookup_request``, an A0 net whose ``OAI21x1`` driver gained nine arbiter loads in B0, at 321.0 ps. ``make b0-slew-swap`` extracts the routed database in a session of its own (``flow/clock_eco_extract.tcl``), and ``flow/slew_swap.tcl``, which the A0 flow also runs after its clock ECO, then loads it with the slow and fast Liberty and the A0 SDC. Every net with a load over 310 ps at the slow corner has its driver swapped for the next lower threshold of the same cell (RVT to LVT, LVT to SLVT). The twins have the same footprint and pins, so no wire changes and no cell moves, and the frozen check counts the swap as a resize, not as a cell added or moved. A swap is kept only if the paths through the cell keep their setup slack at the slow corner and their hold slack at the fast corner, or 5 ps of each. The stage stops with an error if a net is left over 310 ps, and it writes its lines to ``6_0_eco_slew_swap.rpt``. The 10 ps below the limit cover the difference between this extraction and sign-off's. On the database of run A, with 92 pins up to 481 ps, the stage swapped 5 drivers and stopped with ``10 nets left over 310.0 ps``.
 
+For B0 the same stage then swaps for hold (``HTV_HOLD_SWAP_TARGET=3``). The detailed route of the ECO moves a few A0 clock wires near the changed nets by some ps, although the tree's cells stay. In the clean rebuild of run ``clean-signoff`` that took one read of bank 4 into ``u_page_cache.answer_digest[7]`` from +6.9 ps to -0.11 ps of hold at SS. A hold buffer would need another detailed route, which moves the clock wires again, so we slow the path instead. Each endpoint under 3 ps at either corner has the cells of its worst hold path swapped for the next higher threshold (SLVT to LVT), nearest the endpoint first, until it reaches 3 ps. A swap is kept only if the endpoint gains, the paths through the cell keep their setup slack at SS (or 5 ps) and their hold slack at both corners (or 3 ps), and its output stays under 310 ps of slew. Endpoints with no such cell are reported and left as they are, and the stage stops with an error if hold is then below 0 ps at either corner. On the routed B0 of run ``clean-signoff`` it swapped 10 cells, the bank read came to +3.36 ps, and ``signoff run --only slack`` on the result passed (hold +2.2 ps, setup +4.80 ps). With a target of -1 ps, so that nothing is swapped, the stage stopped as it should::
+
+    Error: slew_swap.tcl, 272 hold below 0 ps at the slow corner after the threshold swaps
+
 The script prints the cells added and moved as the frozen check counts them. That check pairs cells by name, so a new cell that takes the name of a removed A0 cell counts as moved. It reports the arbiter's timing before and after the change: setup at the slow corner into the arbiter's flops, from the grant flops and from all of its flops, and hold at the fast corner.
 
 Trial on the A0 clock tree database
