@@ -193,3 +193,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - 0 (router); floorplan and scan check passes; other groups not run
      - 82,144 cells in the netlist, 31,614 macros
+   * - ``b0-hold-swap``
+     - the routed B0 of ``clean-signoff``, threshold swaps for hold of commit 52b99a2, GDS, complete sign-off run (scratch checkout, lock not compared)
+     - +4.80 (sign-off, extracted)
+     - 0.00
+     - +2.22 at FF, +3.22 at SS
+     - global route 0
+     - 0 (router); ``SIGNOFF PASS``; 361 ECO cells, 10 cells swapped
+     - 82,257 cells in the netlist, 31,614 macros
