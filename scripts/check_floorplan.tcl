@@ -594,7 +594,7 @@ foreach inst [$block getInsts] {
 check {[llength $loose_enable] == 0} "every scan enable and clock gate test enable comes from scan_en ([lrange $loose_enable 0 4])"
 
 # Chains, once stitched: scan_in[i] through SI pins to scan_out[i], one clock each.
-# A chain counts as stitched once its scan_out is driven, through buffers, by a scan flop.
+# A chain counts as stitched once its scan_out is driven, through buffers or delay cells, by a scan flop.
 proc driving_master {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -607,7 +607,7 @@ proc driving_master {net} {
       return ""
     }
     set master [[$driver getMaster] getName]
-    if {![string match BUF* $master]} {
+    if {![regexp {^(BUF|HB)} $master]} {
       return $master
     }
     set net [[$driver findITerm A] getNet]
@@ -615,7 +615,7 @@ proc driving_master {net} {
   return ""
 }
 
-# Next stage of a chain behind a net, through buffers: a scan flop, a port name or nothing
+# Next stage of a chain behind a net, through buffers or delay cells: a scan flop, a port name or nothing
 proc chain_next {net} {
   if {$net eq "NULL"} {
     return {}
@@ -633,7 +633,7 @@ proc chain_next {net} {
   # a repair buffer tree may split the net, so every branch is searched
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
-    if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+    if {[regexp {^(BUF|HB)} $master] && [[$iterm getMTerm] getName] eq "A"} {
       set next [chain_next [[[$iterm getInst] findITerm Y] getNet]]
       if {$next ne {}} {
         return $next
