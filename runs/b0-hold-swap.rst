@@ -46,3 +46,21 @@ cells resized                109                    119
 The run was made from a scratch checkout outside the project's usual folder, so the lock check had
 nothing to compare (N/A) and ``--record`` was not given. The fix has still to run inside one
 complete ``make signoff`` from a clean checkout.
+
+Chain trace through delay cells
+-------------------------------
+
+The floorplan and scan check traced a chain through ``BUF`` cells only, and so stopped at the
+``HB4xp67`` cells of run ``clean-signoff`` (runs/clean-signoff.rst). Commit 78257d7
+follows ``HB`` delay cells too. On that run's final A0 database every chain now traces and only the
+dont-use item fails::
+
+    ok   every scan flop is in a chain (12614 of 12614)
+    FAIL no cell from the dont-use list (17: {hold22805 (HB4xp67_ASAP7_75t_L)} ...)
+    FLOORPLAN CHECK FAIL (1 failed)
+
+On a copy of it with the scan input of ``u_miss_tracker.state[17]`` cut, the trace fails as it
+should::
+
+    FAIL chain 3: 823 flops on clk from scan_in[3] to scan_out[3] (0 on another clock)
+    FAIL every scan flop is in a chain (12613 of 12614)
