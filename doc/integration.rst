@@ -209,4 +209,4 @@ The GDS is not compared by ``make check-views``. The models give no minimum cloc
 Open items
 ----------
 
-The README of the repository lists what is open, with the run and figure of each, and ``signoff/pending`` holds the open rows for the sign-off command. The A0 views of ``clock-eco`` and the B0 views of ``b0-eco`` (run D) come from signed-off layouts, and pass ``make check-views`` and ``make b0-check-views``. ``make signoff`` has not yet run as one command from an empty ``build/``.
+The README of the repository lists what is open, with the run and figure of each, and ``signoff/pending`` holds the open rows for the sign-off command. The A0 views of ``clock-eco`` and the B0 views of ``b0-eco`` (run D) come from signed-off layouts, and pass ``make check-views`` and ``make b0-check-views``. The released databases cannot be rebuilt by the committed flow, which places A0 afresh. One ``make signoff`` from an empty ``build/`` on a clean checkout of commit 21b8ba9 (run ``clean-signoff-2``) rebuilt both revisions, and both pass sign-off and their own checks. Their timing differs from the released layouts, with setup at SS of +5.26 ps on A0 and +4.83 ps on B0 (against +16.1 and +15.0), and hold of +1.84 and +2.21 ps at FF (against +0.68). Views written from that rebuild are not part of release 1.0.

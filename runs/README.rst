@@ -201,3 +201,19 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - 0 (router); ``SIGNOFF PASS``; 361 ECO cells, 10 cells swapped
      - 82,257 cells in the netlist, 31,614 macros
+   * - ``clean-signoff-2``, A0
+     - ``make signoff`` from a clean checkout of commit 21b8ba9: flow to GDS, own checks, complete sign-off run
+     - +5.26 (sign-off, extracted)
+     - 0.00
+     - +1.84 at FF
+     - global route 0
+     - 0 (router); 0 in the DRC deck beyond the stock classes; ``SIGNOFF PASS``; floorplan and scan check passes
+     - 82,144 cells in the netlist, 31,614 macros
+   * - ``clean-signoff-2``, B0
+     - the same command's B0 ECO on that A0, threshold swaps for slew and hold, GDS, complete sign-off run
+     - +4.83 (sign-off, extracted)
+     - 0.00
+     - +2.21 at FF, +3.03 at SS
+     - global route 0
+     - 0 (router); ``SIGNOFF PASS``; 361 ECO cells, 9 cells swapped for hold
+     - 82,258 cells in the netlist, 31,614 macros

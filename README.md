@@ -2,11 +2,11 @@
 
 Linnet-HTV is the hash-tree verification engine on an SSD controller's read path. It hashes every 4 KB block read from flash with salted SHA-256 and checks the digest against a tree of hash pages under a root register, fetching and verifying missing pages itself. It is one flat ASAP7 block at 800 MHz (SS, 0.63 V, 100 C) with 17 SRAM macros at three data lanes, in an L-shaped outline whose north-east notch holds the flash back end's page DMA. Two revisions are kept: A0, and B0, which changes the bank arbiter by an ECO on the routed A0 database.
 
-![Routed A0 design, run clean-signoff](runs/clean-signoff.png)
+![Routed A0 design, run clean-signoff-2](runs/clean-signoff-2.png)
 
-The picture is the routed A0 design of run `clean-signoff`, rebuilt from a clean checkout of commit c74674c and drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
+The picture is the routed A0 design of run `clean-signoff-2`, rebuilt from a clean checkout of commit 21b8ba9 and drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: the released A0 and B0 databases are signed off (release 1.0). One `make signoff` from a clean checkout of commit c74674c (run `clean-signoff`) rebuilt both revisions in 4 h 47 min. The rebuilt A0 gives `SIGNOFF PASS linnet_htv: 28 passed`. The rebuilt B0 fails sign-off on hold at SS on one endpoint by 0.11 ps, and the floorplan and scan check of the rebuilt A0 failed on 17 delay cells from the flow's dont-use list. Commit 82c7cda corrects that cause, and has not yet been through a complete `make signoff`.** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The released A0 is run `clock-eco` (RTL of commit b0395ee, route of run `reg-route` with the flow of commit dc7d725, clock ECO of commit 179aae1), and the released B0 is run `b0-eco` (run D: ECO of commit e313ee9, threshold swap of commit 0153b81). Their complete sign-off runs with `--record` (`signoff 1.6d`) gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed` (runs/signoff.csv), and the own checks of both final layouts pass.
+**Status: both revisions close sign-off from the committed flow. One `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`) rebuilt A0 and B0 in 3 h 57 min, every step passed, and the two sign-off runs gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The released databases of release 1.0 are signed off too, but the committed flow does not rebuild them.** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The released A0 is run `clock-eco` (RTL of commit b0395ee, route of run `reg-route` with the flow of commit dc7d725, clock ECO of commit 179aae1), and the released B0 is run `b0-eco` (run D: ECO of commit e313ee9, threshold swap of commit 0153b81). Their complete sign-off runs with `--record` (`signoff 1.6d`) gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed` (runs/signoff.csv), and the own checks of both final layouts pass.
 
 ## Targets and results
 
@@ -38,36 +38,37 @@ The specification estimated about 50,000 placed cells. Each SHA core synthesizes
 
 ### Rebuild from a clean checkout
 
-Run `clean-signoff` is `make signoff JOBS=8` on a clean checkout of commit c74674c with an empty `build/` (runs/clean-signoff.rst). Its figures come from the two sign-off runs and the own checks of that command. They are not in runs/signoff.csv, which keeps the release's figures.
+Run `clean-signoff-2` is `make signoff JOBS=8` on a clean checkout of commit 21b8ba9 with an empty `build/` (runs/clean-signoff-2.rst). Later commits change only documents, run records, `signoff/pending` and the chain trace of the floorplan and scan check, which passes on this run's A0 as well. Its figures come from the two sign-off runs and the own checks of that command. They are not in runs/signoff.csv, which keeps the release's figures. The first such run (`clean-signoff`, commit c74674c) failed on hold at SS on B0 by 0.11 ps and on 17 delay cells from the dont-use list in A0, and commits 82c7cda and 52b99a2 fixed both causes (runs/clean-signoff.rst, runs/b0-hold-swap.rst).
 
-| target | A0, run `clean-signoff` | B0, run `clean-signoff` |
+| target | A0, run `clean-signoff-2` | B0, run `clean-signoff-2` |
 |---|---|---|
-| sign-off | `SIGNOFF PASS linnet_htv: 28 passed` | `SIGNOFF FAIL linnet_htv_b0`: 28 passed, slack failed |
-| core clock, setup at SS | +5.24 ps | +4.80 ps |
-| hold, worst | +1.94 ps (FF) | -0.11 ps at SS, one bank read (missed) |
+| sign-off | `SIGNOFF PASS linnet_htv: 28 passed` | `SIGNOFF PASS linnet_htv_b0: 29 passed` |
+| core clock, setup at SS | +5.26 ps | +4.83 ps |
+| hold, worst | +1.84 ps (FF), +5.68 ps at SS | +2.21 ps (FF), +3.03 ps at SS |
 | `clk` port registers at SS (window 62.5) | within 49.8 ps | within 49.4 ps |
 | clock-pin slew at TT (limit 60) | 38.5 ps | 38.5 ps |
 | signal slew at SS (limit 320) | 304.5 ps at most | 304.5 ps at most |
 | static IR drop | 1.64% | 1.33% |
-| SLVT share | 8.21% of 82,143 | 8.29% of 82,257 |
-| ECO cells (limit 400) | | 361 |
-| floorplan and scan check | failed: 17 `HB4xp67` cells from the dont-use list, where the chain trace stops (cause fixed in commit 82c7cda) | not part of the B0 steps |
+| SLVT share | 8.21% of 82,144 | 8.27% of 82,258 |
+| ECO cells (limit 400) | | 361, and 9 threshold swaps for hold |
+| floorplan and scan check | passes | not part of the B0 steps |
 | scan shift, views check | pass | pass |
 
 ## Release 1.0
 
 Release 1.0 hands over both revisions from the databases of runs `clock-eco` (A0) and `b0-eco` run D (B0). Their figures come from the scripts of commit 0153b81 and earlier, as listed in the status above, and from the sign-off runs recorded in runs/signoff.csv. `signoff run signoff/linnet_htv.toml --release`, which also holds the main figures to runs/signoff.csv, gave `SIGNOFF PASS linnet_htv: 29 passed` on A0, and the same with `signoff/linnet_htv_b0.toml` gave `SIGNOFF PASS linnet_htv_b0: 30 passed` on B0. Chip integration reads doc/integration.rst, which lists each view, its corner, and the differences between A0 and B0. The views are built by `make views` and `make b0-views` and are not kept in the repository.
 
-One item is open at the release: the committed flow does not rebuild the released databases, and what it does rebuild has not yet passed one complete `make signoff`. Run `reg-route`, and so `clock-eco`, took its placement from run `reg-keep-tree`, placed with a 20% slew margin before commit 96a5e3b raised it to 25% (runs/reg-route.rst), so a clean build places A0 afresh. The first such rebuild (run `clean-rebuild`) missed the port register window (100.5 ps against 62.5), because the tree stage's estimate does not see the clock nets' detours around the inner corner (runs/clock-estimate.rst). The port register balance on global routes (commit 80ce86b) fixed that in run `tree-balance`, whose only miss was hold on three endpoints (-11.4 ps at FF), and the clock ECO's hold repair on the extracted routes (commit 484ecfa) fixed that in turn (+1.94 ps in sign-off's slack group, runs/tree-balance.rst). Run `clean-signoff` then ran `make signoff` end to end on commit c74674c: `SIGNOFF PASS` on A0, a 0.11 ps hold miss at SS on B0, and a failed floorplan and scan check on A0 (Rebuild from a clean checkout, above). The row `make_signoff` in `signoff/pending` lists this.
+One item is open at the release: the committed flow does not rebuild the released databases. Run `reg-route`, and so `clock-eco`, took its placement from run `reg-keep-tree`, placed with a 20% slew margin before commit 96a5e3b raised it to 25% (runs/reg-route.rst), so a clean build places A0 afresh. What it builds instead passes: run `clean-signoff-2` gave `SIGNOFF PASS` on both revisions from one `make signoff` (Rebuild from a clean checkout, above), with less setup margin than the release (+5.26 ps against +16.1 ps on A0) and more hold margin (+1.84 ps against +0.68 ps). No release has yet been made from the rebuilt databases, so `signoff run --release` has not been run on them.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table (with the review of the registered arbiter), the protocol models (`make model`), the RTL, the testbench with all twelve runs passing, coverage and mutants with no survivor, the own five-lane, four-state and scan shift simulations, the aged B0 grant at the ports at four and five data lanes (`make b0-aged`), the constraints of both modes, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with every sink on a leaf and the SRAM clocks set per macro, the clock ECO on the routed database, A0 with `SIGNOFF PASS`, the B0 ECO with `SIGNOFF PASS`, and the hand-off views of both revisions, which match their databases.
+Closed: the specification and interface, the review table (with the review of the registered arbiter), the protocol models (`make model`), the RTL, the testbench with all twelve runs passing, coverage and mutants with no survivor, the own five-lane, four-state and scan shift simulations, the aged B0 grant at the ports at four and five data lanes (`make b0-aged`), the constraints of both modes, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with every sink on a leaf and the SRAM clocks set per macro, the clock ECO on the routed database, A0 with `SIGNOFF PASS`, the B0 ECO with `SIGNOFF PASS`, the hand-off views of both revisions, which match their databases, and one `make signoff` from a clean checkout in which every step passed on both revisions (run `clean-signoff-2`).
 
 Open:
 
-- `make signoff` from a clean checkout (run `clean-signoff`, commit c74674c) ran every step, and A0 passed sign-off, but two steps failed. The floorplan and scan check of the rebuilt A0 stopped its chain trace at 17 `HB4xp67` delay cells that the clock ECO's hold repair chose, because that session never set the flow's dont-use list. The scan shift simulation of the same netlist passes, so the chains are intact. Commit 82c7cda sets the list and makes the check fail on any such cell. On run `tree-balance`'s routed database the corrected clock ECO put in 18 hold buffers from the list, and the floorplan and scan check then passes, as do the scan shift simulation and sign-off's slack, clocks and electrical groups (setup +5.26 ps, hold +1.84 ps, runs/clean-signoff.rst). The rebuilt B0 misses hold at SS by 0.11 ps on one bank read (`u_page_cache.answer_digest[7]`, +6.9 ps on the A0 database), because the B0 ECO's detailed route moved two clock wires and put the capture register's clock 5.1 ps later and the bank's 1.9 ps earlier, and no step of the B0 flow reads hold at SS on its extracted routes, so nothing caught it before sign-off (rows `make_signoff` and `linnet_htv_b0:slack` in `signoff/pending`, runs/clean-signoff.rst).
-- Setup on the rebuilt A0 is +5.24 ps at SS (+4.80 ps on the rebuilt B0), against +16.1 ps on the released one. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst). Hold on the rebuilt A0 is +1.94 ps at FF, on the input `pret_beat[1]`, which leaves little margin for flat timing at the top.
+- The released databases cannot be rebuilt by the committed flow (Release 1.0, above). The rebuilt ones pass sign-off but are not released.
+- Setup on the rebuilt A0 is +5.26 ps at SS (+4.83 ps on the rebuilt B0), against +16.1 ps on the released one. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst). Hold on the rebuilt A0 is +1.84 ps at FF (into `u_config_shadow.cfg_clear`), and +2.21 ps on B0 (the input `pret_beat[1]`), which leaves little margin for flat timing at the top.
+- The B0 ECO's detailed route moves A0 clock wires near the changed nets by a few ps, although the clock tree's cells are frozen. Both rebuilds took the same bank 4 read to about -0.1 ps of hold at SS. The threshold swaps after extraction mend it (+3.4 ps), but they can only slow a path that has an SLVT cell on it, and the stage stops the flow if hold stays below 0 ps (runs/b0-hold-swap.rst).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
 - Hold at FF is met by 0.68 ps in the released A0 and B0 (a ring scan hop), and by about 12 ps at SS. The flow's own timing, with the ORFS fast Liberty, reads -0.9 ps on the routed B0 database.
 - Three clock-tree nets are driven by SLVT repeaters that the flow's repair put in (`wire15785`, `wire15786` and `wire15788`, `BUFx16f` and `BUFx12f`), where the specification's budget has clock buffers in LVT. Sign-off does not judge it, and the SLVT share stays at 8.23%.
