@@ -3,7 +3,7 @@ Linnet-HTV integration notes
 
 The controller carries two instances of ``linnet_htv``, one for flash channels 0 to 7 and one for channels 8 to 15. Each instance sits between the read data path of its half, which sends it blocks and takes its verdicts, and the page DMA of the flash back end, which serves its page requests and sits in the block's notch. Both instances are nodes on the register ring. The ports and registers are specified in Linnet-HTV interface, and the design in Linnet-HTV block specification.
 
-Release 1.0 delivers both revisions. A0 is signed off on run ``clock-eco`` (RTL of commit b0395ee), and B0 on run ``b0-eco`` (run D), the B0 ECO on that layout. The hand-off views of each revision come from those runs. Figures named with run ``keep-route`` (RTL of commit 4aa9e0b) are from an earlier layout and were not measured again. The outline, the pin plan and the budgets are the same in every run since.
+Release 1.1 delivers both revisions from run ``clean-signoff-2``, in which one ``make signoff`` rebuilt them from a clean checkout of commit 21b8ba9 (RTL of commit b0395ee). A0 is signed off on that run's layout, and B0 on its B0 ECO on that layout. The hand-off views of each revision come from that run. Release 1.0 delivered the layouts of runs ``clock-eco`` and ``b0-eco`` (run D), which the committed flow does not rebuild, because their placement predates a change of the flow's slew margin. Figures named with run ``keep-route`` (RTL of commit 4aa9e0b) are from an earlier layout and were not measured again. The outline, the pin plan and the budgets are the same in every run since.
 
 Connections
 -----------
@@ -43,7 +43,7 @@ notch          from (171.18, 159.30) to (342.36, 318.60)
 
 The block leaves the notch empty on every layer. It has no rows, cells, routes or grid shapes there, and the floorplan check holds the notch keep-outs. Signals route on M2 to M7 and the power mesh uses M8 and M9, so chip-level routes do not cross the L.
 
-Pins are 0.384 um deep, inside the die, and on routing tracks. Vertical edges carry M4 pins and horizontal edges M5 pins. The table gives the centre of the first pin of each edge in the LEF of run ``clock-eco`` (the same as in ``keep-route``), and the pins follow in the order shown at the given pitch.
+Pins are 0.384 um deep, inside the die, and on routing tracks. Vertical edges carry M4 pins and horizontal edges M5 pins. The table gives the centre of the first pin of each edge in the LEF of run ``clean-signoff-2`` (the same as in ``clock-eco`` and ``keep-route``), and the pins follow in the order shown at the given pitch.
 
 ============== ============== ============================================================== ========== ===================
 edge           direction      pins in order                                                  pitch      first pin centre
@@ -86,7 +86,7 @@ ports                                            clock        ``func``         `
 
 Every minimum delay is 0, so data may change at the mean clock arrival. In ``shift`` every port's budget is 40% of the 10 ns period. The two resets have no budget in functional mode. They assert asynchronously and only need to reach their synchronizers within one core period, so they carry a 1.25 ns maximum delay that ignores clock latency, and no hold check. In ``shift`` the resets pass straight to the registers, so there they are timed with the budgets of their domains.
 
-Chip timing that counts from the clock port must add the mean arrival. On the flow's parasitics of ``clock-eco``, from which the models were written, ``make check-views`` measured it at 401.3 ps (slow) and 252.0 ps (fast) for ``clk``, and at 265.1 ps and 173.3 ps for ``ring_clk``. The sign-off's own extraction of the same layout puts the ``clk`` mean at 452.3 ps at SS. The sign-off holds every port register within 62.5 ps of the mean arrival, and in ``clock-eco`` all 581 are within 54.1 ps at SS, 49.2 ps at TT and 46.4 ps at FF.
+Chip timing that counts from the clock port must add the mean arrival. On the flow's parasitics of ``clean-signoff-2``, from which the models were written, ``make check-views`` measured it at 395.8 ps (slow) and 254.1 ps (fast) for ``clk``, and at 258.9 ps and 168.9 ps for ``ring_clk``. The sign-off's own extraction of the same layout puts the ``clk`` mean at 474.2 ps at SS. The sign-off holds every port register within 62.5 ps of the mean arrival, and in ``clean-signoff-2`` all 581 are within 49.8 ps at SS, 48.5 ps at TT and 47.7 ps at FF.
 
 Clocks and resets
 -----------------
@@ -123,7 +123,7 @@ chains      clock        length (flops)              pins
 14, 15      ``ring_clk`` 541 and 542                 south edge, after the ring pins
 =========== ============ =========================== ==============================
 
-The lengths are those of the final netlist of ``clock-eco`` (``make scan-shift``), 12,614 flops in all. One load takes about 8.2 us at 100 MHz. The flow orders each chain by clock leaf after the clock tree and writes the order of every chain to ``linnet_htv.scan_chains`` beside the database, which is delivered with the netlist. Each ``scan_in`` and ``scan_out`` has its own buffer at the port.
+The lengths are those of the final netlist of ``clean-signoff-2`` (``make scan-shift``), 12,614 flops in all. One load takes about 8.2 us at 100 MHz. The flow orders each chain by clock leaf after the clock tree and writes the order of every chain to ``linnet_htv.scan_chains`` beside the database, which is delivered with the netlist. Each ``scan_in`` and ``scan_out`` has its own buffer at the port.
 
 Power
 -----
@@ -141,7 +141,7 @@ M9           vertical     1.6        10            mesh and supply pins, VDD at 
 
 The block expects bumps on a 50 um pitch with 16 um pads above it. VDD pads are centred at (25 + 50i, 25 + 50j) and VSS pads at (50 + 50i, 50 + 50j), and only pads wholly over the L count, which gives 30 VDD and 27 VSS pads. Two M9 straps of the pad's net lie under every pad, at the pad centre's x minus and plus 5 um. The static IR-drop analysis feeds each of those straps at three points, the pad centre and 6 um above and below it, which is 180 VDD and 162 VSS points. The list is kept in ``flow/linnet_htv_power_sources.toml``, and the floorplan check fails when it no longer matches the grid.
 
-From those points the block's drop is 1.64% (11.5 mV) with 126.6 mW, taken from the workload's activity and the macros' estimated power (``clock-eco``, sign-off). The limit is 2% per rail inside the block. The drop in the bumps, the package and the chip grid comes on top and must fit the chip's share.
+From those points the block's drop is 1.64% (11.5 mV) with 126.6 mW, taken from the workload's activity and the macros' estimated power (``clean-signoff-2``, sign-off). The limit is 2% per rail inside the block. The drop in the bumps, the package and the chip grid comes on top and must fit the chip's share.
 
 SRAM models
 -----------
@@ -150,7 +150,7 @@ The 17 macros (8 ``fakeram7_256x256`` cache banks, 6 ``fakeram_256x128`` pending
 
 - the bank read path into the read mux register, with its SRAM clock to output of 218 ps,
 - the 50 ps hold of every macro input, which the block meets by running each SRAM clock ahead of the registers that write it, set per macro with 30 ps of margin, and not by hold buffers,
-- the hold of the bank reads into the read mux register, the worst hold path at SS in ``clock-eco`` at +11.8 ps, because the typical view does not slow down with the tree,
+- the hold of the bank reads into the read mux register, the worst of them at SS in ``clean-signoff-2`` at +6.7 ps on A0 and +3.0 ps on B0, because the typical view does not slow down with the tree,
 - the macro power of 5, 3 and 1.5 mW per macro, and so the power and IR-drop figures above.
 
 The macros have no layout in the kit, so they are empty cells in the GDS. No port path runs through a macro, so the port arcs of the block's Liberty views do not depend on these models.
@@ -174,12 +174,12 @@ sign-off configuration       ``linnet_htv``                                ``lin
 views                        ``make views``, ``build/views/base``          ``make b0-views``, ``build/views/b0``
 ============================ ============================================= =============================================
 
-Both revisions now register the arbiter's choice a cycle ahead (commit dd3ea01), so that the grant to the fill engine leaves a flop and the B0 rule lies wholly before it. The details are in Linnet-HTV block specification, section Page cache and bank arbiter. Lookups keep their rate of one a cycle and take one more cycle to their answer. The hit verdict is unaffected because the lookup is off the verdict path, and the top-level bench gives 1410 cycles a block and a verdict latency of 2 cycles on the RTL of both revisions. Run ``keep-route`` predates this change, and runs ``reg-route`` and ``clock-eco`` have it. The B0 ECO was routed on the signed-off A0 database of ``clock-eco`` (run ``b0-eco``). It adds or moves 358 cells for the arbiter (its logic and the buffers of its new nets) and swaps one A0 driver outside it (``_50496_``, ``OAI21x1`` in LVT to SLVT, in place) for the slew of its new arbiter loads. Seen from outside, B0 differs from A0 only in timing: its setup slack at SS is 15.0 ps against 16.1, and its port registers lie within 53.2 ps of the mean ``clk`` arrival against 54.1. Chip integration should read each revision's own Liberty and SPEF.
+Both revisions now register the arbiter's choice a cycle ahead (commit dd3ea01), so that the grant to the fill engine leaves a flop and the B0 rule lies wholly before it. The details are in Linnet-HTV block specification, section Page cache and bank arbiter. Lookups keep their rate of one a cycle and take one more cycle to their answer. The hit verdict is unaffected because the lookup is off the verdict path, and the top-level bench gives 1410 cycles a block and a verdict latency of 2 cycles on the RTL of both revisions. Run ``keep-route`` predates this change, and runs ``reg-route``, ``clock-eco`` and ``clean-signoff-2`` have it. The B0 ECO was routed on the signed-off A0 database of ``clean-signoff-2`` by the same command. It adds or moves 361 cells for the arbiter (its logic and the buffers of its new nets), and after extraction swaps 9 A0 cells outside it from SLVT to LVT, in place, for hold on paths that its route made tighter (runs/b0-hold-swap.rst). Seen from outside, B0 differs from A0 only in timing: its setup slack at SS is 4.83 ps against 5.26, and its port registers lie within 49.4 ps of the mean ``clk`` arrival against 49.8. Chip integration should read each revision's own Liberty and SPEF.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of one variant to ``build/views/<variant>/``. The views in ``build/views/base`` were written from run ``clock-eco`` and pass ``make check-views``. Their mean ``clk`` arrival is 401.3 ps at SS on the flow's parasitics.
+``make views`` writes the views of one variant to ``build/views/<variant>/``. The views in ``build/views/base`` were written from run ``clean-signoff-2`` and pass ``make check-views``. Their mean ``clk`` arrival is 395.8 ps at SS on the flow's parasitics.
 
 ================ ========================== ==========================================================
 view             file                       content
@@ -200,7 +200,7 @@ Each Liberty model comes from a session with only its own corner loaded. The vie
 
 ``make check-views`` holds the views to the database they came from (``HTV_VIEWS_DB`` names a database kept under another variant). It compares the LEF pins, with their layers and shapes, against the block terminals and the pin plan above, and the LEF size and shapes against the L. It compares the Liberty ports, netlist ports and SPEF ports with their directions against the terminals, and the SDC copies against the committed files. It also holds each Liberty port arc to its budget. A budget of B ps leaves the block the period minus B, counted from the mean arrival M. An input's setup arc plus M, or an output's clock-to-output arc minus M, must fit in that time with the 35 ps setup uncertainty on top, and an input's hold arc minus M, plus 8 ps, must not reach past its minimum delay. The arcs count from the clock port and so contain the tree's insertion, while the budgets count from M, which is why we add or subtract M before comparing. M is measured with the same parasitics, corner and constraints that wrote the models.
 
-On the views of ``clock-eco`` every port fits its budget at both corners, without OCV. The smallest margin is 211.5 ps on the setup arc of ``verdict_ready`` (478.5 of 690 ps at SS), followed by ``verdict_tag[5]`` (432.9 of 690 ps) and ``s_axis_tready`` (479.1 of 750 ps). The first views of ``keep-route`` failed the check on two defects of the views step: the LEF obstructed the whole bounding box on all 20 layers, and both Liberty models listed ``VDD`` and ``VSS`` as plain input pins. With the clipping and supply pins above, the views of ``keep-route`` written again pass the check, and a copy with the notch obstructed on M5 fails it.
+On the views of ``clean-signoff-2`` every port fits its budget at both corners, without OCV. The smallest margin is 154.4 ps on the setup arc of ``verdict_ready`` (535.6 of 690 ps at SS), followed by ``s_axis_tvalid`` (519.9 of 750 ps) and ``verdict_tag[1]`` (412.9 of 690 ps). On the views of ``clock-eco`` the first was 211.5 ps. The first views of ``keep-route`` failed the check on two defects of the views step: the LEF obstructed the whole bounding box on all 20 layers, and both Liberty models listed ``VDD`` and ``VSS`` as plain input pins. With the clipping and supply pins above, the views of ``keep-route`` written again pass the check, and a copy with the notch obstructed on M5 fails it.
 
 The models also carry 92 combinational arcs from ``rst_n``, ``ring_rst_n`` and ``test_mode`` to outputs through the port gating, and timing arcs on ``scan_en`` and ``test_mode``, because they were written with both test pins free instead of held at 0. The check accepts those arcs and lists them, and chip timing should hold both pins at 0 in functional mode.
 
@@ -209,4 +209,4 @@ The GDS is not compared by ``make check-views``. The models give no minimum cloc
 Open items
 ----------
 
-The README of the repository lists what is open, with the run and figure of each, and ``signoff/pending`` holds the open rows for the sign-off command. The A0 views of ``clock-eco`` and the B0 views of ``b0-eco`` (run D) come from signed-off layouts, and pass ``make check-views`` and ``make b0-check-views``. The released databases cannot be rebuilt by the committed flow, which places A0 afresh. One ``make signoff`` from an empty ``build/`` on a clean checkout of commit 21b8ba9 (run ``clean-signoff-2``) rebuilt both revisions, and both pass sign-off and their own checks. Their timing differs from the released layouts, with setup at SS of +5.26 ps on A0 and +4.83 ps on B0 (against +16.1 and +15.0), and hold of +1.84 and +2.21 ps at FF (against +0.68). Views written from that rebuild are not part of release 1.0.
+The README of the repository lists what is open, with the run and figure of each, and ``signoff/pending`` holds the open rows for the sign-off command. The A0 and B0 views of ``clean-signoff-2`` come from signed-off layouts that one ``make signoff`` built from an empty ``build/`` on a clean checkout, and pass ``make check-views`` and ``make b0-check-views``.

@@ -102,9 +102,17 @@ On B0 the worst hold at SS is another bank 4 read (``answer_digest[187]``), and 
 What was not run
 ----------------
 
-``signoff run --release`` was not run on these databases, and runs/signoff.csv still holds the
-figures of release 1.0. The figures above come from the ``--record`` runs of the command, which
-wrote the clone's own copy of that table.
+Release
+-------
+
+The figures of this run's ``--record`` sign-off runs went into runs/signoff.csv, and the release
+runs then held both revisions to them with nothing pending::
+
+    SIGNOFF PASS linnet_htv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS linnet_htv_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The first A0 release run ran beside the B0 one and was killed for memory (the kernel's OOM killer
+took its sign-off process at 12.3 GB resident), and was run again alone.
 
 The floorplan and scan check of this run is that of commit 21b8ba9, whose chain trace follows
 buffers only. The check of commit 78257d7, whose trace also follows delay cells, was run

@@ -6,24 +6,24 @@ Linnet-HTV is the hash-tree verification engine on an SSD controller's read path
 
 The picture is the routed A0 design of run `clean-signoff-2`, rebuilt from a clean checkout of commit 21b8ba9 and drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: both revisions close sign-off from the committed flow. One `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`) rebuilt A0 and B0 in 3 h 57 min, every step passed, and the two sign-off runs gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The released databases of release 1.0 are signed off too, but the committed flow does not rebuild them.** The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee). The released A0 is run `clock-eco` (RTL of commit b0395ee, route of run `reg-route` with the flow of commit dc7d725, clock ECO of commit 179aae1), and the released B0 is run `b0-eco` (run D: ECO of commit e313ee9, threshold swap of commit 0153b81). Their complete sign-off runs with `--record` (`signoff 1.6d`) gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed` (runs/signoff.csv), and the own checks of both final layouts pass.
+**Status: both revisions close sign-off from the committed flow, and release 1.1 hands them over. One `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`) rebuilt A0 and B0 in 3 h 57 min, every step passed, and the two sign-off runs gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`.** Later commits change only documents, run records, `signoff/pending`, runs/signoff.csv and the chain trace of the floorplan and scan check, which passes on that run's A0 as well. The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee).
 
 ## Targets and results
 
-Figures come from the sign-off runs of `clock-eco` (A0) and `b0-eco` run D (B0), recorded in runs/signoff.csv, unless a check of our own is named. Timing is from the sign-off command on the extracted layout with 5% OCV and 35 ps of setup uncertainty. SRAM timing and power rest on typical-only fakeram views and are estimates.
+Figures come from the two sign-off runs of `make signoff` in run `clean-signoff-2` (runs/clean-signoff-2.rst), recorded in runs/signoff.csv, unless a check of our own is named. Timing is from the sign-off command on the extracted layout with 5% OCV and 35 ps of setup uncertainty. SRAM timing and power rest on typical-only fakeram views and are estimates.
 
-| target | specification | A0, run `clock-eco` | B0, run `b0-eco` (D) |
+| target | specification | A0 | B0 |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS | setup met, +16.1 ps | setup met, +15.0 ps |
-| hold, removal | every corner and mode | met, worst +0.68 ps (FF) | met, worst +0.68 ps (FF) |
-| port budgets | 500, 560, 440, 440 ps; ring 10 ns | `sdc` and `constrained` pass; port registers within 54.1 ps of the mean arrival at SS (window 62.5) | pass; within 53.2 ps |
-| clock tree | clock-pin slew 60 ps at TT | 46.3 ps at most; every sink on a leaf | 46.3 ps; the 16 age flops on existing leaves |
-| signal slew | 320 ps | no pin over | no pin over, worst 307.4 ps at SS |
+| core clock | 800 MHz (1.25 ns) at SS | setup met, +5.26 ps | setup met, +4.83 ps |
+| hold, removal | every corner and mode | met, worst +1.84 ps (FF), +5.68 ps at SS | met, worst +2.21 ps (FF), +3.03 ps at SS |
+| port budgets | 500, 560, 440, 440 ps; ring 10 ns | `sdc` and `constrained` pass; port registers within 49.8 ps of the mean arrival at SS (window 62.5) | pass; within 49.4 ps |
+| clock tree | clock-pin slew 60 ps at TT | 38.5 ps at most; every sink on a leaf | 38.5 ps; the 16 age flops on existing leaves |
+| signal slew | 320 ps | no pin over, worst 304.5 ps at SS | no pin over, worst 304.5 ps at SS |
 | throughput on hits | at most 1424 cycles a block (2.3 GB/s) | 1410 cycles (2.32 GB/s), bench `workload` | 1410 cycles |
 | hit verdict latency | at most 6 cycles | 2 cycles; 5 queued verdicts leave in 5 cycles at 5 lanes (`make lanes5`) | 2 cycles |
-| SLVT share | at most 32% of cells | 8.23% of 82,288 (`make final-slvt`) | 8.31% of 82,401 (`make b0-final-slvt`) |
+| SLVT share | at most 32% of cells | 8.21% of 82,144 (`make final-slvt`) | 8.27% of 82,258 (`make b0-final-slvt`) |
 | starting utilization | 52% of the L | 52.4% of the 80,384 um2 L core (`make check-final`) | outline and macros frozen from A0 |
-| cells | about 50,000 placed (estimate) | 72,633 synthesized, 82,288 in the final netlist | 358 added or moved against 400; 82,401 in the final netlist |
+| cells | about 50,000 placed (estimate) | 72,633 synthesized, 82,144 in the final netlist | 361 added or moved against 400; 82,258 in the final netlist |
 | die area | at most 109,076 um2 (bounding box of the L) | 109,076 um2 (342.36 by 318.60 um) | the same |
 | scan | 16 chains, 14 on `clk`, 2 on `ring_clk` | 823 or 824 flops on `clk`, 541 and 542 on `ring_clk`; shift simulation passes (`make scan-shift`) | the age flops in chain 10 (840); shift simulation passes (`make b0-scan-shift`) |
 | routing layers | signals M1 to M7, M8 and M9 power | routed on M2 to M7; 0 router violations; DRC 0 beyond the stock classes; LVS passes | the same |
@@ -38,27 +38,13 @@ The specification estimated about 50,000 placed cells. Each SHA core synthesizes
 
 ### Rebuild from a clean checkout
 
-Run `clean-signoff-2` is `make signoff JOBS=8` on a clean checkout of commit 21b8ba9 with an empty `build/` (runs/clean-signoff-2.rst). Later commits change only documents, run records, `signoff/pending` and the chain trace of the floorplan and scan check, which passes on this run's A0 as well. Its figures come from the two sign-off runs and the own checks of that command. They are not in runs/signoff.csv, which keeps the release's figures. The first such run (`clean-signoff`, commit c74674c) failed on hold at SS on B0 by 0.11 ps and on 17 delay cells from the dont-use list in A0, and commits 82c7cda and 52b99a2 fixed both causes (runs/clean-signoff.rst, runs/b0-hold-swap.rst).
+`make signoff JOBS=8` on a clean checkout with an empty `build/` runs every step, the A0 flow to GDS and the B0 ECO with their own checks and both sign-off runs with `--record`. In run `clean-signoff-2` (commit 21b8ba9) it took 3 h 57 min and every step passed. The placement and the tree database were byte for byte those of the runs before it. The first such run (`clean-signoff`, commit c74674c) failed on hold at SS on B0 by 0.11 ps and on 17 delay cells from the dont-use list in A0, and commits 82c7cda and 52b99a2 fixed both causes (runs/clean-signoff.rst, runs/b0-hold-swap.rst).
 
-| target | A0, run `clean-signoff-2` | B0, run `clean-signoff-2` |
-|---|---|---|
-| sign-off | `SIGNOFF PASS linnet_htv: 28 passed` | `SIGNOFF PASS linnet_htv_b0: 29 passed` |
-| core clock, setup at SS | +5.26 ps | +4.83 ps |
-| hold, worst | +1.84 ps (FF), +5.68 ps at SS | +2.21 ps (FF), +3.03 ps at SS |
-| `clk` port registers at SS (window 62.5) | within 49.8 ps | within 49.4 ps |
-| clock-pin slew at TT (limit 60) | 38.5 ps | 38.5 ps |
-| signal slew at SS (limit 320) | 304.5 ps at most | 304.5 ps at most |
-| static IR drop | 1.64% | 1.33% |
-| SLVT share | 8.21% of 82,144 | 8.27% of 82,258 |
-| ECO cells (limit 400) | | 361, and 9 threshold swaps for hold |
-| floorplan and scan check | passes | not part of the B0 steps |
-| scan shift, views check | pass | pass |
+## Release 1.1
 
-## Release 1.0
+Release 1.1 hands over both revisions from the databases of run `clean-signoff-2`. `signoff run signoff/linnet_htv.toml --release`, which also holds the main figures to runs/signoff.csv, gave `SIGNOFF PASS linnet_htv: 29 passed` on A0, and the same with `signoff/linnet_htv_b0.toml` gave `SIGNOFF PASS linnet_htv_b0: 30 passed` on B0. Chip integration reads doc/integration.rst, which lists each view, its corner, and the differences between A0 and B0. The views are built by `make views` and `make b0-views` and are not kept in the repository.
 
-Release 1.0 hands over both revisions from the databases of runs `clock-eco` (A0) and `b0-eco` run D (B0). Their figures come from the scripts of commit 0153b81 and earlier, as listed in the status above, and from the sign-off runs recorded in runs/signoff.csv. `signoff run signoff/linnet_htv.toml --release`, which also holds the main figures to runs/signoff.csv, gave `SIGNOFF PASS linnet_htv: 29 passed` on A0, and the same with `signoff/linnet_htv_b0.toml` gave `SIGNOFF PASS linnet_htv_b0: 30 passed` on B0. Chip integration reads doc/integration.rst, which lists each view, its corner, and the differences between A0 and B0. The views are built by `make views` and `make b0-views` and are not kept in the repository.
-
-One item is open at the release: the committed flow does not rebuild the released databases. Run `reg-route`, and so `clock-eco`, took its placement from run `reg-keep-tree`, placed with a 20% slew margin before commit 96a5e3b raised it to 25% (runs/reg-route.rst), so a clean build places A0 afresh. What it builds instead passes: run `clean-signoff-2` gave `SIGNOFF PASS` on both revisions from one `make signoff` (Rebuild from a clean checkout, above), with less setup margin than the release (+5.26 ps against +16.1 ps on A0) and more hold margin (+1.84 ps against +0.68 ps). No release has yet been made from the rebuilt databases, so `signoff run --release` has not been run on them.
+Release 1.0 handed over the databases of runs `clock-eco` (A0) and `b0-eco` run D (B0), with setup at SS of +16.1 and +15.0 ps and hold at FF of +0.68 ps on both. The committed flow does not rebuild them, because run `reg-route`, and so `clock-eco`, took its placement from run `reg-keep-tree`, placed with a 20% slew margin before commit 96a5e3b raised it to 25% (runs/reg-route.rst). Release 1.1 replaces them with layouts that the committed files rebuild, at less setup margin and more hold margin.
 
 ## What is closed and what is open
 
@@ -66,12 +52,10 @@ Closed: the specification and interface, the review table (with the review of th
 
 Open:
 
-- The released databases cannot be rebuilt by the committed flow (Release 1.0, above). The rebuilt ones pass sign-off but are not released.
-- Setup on the rebuilt A0 is +5.26 ps at SS (+4.83 ps on the rebuilt B0), against +16.1 ps on the released one. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst). Hold on the rebuilt A0 is +1.84 ps at FF (into `u_config_shadow.cfg_clear`), and +2.21 ps on B0 (the input `pret_beat[1]`), which leaves little margin for flat timing at the top.
+- Setup on A0 is +5.26 ps at SS (+4.83 ps on B0), against +16.1 ps in release 1.0. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst). Hold on A0 is +1.84 ps at FF (into `u_config_shadow.cfg_clear`), and +2.21 ps on B0 (the input `pret_beat[1]`), which leaves little margin for flat timing at the top.
 - The B0 ECO's detailed route moves A0 clock wires near the changed nets by a few ps, although the clock tree's cells are frozen. Both rebuilds took the same bank 4 read to about -0.1 ps of hold at SS. The threshold swaps after extraction mend it (+3.4 ps), but they can only slow a path that has an SLVT cell on it, and the stage stops the flow if hold stays below 0 ps (runs/b0-hold-swap.rst).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
-- Hold at FF is met by 0.68 ps in the released A0 and B0 (a ring scan hop), and by about 12 ps at SS. The flow's own timing, with the ORFS fast Liberty, reads -0.9 ps on the routed B0 database.
-- Three clock-tree nets are driven by SLVT repeaters that the flow's repair put in (`wire15785`, `wire15786` and `wire15788`, `BUFx16f` and `BUFx12f`), where the specification's budget has clock buffers in LVT. Sign-off does not judge it, and the SLVT share stays at 8.23%.
+- Two clock-tree nets are driven by SLVT repeaters that the flow's repair put in (`wire15797` and `wire15798`, `BUFx12f` and `BUFx16f`, in both revisions of run `clean-signoff-2`, and three in release 1.0), where the specification's budget has clock buffers in LVT. Sign-off does not judge it, and the SLVT share stays at 8.21%.
 
 ## Using it
 
