@@ -1,7 +1,16 @@
 # Linnet-HTV functional mode (ps, fF)
 
+# grade
+# The released grade runs the core clock at 1250 ps. The 900 MHz grade's configurations and the
+# flow set HTV_CORE_PERIOD to 1111, and the crossing and reset bounds below follow it.
+if {[info exists ::env(HTV_CORE_PERIOD)]} {
+  set core_period $::env(HTV_CORE_PERIOD)
+} else {
+  set core_period 1250
+}
+
 # clocks
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 20000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -104,14 +113,14 @@ set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 # Configuration words, status handshakes and the enable cross between clk and ring_clk through
 # synchronizers or qualified holding registers. Bound each crossing to one core period so the data
 # settles before its qualifier.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # The two clocks have no phase relation, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # rst_n and ring_rst_n assert at any time and release through two-flop reset synchronizers, so
 # they only need to reach the synchronizers within one core period.
-set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 # The synchronizers take an asynchronous assertion, so there is no hold requirement from the reset pins.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

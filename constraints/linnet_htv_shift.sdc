@@ -1,5 +1,13 @@
 # Linnet-HTV scan shift mode (ps, fF)
 
+# grade
+# Shift runs at 10 ns in both grades. Only the crossing bounds below follow the grade's core period.
+if {[info exists ::env(HTV_CORE_PERIOD)]} {
+  set core_period $::env(HTV_CORE_PERIOD)
+} else {
+  set core_period 1250
+}
+
 # clocks, both from the tester
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -52,8 +60,8 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # The tester runs clk and ring_clk without a phase relation and no chain crosses between them.
 # Bound the functional crossings to one core period, as in mission mode.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # The two clocks have no phase relation, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

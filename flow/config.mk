@@ -18,6 +18,9 @@ export HTV_SDC = $(SDC_FILE)
 export HTV_SHIFT_SDC = $(HTV_ROOT)/constraints/linnet_htv_shift.sdc
 # the flow reads the functional SDC with scan_en and test_mode free
 export HTV_FLOW_SCAN_FREE = 1
+# One layout carries both grades, so the flow places, builds the tree, repairs and routes at the
+# 900 MHz grade's period, and sign-off reads the released grade's 1250 ps from the same SDC.
+export HTV_CORE_PERIOD = 1111
 
 # macros: black boxes from the platform views
 HTV_MACROS = fakeram7_256x256 fakeram_256x128 fakeregfile_128x64
@@ -37,7 +40,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # synthesis
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ABC_CLOCK_PERIOD_IN_PS = $(HTV_CORE_PERIOD)
 
 # floorplan: an L whose north-east quarter is left to the page DMA
 export HTV_DIE_WIDTH = 342.36
