@@ -7,7 +7,7 @@ SIM_MODELS := $(wildcard model/sram/*.sv) $(wildcard model/cells/*.sv)
 JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all lint function ci model signoff slvt lanes5 xcheck clean final-slvt signoff-a0 signoff-b0 scan-shift b0-views b0-check-views b0-final-slvt b0-scan-shift
+.PHONY: all lint function ci model signoff slvt lanes5 xcheck clean final-slvt signoff-a0 signoff-b0 signoff-a0-900 signoff-b0-900 scan-shift b0-views b0-check-views b0-final-slvt b0-scan-shift
 
 all: lint
 
@@ -85,6 +85,12 @@ signoff-a0:
 
 signoff-b0:
 	signoff run signoff/linnet_htv_b0.toml -j $(JOBS) --record --out $(BUILD)/signoff/linnet_htv_b0
+
+signoff-a0-900:
+	signoff run signoff/linnet_htv_900.toml -j $(JOBS) --record --out $(BUILD)/signoff/linnet_htv_900
+
+signoff-b0-900:
+	signoff run signoff/linnet_htv_b0_900.toml -j $(JOBS) --record --out $(BUILD)/signoff/linnet_htv_b0_900
 
 # scan shift through every chain, and a copy with one broken chain that must fail
 scan-shift: NETLIST = $(BUILD)/orfs/results/asap7/linnet_htv/base/6_final.v

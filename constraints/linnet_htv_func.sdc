@@ -1,13 +1,8 @@
 # Linnet-HTV functional mode (ps, fF)
 
 # grade
-# The released grade runs the core clock at 1250 ps. The 900 MHz grade's configurations and the
-# flow set HTV_CORE_PERIOD to 1111, and the crossing and reset bounds below follow it.
-if {[info exists ::env(HTV_CORE_PERIOD)]} {
-  set core_period $::env(HTV_CORE_PERIOD)
-} else {
-  set core_period 1250
-}
+# HTV_CORE_PERIOD is 1111 in the flow and in the 900 MHz grade's configurations.
+set core_period [expr {[info exists ::env(HTV_CORE_PERIOD)] ? $::env(HTV_CORE_PERIOD) : 1250}]
 
 # clocks
 create_clock -name clk -period $core_period [get_ports clk]
@@ -26,7 +21,7 @@ if {![info exists ::env(HTV_FLOW_SCAN_FREE)]} {
 }
 
 # port environment
-# The hand-off timing model would count the driver into every arc, so the view script leaves it out.
+# The hand-off timing model would count the driver into every arc, so HTV_VIEW leaves it out.
 if {![info exists ::env(HTV_VIEW)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
@@ -80,9 +75,10 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_clock -max 10000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
-# The implementation flow leaves scan_en and test_mode free, so that their nets are buffered and the shift
-# paths get hold repair. They arrive with the core clock edge, which leaves their trees the whole period.
 if {[info exists ::env(HTV_FLOW_SCAN_FREE)]} {
+  # The implementation flow leaves scan_en and test_mode free, so that their nets are buffered and the
+  # shift paths get hold repair. They arrive with the core clock edge, which leaves their trees the
+  # whole period.
   set_input_delay {*}$core_clock 0 [get_ports {scan_en test_mode}]
   # Their ring clock loads would otherwise be timed as a core-to-ring crossing against the ring port
   # budgets. The sign-off modes hold both pins constant, so nothing is lost there.

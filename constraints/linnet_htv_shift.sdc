@@ -1,12 +1,9 @@
 # Linnet-HTV scan shift mode (ps, fF)
 
 # grade
-# Shift runs at 10 ns in both grades. Only the crossing bounds below follow the grade's core period.
-if {[info exists ::env(HTV_CORE_PERIOD)]} {
-  set core_period $::env(HTV_CORE_PERIOD)
-} else {
-  set core_period 1250
-}
+# Shift runs at 10 ns in both grades, and only the crossing bounds follow the core period of the grade.
+# HTV_CORE_PERIOD is 1111 in the 900 MHz grade's configurations and in the flow.
+set core_period [expr {[info exists ::env(HTV_CORE_PERIOD)] ? $::env(HTV_CORE_PERIOD) : 1250}]
 
 # clocks, both from the tester
 create_clock -name clk -period 10000 [get_ports clk]

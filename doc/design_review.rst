@@ -155,3 +155,43 @@ The B0 trials on the A0 tree database showed that the A0 structure could not tak
      - critical
      - The wake leaves five cycles after the release or the reject.
      - cache unit bench run last_write, which failed in every seed before the fix and passes now. The join behind a read that lost its bank was shown only in the review's own simulation, not in a committed test
+
+Speed grade at 900 MHz
+----------------------
+
+The plan for a 900 MHz grade of both revisions, closed on the same layouts as the 800 MHz part, was reviewed against the specification by a reader who had no part in it, with the grade's limits and the order of the work. The review found five faults, and each now has a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GR-1
+     - A register added between the lane cores and ``u_verdict_queue`` for 900 MHz moves the fifth of five simultaneous hits to T+7, while the bench's ``verdict_latency``, which counts a lone hit as 2 cycles, still reads 2.
+     - serious
+     - Any stage on the hit verdict path needs an own check that measures the fifth of five simultaneous hits from its lane's final round at five lanes against 6, and that fails on a copy with one more stage.
+     - No stage has been added: the grade runs on the released RTL, whose five-lane timing ``make lanes5`` measures.
+   * - GR-2
+     - The port register window is 5% of the period, 55.6 ps at 1111 ps against 62.5 ps at 1250 ps. The flow balanced to 40 ps and its clock ECO acted above 55 ps, so a layout could pass at 800 MHz and fail at 900 MHz.
+     - serious
+     - The balance on global routes works to 33 ps and the clock ECO acts above 48 ps, and the specification and the integration notes give 55.6 ps.
+     - sign-off's clocks group of ``linnet_htv_900`` and ``linnet_htv_b0_900``
+   * - GR-3
+     - Locking every clock route during the B0 ECO's detailed route conflicts with the age flops, which join existing leaves, so at least four leaf nets must gain wires.
+     - serious
+     - Every clock net is locked except the leaves that take the 16 age flops. Those keep every A0 wire and only gain branches.
+     - ``make b0-route-diff``, with the hold of the registers on those leaves at SS and FF
+   * - GR-4
+     - ``linnet_htv_b0.toml`` left out the power sources, so B0's drop was fed at its M9 pins and read 1.33% where A0 read 1.64% at the same power. At 900 MHz the gap would hide about a third of a point against 2%.
+     - minor
+     - Both B0 configurations include the same feed points as A0's.
+     - sign-off's ir check of ``linnet_htv_b0`` and ``linnet_htv_b0_900``
+   * - GR-5
+     - Nothing checked that clock buffers are LVT. The SLVT checks counted only the share of all cells, and release 1.1 passed with two SLVT clock repeaters.
+     - minor
+     - ``scripts/slvt_share.py`` also fails on any SLVT cell on the clock network and on any SLVT register or clock gate, and ``flow/clock_lvt.tcl`` swaps such cells to their LVT twins after the tree, the global route stage and in the clock ECO.
+     - ``make final-slvt`` and ``make b0-final-slvt``. On release 1.1's A0 netlist the check fails with 518 SLVT cells on the clock network, the two repeaters ``wire15797`` and ``wire15798`` and 516 of the tree builder's dummy loads.

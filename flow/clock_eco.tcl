@@ -13,12 +13,14 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HTV_ECO_ODB)
 set block [ord::get_db_block]
+source $::env(HTV_FLOW_DIR)/clock_lvt.tcl
 set dbu [$block getDbUnitsPerMicron]
 set corners {SS TT FF}
 
-# targets, with margin for the changed routes
-set skew_target 55.0
-set skew_choice 50.0
+# targets, with margin for the changed routes, inside the 900 MHz grade's window of 55.6 ps (5% of
+# 1111 ps), which binds both grades of the one layout
+set skew_target 48.0
+set skew_choice 44.0
 set slew_target 50.0
 set reach 20.0
 set timing_margin 5.0

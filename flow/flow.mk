@@ -1,4 +1,5 @@
 # Physical flow targets, through global placement
+SHELL := /bin/bash
 
 HTV_TOP := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HTV_WORK ?= $(HTV_TOP)/build/orfs
@@ -32,10 +33,12 @@ check-floorplan:
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_func HTV_CHECK_MODE=func
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_shift HTV_CHECK_MODE=shift
 
-# CI: the flow through global placement, the floorplan check and the early sign-off on the placed design
+# CI: the flow through global placement, the floorplan check and the early sign-off of both grades on the
+# placed design
 ci-place: place
 	$(MAKE) -f $(HTV_TOP)/flow/flow.mk check-floorplan
 	cd $(HTV_TOP) && signoff run signoff/linnet_htv.toml --early $(HTV_RESULTS)/3_place.odb --out $(HTV_WORK)/signoff_early
+	cd $(HTV_TOP) && signoff run signoff/linnet_htv_900.toml --early $(HTV_RESULTS)/3_place.odb --out $(HTV_WORK)/signoff_early_900
 
 # The shift mode's hold repair, then the port register balance on global routes, each rewrite
 # 4_cts.odb once for each new tree.
@@ -113,7 +116,35 @@ views:
 	cp $(HTV_RESULTS)/6_final.gds $(HTV_VIEWS)/linnet_htv.gds
 	cp $(HTV_RESULTS)/6_final.v $(HTV_VIEWS)/linnet_htv.v
 	cp $(HTV_RESULTS)/6_final.spef $(HTV_VIEWS)/linnet_htv.spef
-	cp $(HTV_TOP)/constraints/linnet_htv_func.sdc $(HTV_TOP)/constraints/linnet_htv_shift.sdc $(HTV_VIEWS)/
+	$(MAKE) -f $(HTV_TOP)/flow/flow.mk sdc-views
+
+# Stand-alone SDC views of each mode, grade and corner. The committed SDC is read as sign-off reads
+# it, in a session a corner on the extracted layout, which names the register that the budgets count
+# from and writes the constraints as read for the view check. Four sessions run side by side.
+HTV_GRADES = 800:1250 900:1111
+HTV_SDC_SESSIONS = $(foreach mode,func shift,$(foreach grade,$(HTV_GRADES),$(foreach corner,slow fast,$(mode):$(grade):$(corner))))
+.PHONY: sdc-views
+sdc-views:
+	mkdir -p $(HTV_VIEWS) $(HTV_VIEWS_CHECK)
+	rm -f $(HTV_VIEWS_CHECK)/*.references $(HTV_VIEWS_CHECK)/*.expected.sdc
+	running=0; for session in $(HTV_SDC_SESSIONS); do \
+	  IFS=: read mode grade period corner <<< "$$session"; \
+	  view=linnet_htv_$${mode}_$${grade}_$${corner}; \
+	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/sdc_views.tcl RUN_LOG_NAME_STEM=sdc_$$view CORNERS=$$corner NUM_CORES=2 \
+	    HTV_CORE_PERIOD=$$period HTV_SDC_SOURCE=$(HTV_TOP)/constraints/linnet_htv_$$mode.sdc HTV_SDC_VIEW=$$view \
+	    HTV_VIEWS_DB=$(abspath $(HTV_VIEWS_DB)) HTV_VIEWS_SPEF=$(abspath $(HTV_VIEWS_SPEF)) \
+	    HTV_VIEWS_DIR=$(HTV_VIEWS_CHECK) HTV_VIEWS_CHECK=$(HTV_VIEWS_CHECK) > /dev/null & \
+	  running=$$((running + 1)); \
+	  if [ $$running -eq 4 ]; then wait; running=0; fi; \
+	done; wait
+	for session in $(HTV_SDC_SESSIONS); do \
+	  IFS=: read mode grade period corner <<< "$$session"; \
+	  view=linnet_htv_$${mode}_$${grade}_$${corner}; \
+	  title="Linnet-HTV $$([ $$mode = func ] && echo functional || echo scan shift) mode, $$grade MHz grade, $$corner corner (ps, fF)"; \
+	  python3 $(HTV_TOP)/scripts/sdc_view.py --source $(HTV_TOP)/constraints/linnet_htv_$$mode.sdc \
+	    --references $(HTV_VIEWS_CHECK)/$$view.references --period $$period --title "$$title" \
+	    --out $(HTV_VIEWS)/$$view.sdc || exit 1; \
+	done
 
 # Views against their database: pins, outline, model ports and arcs against the port budgets.
 # A database kept under another variant is given with HTV_VIEWS_DB.
@@ -127,8 +158,17 @@ check-views:
 	  HTV_VIEWS_DB=$(abspath $(HTV_VIEWS_DB)) HTV_VIEWS_SPEF=$(abspath $(HTV_VIEWS_SPEF)) HTV_VIEWS_CHECK=$(HTV_VIEWS_CHECK)
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/check_views.tcl RUN_LOG_NAME_STEM=check_views_fast CORNERS=fast \
 	  HTV_VIEWS_DB=$(abspath $(HTV_VIEWS_DB)) HTV_VIEWS_SPEF=$(abspath $(HTV_VIEWS_SPEF)) HTV_VIEWS_CHECK=$(HTV_VIEWS_CHECK)
-	python3 $(HTV_TOP)/scripts/check_views.py --views $(HTV_VIEWS) --database $(HTV_VIEWS_CHECK) \
-	  --sdc $(HTV_TOP)/constraints/linnet_htv_func.sdc
+	rm -f $(HTV_VIEWS_CHECK)/*.read.sdc $(HTV_VIEWS_CHECK)/*.read.log
+	running=0; for session in $(HTV_SDC_SESSIONS); do \
+	  IFS=: read mode grade period corner <<< "$$session"; \
+	  view=linnet_htv_$${mode}_$${grade}_$${corner}; \
+	  HTV_SDC_LIBRARIES=$(HTV_VIEWS_CHECK)/$$corner.libraries HTV_SDC_NETLIST=$(HTV_VIEWS)/linnet_htv.v \
+	    HTV_SDC_VIEW_FILE=$(HTV_VIEWS)/$$view.sdc HTV_SDC_READ=$(HTV_VIEWS_CHECK)/$$view.read.sdc \
+	    timeout 900 sta -no_splash -exit $(HTV_TOP)/scripts/check_sdc_view.tcl > $(HTV_VIEWS_CHECK)/$$view.read.log 2>&1 & \
+	  running=$$((running + 1)); \
+	  if [ $$running -eq 4 ]; then wait; running=0; fi; \
+	done; wait
+	python3 $(HTV_TOP)/scripts/check_views.py --views $(HTV_VIEWS) --database $(HTV_VIEWS_CHECK)
 
 # Nets whose wires differ between two routed databases, for the ECO stages. Net names that start
 # with one of ROUTE_EXCLUDE are left out of the count.

@@ -40,5 +40,8 @@ foreach inst [$block getInsts] {
 }
 puts "Hold buffers: $hold_buffers, of which $macro_hold_buffers drive an SRAM input"
 
+# clock cells in LVT
+source $::env(HTV_FLOW_DIR)/clock_lvt.tcl
+
 # every register and macro clock pin on a leaf
 htv_check_leaves

@@ -10,6 +10,8 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # The model counts the driving cell of the clock port into every arc, so it is left out here.
 set ::env(HTV_VIEW) 1
+# The model is of the functional mode as sign-off reads it, with scan_en and test_mode held low.
+unset -nocomplain ::env(HTV_FLOW_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(HTV_SDC)
 set_propagated_clock [all_clocks]

@@ -2,12 +2,16 @@
 """Hand-off views of one layout against the database they were written from."""
 
 import argparse
+import difflib
 import re
 import sys
 from pathlib import Path
 
 TOP = "linnet_htv"
 CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
+# core clock period of each grade in ps
+GRADES = {"800": 1250.0, "900": 1111.0}
 
 # Pin plan of flow/pins.tcl, first match wins
 PIN_PLAN = [
@@ -480,7 +484,7 @@ def arc_value(timing, kinds, model, load, path):
 # SDC
 
 SDC_IF = re.compile(r"^if \{(!?)\[info exists ::env\((\w+)\)\]\} \{$")
-IGNORED = ("set_timing_derate", "set_driving_cell", "set_propagated_clock", "source")
+IGNORED = ("set_timing_derate", "set_driving_cell", "set_propagated_clock")
 
 
 def port_names(text, variables, ports, path):
@@ -523,14 +527,15 @@ def sdc_statements(path):
         raise Unreadable(f"{path} ends inside a statement")
 
 
-def read_budgets(path, ports, environment):
-    """Clocks, uncertainties, load and the external delays of every port, as the SDC sets them."""
+def read_budgets(path, ports, environment=frozenset()):
+    """Clocks, uncertainties, load and the external delays of every port, as a stand-alone SDC view sets them."""
     if not path.is_file():
         raise Unreadable(f"{path} is missing")
     sdc = {"clocks": {}, "clock_ports": {}, "uncertainty": {}, "load": None,
            "delays": {}, "bounded": set()}
     variables = {}
     clock_variables = {}
+    numbers = {}
     active = [True]
     for number, text in sdc_statements(path):
         where = f"{path}:{number}"
@@ -548,10 +553,11 @@ def read_budgets(path, ports, environment):
             continue
         command = text.split()[0]
         if command == "create_clock":
-            match = re.fullmatch(r"create_clock -name (\w+) -period ([\d.]+) \[get_ports (\w+)\]", text)
-            if match is None:
+            match = re.fullmatch(r"create_clock -name (\w+) -period (\$\w+|[\d.]+) \[get_ports (\w+)\]", text)
+            if match is None or (match.group(2).startswith("$") and match.group(2)[1:] not in numbers):
                 raise Unreadable(f"{where}: cannot read '{text}'")
-            sdc["clocks"][match.group(1)] = float(match.group(2))
+            period = match.group(2)
+            sdc["clocks"][match.group(1)] = numbers[period[1:]] if period.startswith("$") else float(period)
             sdc["clock_ports"][match.group(1)] = match.group(3)
         elif command == "set_clock_uncertainty":
             match = re.fullmatch(r"set_clock_uncertainty -(setup|hold) ([\d.]+) \[all_clocks\]", text)
@@ -573,9 +579,11 @@ def read_budgets(path, ports, environment):
             if match is None:
                 raise Unreadable(f"{where}: cannot read '{text}'")
             name, value = match.groups()
-            clock = re.fullmatch(r"\[at_mean_arrival (\w+)\]", value)
+            clock = re.fullmatch(r"\[list -clock (\w+) -reference_pin \[get_pins \{[^{}]+\}\]\]", value)
             if clock:
                 clock_variables[name] = clock.group(1)
+            elif re.fullmatch(r"[\d.]+", value):
+                numbers[name] = float(value)
             elif value.startswith("[get_ports"):
                 variables[name] = port_names(value, variables, ports, where)
             elif not value.startswith("[get_lib_cells"):
@@ -606,9 +614,9 @@ def read_budgets(path, ports, environment):
     return sdc
 
 
-def check_liberty(report, path, database, sdc):
+def check_liberty(report, path, database, sdc, grade):
     corner = database["corner"]
-    view = f"lib {corner}"
+    view = f"lib {corner} at {grade} MHz"
     model = read_model(path)
     block = database["block"]
     report.expect(model["cells"] == [block], view, f"cells {model['cells']} are the database block {block}")
@@ -808,19 +816,43 @@ def check_spef(report, path, database):
                   f"{len(ports)} ports with their directions are the database's signal terminals")
 
 
-def check_sdc_copies(report, views, constraints):
-    for source in sorted(constraints.parent.glob("linnet_htv_*.sdc")):
-        copy = views / source.name
-        if not copy.is_file():
-            raise Unreadable(f"{copy} is missing")
-        report.expect(copy.read_bytes() == source.read_bytes(), "sdc", f"{copy.name} is the committed {source.name}")
+def check_sdc_views(report, views, check):
+    """Each stand-alone view reads in OpenSTA alone and sets what the committed SDC sets in sign-off's reading."""
+    for mode in MODES:
+        for grade in GRADES:
+            for corner in CORNERS:
+                name = f"{TOP}_{mode}_{grade}_{corner}"
+                view = views / f"{name}.sdc"
+                if not view.is_file():
+                    raise Unreadable(f"{view} is missing")
+                text = view.read_text()
+                leftovers = [word for word in ("source ", "at_mean_arrival", "::env(", "/opt/") if word in text]
+                report.expect(not leftovers, "sdc", f"{view.name} stands alone"
+                              + (f" (has {', '.join(leftovers)})" if leftovers else ""))
+                log = check / f"{name}.read.log"
+                if not log.is_file():
+                    raise Unreadable(f"{log} is missing")
+                lines = log.read_text().splitlines()
+                starts = [number for number, line in enumerate(lines) if line.startswith("check_sdc_view: reading")]
+                if not starts or not any(line.startswith("check_sdc_view: written") for line in lines):
+                    raise Unreadable(f"{log} shows no complete OpenSTA reading of {view.name}")
+                complaints = [line for line in lines[starts[0]:] if re.match(r"(Warning|Error)", line)]
+                report.listed("sdc", complaints, f"{view.name} reads in OpenSTA without a warning or error")
+                read = check / f"{name}.read.sdc"
+                expected = check / f"{name}.expected.sdc"
+                for path in (read, expected):
+                    if not path.is_file():
+                        raise Unreadable(f"{path} is missing")
+                differ = [line for line in difflib.unified_diff(expected.read_text().splitlines(), read.read_text().splitlines(),
+                                                                 "sign-off reading", "view", lineterm="", n=0)
+                          if line[:1] in "+-" and not line.startswith(("+++", "---"))]
+                report.listed("sdc", differ, f"{view.name} sets exactly what the committed SDC sets in sign-off's reading")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, type=Path, help="folder written by make views")
     parser.add_argument("--database", required=True, type=Path, help="folder of the database_<corner>.txt dumps")
-    parser.add_argument("--sdc", required=True, type=Path, help="functional constraints with the port budgets")
     arguments = parser.parse_args()
     report = Report()
     try:
@@ -833,17 +865,23 @@ def main():
         ports = [name for name, term in slow["terms"].items() if term["type"] not in ("POWER", "GROUND")]
         check_lef(report, arguments.views / f"{TOP}.lef", slow)
         for corner, database in databases.items():
-            sdc = read_budgets(arguments.sdc, ports, database["env"])
-            for clock, period in sdc["clocks"].items():
-                if database["mean"].get(clock, 0.0) <= 0.0:
-                    raise Unreadable(f"the {corner} session measured no clock tree on {clock}")
-                if abs(database["period"].get(clock, -1) - period) > 1e-6:
-                    raise Unreadable(f"the {corner} session has clock {clock} at {database['period'].get(clock)}, "
-                                     f"the SDC at {period}: units differ")
-            check_liberty(report, arguments.views / f"{TOP}_{corner}.lib", database, sdc)
+            if database["mean"].get("clk", 0.0) <= 0.0:
+                raise Unreadable(f"the {corner} session measured no clock tree on clk")
+            if min(abs(database["period"].get("clk", -1) - period) for period in GRADES.values()) > 1e-6:
+                raise Unreadable(f"the {corner} session has clk at {database['period'].get('clk')}, "
+                                 f"no grade's period: units differ")
+            for grade, period in GRADES.items():
+                sdc = read_budgets(arguments.views / f"{TOP}_func_{grade}_{corner}.sdc", ports)
+                if abs(sdc["clocks"].get("clk", -1) - period) > 1e-6:
+                    raise Unreadable(f"the {grade} MHz view has clk at {sdc['clocks'].get('clk')} ps, not {period}")
+                for clock, clock_period in sdc["clocks"].items():
+                    if clock != "clk" and abs(database["period"].get(clock, -1) - clock_period) > 1e-6:
+                        raise Unreadable(f"the {corner} session has clock {clock} at {database['period'].get(clock)}, "
+                                         f"the SDC at {clock_period}: units differ")
+                check_liberty(report, arguments.views / f"{TOP}_{corner}.lib", database, sdc, grade)
         check_netlist(report, arguments.views / f"{TOP}.v", slow)
         check_spef(report, arguments.views / f"{TOP}.spef", slow)
-        check_sdc_copies(report, arguments.views, arguments.sdc)
+        check_sdc_views(report, arguments.views, arguments.database)
     except (Unreadable, OSError, ValueError, IndexError, KeyError) as error:
         print(f"check_views: FAIL, cannot read the views: {error}")
         return 2

@@ -8,6 +8,8 @@ read_spef $::env(HTV_VIEWS_SPEF)
 
 # same clock setup as flow/views.tcl, so the mean arrival is the one the models were written against
 set ::env(HTV_VIEW) 1
+# The model is of the functional mode as sign-off reads it, with scan_en and test_mode held low.
+unset -nocomplain ::env(HTV_FLOW_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(HTV_SDC)
 set_propagated_clock [all_clocks]
