@@ -1,16 +1,16 @@
-# Port registers balanced on global routes, between the tree stage and the global route stage
+# Clock tree balanced on global routes, between the tree stage and the global route stage
 #
 # The tree stage decides on placement wires, which do not see the clock nets' detours around the
 # inner corner. In run clean-rebuild the register tree came out 27 ps later against the lane cores
 # than the tree stage had estimated, and the port registers at the inner corner 60 ps later, so 182
-# port registers missed the 62.5 ps window after extraction. Global routes see those detours
-# (14.6 ps rms against extraction, 25.2 on placement wires). This session routes the tree
-# database globally as the global route stage will, takes out the tree builder's delay buffers at
-# the top of a branch where that brings port registers into the window, and then gives leaves whose
-# port registers are still too late or too early a branch buffer of their own, fed from an upper net
-# of their own clock gate that is nearer the mean. Every sink stays on a leaf. It runs in a session
-# of its own because the stage's repair refuses the parasitics after a clock net has changed under
-# an incremental global route (EST-0104), and the stage then routes the balanced tree afresh.
+# port registers missed the window after extraction. Global routes see those detours (14.6 ps rms
+# against extraction, 25.2 on placement wires). This session routes the tree database globally as
+# the global route stage will, takes out every delay buffer of the tree builder, hangs each clock
+# gate where its family arrives with the ungated registers, and then gives leaves that are still
+# too late or too early a branch buffer of their own, fed from an upper net of their own clock gate.
+# Every sink stays on a leaf. It runs in a session of its own because the stage's repair refuses the
+# parasitics after a clock net has changed under an incremental global route (EST-0104), and the
+# stage then routes the balanced tree afresh.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
@@ -27,8 +27,13 @@ set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(REPORTS_DIR)/4_3_clock_balance.rpt w]
 fconfigure $report -buffering line
 
-# Window on the global routes. The rest of the 62.5 ps covers the difference to extraction.
-set window 40.0
+# Leaves without port registers are held to a window of their own on their mean arrival, so that
+# paths between families see little skew.
+set leaf_window 20.0
+
+# Window on the global routes. Sign-off's window is 5% of the period, 55.6 ps in the 900 MHz grade,
+# which binds both grades of the one layout, and the rest of it covers the difference to extraction.
+set window 33.0
 
 # Delay of a single-pin stub wire on the clock layers, in ps per um at SS and FF
 set stub_delay {slow 0.25 fast 0.15}
@@ -98,41 +103,6 @@ proc htv_balance_families {offsets} {
   return [join $lines "; "]
 }
 
-proc htv_balance_cost {summary} {
-  lassign $summary outside late early
-  return [expr {1000.0 * $outside + max($late, -$early)}]
-}
-
-# Registers below a net, through buffers, inverters and clock gates
-proc htv_balance_registers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[htv_clock_sink $iterm]} {
-      lappend found $inst
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[htv_balance_registers [$output getNet]]
-      }
-    }
-  }
-  return $found
-}
-
-proc htv_balance_load {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 set offsets [htv_balance_offsets]
 # Both clocks' registers bound the search for port registers, so that it never runs through the ring.
 set registers {}
@@ -153,92 +123,16 @@ puts $report "Port registers of clk: $counted; outside +-$window ps on the globa
   latest [format %+.1f [lindex $before 1]] ps, earliest [format %+.1f [lindex $before 2]] ps"
 puts $report "Families at SS: [htv_balance_families $offsets]"
 
-# Delay buffers at the tops of branches
-# The tree builder balances whole branches by delay buffers ahead of them. Taking one out moves
-# its branch earlier by the buffer's stage, and the clock's mean by that stage times the branch's
-# share of the clock's registers. Buffers go one at a time while that lowers the count of port
-# registers outside the window, or else the worst offset.
-# Every arrival is read before the netlist changes. A timing query between an edit and the end of
-# the incremental route leaves the parasitics estimator in a state that the stage's repair then
-# refuses (EST-0104).
-set counts {}
-dict for {inst entry} $offsets {
-  dict incr counts [lindex $entry 0]
-}
-set delay_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} {
-    continue
-  }
-  set input [$inst findITerm A]
-  set output [[$inst findITerm Y] getNet]
-  set load [htv_balance_load $output]
-  if {$load eq "" || [$input getNet] eq "NULL"} {
-    continue
-  }
-  set arrival_in [htv_balance_arrival $input]
-  set arrival_out [htv_balance_arrival $load]
-  if {$arrival_in eq "" || $arrival_out eq ""} {
-    continue
-  }
-  set below {}
-  foreach register [htv_balance_registers $output] {
-    if {[dict exists $offsets $register]} {
-      lappend below $register
-    }
-  }
-  if {![llength $below]} {
-    continue
-  }
-  set stage {}
-  foreach corner {0 1} {
-    lappend stage [expr {[lindex $arrival_out $corner] - [lindex $arrival_in $corner]}]
-  }
-  lappend delay_buffers [list $inst $stage $below]
-}
-
-# choice on the predicted offsets
+# Delay buffers out
+# The tree builder evens the gated families against the ungated registers with delay buffers ahead
+# of the ungated branches, so their delay adds to the insertion of most of the tree, and OCV charges
+# it on every path between families. Every one goes, and the gated families are brought to the
+# ungated registers instead by where their gates hang (below).
 set chosen {}
-while {1} {
-  set cost [htv_balance_cost [htv_balance_summary $offsets $ports $window]]
-  set best ""
-  foreach entry $delay_buffers {
-    lassign $entry inst stage below
-    if {$inst in $chosen} {
-      continue
-    }
-    set clock [lindex [dict get $offsets [lindex $below 0]] 0]
-    set share [expr {double([llength $below]) / [dict get $counts $clock]}]
-    set trial $offsets
-    set inside [dict create]
-    foreach register $below {
-      dict set inside $register 1
-    }
-    dict for {register values} $trial {
-      lassign $values register_clock slow fast
-      if {$register_clock ne $clock} {
-        continue
-      }
-      set slow [expr {$slow + [lindex $stage 0] * $share}]
-      set fast [expr {$fast + [lindex $stage 1] * $share}]
-      if {[dict exists $inside $register]} {
-        set slow [expr {$slow - [lindex $stage 0]}]
-        set fast [expr {$fast - [lindex $stage 1]}]
-      }
-      dict set trial $register [list $register_clock $slow $fast]
-    }
-    set trial_cost [htv_balance_cost [htv_balance_summary $trial $ports $window]]
-    if {$trial_cost < $cost && ($best eq "" || $trial_cost < [lindex $best 1])} {
-      set best [list $inst $trial_cost $trial $stage [llength $below]]
-    }
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && [[$inst findITerm A] getNet] ne "NULL"} {
+    lappend chosen $inst
   }
-  if {$best eq ""} {
-    break
-  }
-  lassign $best inst trial_cost trial stage count
-  lappend chosen $inst
-  puts $report [format "Removed %s (%.1f ps at SS, %.1f at FF) ahead of %d registers" [$inst getName] {*}$stage $count]
-  set offsets $trial
 }
 
 # removal: the buffer's loads move to its input net
@@ -264,18 +158,6 @@ set after_buffers [htv_balance_summary $offsets $ports $window]
 puts $report "After $removed delay buffers out: outside [lindex $after_buffers 0], latest\
   [format %+.1f [lindex $after_buffers 1]] ps, earliest [format %+.1f [lindex $after_buffers 2]] ps"
 puts $report "Families at SS: [htv_balance_families $offsets]"
-
-# Port leaves on branches of their own
-# The leaves whose port registers lie outside the window are grouped by the upper net that feeds
-# them. Each group gets a new buffer at the centre of its leaf buffers, fed from the upper net of
-# the same clock gate whose pin has the arrival that the group needs: the arrival at the input of
-# the group's present feed buffer, less the group's mean offset. The new buffer then stands in for
-# the feed buffer with a share of its loads, and the upper net gains a single pin. Moving the
-# leaves one by one onto upper nets instead loads those nets with many stubs and came out later
-# than predicted on the global routes.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set branches 0
-set reach [expr {100.0 * $dbu}]
 
 # taps of the upper nets: {net {domain {{x y slow fast} ...}}}
 proc htv_balance_taps {} {
@@ -311,6 +193,107 @@ proc htv_balance_taps {} {
   return $taps
 }
 
+# Clock gates to the ungated registers
+# A gated family arrives later than the ungated registers by its gate and the levels below it. Its
+# gate's clock pin moves to the tap of an upper net of the same parent that is earlier by the
+# family's offset, with the stub wire to the gate counted, so the family shifts as a whole. Gates
+# behind no other gate go first, and gates behind another gate follow on the new routes.
+set gate_window 8.0
+set reach [expr {100.0 * $dbu}]
+
+# mean slow offset of the registers behind each gate, and of the ungated ones: {domain mean count}
+proc htv_balance_gate_means {offsets} {
+  set sums [dict create]
+  dict for {inst entry} $offsets {
+    dict lappend sums [htv_clock_domain [[$inst findITerm CLK] getNet]] [lindex $entry 1]
+  }
+  return [dict map {domain values} $sums {
+    list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]
+  }]
+}
+
+foreach pass {outer inner} {
+  set means [htv_balance_gate_means $offsets]
+  if {![dict exists $means clk]} {
+    error "no ungated register on clk"
+  }
+  set ungated [lindex [dict get $means clk] 0]
+  set taps [htv_balance_taps]
+  set moves {}
+  dict for {domain entry} $means {
+    lassign $entry mean count
+    set gate [$block findInst $domain]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]] || $count < 20} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set parent [htv_clock_domain [$clock_pin getNet]]
+    if {($pass eq "outer") != ($parent eq "clk")} {
+      continue
+    }
+    set offset [expr {$mean - $ungated}]
+    if {abs($offset) <= $gate_window} {
+      continue
+    }
+    set arrival [htv_balance_arrival $clock_pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set target [expr {[lindex $arrival 0] - $offset}]
+    lassign [$clock_pin getAvgXY] ok gate_x gate_y
+    set best ""
+    dict for {net tap} $taps {
+      lassign $tap net_domain points
+      if {$net_domain ne $parent || $net eq [$clock_pin getNet]} {
+        continue
+      }
+      foreach point $points {
+        lassign $point x y slow fast
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance > $reach} {
+          continue
+        }
+        set microns [expr {$distance / $dbu}]
+        set predicted [expr {$slow + [dict get $stub_delay slow] * $microns}]
+        set error [expr {abs($predicted - $target)}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+          set best [list $net $error $microns $predicted]
+        }
+      }
+    }
+    if {$best eq "" || [lindex $best 1] > abs($offset) - 5.0} {
+      puts $report [format "%s: %d registers at %+.1f ps against the ungated ones, no better tap" $domain $count $offset]
+      continue
+    }
+    lappend moves [list $gate $best $offset $count [lindex $arrival 0]]
+  }
+  global_route -start_incremental
+  foreach move $moves {
+    lassign $move gate best offset count arrival
+    lassign $best net error microns predicted
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts $report [format "%s: %d registers at %+.1f ps, clock pin to %s %.1f um away, predicted %+.1f ps" \
+      [$gate getName] $count $offset [$net getName] $microns [expr {$predicted - $arrival}]]
+  }
+  global_route -end_incremental
+  set offsets [htv_balance_offsets]
+  puts $report "Gates moved ($pass): [llength $moves]; families at SS: [htv_balance_families $offsets]"
+}
+
+# Port leaves on branches of their own
+# The leaves whose port registers lie outside the window are grouped by the upper net that feeds
+# them. Each group gets a new buffer at the centre of its leaf buffers, fed from the upper net of
+# the same clock gate whose pin has the arrival that the group needs: the arrival at the input of
+# the group's present feed buffer, less the group's mean offset. The new buffer then stands in for
+# the feed buffer with a share of its loads, and the upper net gains a single pin. Moving the
+# leaves one by one onto upper nets instead loads those nets with many stubs and came out later
+# than predicted on the global routes.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set branches 0
+set reach [expr {100.0 * $dbu}]
+
 # Two rounds, the second on the new global routes, where a group that came out too early or too late
 # moves its new buffer again.
 for {set round 1} {$round <= 2} {incr round} {
@@ -328,20 +311,32 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set slow_values {}
     set values {}
+    set register_values {}
     foreach iterm [$net getITerms] {
       set sink [$iterm getInst]
-      if {[htv_clock_sink $iterm] && [dict exists $ports [$sink getName]] && [dict exists $offsets $sink]} {
-        lassign [dict get $offsets $sink] clock slow fast
+      if {![htv_clock_sink $iterm] || ![dict exists $offsets $sink]} {
+        continue
+      }
+      lassign [dict get $offsets $sink] clock slow fast
+      if {[dict exists $ports [$sink getName]]} {
         lappend slow_values $slow
         lappend values $slow $fast
       }
+      lappend register_values $slow
     }
-    if {![llength $values]} {
+    if {![llength $register_values]} {
       continue
+    }
+    # a leaf without port registers is held to the leaf window by its mean
+    set leaf_mean [expr {[tcl::mathop::+ {*}$register_values] / [llength $register_values]}]
+    set off_leaf [expr {![llength $values] && abs($leaf_mean) > $leaf_window}]
+    if {![llength $values]} {
+      set slow_values [list $leaf_mean]
+      set values [list $leaf_mean]
     }
     set high [tcl::mathfunc::max {*}$values]
     set low [tcl::mathfunc::min {*}$values]
-    if {$high > $window || $low < -$window} {
+    if {$high > $window || $low < -$window || $off_leaf} {
       dict lappend groups [[$inst findITerm A] getNet] \
         [list $inst [tcl::mathfunc::max {*}$slow_values] [tcl::mathfunc::min {*}$slow_values] $high $low]
     }

@@ -106,6 +106,18 @@ finish: clock-eco
 check-final: finish
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final HTV_CHECK_MODE=func HTV_CHECK_ODB=$(HTV_RESULTS)/6_final.odb
 
+# clk arrivals of the register families at SS, on the tree database with placement wires as the tree
+# stage sees them, and on the final layout's extraction
+HTV_REPORTS = $(HTV_WORK)/reports/asap7/linnet_htv/$(HTV_VARIANT)
+.PHONY: clock-families
+clock-families:
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/clock_families.tcl RUN_LOG_NAME_STEM=clock_families_tree CORNERS=slow \
+	  HTV_FAMILIES_ODB=$(HTV_RESULTS)/4_cts.odb HTV_FAMILIES_SPEF= HTV_FAMILIES_REPORT=$(HTV_REPORTS)/clock_families_tree.txt
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/clock_families.tcl RUN_LOG_NAME_STEM=clock_families_final CORNERS=slow \
+	  HTV_FAMILIES_ODB=$(HTV_RESULTS)/6_final.odb HTV_FAMILIES_SPEF=$(HTV_RESULTS)/6_final.spef \
+	  HTV_FAMILIES_REPORT=$(HTV_REPORTS)/clock_families_final.txt
+	paste $(HTV_REPORTS)/clock_families_tree.txt $(HTV_REPORTS)/clock_families_final.txt
+
 # Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC.
 # Each Liberty model comes from a session with only its own corner loaded.
 HTV_VIEWS ?= $(HTV_TOP)/build/views/$(HTV_VARIANT)
