@@ -212,6 +212,71 @@ proc htv_balance_gate_means {offsets} {
   }]
 }
 
+# Family skew on the paths between families
+# The worst paths at 1111 ps run between families: from the lane cores' final compare into the
+# verdict queue and the miss tracker. A family behind an outer gate moves with its gate, so its gate
+# can also take it earlier or later than the ungated registers, which the paths inside it do not
+# see. Each such family is shifted so that the worst setup slack of its paths out to other families
+# and of the paths in from them come out equal, by at most 40 ps, where the worse of the two is under
+# 60 ps. Families behind a nested gate follow their outer gate.
+set shift_limit 40.0
+set shift_floor 60.0
+
+proc htv_balance_root {domain} {
+  set block [ord::get_db_block]
+  while {1} {
+    set gate [$block findInst $domain]
+    if {$gate eq "NULL"} {
+      return $domain
+    }
+    set parent [htv_clock_domain [[$gate findITerm CLK] getNet]]
+    if {$parent eq "clk"} {
+      return $domain
+    }
+    set domain $parent
+  }
+}
+
+proc htv_balance_worst_slack {from to} {
+  set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -corner slow]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set shifts [dict create]
+set family_means [htv_balance_gate_means $offsets]
+set ungated_mean [lindex [dict get $family_means clk] 0]
+lassign [::clock_arrival::measure clk] name pins means
+set by_root [dict create]
+dict for {pin corners} $pins {
+  set inst [$pin instance]
+  dict lappend by_root [htv_balance_root [htv_clock_domain [[[sta::sta_to_db_inst $inst] findITerm CLK] getNet]]] $inst
+}
+dict for {root members} $by_root {
+  if {$root eq "clk" || [llength $members] < 20} {
+    continue
+  }
+  set others {}
+  dict for {other insts} $by_root {
+    if {$other ne $root} {
+      lappend others {*}$insts
+    }
+  }
+  set out [htv_balance_worst_slack $members $others]
+  set in [htv_balance_worst_slack $others $members]
+  if {min($out, $in) >= $shift_floor} {
+    continue
+  }
+  # the slacks are read where the family is now, and the shift counts from the ungated registers
+  set now [expr {[dict exists $family_means $root] ? [lindex [dict get $family_means $root] 0] - $ungated_mean : 0.0}]
+  set shift [expr {max(-$shift_limit, min($shift_limit, $now + ($out - $in) / 2.0))}]
+  dict set shifts $root $shift
+  puts $report [format "%s: %d registers at %+.1f ps, worst slack out %.1f ps and in %.1f ps, shifted to %+.1f ps" \
+    $root [llength $members] $now $out $in $shift]
+}
+
 foreach pass {outer inner} {
   set means [htv_balance_gate_means $offsets]
   if {![dict exists $means clk]} {
@@ -231,7 +296,9 @@ foreach pass {outer inner} {
     if {($pass eq "outer") != ($parent eq "clk")} {
       continue
     }
-    set offset [expr {$mean - $ungated}]
+    set root [htv_balance_root $domain]
+    set shift [expr {[dict exists $shifts $root] ? [dict get $shifts $root] : 0.0}]
+    set offset [expr {$mean - $ungated - $shift}]
     if {abs($offset) <= $gate_window} {
       continue
     }
@@ -298,6 +365,7 @@ set reach [expr {100.0 * $dbu}]
 # moves its new buffer again.
 for {set round 1} {$round <= 2} {incr round} {
   set taps [htv_balance_taps]
+  set ungated_now [lindex [dict get [htv_balance_gate_means $offsets] clk] 0]
 
   # leaves with port registers outside the window, grouped by their feed net
   set groups [dict create]
@@ -327,8 +395,11 @@ for {set round 1} {$round <= 2} {incr round} {
     if {![llength $register_values]} {
       continue
     }
-    # a leaf without port registers is held to the leaf window by its mean
-    set leaf_mean [expr {[tcl::mathop::+ {*}$register_values] / [llength $register_values]}]
+    # A leaf without port registers is held to the leaf window around its family's arrival: the
+    # ungated registers' mean plus the family's shift.
+    set root [htv_balance_root [htv_clock_domain [[$inst findITerm A] getNet]]]
+    set family_target [expr {$ungated_now + ([dict exists $shifts $root] ? [dict get $shifts $root] : 0.0)}]
+    set leaf_mean [expr {[tcl::mathop::+ {*}$register_values] / [llength $register_values] - $family_target}]
     set off_leaf [expr {![llength $values] && abs($leaf_mean) > $leaf_window}]
     if {![llength $values]} {
       set slow_values [list $leaf_mean]

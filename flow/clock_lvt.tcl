@@ -15,7 +15,7 @@ foreach clock_net [[ord::get_db_block] getNets] {
     if {![string match *_ASAP7_75t_SL $clock_master]} {
       continue
     }
-    set lvt_master [[ord::get_db] findMaster [string range $clock_master 0 end-1]]
+    set lvt_master [[ord::get_db] findMaster "[string range $clock_master 0 end-2]L"]
     if {$lvt_master eq "NULL"} {
       error "clock cell [$clock_inst getName] ($clock_master) has no LVT twin"
     }
