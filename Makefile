@@ -37,16 +37,18 @@ slvt:
 
 # Everything from a clean checkout: the function checks and own simulations of the RTL, the A0 flow
 # to GDS with its views and the own checks of the final layout, the B0 ECO with the same, and the
-# sign-off runs of both revisions. The RTL checks run beside the A0 flow and the A0 checks beside
-# the B0 ECO, because they need little memory. The sign-off runs come last, one after the other,
-# because one beside a detailed route ran the machine out of memory (runs/b0-eco.rst). Every step
-# runs even when an earlier one fails, and the target fails if any did.
+# sign-off runs of both revisions at both grades. The RTL checks run beside the A0 flow and the A0
+# checks beside the B0 ECO, because they need little memory. The sign-off runs come last, in two
+# streams side by side (800 MHz and 900 MHz), and never beside a detailed route, which once ran the
+# machine out of memory (runs/b0-eco.rst). Every step runs even when an earlier one fails, and the
+# target fails if any did.
 FINAL := $(BUILD)/orfs/results/asap7/linnet_htv/base
 SIGNOFF_RTL := function lanes5 xcheck b0-aged
 SIGNOFF_A0 := ci-place finish
 SIGNOFF_A0_CHECKS := views check-views check-final final-slvt scan-shift
 SIGNOFF_B0 := b0-eco b0-views b0-check-views b0-final-slvt b0-scan-shift
 SIGNOFF_RUNS := signoff-a0 signoff-b0
+SIGNOFF_RUNS_900 := signoff-a0-900 signoff-b0-900
 SIGNOFF_LOGS := $(BUILD)/make_signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.failed; \
@@ -60,7 +62,9 @@ signoff:
 	run_steps $(SIGNOFF_A0_CHECKS) & checks_job=$$!; \
 	run_steps $(SIGNOFF_B0); \
 	wait $$rtl_job $$checks_job; \
-	run_steps $(SIGNOFF_RUNS); \
+	run_steps $(SIGNOFF_RUNS) & runs_job=$$!; \
+	run_steps $(SIGNOFF_RUNS_900); \
+	wait $$runs_job; \
 	failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps: $$failed(logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -81,10 +81,10 @@ ports                                            clock        ``func``         `
 ``ring_in_``, ``ring_out_``                      ``ring_clk`` 10 ns            4 ns
 ``scan_in[13:0]``, ``scan_out[13:0]``            ``clk``      500 ps           4 ns
 ``scan_in[15:14]``, ``scan_out[15:14]``          ``ring_clk`` 8 ns             4 ns
-``rst_n``, ``ring_rst_n``                        none         1.25 ns bound    4 ns
+``rst_n``, ``ring_rst_n``                        none         period bound     4 ns
 ================================================ ============ =============== ==========
 
-Every minimum delay is 0, so data may change at the mean clock arrival. In ``shift`` every port's budget is 40% of the 10 ns period. The two resets have no budget in functional mode. They assert asynchronously and only need to reach their synchronizers within one core period, so they carry a 1.25 ns maximum delay that ignores clock latency, and no hold check. In ``shift`` the resets pass straight to the registers, so there they are timed with the budgets of their domains.
+Every minimum delay is 0, so data may change at the mean clock arrival. In ``shift`` every port's budget is 40% of the 10 ns period. The two resets have no budget in functional mode. They assert asynchronously and only need to reach their synchronizers within one core period, so they carry a maximum delay of one core period (1.25 ns, or 1.111 ns in the 900 MHz grade) that ignores clock latency, and no hold check. In ``shift`` the resets pass straight to the registers, so there they are timed with the budgets of their domains.
 
 Chip timing that counts from the clock port must add the mean arrival. On the flow's parasitics of ``clean-signoff-2``, from which the models were written, ``make check-views`` measured it at 395.8 ps (slow) and 254.1 ps (fast) for ``clk``, and at 258.9 ps and 168.9 ps for ``ring_clk``. The sign-off's own extraction of the same layout puts the ``clk`` mean at 474.2 ps at SS. The sign-off holds every port register within 62.5 ps of the mean arrival, and in ``clean-signoff-2`` all 581 are within 49.8 ps at SS, 48.5 ps at TT and 47.7 ps at FF.
 
@@ -94,13 +94,36 @@ Clocks and resets
 ============== ============ ============== ============================================
 clock          ``func``      ``shift``      notes
 ============== ============ ============== ============================================
-``clk``        800 MHz      100 MHz        core clock of the read path
+``clk``        800 MHz      100 MHz        core clock of the read path, 900 MHz in
+                                           the faster grade (Speed grades)
 ``ring_clk``   50 MHz       100 MHz        asynchronous to ``clk`` in both modes
 ============== ============ ============== ============================================
 
 The constraints use 35 ps of setup and 8 ps of hold uncertainty on both clocks. The clocks have no phase relation, and every crossing inside the block goes through a synchronizer or a qualified holding register.
 
 Both resets are active low, assert asynchronously and release through a two-stage synchronizer inside the block, so they can come from any domain. Each must stay low for at least 160 ns, alone or together (128 ``clk`` or 8 ``ring_clk`` cycles). The longest thing a reset must clear is the ring domain's synchronizer and reset tree, 6 ``ring_clk`` cycles or 120 ns, and the rest is margin for the phase of ``ring_clk``. A ring reset alone disables the engine but lets the blocks in flight finish, and a core reset alone drops them with no verdict. The full outcomes are in Linnet-HTV interface, section Resets.
+
+Speed grades
+------------
+
+The block is closed in two speed grades on one layout for each revision, so that a chip can take either grade from the same views. The grades differ only in the core clock's period and in what follows from it.
+
+=============================== ================================== ==================================
+item                            800 MHz                            900 MHz
+=============================== ================================== ==================================
+``clk`` in ``func``             1.25 ns                            1.111 ns
+crossing and reset bounds       1.25 ns                            1.111 ns
+port register window            62.5 ps                            55.6 ps
+sign-off configurations         ``linnet_htv``, ``linnet_htv_b0``  ``linnet_htv_900``,
+                                                                   ``linnet_htv_b0_900``
+SDC views                       ``linnet_htv_func_800_*.sdc``,     ``linnet_htv_func_900_*.sdc``,
+                                ``linnet_htv_shift_800_*.sdc``     ``linnet_htv_shift_900_*.sdc``
+status                          release 1.1, signed off            open (README)
+=============================== ================================== ==================================
+
+The port budgets, the shift mode at 100 MHz, the ring clock and the uncertainties are the same in both grades. One Liberty model is written for each corner, and ``make check-views`` holds its arcs to the budgets of both grades. At 900 MHz the smallest margin on the views of ``clean-signoff-2`` is 15.4 ps, on the setup arc of ``verdict_ready`` (535.6 of 551 ps at SS).
+
+The power and drop scale with the clock. Sign-off's workload at 1.111 ns on release 1.1's A0 gave 142.2 mW and a drop of 1.84% (12.9 mV) against the 2% limit, with the macros' estimated power scaled by 9/8 (run record grade-900). At 800 MHz the same layout gives 126.6 mW and 1.64%.
 
 Scan
 ----
@@ -192,8 +215,8 @@ Liberty, fast    ``linnet_htv_fast.lib``    timing model at FF (0.77 V, 0 C in t
 netlist          ``linnet_htv.v``           flat Verilog after routing, with the scan chains and without
                                             supply ports or physical-only cells
 SPEF             ``linnet_htv.spef``        parasitics extracted by the flow from the routed layout
-SDC              ``linnet_htv_func.sdc``,   the block's constraints of both modes, as committed
-                 ``linnet_htv_shift.sdc``
+SDC              ``linnet_htv_MODE_GRADE``  the block's constraints of each mode (``func``, ``shift``), grade
+                 ``_CORNER.sdc``            (``800``, ``900``) and corner (``slow``, ``fast``), standing alone
 ================ ========================== ==========================================================
 
 Each Liberty model comes from a session with only its own corner loaded. The views step clips the abstract's obstructions to the L, because the kit's technology LEF has no overlap layer and the database itself blocks the notch on every layer, and it turns ``VDD`` and ``VSS`` into supply pins with the corner's voltage map (``scripts/view_fixup.py``). Its arcs count from the clock edge at the clock port with the tree propagated, and they carry neither the 5% OCV derate nor the clock uncertainty.
@@ -202,7 +225,9 @@ Each Liberty model comes from a session with only its own corner loaded. The vie
 
 On the views of ``clean-signoff-2`` every port fits its budget at both corners, without OCV. The smallest margin is 154.4 ps on the setup arc of ``verdict_ready`` (535.6 of 690 ps at SS), followed by ``s_axis_tvalid`` (519.9 of 750 ps) and ``verdict_tag[1]`` (412.9 of 690 ps). On the views of ``clock-eco`` the first was 211.5 ps. The first views of ``keep-route`` failed the check on two defects of the views step: the LEF obstructed the whole bounding box on all 20 layers, and both Liberty models listed ``VDD`` and ``VSS`` as plain input pins. With the clipping and supply pins above, the views of ``keep-route`` written again pass the check, and a copy with the notch obstructed on M5 fails it.
 
-The models also carry 92 combinational arcs from ``rst_n``, ``ring_rst_n`` and ``test_mode`` to outputs through the port gating, and timing arcs on ``scan_en`` and ``test_mode``, because they were written with both test pins free instead of held at 0. The check accepts those arcs and lists them, and chip timing should hold both pins at 0 in functional mode.
+The models are written with ``scan_en`` and ``test_mode`` held at 0, as the functional constraints hold them, so they have no arcs on those two pins, and chip timing must hold both at 0 in functional mode.
+
+The committed SDC files count the port budgets from the mean clock arrival through a procedure of the sign-off tool, which picks the register nearest the mean in the layout at hand and makes its clock pin the reference of every input and output delay. An integrator's tools do not have that procedure, so ``make views`` writes stand-alone views. Each is the committed file with the grade's period written in and the reference pin that sign-off chooses in that layout at that corner, found in a session that reads the SDC exactly as sign-off does (``flow/sdc_views.tcl``, ``scripts/sdc_view.py``). ``make check-views`` reads every view in OpenSTA alone with the hand-off netlist, fails on any warning or error, and compares the constraints that OpenSTA then holds with those of sign-off's reading of the committed file. A copy with another register as the reference fails it with 1,556 differences.
 
 The GDS is not compared by ``make check-views``. The models give no minimum clock-to-output arc, so the minimum side of the output budgets is not compared either.
 

@@ -102,6 +102,15 @@ On B0 the worst hold at SS is another bank 4 read (``answer_digest[187]``), and 
 What was not run
 ----------------
 
+Every step of ``make signoff`` ran. The protocol models (``make model``) are not one of its steps
+and were not run on this commit, and ``signoff run --release`` is not one either. It ran afterwards
+on these databases (Release, below).
+
+The floorplan and scan check of this run is that of commit 21b8ba9, whose chain trace follows
+buffers only. The check of commit 78257d7, whose trace also follows delay cells, was run
+afterwards on this run's final A0 database and passes (``FLOORPLAN CHECK PASS (0 failed)``, 12,614
+of 12,614 scan flops in a chain).
+
 Release
 -------
 
@@ -113,8 +122,3 @@ runs then held both revisions to them with nothing pending::
 
 The first A0 release run ran beside the B0 one and was killed for memory (the kernel's OOM killer
 took its sign-off process at 12.3 GB resident), and was run again alone.
-
-The floorplan and scan check of this run is that of commit 21b8ba9, whose chain trace follows
-buffers only. The check of commit 78257d7, whose trace also follows delay cells, was run
-afterwards on this run's final A0 database and passes (``FLOORPLAN CHECK PASS (0 failed)``, 12,614
-of 12,614 scan flops in a chain).
