@@ -193,6 +193,34 @@ proc htv_balance_taps {} {
   return $taps
 }
 
+# The tap of an upper net in the domain, other than the net left out, within reach of the point
+# (x, y) whose arrival at SS with the stub wire to the point comes nearest the target:
+# {net error microns predicted}, or empty
+proc htv_balance_best_tap {taps domain left_out point_x point_y target} {
+  global reach dbu stub_delay
+  set best ""
+  dict for {net entry} $taps {
+    lassign $entry net_domain points
+    if {$net_domain ne $domain || $net eq $left_out} {
+      continue
+    }
+    foreach point $points {
+      lassign $point x y slow fast
+      set distance [expr {abs($x - $point_x) + abs($y - $point_y)}]
+      if {$distance > $reach} {
+        continue
+      }
+      set microns [expr {$distance / $dbu}]
+      set predicted [expr {$slow + [dict get $stub_delay slow] * $microns}]
+      set error [expr {abs($predicted - $target)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $net $error $microns $predicted]
+      }
+    }
+  }
+  return $best
+}
+
 # Clock gates to the ungated registers
 # A gated family arrives later than the ungated registers by its gate and the levels below it. Its
 # gate's clock pin moves to the tap of an upper net of the same parent that is earlier by the
@@ -308,26 +336,7 @@ foreach pass {outer inner} {
     }
     set target [expr {[lindex $arrival 0] - $offset}]
     lassign [$clock_pin getAvgXY] ok gate_x gate_y
-    set best ""
-    dict for {net tap} $taps {
-      lassign $tap net_domain points
-      if {$net_domain ne $parent || $net eq [$clock_pin getNet]} {
-        continue
-      }
-      foreach point $points {
-        lassign $point x y slow fast
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$distance > $reach} {
-          continue
-        }
-        set microns [expr {$distance / $dbu}]
-        set predicted [expr {$slow + [dict get $stub_delay slow] * $microns}]
-        set error [expr {abs($predicted - $target)}]
-        if {$best eq "" || $error < [lindex $best 1]} {
-          set best [list $net $error $microns $predicted]
-        }
-      }
-    }
+    set best [htv_balance_best_tap $taps $parent [$clock_pin getNet] $gate_x $gate_y $target]
     if {$best eq "" || [lindex $best 1] > abs($offset) - 5.0} {
       puts $report [format "%s: %d registers at %+.1f ps against the ungated ones, no better tap" $domain $count $offset]
       continue
@@ -359,7 +368,6 @@ foreach pass {outer inner} {
 # than predicted on the global routes.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set branches 0
-set reach [expr {100.0 * $dbu}]
 
 # Two rounds, the second on the new global routes, where a group that came out too early or too late
 # moves its new buffer again.
@@ -450,26 +458,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set needed [expr {($slow_high + $slow_low) / 2.0}]
     set target [expr {[lindex $feed_arrival 0] - $needed}]
     set domain [htv_clock_domain $feed]
-    set best ""
-    dict for {net entry} $taps {
-      lassign $entry net_domain points
-      if {$net_domain ne $domain || $net eq $feed} {
-        continue
-      }
-      foreach point $points {
-        lassign $point x y slow fast
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-        if {$distance > $reach} {
-          continue
-        }
-        set microns [expr {$distance / $dbu}]
-        set arrival [expr {$slow + [dict get $stub_delay slow] * $microns}]
-        set error [expr {abs($arrival - $target)}]
-        if {$best eq "" || $error < [lindex $best 1]} {
-          set best [list $net $error $microns $arrival]
-        }
-      }
-    }
+    set best [htv_balance_best_tap $taps $domain $feed $centre_x $centre_y $target]
     if {$best eq "" || [lindex $best 1] > abs($needed) - 5.0} {
       puts $report [format "%s: %d leaves, port registers %+.1f to %+.1f ps, no better tap" [$feed getName] \
         [llength $members] $low $high]
