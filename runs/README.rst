@@ -217,3 +217,35 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - 0 (router); ``SIGNOFF PASS``; 361 ECO cells, 9 cells swapped for hold
      - 82,258 cells in the netlist, 31,614 macros
+   * - ``grade-900``, release 1.1 at 900 MHz
+     - sign-off run of ``linnet_htv_900`` on the A0 of ``clean-signoff-2``
+     - -133.7 (sign-off, extracted)
+     - -1.82
+     - +1.84 at FF
+     - global route 0
+     - 0 (router); 56 endpoints miss setup
+     - 82,144 cells in the netlist, 31,614 macros
+   * - ``grade-900``, port window balance
+     - flow at 1111 ps to the global route stage, balance of commit 354b62b
+     - -41.3 (global route)
+     - not kept
+     - 274 endpoints repaired
+     - global route 0
+     - not routed
+     - not measured
+   * - ``grade-900``, families lined up
+     - the same tree database, balance of commit 80387ee, global route stage
+     - -56.8 (global route)
+     - -1.07 (end-point TNS -0.39)
+     - 634 endpoints, stopped in the repair
+     - global route 0
+     - not routed
+     - not measured
+   * - ``grade-900``, family skew
+     - the same tree database, balance of commit 08b738d and hold repair of commit 4c02b1a, then route, clock ECO, GDS and three sign-off groups
+     - -20.8 (sign-off, extracted); -28.4 at global route
+     - -0.08
+     - -7.0 removal in shift at FF
+     - global route 0
+     - 0 (router); port register 69.2 ps from the mean
+     - 84,081 cells in the netlist, 31,614 macros

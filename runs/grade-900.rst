@@ -1,0 +1,181 @@
+grade-900
+=========
+
+The first runs towards the 900 MHz grade (1111 ps), which must close on the same A0 and B0
+databases as the released 800 MHz part. They measure release 1.1 against the grade, then lay A0
+out again at 1111 ps and compare three ways of balancing the clock tree at the global route stage.
+
+Release 1.1 at 900 MHz
+----------------------
+
+``signoff run signoff/linnet_htv_900.toml`` on the A0 database of run ``clean-signoff-2`` (commit
+2165a62 for the configuration, signoff 1.6d)::
+
+    FAIL  slack        44 of 45 items passed, 802 s
+            fail setup/func/SS: -0.13374 ns (at least 0), g_tree[1].u_tree_lane/u_core/a[3]$_DFF_P_/QN to u_miss_tracker.result_seen_match[1]$_DFF_P_/D; 56 of 28469 endpoints miss, by 1.819 ns in all
+
+Power, IR drop, electrical, clocks (with the 55.6 ps port window) and every other group that ran
+passed, with the workload at 1.111 ns. The run also failed ``exceptions``, because the SDC files were
+edited while it ran and its reading of their comments and line numbers no longer matched its
+timing sessions. The early run of the finished files passes ``exceptions``, ``sdc`` and
+``constrained`` (``SIGNOFF PARTIAL linnet_htv_900``, 5 passed). The run was not repeated.
+
+Its clock tree, from ``scripts/clock_families.tcl`` (``make clock-families``) at SS, on the tree
+stage's placement wires and on sign-off's extraction:
+
+================= ======= ================= =================
+family            count   tree stage (ps)   extracted (ps)
+================= ======= ================= =================
+all registers     11,533  465.6             474.2
+data lane cores   3,327   452.5             451.3
+tree lane cores   2,218   498.5             500.7
+miss tracker      439     461.2             480.4
+verdict queue     103     475.1             479.9
+port registers    583     455.5             465.9
+================= ======= ================= =================
+
+The tree lane cores arrive about 50 ps after the data lane cores and 20 to 40 ps after the tracker
+and the verdict queue, which is what the worst paths at 1111 ps lose. ``scripts/slvt_share.py`` on
+the same final netlist fails with 518 SLVT cells on the clock network: the two repeaters
+``wire15797`` and ``wire15798``, and 516 of the tree builder's dummy loads.
+
+A0 at 1111 ps
+-------------
+
+Synthesis gives the same netlist as at 1250 ps (72,633 cells; the files differ only in source
+paths). The placement's setup repair met 1111 ps with ideal clocks, from -94.6 to +0.8 ps with 132
+cells resized and 22 buffers, so the logic itself is fast enough and the tree decides the grade.
+After the tree stage's own repair, on placement wires, the worst setup was -26.5 ps, with the
+tree lanes' clock gate enables and the compare paths into ``u_verdict_queue.entry_pass`` worst.
+
+The tree, the shift-mode hold repair and everything up to the balance are those of commit 354b62b.
+Three balances then ran on that database, each followed by the global route stage of commit
+80387ee or later, eight threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - balance
+     - commit
+     - what it does
+     - setup before repair (ps)
+     - setup after repair (ps)
+     - hold endpoints
+   * - port window, 40 ps
+     - 354b62b
+     - takes out delay buffers where that helps the port registers, re-feeds port leaves
+     - -69.2
+     - -41.3
+     - 274
+   * - families lined up
+     - 80387ee
+     - takes out every delay buffer, moves each gate so that its family arrives with the ungated
+       registers, holds other leaves to 20 ps
+     - -84.5
+     - -56.8
+     - 634
+   * - family skew
+     - 08b738d
+     - as above, but each family behind an outer gate is shifted until the worst slack of its paths
+       out to other families equals that of its paths in
+     - 25 endpoints (the log was overwritten)
+     - +0.06
+     - 1,023; the repair had fixed a third of the hold TNS after 40 minutes and was stopped
+   * - family skew, hold repair after it
+     - 4c02b1a
+     - as above, then a hold repair on placement wires right after the balance (904 buffers in about
+       three minutes)
+     - -45.8
+     - -28.4 (-29.8 in a separate session on the stage's database)
+     - 654, all repaired with 1,182 buffers
+
+With the port window balance the worst path at the global route stage runs from
+``g_tree[0].u_tree_lane/u_core/chain_first`` into ``u_miss_tracker.result_seen_match[0]``: 1,008 ps
+of data through 30 stages, most of them SLVT already, launched at 519 ps and captured at 564 ps.
+The register tree and the clock gates' tree part at the clock port, so no reconvergence credit is
+given, and the 5% OCV costs about 54 ps on that pair. Lining the families up on the ungated
+registers made it worse, because the data lane cores, which had arrived early, came later, and their
+final compare paths into the verdict queue lost what they had. The lane cores launch the worst
+paths and take only slack-rich ones, so the family skew balance moved all five lane core families 40
+ps ahead of the ungated registers (its limit), and the pending-buffer counters 40 ps behind::
+
+    g_tree\[1\].u_tree_lane/u_core_gate.u_icg: 1109 registers at +53.9 ps, worst slack out -88.6 ps and in 150.3 ps, shifted to -40.0 ps
+    u_pending_array.u_counter_gate.u_icg: 54 registers at -149.0 ps, worst slack out 647.4 ps and in -26.4 ps, shifted to +40.0 ps
+
+Route of the family skew layout
+-------------------------------
+
+The layout of the last row went on with the flow of commit 4c02b1a, the stages run one by one
+(``/var/cache`` trial, eight threads). The detailed route ended with 0 violations after 58 min, at
+32.3 GB at most, beside a CI trial. On the flow's own extraction the clock ECO read::
+
+    Clock ECO: hold before repair: -9.8 ps at SS, -10.1 ps at FF; setup -20.8 ps at SS
+    Clock ECO: 103 hold buffers; hold 8.2 ps at SS, 5.1 ps at FF; setup -20.8 ps at SS
+    Clock ECO: clknet_2_3__leaf_u_pending_array.counter_clk: port registers up to 69.2 ps from the mean, and no sibling leaf within 20.0 um brings them under 44.0 ps
+
+The threshold swap stage found no net over 310 ps. So at 900 MHz the layout misses setup by about
+21 ps, all on the data lanes' compare paths into ``u_verdict_queue.entry_pass`` and ``out_pass``,
+and the pending-buffer counters, which the family skew balance had taken 40 ps late, put a port
+register outside the window of both grades. That family sits on one leaf under its gate, so the
+balance had no tap inside it to bring its port register back.
+
+A balance that leaves every family with a port register unshifted was tried on the same tree
+database and not kept: five of the six lane core families hold one to three port registers (the
+scan ends of their chains), so only one family moved, and the skew that closed the global route
+stage was lost.
+
+Sign-off of that layout
+-----------------------
+
+``signoff run --only slack,clocks,electrical`` of both grades, side by side, on the final database
+(signoff 1.6d, six threads each, 34 minutes)::
+
+    linnet_htv      FAIL  slack   removal/shift/FF: -0.006977 ns, rst_n to u_reset_sync.stage[0]$_DFF_PN0_/RESETN; 2 of 4 endpoints miss
+                    FAIL  clocks  port_skew/func/SS/clk: 0.069151 ns (at most 0.0625), u_pending_array.beat_count[37]$_SDFFE_PP0P_/CLK; 1 of 582 port registers over
+    linnet_htv_900  FAIL  slack   setup/func/SS: -0.020761 ns, g_lane[0].u_data_lane/u_core/chain_low[98]$_SDFF_PP1_/QN to u_verdict_queue.entry_pass[4]$_DFF_P_/D; 8 of 28469 endpoints miss, by 0.0764 ns in all
+                                  removal/shift/FF: the same as above
+                    FAIL  clocks  port_skew/func/SS/clk: 0.069151 ns (at most 0.05555), the same register
+
+Electrical passes in both. Setup at 800 MHz passes. The removal miss is new: the shift mode's hold
+repair runs before the balance, and the balance then moves the reset synchronizer's leaf. The other
+groups were not run. ``make final-slvt`` passes on the final netlist with 7.76% SLVT of 84,081
+cells, and every clock cell, register and clock gate LVT.
+
+``make clock-families`` on the tree database and on the final extraction, at SS:
+
+================= ======= ===================== =====================
+family            count   tree stage (ps)       extracted (ps)
+================= ======= ===================== =====================
+all registers     11,533  444.5                 427.6
+data lane cores   3,327   429.5 (-15.0)         408.5 (-19.0)
+tree lane cores   2,218   421.9 (-22.6)         413.0 (-14.6)
+miss tracker      439     461.5 (+17.1)         440.9 (+13.3)
+verdict queue     103     462.4 (+18.0)         431.2 (+3.7)
+port registers    584     459.9 (+15.5)         427.8 (+0.2)
+================= ======= ===================== =====================
+
+Against release 1.1 the mean insertion fell from 474.2 to 427.6 ps at SS, and the lane cores now
+arrive ahead of the tracker and the verdict queue that they feed, where they arrived up to 50 ps
+after them. The tree stage's placement estimate put the verdict queue 14 ps later against the mean
+than extraction did.
+
+Next
+----
+
+- Keep the skew of the lane cores and hold the port registers of every family to the window: a
+  family whose port registers sit on a leaf without another tap of its gate must not move, or gets a
+  branch of its own for them.
+- Repair the shift mode's hold and removal after the balance as well as before it.
+- The hold repair after the balance cost about 30 ps of setup at the global route stage (+0.06 to
+  -28.4 ps); it should keep a setup margin there.
+- The last paths are the data lanes' compare into the verdict queue. The verdict queue's capture
+  leaves can go later within the port window, and the compare can be shortened in the RTL (the
+  chaining addition of the last word now lies in front of the 256-bit compare).
+
+What was not run
+----------------
+
+On the routed layout only the three sign-off groups above, ``make final-slvt`` and ``make
+clock-families`` ran. The complete sign-off runs, the floorplan and scan check, the scan shift
+simulation, the views and B0 were not run on it, and no ``make signoff`` of the present flow has
+run.

@@ -1,16 +1,16 @@
 # Linnet-HTV
 
-Linnet-HTV is the hash-tree verification engine on an SSD controller's read path. It hashes every 4 KB block read from flash with salted SHA-256 and checks the digest against a tree of hash pages under a root register, fetching and verifying missing pages itself. It is one flat ASAP7 block at 800 MHz (SS, 0.63 V, 100 C) with 17 SRAM macros at three data lanes, in an L-shaped outline whose north-east notch holds the flash back end's page DMA. Two revisions are kept: A0, and B0, which changes the bank arbiter by an ECO on the routed A0 database.
+Linnet-HTV is the hash-tree verification engine on an SSD controller's read path. It hashes every 4 KB block read from flash with salted SHA-256 and checks the digest against a tree of hash pages under a root register, fetching and verifying missing pages itself. It is one flat ASAP7 block at 800 MHz (SS, 0.63 V, 100 C) with 17 SRAM macros at three data lanes, in an L-shaped outline whose north-east notch holds the flash back end's page DMA. Two revisions are kept: A0, and B0, which changes the bank arbiter by an ECO on the routed A0 database. A second speed grade at 900 MHz is being closed on the same layouts.
 
 ![Routed A0 design, run clean-signoff-2](runs/clean-signoff-2.png)
 
 The picture is the routed A0 design of run `clean-signoff-2`, rebuilt from a clean checkout of commit 21b8ba9 and drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: both revisions close sign-off from the committed flow, and release 1.1 hands them over. One `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`) rebuilt A0 and B0 in 3 h 57 min, every step passed, and the two sign-off runs gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`.** Later commits change only documents, run records, `signoff/pending`, runs/signoff.csv and the chain trace of the floorplan and scan check, which passes on that run's A0 as well. The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee).
+**Status: release 1.1 (800 MHz) is signed off, and the 900 MHz grade is open.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates, and the hand-off views and checks cover both grades. So the present flow no longer rebuilds release 1.1, and no `make signoff` of it has run (row `make_signoff`). The present flow's first A0 (run `grade-900`, commit 4c02b1a's flow) routes with 0 violations, cuts the mean clock insertion from 474 to 428 ps at SS, and misses the 900 MHz grade by 20.8 ps of setup on 8 endpoints, with one port register 69.2 ps from the mean and a removal miss of 7.0 ps in the shift mode, which also fail it at 800 MHz. B0 has not been redone on it. The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee).
 
 ## Targets and results
 
-Figures come from the two sign-off runs of `make signoff` in run `clean-signoff-2` (runs/clean-signoff-2.rst), recorded in runs/signoff.csv, unless a check of our own is named. Timing is from the sign-off command on the extracted layout with 5% OCV and 35 ps of setup uncertainty. SRAM timing and power rest on typical-only fakeram views and are estimates.
+This table is release 1.1 at 800 MHz. Figures come from the two sign-off runs of `make signoff` in run `clean-signoff-2` (runs/clean-signoff-2.rst), recorded in runs/signoff.csv, unless a check of our own is named. Timing is from the sign-off command on the extracted layout with 5% OCV and 35 ps of setup uncertainty. SRAM timing and power rest on typical-only fakeram views and are estimates.
 
 | target | specification | A0 | B0 |
 |---|---|---|---|
@@ -46,6 +46,20 @@ Release 1.1 hands over both revisions from the databases of run `clean-signoff-2
 
 Release 1.0 handed over the databases of runs `clock-eco` (A0) and `b0-eco` run D (B0), with setup at SS of +16.1 and +15.0 ps and hold at FF of +0.68 ps on both. The committed flow does not rebuild them, because run `reg-route`, and so `clock-eco`, took its placement from run `reg-keep-tree`, placed with a 20% slew margin before commit 96a5e3b raised it to 25% (runs/reg-route.rst). Release 1.1 replaces them with layouts that the committed files rebuild, at less setup margin and more hold margin.
 
+## Release 1.2: the 900 MHz grade (open)
+
+Release 1.2 is to carry both revisions at 800 and 900 MHz from one layout each. Nothing of it is signed off yet. The figures are sign-off's (signoff 1.6d, `--only slack,clocks,electrical` on the new layout), and the B0 columns are empty because B0 has not been redone on the present flow.
+
+| target | specification | A0 at 800 MHz | A0 at 900 MHz | B0 |
+|---|---|---|---|---|
+| setup at SS | met | met (run `grade-900`) | -20.8 ps, 8 endpoints (run `grade-900`); -133.7 ps on release 1.1's A0 | not run |
+| hold and removal | met in every mode | -7.0 ps removal in shift at FF (`rst_n` into the reset synchronizer) | the same | not run |
+| port registers | within 5% of the period of the mean | 69.2 ps against 62.5 (one register of the pending-buffer counters) | 69.2 ps against 55.6 | not run |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass | pass | not run |
+| clock insertion at SS | (lower is better for OCV) | 427.6 ps mean, against 474.2 in release 1.1 | the same layout | not run |
+| SLVT share, LVT clock cells | at most 32%; clock cells, registers and gates LVT | 7.76% of 84,081; all clock cells LVT (`make final-slvt`) | the same layout | not run |
+| static IR drop | 2% per rail | not run on the new layout; 1.84% at 900 MHz on release 1.1's A0 | | not run |
+
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table (with the review of the registered arbiter), the protocol models (`make model`), the RTL, the testbench with all twelve runs passing, coverage and mutants with no survivor, the own five-lane, four-state and scan shift simulations, the aged B0 grant at the ports at four and five data lanes (`make b0-aged`), the constraints of both modes, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with every sink on a leaf and the SRAM clocks set per macro, the clock ECO on the routed database, A0 with `SIGNOFF PASS`, the B0 ECO with `SIGNOFF PASS`, the hand-off views of both revisions, which match their databases, and one `make signoff` from a clean checkout in which every step passed on both revisions (run `clean-signoff-2`).
@@ -55,22 +69,26 @@ Open:
 - Setup on A0 is +5.26 ps at SS (+4.83 ps on B0), against +16.1 ps in release 1.0. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst). Hold on A0 is +1.84 ps at FF (into `u_config_shadow.cfg_clear`), and +2.21 ps on B0 (the input `pret_beat[1]`), which leaves little margin for flat timing at the top.
 - The B0 ECO's detailed route moves A0 clock wires near the changed nets by a few ps, although the clock tree's cells are frozen. Both rebuilds took the same bank 4 read to about -0.1 ps of hold at SS. The threshold swaps after extraction mend it (+3.4 ps), but they can only slow a path that has an SLVT cell on it, and the stage stops the flow if hold stays below 0 ps (runs/b0-hold-swap.rst).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
-- Two clock-tree nets are driven by SLVT repeaters that the flow's repair put in (`wire15797` and `wire15798`, `BUFx12f` and `BUFx16f`, in both revisions of run `clean-signoff-2`, and three in release 1.0), where the specification's budget has clock buffers in LVT. Sign-off does not judge it, and the SLVT share stays at 8.21%.
+- Release 1.1 carries SLVT cells on its clock network, where the specification's budget has clock buffers in LVT: two repeaters that the flow's repair put in (`wire15797` and `wire15798`) and 516 of the tree builder's dummy loads. Sign-off does not judge it. `make final-slvt` now fails on any such cell and on any SLVT register or clock gate (it fails on release 1.1's A0 with 518), and the flow swaps them to their LVT twins after the tree, after the global route stage and in the clock ECO (`flow/clock_lvt.tcl`).
+- The 900 MHz grade (rows `linnet_htv_900:slack`, `linnet_htv_b0_900:slack`). On release 1.1's A0 it misses setup by 133.7 ps on 56 endpoints (runs/grade-900.rst). The present flow's first layout misses it by 20.8 ps at SS on the data lanes' compare paths into the verdict queue (runs/grade-900.rst), from -41.3 ps at the global route stage with the earlier balance.
+- The B0 ECO at the grade with every A0 clock wire kept, except new branches on the leaves of the 16 age flops, and `make b0-route-diff` to show it, are not written (row `b0_route_lock`).
+- No `make signoff` of the present flow has run (row `make_signoff`), so nothing at 900 MHz is signed off, and the present flow's 800 MHz layouts are not yet released.
 
 ## Using it
 
-The project needs ORFS (in `$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the `signoff` command, which is the project's sign-off. Only a `SIGNOFF PASS` from `signoff run signoff/linnet_htv.toml` (A0) or `signoff run signoff/linnet_htv_b0.toml` (B0) counts as signed off.
+The project needs ORFS (in `$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the `signoff` command, which is the project's sign-off. Only a `SIGNOFF PASS` from `signoff run signoff/linnet_htv.toml` (A0) or `signoff run signoff/linnet_htv_b0.toml` (B0), or from their 900 MHz grades `signoff/linnet_htv_900.toml` and `signoff/linnet_htv_b0_900.toml`, counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants, then the flow through placement, the floorplan check and `signoff run --early` in both modes |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, then the flow through placement, the floorplan check and `signoff run --early` in both modes and both grades |
 | `make function` | the function checks alone |
-| `make place`, `make cts`, `make route`, `make finish` | the flow into `build/orfs`, one stage at a time; `make cts` includes the shift-mode hold repair and the port register balance on global routes, and `make finish` the clock ECO and the threshold swaps on the routed database |
+| `make place`, `make cts`, `make route`, `make finish` | the flow into `build/orfs` at 1111 ps, one stage at a time; `make cts` includes the shift-mode hold repair, the clock balance on global routes and a hold repair after it, and `make finish` the clock ECO and the threshold swaps on the routed database |
+| `make clock-families` | the clock arrival of the register families at SS, on the tree database's placement wires and on the final extraction |
 | `make route-diff` | the nets whose wires differ between two routed databases |
 | `make picture` | the layout picture of the routed design |
-| `make views`, `make check-views` | GDS, LEF, Liberty at both corners, netlist, SPEF and SDC into `build/views`, and the check of each view against its database |
-| `make signoff` | everything from a clean checkout: the flow to GDS, the own checks, the B0 ECO and both sign-off runs with `--record`, the RTL checks beside the A0 flow and the A0 checks beside the B0 ECO; a log per step in `build/make_signoff` |
-| `make scan-shift`, `make check-final`, `make final-slvt` | the own checks of the final layout |
+| `make views`, `make check-views` | GDS, LEF, Liberty at both corners, netlist, SPEF and stand-alone SDC of each mode, grade and corner into `build/views`, and the check of each view against its database, with every SDC read in OpenSTA alone |
+| `make signoff` | everything from a clean checkout: the flow to GDS, the own checks, the B0 ECO and the four sign-off runs (both revisions at both grades) with `--record`, the RTL checks beside the A0 flow, the A0 checks beside the B0 ECO and the two grades' runs side by side; a log per step in `build/make_signoff` |
+| `make scan-shift`, `make check-final`, `make final-slvt` | the own checks of the final layout; `final-slvt` also fails on an SLVT cell on the clock network or an SLVT register or clock gate |
 | `make model` | the protocol models (outside CI, needs the `rumur` package) |
 | `make lanes5`, `make xcheck` | the five-lane latency simulation and the four-state reset simulation |
 | `make b0-rtl`, `make b0-bench`, `make b0-aged`, `make b0-eco` | the B0 RTL copy, its bench run, its four- and five-lane runs that reach the aged grant, and the ECO on the routed A0 database with its threshold swaps after routing |
