@@ -5,6 +5,8 @@
 # global route stage's repair took about a minute for each hundred of those endpoints on its own
 # estimate (1,023 in the first run of the family balance), while the same repair on placement wires
 # takes a few minutes for thousands, so it is done here and the global route stage repairs what is left.
+# It keeps 30 ps of setup slack on the placement wires. With none kept, the global route stage's
+# setup repair ended at -28.4 ps, against +0.06 ps without this repair.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -24,7 +26,7 @@ report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 set before [llength [[ord::get_db_block] getInsts]]
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 30 -verbose
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -305,6 +305,44 @@ dict for {root members} $by_root {
     $root [llength $members] $now $out $in $shift]
 }
 
+# Port registers in shifted families
+# The port window counts from the mean of all clk registers, and the lane cores' shifts take that
+# mean below the ungated registers. A family with port registers is therefore held within the
+# window, less a margin for its leaves, of the mean that the shifts give. In the first routed trial
+# at 1111 ps, the pending counters' family (54 registers on one leaf, one of them a port register)
+# went +40 ps and had no tap to bring that register back, which left it 69.2 ps from the mean.
+set port_margin 10.0
+set port_counts [dict create]
+set register_count 0
+dict for {root members} $by_root {
+  incr register_count [llength $members]
+  set count 0
+  foreach inst $members {
+    if {[dict exists $ports [[sta::sta_to_db_inst $inst] getName]]} {
+      incr count
+    }
+  }
+  dict set port_counts $root $count
+}
+for {set iteration 0} {$iteration < 3} {incr iteration} {
+  set weighted 0.0
+  dict for {root shift} $shifts {
+    set weighted [expr {$weighted + $shift * [llength [dict get $by_root $root]]}]
+  }
+  set shifted_mean [expr {$weighted / $register_count}]
+  set low [expr {$shifted_mean - ($window - $port_margin)}]
+  set high [expr {$shifted_mean + ($window - $port_margin)}]
+  dict for {root shift} $shifts {
+    if {[dict get $port_counts $root] && ($shift < $low || $shift > $high)} {
+      dict set shifts $root [expr {max($low, min($high, $shift))}]
+    }
+  }
+}
+dict for {root shift} $shifts {
+  puts $report [format "%s: %d port registers, shift %+.1f ps against a mean %+.1f ps from the ungated registers" \
+    $root [dict get $port_counts $root] $shift $shifted_mean]
+}
+
 foreach pass {outer inner} {
   set means [htv_balance_gate_means $offsets]
   if {![dict exists $means clk]} {

@@ -40,24 +40,25 @@ ci-place: place
 	cd $(HTV_TOP) && signoff run signoff/linnet_htv.toml --early $(HTV_RESULTS)/3_place.odb --out $(HTV_WORK)/signoff_early
 	cd $(HTV_TOP) && signoff run signoff/linnet_htv_900.toml --early $(HTV_RESULTS)/3_place.odb --out $(HTV_WORK)/signoff_early_900
 
-# The shift mode's hold repair, the clock balance on global routes and the hold repair after it,
-# each rewrite 4_cts.odb once for each new tree.
-HTV_SHIFT_HOLD_DONE = $(HTV_RESULTS)/4_shift_hold.done
+# The clock balance on global routes, the hold repair after it and the shift mode's hold repair,
+# each rewrite 4_cts.odb once for each new tree. The shift repair comes last, because the balance
+# moves the reset synchronizers' leaves and their removal checks count in the shift mode only.
 HTV_CLOCK_BALANCE_DONE = $(HTV_RESULTS)/4_clock_balance.done
 HTV_BALANCE_HOLD_DONE = $(HTV_RESULTS)/4_balance_hold.done
+HTV_SHIFT_HOLD_DONE = $(HTV_RESULTS)/4_shift_hold.done
 cts:
 	$(HTV_ORFS) cts
-	if [ ! -e $(HTV_SHIFT_HOLD_DONE) ] || [ $(HTV_RESULTS)/4_1_cts.odb -nt $(HTV_SHIFT_HOLD_DONE) ]; then \
-	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
-	  touch $(HTV_SHIFT_HOLD_DONE); \
-	fi
-	if [ ! -e $(HTV_CLOCK_BALANCE_DONE) ] || [ $(HTV_SHIFT_HOLD_DONE) -nt $(HTV_CLOCK_BALANCE_DONE) ]; then \
+	if [ ! -e $(HTV_CLOCK_BALANCE_DONE) ] || [ $(HTV_RESULTS)/4_1_cts.odb -nt $(HTV_CLOCK_BALANCE_DONE) ]; then \
 	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_balance.tcl RUN_LOG_NAME_STEM=4_3_clock_balance && \
 	  touch $(HTV_CLOCK_BALANCE_DONE); \
 	fi
 	if [ ! -e $(HTV_BALANCE_HOLD_DONE) ] || [ $(HTV_CLOCK_BALANCE_DONE) -nt $(HTV_BALANCE_HOLD_DONE) ]; then \
 	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/balance_hold.tcl RUN_LOG_NAME_STEM=4_4_balance_hold && \
 	  touch $(HTV_BALANCE_HOLD_DONE); \
+	fi
+	if [ ! -e $(HTV_SHIFT_HOLD_DONE) ] || [ $(HTV_BALANCE_HOLD_DONE) -nt $(HTV_SHIFT_HOLD_DONE) ]; then \
+	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_5_shift_hold && \
+	  touch $(HTV_SHIFT_HOLD_DONE); \
 	fi
 
 route: cts

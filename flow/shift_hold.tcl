@@ -1,9 +1,11 @@
-# Hold repair in the shift mode, on the clock tree database
+# Hold repair in the shift mode, on the balanced clock tree database
 #
-# The tree stage repairs with the functional constraints only. There the reset pins have no hold
-# requirement, but in the shift mode test_mode passes rst_n and ring_rst_n straight to the
-# registers and their removal checks count. The shift hops also get a margin here for the extracted
-# clock wires of the routed layout.
+# The tree stage and the repair after the balance work with the functional constraints only.
+# There the reset pins have no hold requirement, but in the shift mode test_mode passes rst_n and
+# ring_rst_n straight to the registers and their removal checks count. This repair runs after the
+# balance, which moves the reset synchronizers' leaves: run before it, it left a removal miss of
+# 7.0 ps at FF in the first routed trial at 1111 ps. The shift hops also get a margin here for the
+# extracted clock wires of the routed layout.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
