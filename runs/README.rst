@@ -249,3 +249,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - 0 (router); port register 69.2 ps from the mean
      - 84,081 cells in the netlist, 31,614 macros
+   * - ``grade-900``, port clip
+     - the same tree database, balance with the port clip, hold repair keeping 30 ps of setup and the shift-mode repair after them, then the global route stage
+     - -21.9 (global route)
+     - -0.09 (end-point)
+     - +10.0 after the stage's repair (289 buffers)
+     - global route 0
+     - not routed
+     - 84,387 cells placed

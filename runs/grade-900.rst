@@ -159,18 +159,77 @@ arrive ahead of the tracker and the verdict queue that they feed, where they arr
 after them. The tree stage's placement estimate put the verdict queue 14 ps later against the mean
 than extraction did.
 
+Port clip and the repairs after the balance
+-------------------------------------------
+
+Three changes answer the routed layout's misses, and all three went into one trial on the same tree
+database (the flow of commit 55dab51, stages run one by one, eight threads):
+
+- The balance holds any family that has port registers within 23 ps of the mean that the lane
+  cores' shifts give (the 33 ps window less 10 ps for its leaves). The lane cores keep their -40 ps,
+  since the mean moves with them.
+- The hold repair after the balance keeps 30 ps of setup slack on placement wires (it kept none).
+- The shift mode's hold and removal repair runs after the balance and its hold repair. The tree
+  database of this trial had already had that repair before the balance, under the order of the
+  earlier rows, so it ran twice here.
+
+From the balance report and the logs::
+
+    g_lane\[0\].u_data_lane/u_core_gate.u_icg: 3 port registers, shift -40.0 ps against a mean -19.2 ps from the ungated registers
+    u_pending_array.u_counter_gate.u_icg: 1 port registers, shift +3.8 ps against a mean -19.2 ps from the ungated registers
+    Round 2: 38 groups moved, 35 on new buffers: outside 73, latest +63.7 ps, earliest -47.6 ps
+    Hold repair after the balance added 1046 cells
+    Shift hold repair added 258 cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - family skew, hold repair after it
+     - port clip
+   * - pending counters' shift
+     - +40.0 ps
+     - +3.8 ps
+   * - port registers outside 33 ps after the balance, on global routes
+     - 36 (+90.9 to -27.4 ps)
+     - 73 (+63.7 to -47.6 ps)
+   * - setup after the hold repair, placement wires
+     - not kept
+     - -34.2 ps (-22.3 before it)
+   * - shift-mode hold after the balance, placement wires
+     - not repaired
+     - +20.0 ps (+8.6 before)
+   * - setup after the global route stage's repair
+     - -28.4 ps
+     - -21.9 ps, 8 endpoints, end-point TNS -0.085 ns
+   * - hold endpoints in the global route stage
+     - 654
+     - 669, repaired with 289 buffers to +10.0 ps
+   * - global route overflow
+     - 0
+     - 0
+
+The eight endpoints left are the same class as before, the data lane compare into
+``u_verdict_queue.entry_pass``, and in the routed trial sign-off read 7.6 ps better than the global
+route stage did, so this layout would miss 900 MHz by about 14 ps. A probe on the stage's database
+(global routes, SS) puts the port registers from -58.2 ps (``u_pending_array.beat_data[62]`` and
+its leaf) to +41.4 ps (``u_fill_engine.high_half[2]``) of the mean. The pending counters no longer
+stand out, but one leaf of ungated pending-buffer data registers is early by more than the window
+on the estimate, and only the clock ECO on the extracted tree would show whether it stays there.
+The trial was not routed in this session, so its window and removal figures after extraction are
+not known.
+
 Next
 ----
 
-- Keep the skew of the lane cores and hold the port registers of every family to the window: a
-  family whose port registers sit on a leaf without another tap of its gate must not move, or gets a
-  branch of its own for them.
-- Repair the shift mode's hold and removal after the balance as well as before it.
-- The hold repair after the balance cost about 30 ps of setup at the global route stage (+0.06 to
-  -28.4 ps); it should keep a setup margin there.
-- The last paths are the data lanes' compare into the verdict queue. The verdict queue's capture
-  leaves can go later within the port window, and the compare can be shortened in the RTL (the
-  chaining addition of the last word now lies in front of the 256-bit compare).
+- Route the port clip layout, or the flow's own rebuild of it, and run the three sign-off groups on
+  it, to see the window and the removal check after extraction.
+- The last paths are the data lanes' compare into the verdict queue, launched by the chain
+  registers and captured 40 ps earlier than they launch once OCV is counted, because the register
+  tree and the gates' tree part at the clock port. The verdict queue's capture leaves can go later
+  within the port window, or the compare can be shortened in the RTL: the chaining addition of the
+  last word lies in front of the 256-bit compare, and a check that x + y equals k needs no carry
+  chain, which would take about 0.45 ns off these paths without a change of stage.
 
 What was not run
 ----------------
@@ -178,4 +237,4 @@ What was not run
 On the routed layout only the three sign-off groups above, ``make final-slvt`` and ``make
 clock-families`` ran. The complete sign-off runs, the floorplan and scan check, the scan shift
 simulation, the views and B0 were not run on it, and no ``make signoff`` of the present flow has
-run.
+run. The port clip trial stopped at the global route stage, so none of these ran on it.
