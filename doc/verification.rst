@@ -173,6 +173,8 @@ The top page of a three-level tree is read only when a level-1 page is checked, 
 Unit benches
 ------------
 
+``tests/unit/sha256`` runs the SHA-256 core on known answers and each lane type alone (``sh tests/unit/sha256/run.sh``). The lanes compare digest words 0 and 4 as sums of the core's chaining operands, with ``sum_equals`` in the package, so the known-answer bench also checks that those operands add up to the digest and that the compare takes the right word and refuses a word one off. Before the benches, a Yosys SAT proof shows that ``sum_equals`` equals ``x + y == k`` for all 32-bit operands. It fails on a copy of the package without the inversion of ``k`` in the carry term.
+
 ``tests/unit/b0`` checks the B0 arbiter alone (``make b0-unit``, on the patched copy in ``build/b0``). Requests change on the falling edge, and the grants and bank controls are compared on the next falling edge with a model that takes the same decision at the rising edge and keeps it for the following cycle. The tests are lookup priority, grants only in the cycle after the request, the grant in the fourth cycle against a steady lookup on every bank, each way the age clears (a grant, a dropped request, a cycle without a lookup, ``rst``), independent banks, and 20,000 random cycles in which a refused requester asks again in the next cycle.
 
 ``tests/unit/cache`` runs the page cache, tracker, pending buffers and fill engine together, on ``rtl`` or on the directory in ``CACHE_RTL``. Its ``stall`` test forces the arbiter to refuse 40% of fill requests at random. In ``contend`` four lanes read one page in a loop while the page for the other slot of its bank is filled, so their lookups reach the bank in bursts of four. The test fails if a fill is refused more than three requests in a row or a lookup twice in a row, and it then reads all 128 entries of the new page. On the B0 copy the fill meets lookups in 193 bank-cycles and is granted once after three refusals with a lookup still asking, which is the B0 aged grant under real traffic. On A0 the fill is never refused.

@@ -74,6 +74,9 @@ module htv_data_lane
   logic                   core_short;
   logic                   core_done;
   logic [DIGEST_BITS-1:0] core_digest;
+  logic [63:0]            core_chain_base;
+  logic [63:0]            core_chain_addend;
+  logic                   core_match;
 
   logic                   core_ready;
   logic                   take_claim;
@@ -217,7 +220,13 @@ module htv_data_lane
   // Verdict. The core's done rises in the cycle after the final round and
   // stays high, and right after an abort it is already high.
   assign verdict_request = busy & ended & resolved & core_done;
-  assign verdict_request_pass = ~failed & (core_digest == expected);
+  // Words 0 and 4 of the digest are compared as sums, so the compare runs beside the chaining
+  // addition instead of after it.
+  assign core_match = sum_equals(core_chain_base[63:32], core_chain_addend[63:32], expected[255:224])
+                    & (core_digest[223:128] == expected[223:128])
+                    & sum_equals(core_chain_base[31:0], core_chain_addend[31:0], expected[127:96])
+                    & (core_digest[95:0] == expected[95:0]);
+  assign verdict_request_pass = ~failed & core_match;
   assign verdict_request_hit = finished_seen ? hit : expected_valid;
 
   // FIFO
@@ -247,7 +256,9 @@ module htv_data_lane
     .data_ready(core_ready),
     .data_word(fifo_read_data),
     .done(core_done),
-    .digest(core_digest)
+    .digest(core_digest),
+    .chain_base(core_chain_base),
+    .chain_addend(core_chain_addend)
   );
 
 endmodule

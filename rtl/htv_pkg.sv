@@ -35,4 +35,11 @@ package htv_pkg;
   localparam int FIFO_READ_LATENCY = 2;
   localparam int BUFFER_READ_LATENCY = 2;
 
+  // Tells whether x + y equals k without a carry chain. The carry that k needs into each bit must
+  // be the one that x, y and k give out of the bit below, so the lanes' final compare does not wait
+  // for the chaining addition of the last word (900 MHz setup report of run grade-900).
+  function automatic logic sum_equals(input logic [31:0] x, input logic [31:0] y, input logic [31:0] k);
+    return (x ^ y ^ k) == {(x[30:0] & y[30:0]) | ((x[30:0] | y[30:0]) & ~k[30:0]), 1'b0};
+  endfunction
+
 endpackage

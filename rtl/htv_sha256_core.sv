@@ -27,7 +27,9 @@ module htv_sha256_core
   input  logic [63:0]            data_word,
 
   output logic                   done,
-  output logic [DIGEST_BITS-1:0] digest
+  output logic [DIGEST_BITS-1:0] digest,
+  output logic [63:0]            chain_base,
+  output logic [63:0]            chain_addend
 );
 
   localparam logic [6:0] FIRST_BLOCK = 7'd0;
@@ -317,6 +319,8 @@ module htv_sha256_core
   logic        chain_clk;
   logic [31:0] chain_a;
   logic [31:0] chain_e;
+  logic [31:0] addend_a;
+  logic [31:0] addend_e;
 
   htv_clock_gate u_chain_gate (
     .clk(clk),
@@ -325,8 +329,10 @@ module htv_sha256_core
     .gated_clk(chain_clk)
   );
 
-  assign chain_a = chain_high[3] + (chain_first ? 32'd0 : a);
-  assign chain_e = chain_low[3] + (chain_first ? 32'd0 : e);
+  assign addend_a = chain_first ? 32'd0 : a;
+  assign addend_e = chain_first ? 32'd0 : e;
+  assign chain_a = chain_high[3] + addend_a;
+  assign chain_e = chain_low[3] + addend_e;
 
   always_ff @(posedge chain_clk) begin
     if (start) begin
@@ -362,5 +368,9 @@ module htv_sha256_core
   // While finished the core is not clocked, so this stays the digest.
   assign digest = {chain_a, chain_high[0], chain_high[1], chain_high[2],
                    chain_e, chain_low[0], chain_low[1], chain_low[2]};
+
+  // operands of digest words 0 and 4, for compares that skip the addition
+  assign chain_base = {chain_high[3], chain_low[3]};
+  assign chain_addend = {addend_a, addend_e};
 
 endmodule

@@ -62,6 +62,9 @@ module htv_tree_lane
   logic                   core_done;
   logic [63:0]            core_word;
   logic [DIGEST_BITS-1:0] core_digest;
+  logic [63:0]            core_chain_base;
+  logic [63:0]            core_chain_addend;
+  logic                   core_match;
 
   logic                   take_job;
   logic                   answered;
@@ -131,9 +134,16 @@ module htv_tree_lane
     end
   end
 
+  // Words 0 and 4 of the digest are compared as sums, so the compare runs beside the chaining
+  // addition instead of after it.
+  assign core_match = sum_equals(core_chain_base[63:32], core_chain_addend[63:32], parent[255:224])
+                    & (core_digest[223:128] == parent[223:128])
+                    & sum_equals(core_chain_base[31:0], core_chain_addend[31:0], parent[127:96])
+                    & (core_digest[95:0] == parent[95:0]);
+
   // result, once the core has finished and holds the digest
   assign result_valid = busy & (lookup_state == LOOKUP_IDLE) & core_done;
-  assign result_match = ~failed & (core_digest == parent);
+  assign result_match = ~failed & core_match;
 
   // Page rows. Each row is read twice, for its high and then its low half,
   // which costs less than holding the low half for the next request.
@@ -180,7 +190,9 @@ module htv_tree_lane
     .data_ready(1'b1),
     .data_word(core_word),
     .done(core_done),
-    .digest(core_digest)
+    .digest(core_digest),
+    .chain_base(core_chain_base),
+    .chain_addend(core_chain_addend)
   );
 
 endmodule

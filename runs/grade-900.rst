@@ -219,6 +219,28 @@ on the estimate, and only the clock ECO on the extracted tree would show whether
 The trial was not routed in this session, so its window and removal figures after extraction are
 not known.
 
+Compare without the carry chain
+-------------------------------
+
+The eight paths that miss run from a data lane's chaining registers through the addition of the
+last word of digest word 4 into the 256-bit compare. In the routed trial's sign-off report that
+carry chain takes 0.51 ns of the path (``chain_low[98]`` QN at 520 ps, the sum bit at 1,028 ps), and
+the compare and the wire to the verdict queue take the rest. The lanes now compare words 0 and 4
+as sums of the core's operands with ``sum_equals``, which needs no carry. The pipeline is the same.
+
+In a CI-style trial of the changed RTL (synthesis, floorplan, placement, floorplan check and the
+early sign-off of both grades, the same commit as this section's RTL), synthesis gave 40,645.9 um2
+against 40,674.2, and placement met 1111 ps with ideal clocks with no setup violation before
+repair, where the unchanged RTL started its placement repair at -94.6 ps and ended at +0.8 ps::
+
+    [INFO RSZ-0098] No setup violations found
+    worst slack max 13.70
+
+The early sign-off passed placement, constrained, exceptions and sdc on both grades, ``make
+function`` passed (block cycles 1410, verdict latency 2, two drawn mutants in the new compare,
+both caught), and ``make slvt`` gave 14.81%. Sign-off's ``equiv`` needs a final database and did
+not run, and the change has not been through the tree or routing.
+
 Next
 ----
 

@@ -3,6 +3,8 @@
 
 module core_tb;
 
+  import htv_pkg::*;
+
   localparam int CASES = 6;
   localparam int WORDS = 512;
 
@@ -18,6 +20,8 @@ module core_tb;
   logic [63:0] data_word;
   logic done;
   logic [255:0] digest;
+  logic [63:0] chain_base;
+  logic [63:0] chain_addend;
   logic core_clk;
 
   logic [255:0] salts [CASES];
@@ -46,7 +50,9 @@ module core_tb;
     .data_ready(data_ready),
     .data_word(data_word),
     .done(done),
-    .digest(digest)
+    .digest(digest),
+    .chain_base(chain_base),
+    .chain_addend(chain_addend)
   );
 
   // word source: words become available at a set pace, as a FIFO would fill
@@ -135,6 +141,19 @@ module core_tb;
     end
     if (digest !== digests[number]) begin
       $display("ERROR: case %0d pace %0d digest %h expected %h", number, word_pace, digest, digests[number]);
+      errors++;
+    end
+    // operands of words 0 and 4, which the lanes compare as sums
+    if (chain_base[63:32] + chain_addend[63:32] !== digest[255:224] ||
+        chain_base[31:0] + chain_addend[31:0] !== digest[127:96]) begin
+      $display("ERROR: case %0d operands %h %h do not add up to the digest", number, chain_base, chain_addend);
+      errors++;
+    end
+    if (!sum_equals(chain_base[63:32], chain_addend[63:32], digests[number][255:224]) ||
+        !sum_equals(chain_base[31:0], chain_addend[31:0], digests[number][127:96]) ||
+        sum_equals(chain_base[63:32], chain_addend[63:32], digests[number][255:224] ^ 32'h80000000) ||
+        sum_equals(chain_base[31:0], chain_addend[31:0], digests[number][127:96] + 32'd1)) begin
+      $display("ERROR: case %0d sum compare wrong", number);
       errors++;
     end
     repeat (5) @(negedge clk);

@@ -7,6 +7,7 @@ MODELS="model/cells/ICGx1_ASAP7_75t_L.sv"
 RTL="rtl/htv_pkg.sv rtl/htv_clock_gate.sv rtl/htv_sha256_core.sv"
 
 python3 tests/unit/sha256/make_cases.py
+sh tests/unit/sha256/sum_equals.sh
 
 for bench in ${*:-core_tb data_lane_tb tree_lane_tb}; do
   case $bench in

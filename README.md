@@ -6,7 +6,7 @@ Linnet-HTV is the hash-tree verification engine on an SSD controller's read path
 
 The picture is the routed A0 design of run `clean-signoff-2`, rebuilt from a clean checkout of commit 21b8ba9 and drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: release 1.1 (800 MHz) is signed off, and the 900 MHz grade is open.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates, and the hand-off views and checks cover both grades. So the present flow no longer rebuilds release 1.1, and no `make signoff` of it has run (row `make_signoff`). The present flow's first A0 (run `grade-900`, commit 4c02b1a's flow) routes with 0 violations, cuts the mean clock insertion from 474 to 428 ps at SS, and misses the 900 MHz grade by 20.8 ps of setup on 8 endpoints, with one port register 69.2 ps from the mean and a removal miss of 7.0 ps in the shift mode, which also fail it at 800 MHz. B0 has not been redone on it. Commit 55dab51 holds families with port registers to the window in the balance and repairs the shift mode after it; its trial reached the global route stage at -21.9 ps (against -28.4 ps) and has not been routed. The RTL is frozen at commit f3eee1d, with three later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), and the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee).
+**Status: release 1.1 (800 MHz) is signed off, and the 900 MHz grade is open.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates, and the hand-off views and checks cover both grades. So the present flow no longer rebuilds release 1.1, and no `make signoff` of it has run (row `make_signoff`). The present flow's first A0 (run `grade-900`, commit 4c02b1a's flow) routes with 0 violations, cuts the mean clock insertion from 474 to 428 ps at SS, and misses the 900 MHz grade by 20.8 ps of setup on 8 endpoints, with one port register 69.2 ps from the mean and a removal miss of 7.0 ps in the shift mode, which also fail it at 800 MHz. B0 has not been redone on it. Commit 55dab51 holds families with port registers to the window in the balance and repairs the shift mode after it; its trial reached the global route stage at -21.9 ps (against -28.4 ps) and has not been routed. The RTL is frozen at commit f3eee1d, with four later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee), and the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare on the paths that miss 900 MHz (run `grade-900`). The last change has been carried through placement only, where the design meets 1111 ps with ideal clocks before any repair (+13.7 ps).
 
 ## Targets and results
 
