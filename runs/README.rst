@@ -257,3 +257,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - not routed
      - 84,387 cells placed
+   * - ``grade-900``, sum compare
+     - synthesis and placement of commit 14a5a9c, CI-style
+     - +13.7 (placement, ideal clocks, before repair)
+     - 0.00
+     - not measured
+     - not measured
+     - not routed
+     - 40,645.9 um2 synthesized

@@ -229,7 +229,7 @@ the compare and the wire to the verdict queue take the rest. The lanes now compa
 as sums of the core's operands with ``sum_equals``, which needs no carry. The pipeline is the same.
 
 In a CI-style trial of the changed RTL (synthesis, floorplan, placement, floorplan check and the
-early sign-off of both grades, the same commit as this section's RTL), synthesis gave 40,645.9 um2
+early sign-off of both grades, commit 14a5a9c), synthesis gave 40,645.9 um2
 against 40,674.2, and placement met 1111 ps with ideal clocks with no setup violation before
 repair, where the unchanged RTL started its placement repair at -94.6 ps and ended at +0.8 ps::
 
@@ -244,8 +244,9 @@ not run, and the change has not been through the tree or routing.
 Next
 ----
 
-- Route the port clip layout, or the flow's own rebuild of it, and run the three sign-off groups on
-  it, to see the window and the removal check after extraction.
+- Run the flow of commit 14a5a9c from synthesis through the tree, judge it at the global route
+  stage, route it and run the three sign-off groups of both grades on it, to see the window, the
+  removal check and the compare paths after extraction.
 - The last paths are the data lanes' compare into the verdict queue, launched by the chain
   registers and captured 40 ps earlier than they launch once OCV is counted, because the register
   tree and the gates' tree part at the clock port. The verdict queue's capture leaves can go later

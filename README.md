@@ -72,7 +72,7 @@ Open:
 - The B0 ECO's detailed route moves A0 clock wires near the changed nets by a few ps, although the clock tree's cells are frozen. Both rebuilds took the same bank 4 read to about -0.1 ps of hold at SS. The threshold swaps after extraction mend it (+3.4 ps), but they can only slow a path that has an SLVT cell on it, and the stage stops the flow if hold stays below 0 ps (runs/b0-hold-swap.rst).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
 - Release 1.1 carries SLVT cells on its clock network, where the specification's budget has clock buffers in LVT: two repeaters that the flow's repair put in (`wire15797` and `wire15798`) and 516 of the tree builder's dummy loads. Sign-off does not judge it. `make final-slvt` now fails on any such cell and on any SLVT register or clock gate (it fails on release 1.1's A0 with 518), and the flow swaps them to their LVT twins after the tree, after the global route stage and in the clock ECO (`flow/clock_lvt.tcl`).
-- The 900 MHz grade (rows `linnet_htv_900:slack`, `linnet_htv_b0_900:slack`). On release 1.1's A0 it misses setup by 133.7 ps on 56 endpoints (runs/grade-900.rst). The present flow's first layout misses it by 20.8 ps at SS on the data lanes' compare paths into the verdict queue (runs/grade-900.rst), from -41.3 ps at the global route stage with the earlier balance. Commit 55dab51's balance reaches -21.9 ps at the global route stage, on the same paths. The cause is the 256-bit compare behind the chaining addition of the last word, launched 40 ps after the verdict queue captures once OCV counts, and the next attempts are the verdict queue's capture leaves later within the window, or a compare without the carry chain.
+- The 900 MHz grade (rows `linnet_htv_900:slack`, `linnet_htv_b0_900:slack`). On release 1.1's A0 it misses setup by 133.7 ps on 56 endpoints (runs/grade-900.rst). The present flow's first layout misses it by 20.8 ps at SS on the data lanes' compare paths into the verdict queue (runs/grade-900.rst), from -41.3 ps at the global route stage with the earlier balance. Commit 55dab51's balance reaches -21.9 ps at the global route stage, on the same paths. Commit 14a5a9c takes the carry chain out of those compares, and its placement meets 1111 ps with ideal clocks before repair, but it has not been through the tree or routing. The cause is the 256-bit compare behind the chaining addition of the last word, launched 40 ps after the verdict queue captures once OCV counts, and the next attempts are the verdict queue's capture leaves later within the window, or a compare without the carry chain.
 - The B0 ECO at the grade with every A0 clock wire kept, except new branches on the leaves of the 16 age flops, and `make b0-route-diff` to show it, are not written (row `b0_route_lock`).
 - No `make signoff` of the present flow has run (row `make_signoff`), so nothing at 900 MHz is signed off, and the present flow's 800 MHz layouts are not yet released.
 
