@@ -258,10 +258,10 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - not routed
      - 84,387 cells placed
    * - ``grade-900``, sum compare
-     - synthesis and placement of commit 14a5a9c, CI-style
-     - +13.7 (placement, ideal clocks, before repair)
+     - synthesis to the global route stage of commit 14a5a9c (make ci-place, make cts, then the stage)
+     - +2.5 (global route); +13.7 at placement with ideal clocks
      - 0.00
-     - not measured
-     - not measured
+     - +10.0 after the stage's repair (413 buffers)
+     - global route 0
      - not routed
      - 40,645.9 um2 synthesized

@@ -239,14 +239,37 @@ repair, where the unchanged RTL started its placement repair at -94.6 ps and end
 The early sign-off passed placement, constrained, exceptions and sdc on both grades, ``make
 function`` passed (block cycles 1410, verdict latency 2, two drawn mutants in the new compare,
 both caught), and ``make slvt`` gave 14.81%. Sign-off's ``equiv`` needs a final database and did
-not run, and the change has not been through the tree or routing.
+not run.
+
+The same trial then ran ``make cts`` of commit 14a5a9c (tree, balance, hold repair, shift repair),
+which took 19 minutes. With the compare shorter, the lane cores' worst paths are now the ones in,
+so the balance moved the tree lanes and the third data lane later and the first two data lanes
+earlier, and held the families with port registers to the window::
+
+    g_lane\[2\].u_data_lane/u_core_gate.u_icg: 1109 registers at -13.4 ps, worst slack out 96.3 ps and in -29.1 ps, shifted to +40.0 ps
+    g_tree\[0\].u_tree_lane/u_core_gate.u_icg: 4 port registers, shift +30.1 ps against a mean +7.7 ps from the ungated registers
+    Round 2: 44 groups moved, 38 on new buffers: outside 15, latest +39.0 ps, earliest -45.5 ps
+
+On placement wires the hold repair after the balance put in 2,232 buffers and left setup at -6.3
+ps, and the shift mode's repair put in 1,788 cells to take its hold from -63.4 to +20.0 ps. That
+shift repair is large, because the balance moves whole families against the scan hops between
+them, and it adds to the congestion of the global route.
+
+The global route stage (12 minutes) then started at -44.4 ps on 66 endpoints, the worst into
+``u_stream_dist.head``, and its repair reached setup at +2.5 ps with no violation and hold at +10.0
+ps with 413 buffers, with no overflow::
+
+    final |       0 |      13 |      10 |      0 |     3 |    +0.0% |    2.512 |        0.0 |        0.0 |      0 | u_verdict_queue.count\[1\]$_SDFF_PP0_/D
+
+This is the first layout of the grade that meets 1111 ps at the global route stage with its hold
+repaired. It was not routed in this session.
 
 Next
 ----
 
-- Run the flow of commit 14a5a9c from synthesis through the tree, judge it at the global route
-  stage, route it and run the three sign-off groups of both grades on it, to see the window, the
-  removal check and the compare paths after extraction.
+- Route the flow of commit 14a5a9c (it meets 1111 ps at the global route stage), then the clock
+  ECO, and run the three sign-off groups of both grades on it, to see the window, the removal check
+  and the slack after extraction.
 - The last paths are the data lanes' compare into the verdict queue, launched by the chain
   registers and captured 40 ps earlier than they launch once OCV is counted, because the register
   tree and the gates' tree part at the clock port. The verdict queue's capture leaves can go later

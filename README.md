@@ -6,7 +6,7 @@ Linnet-HTV is the hash-tree verification engine on an SSD controller's read path
 
 The picture is the routed A0 design of run `clean-signoff-2`, rebuilt from a clean checkout of commit 21b8ba9 and drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: release 1.1 (800 MHz) is signed off, and the 900 MHz grade is open.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates, and the hand-off views and checks cover both grades. So the present flow no longer rebuilds release 1.1, and no `make signoff` of it has run (row `make_signoff`). The present flow's first A0 (run `grade-900`, commit 4c02b1a's flow) routes with 0 violations, cuts the mean clock insertion from 474 to 428 ps at SS, and misses the 900 MHz grade by 20.8 ps of setup on 8 endpoints, with one port register 69.2 ps from the mean and a removal miss of 7.0 ps in the shift mode, which also fail it at 800 MHz. B0 has not been redone on it. Commit 55dab51 holds families with port registers to the window in the balance and repairs the shift mode after it; its trial reached the global route stage at -21.9 ps (against -28.4 ps) and has not been routed. The RTL is frozen at commit f3eee1d, with four later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee), and the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare on the paths that miss 900 MHz (run `grade-900`). The last change has been carried through placement only, where the design meets 1111 ps with ideal clocks before any repair (+13.7 ps).
+**Status: release 1.1 (800 MHz) is signed off, and the 900 MHz grade is open.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates, and the hand-off views and checks cover both grades. So the present flow no longer rebuilds release 1.1, and no `make signoff` of it has run (row `make_signoff`). The present flow's first A0 (run `grade-900`, commit 4c02b1a's flow) routes with 0 violations, cuts the mean clock insertion from 474 to 428 ps at SS, and misses the 900 MHz grade by 20.8 ps of setup on 8 endpoints, with one port register 69.2 ps from the mean and a removal miss of 7.0 ps in the shift mode, which also fail it at 800 MHz. B0 has not been redone on it. Commit 55dab51 holds families with port registers to the window in the balance and repairs the shift mode after it; its trial reached the global route stage at -21.9 ps (against -28.4 ps) and has not been routed. The RTL is frozen at commit f3eee1d, with four later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee), and the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare on the paths that miss 900 MHz (run `grade-900`). The last change has been carried through the global route stage only, where the design meets 1111 ps (+2.5 ps).
 
 ## Targets and results
 
@@ -72,7 +72,7 @@ Open:
 - The B0 ECO's detailed route moves A0 clock wires near the changed nets by a few ps, although the clock tree's cells are frozen. Both rebuilds took the same bank 4 read to about -0.1 ps of hold at SS. The threshold swaps after extraction mend it (+3.4 ps), but they can only slow a path that has an SLVT cell on it, and the stage stops the flow if hold stays below 0 ps (runs/b0-hold-swap.rst).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
 - Release 1.1 carries SLVT cells on its clock network, where the specification's budget has clock buffers in LVT: two repeaters that the flow's repair put in (`wire15797` and `wire15798`) and 516 of the tree builder's dummy loads. Sign-off does not judge it. `make final-slvt` now fails on any such cell and on any SLVT register or clock gate (it fails on release 1.1's A0 with 518), and the flow swaps them to their LVT twins after the tree, after the global route stage and in the clock ECO (`flow/clock_lvt.tcl`).
-- The 900 MHz grade (rows `linnet_htv_900:slack`, `linnet_htv_b0_900:slack`). On release 1.1's A0 it misses setup by 133.7 ps on 56 endpoints (runs/grade-900.rst). The present flow's first layout misses it by 20.8 ps at SS on the data lanes' compare paths into the verdict queue (runs/grade-900.rst), from -41.3 ps at the global route stage with the earlier balance. Commit 55dab51's balance reaches -21.9 ps at the global route stage, on the same paths. Commit 14a5a9c takes the carry chain out of those compares, and its placement meets 1111 ps with ideal clocks before repair, but it has not been through the tree or routing. The cause is the 256-bit compare behind the chaining addition of the last word, launched 40 ps after the verdict queue captures once OCV counts, and the next attempts are the verdict queue's capture leaves later within the window, or a compare without the carry chain.
+- The 900 MHz grade (rows `linnet_htv_900:slack`, `linnet_htv_b0_900:slack`). On release 1.1's A0 it misses setup by 133.7 ps on 56 endpoints (runs/grade-900.rst). The present flow's first layout misses it by 20.8 ps at SS on the data lanes' compare paths into the verdict queue (runs/grade-900.rst), from -41.3 ps at the global route stage with the earlier balance. Commit 55dab51's balance reaches -21.9 ps at the global route stage, on the same paths. Commit 14a5a9c takes the carry chain out of those compares, and its flow meets 1111 ps at the global route stage (+2.5 ps setup, +10.0 ps hold, no overflow, run `grade-900`, sum compare), but it has not been routed. The cause is the 256-bit compare behind the chaining addition of the last word, launched 40 ps after the verdict queue captures once OCV counts, and the next attempts are the verdict queue's capture leaves later within the window, or a compare without the carry chain.
 - The B0 ECO at the grade with every A0 clock wire kept, except new branches on the leaves of the 16 age flops, and `make b0-route-diff` to show it, are not written (row `b0_route_lock`).
 - No `make signoff` of the present flow has run (row `make_signoff`), so nothing at 900 MHz is signed off, and the present flow's 800 MHz layouts are not yet released.
 
