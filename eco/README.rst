@@ -20,7 +20,9 @@ target             what it does
 ``b0-synth``       synthesizes the copy with the A0 flow settings in the ORFS variant ``b0``
 ``b0-synth-check`` compares the A0 and B0 netlists
 ``b0-eco``         patches the routed A0 database, swaps the drivers of slow nets, and runs the final report and GDS of ``b0``
+``b0-route``       routes the patched database with every clock net held and reads it back (part of ``b0-eco``)
 ``b0-slew-swap``   extracts the routed B0 database and swaps the drivers of nets over the slew limit (part of ``b0-eco``)
+``b0-route-diff``  fails if a clock net of A0 changed in B0 or a leaf with age flops lost a wire, then gives those leaves' hold
 ================== ==============================================================
 
 Synthesis
@@ -46,7 +48,7 @@ The floorplan marks the arbiter's request and grant nets dont_touch (``flow/arbi
 The ECO on the A0 database
 --------------------------
 
-``b0_eco.tcl`` runs through ORFS in the variant ``b0`` with the flow's eight threads, because its detailed route covers the whole block. It starts from ``base/6_final.odb`` and writes the routed ``b0/6_0_eco_route.odb``. ``make b0-eco`` then runs the threshold swaps below, which write ``b0/6_1_fill.odb``, and the stock ``do-6_report`` and ``do-gds`` on it with the A0 settings. The start database, its SDC and its chain file can be set with ``B0_ECO_START``, ``B0_ECO_SDC`` and ``B0_ECO_CHAINS``. With ``HTV_ECO_STOP=place`` or ``global_route`` the script stops after that step, writes ``6_0_eco_place`` or ``6_0_eco_global_route`` as a database and a Verilog netlist, and the report and GDS are skipped.
+``b0_eco.tcl`` runs through ORFS in the variant ``b0`` with the flow's eight threads. It starts from ``base/6_final.odb``, and with the held-route stage below it gives the routed ``b0/6_0_eco_route.odb``. ``make b0-eco`` then runs the threshold swaps below, which write ``b0/6_1_fill.odb``, and the stock ``do-6_report`` and ``do-gds`` on it with the A0 settings. The start database, its SDC and its chain file can be set with ``B0_ECO_START``, ``B0_ECO_SDC`` and ``B0_ECO_CHAINS``. With ``HTV_ECO_STOP=place`` or ``global_route`` the script stops after that step, writes ``6_0_eco_place`` or ``6_0_eco_global_route`` as a database and a Verilog netlist, and the report and GDS are skipped.
 
 The port map comes from the arbiter instance in the two Verilog netlists, because the linked databases are flat. The script first looks up the 15 hook nets by their A0 names and stops if one is missing, is not dont_touch, or is driven from the wrong side. The requests connect to their hook nets directly. For the clock, the reset and the fill bank and row, we take the A0 driver of the port net by its name, and every new pin goes on the nearest net of that driver's buffer tree. The grants keep their hook nets. The bank controls go to the SRAMs, so each SRAM pin is found by its A0 name and followed back through repair and hold buffers to the net that the A0 arbiter drives, and the new driver takes that net over. The script stops if one output reaches more than one such net.
 
@@ -54,7 +56,22 @@ The 34 A0 flops of the arbiter (both grants, the bank choices and the rows) are 
 
 The 16 age flops are made as ``SDFHx1`` and join the nearest leaf net of the ``clk`` tree, at most four to a leaf. Their scan enable goes on the nearest net of the ``scan_en`` tree. A0 orders each chain by clock leaf, so the new flops go into a ``clk`` chain after a flop that shares a leaf with some of them, grouped by leaf and nearest first within a leaf. The link to the following flop is cut below any buffers that serve the scan path alone, so hold buffers stay in place. The chain file ``b0/linnet_htv.scan_chains`` is written in the A0 format, and ``make scan-shift NETLIST=...`` finds it beside the B0 netlist.
 
-The new cells start at the mean place of their neighbours and are legalized with every A0 cell LOCKED. Fillers are removed first and put back after routing. Their names follow row and site, so away from the change they come back unchanged. B0 was mapped without places, so its drive strengths are those of synthesis. Every new gate whose output net is slower than the Liberty's 320 ps less the flow's 25% slew margin is first sized up, smallest stronger size first, because a size costs no cell of the ECO and a buffer does. ``repair_design`` (with the A0 flow's slew and load margins) and ``repair_timing`` then run with every other net dont_touch, and so only new cells and the kept flops are sized and only nets that new cells touch are buffered. After the incremental global route the new gates are sized once more on the global routes, without a second repair. The hook nets stay dont_touch, so the grants are never buffered. An A0 cell that the repair swaps to another threshold voltage keeps the swap, since its footprint and place stay. One that it sizes is set back. Clock wires are estimated on M5, as in the tree stage. The changed nets are routed by an incremental global route, then the detailed router. In a new session the detailed router sweeps the whole die, so the ECO's detailed route takes about 40 minutes and 37 GB on eight threads, but it keeps the other wires: on the first routed B0 run 315 of 84,311 nets outside the arbiter changed (``make b0-route-diff``), the reconnected nets and their neighbours in the channel (runs/b0-eco.rst). If the router stops with DRT-1231 on an untouched net, that net's wires are removed and the route runs once more.
+The new cells start at the mean place of their neighbours and are legalized with every A0 cell LOCKED. Fillers are removed first and put back after routing. Their names follow row and site, so away from the change they come back unchanged. B0 was mapped without places, so its drive strengths are those of synthesis. Every new gate whose output net is slower than the Liberty's 320 ps less the flow's 25% slew margin is first sized up, smallest stronger size first, because a size costs no cell of the ECO and a buffer does. ``repair_design`` (with the A0 flow's slew and load margins) and ``repair_timing`` then run with every other net dont_touch, and so only new cells and the kept flops are sized and only nets that new cells touch are buffered. After the incremental global route the new gates are sized once more on the global routes, without a second repair. The hook nets stay dont_touch, so the grants are never buffered. An A0 cell that the repair swaps to another threshold voltage keeps the swap, since its footprint and place stay. One that it sizes is set back. Clock wires are estimated on M5, as in the tree stage. The changed nets get guides from an incremental global route, and ``b0_eco.tcl`` ends there, writing ``6_0_eco_global_route`` as a database, a DEF and a netlist, and the leaves that took age flops with their new clock pins in ``6_0_eco_branches.txt``.
+
+Held clock routes
+-----------------
+
+The detailed router rips up and moves the wires of nets that the ECO never touched, FIXED or dont_touch ones too. In release 1.1 it moved A0 clock wires near bank 4 on each B0 route and took one bank read from +6.9 ps to -0.1 ps of hold. So the detailed route runs in a scratch session of its own (``b0_route_held.tcl``, ``make b0-route``), read from the DEF, because the router crashes on special nets made in a session read from the database. Every clock net there becomes a special net whose wires are special wires, which the router keeps as they are. A leaf that took age flops keeps all of its A0 wires as well. Its A0 sink nearest to the new flops moves, for this session only, to a net of its own with their clock pins (``LEAF__branch``), and the router joins them at that sink's pin, which the leaf's held wires still reach. The incremental global route drops the wires of a net whose pins changed, so ``b0_eco.tcl`` detaches the leaves' A0 wires before the flops join and attaches them again before writing. Signal nets keep their wires as a start and the router may move them, as in any ECO route. The session stops if violations or unrouted nets are left.
+
+``splice_routes.py`` then writes ``6_0_eco_route.def``: the patched DEF with the routing of every net that the scratch session routed, and each branch's paths added to its leaf, whose A0 paths all stay. ``b0_route_final.tcl`` reads it into a new database, restores the supply connection rules, which a DEF does not carry, and puts the fillers back. ``make b0-route-diff`` compares the routes of A0 and B0 outside the arbiter and fails if any clock net changed, or if a leaf with age flops lost an A0 wire or via or gained nothing (``scripts/compare_routes.py --held-clocks``). It then gives the hold of the registers on those leaves at SS and at FF, where they capture and where they launch, on the flow's extraction with 5% derates (``scripts/leaf_hold.tcl``). Sign-off's own hold figures are the binding ones. On the A0 and B0 of release 1.1, whose route moved clock wires, the check fails as it should::
+
+    clock nets 1652: 1648 held, 4 leaves that may only gain wires, 6 failures
+      leaf clknet_leaf_19_clk_regs lost an A0 wire or via
+      ...
+      clock net clknet_leaf_418_clk_regs changed
+      clock net clknet_leaf_420_clk_regs changed
+
+A first form of the scratch session held every routed net, signal nets too, and routed only the changed ones. It stopped at about 750 violations, most of them M2 shorts at the new cells' pins under held wires. Releasing the signal nets within 3 um of a changed pin left 11,267 nets to route and 13,304 violations after the first pass. Both trials ran on release 1.1's A0 (run ``b0-route-lock``).
 
 Threshold swaps after routing
 -----------------------------

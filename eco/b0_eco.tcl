@@ -686,6 +686,8 @@ foreach net [tree_nets [dict get $sources clk]] {
   }
 }
 set joined [dict create]
+set branches [dict create]
+set a0_wires [dict create]
 foreach iterm $clock_pins {
   set open_leaves {}
   foreach net $leaves {
@@ -697,9 +699,15 @@ foreach iterm $clock_pins {
     set open_leaves $leaves
   }
   set net [nearest_net $open_leaves $iterm]
+  if {![dict exists $branches [$net getName]]} {
+    set wire [$net getWire]
+    $wire detach
+    dict set a0_wires [$net getName] $wire
+  }
   $iterm connect $net
   dict incr joined [$net getName]
   dict set touched [$net getName] 1
+  dict lappend branches [$net getName] "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
   puts "[[$iterm getInst] getName] joins clock leaf [$net getName] ([llength [$net getITerms]] pins)"
 }
 
@@ -1061,9 +1069,13 @@ if {!$route} {
   exit
 }
 
-# Changed nets routed again
+# Changed nets routed again. The clock leaves that took the age flops keep their A0 wires, and the
+# held-net route only adds their branches.
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
+  if {[dict exists $branches $name]} {
+    continue
+  }
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -1087,19 +1099,23 @@ foreach inst $locked {
 }
 global_route -end_incremental -allow_congestion
 report_eco_cells
-if {$stop eq "global_route"} {
-  write_db $::env(RESULTS_DIR)/6_0_eco_global_route.odb
-  write_verilog $::env(RESULTS_DIR)/6_0_eco_global_route.v
-  exit
+
+# The detailed route runs in a scratch session of its own (eco/b0_route_held.tcl), because the
+# router here moves the wires of untouched nets, the clock tree's among them. The incremental global
+# route drops the wires of every net whose pins changed, so the leaves' A0 wires were detached
+# before the age flops joined and go back now.
+dict for {name wire} $a0_wires {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
 }
-
-source $::env(HTV_FLOW_DIR)/eco_route.tcl
-eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(RESULTS_DIR)/6_0_eco_maze.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-report_eco_cells
-
-write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
+set file [open $::env(RESULTS_DIR)/6_0_eco_branches.txt w]
+dict for {name pins} $branches {
+  puts $file "$name\t[join $pins \t]"
+}
+close $file
+write_db $::env(RESULTS_DIR)/6_0_eco_global_route.odb
+write_def $::env(RESULTS_DIR)/6_0_eco_global_route.def
+write_verilog $::env(RESULTS_DIR)/6_0_eco_global_route.v

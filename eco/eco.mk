@@ -6,7 +6,7 @@ B0_VERILOG = $(abspath $(patsubst rtl/%,$(B0_BUILD)/rtl/%,$(RTL)))
 A0_NETLIST ?= $(HTV_WORK)/results/asap7/linnet_htv/base/1_2_yosys.v
 B0_NETLIST ?= $(HTV_WORK)/results/asap7/linnet_htv/b0/1_2_yosys.v
 
-.PHONY: b0-rtl b0-unit b0-bench b0-aged b0-synth b0-synth-check b0-eco b0-slew-swap b0-route-diff
+.PHONY: b0-rtl b0-unit b0-bench b0-aged b0-synth b0-synth-check b0-eco b0-route b0-slew-swap b0-route-diff
 
 # A0 RTL with the arbiter patch, and its design file
 b0-rtl:
@@ -54,10 +54,20 @@ b0-eco: b0-synth
 	  HTV_ECO_B0_ODB=$(B0_RESULTS)/1_synth.odb HTV_ECO_B0_NETLIST=$(B0_NETLIST) \
 	  HTV_ECO_A0_CHAINS=$(abspath $(B0_ECO_CHAINS))
 ifeq ($(HTV_ECO_STOP),)
+	$(MAKE) -C $(HTV_TOP) b0-route HTV_VARIANT=b0
 	$(MAKE) -C $(HTV_TOP) b0-slew-swap HTV_VARIANT=b0
 	cp $(B0_ECO_SDC) $(B0_RESULTS)/6_1_fill.sdc
 	$(HTV_ORFS) do-6_report do-gds
 endif
+
+# Detailed route of the changed nets with every other net held (eco/b0_route_held.tcl), their wires
+# moved into the patched DEF (eco/splice_routes.py), and the routed database read back from it
+b0-route: HTV_VARIANT = b0
+b0-route:
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/eco/b0_route_held.tcl RUN_LOG_NAME_STEM=6_0_eco_held
+	python3 eco/splice_routes.py $(B0_RESULTS)/6_0_eco_global_route.def $(B0_RESULTS)/6_0_eco_held.def \
+	  $(B0_RESULTS)/6_0_eco_route.def
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/eco/b0_route_final.tcl RUN_LOG_NAME_STEM=6_0_eco_final
 
 # Extraction of the routed B0 database in a session of its own, then threshold swaps of the drivers
 # of nets over the slew limit and, for hold, of cells on paths under 3 ps at either corner
@@ -72,7 +82,15 @@ b0-slew-swap:
 	  HTV_ECO_SDC=$(abspath $(B0_ECO_SDC)) HTV_ECO_OUTPUT=$(B0_RESULTS)/6_1_fill.odb \
 	  HTV_HOLD_SWAP_TARGET=3
 
-# routes of A0 and B0 compared outside the arbiter
+# Routes of A0 and B0 compared outside the arbiter. Every clock net must keep its A0 wires, and
+# the leaves that took age flops may only gain some. Then the hold of the registers on those
+# leaves, at each corner in a session of its own.
+b0-route-diff: HTV_VARIANT = b0
 b0-route-diff:
 	$(MAKE) route-diff ROUTE_BEFORE=$(A0_RESULTS)/6_final.odb ROUTE_AFTER=$(B0_RESULTS)/6_final.odb \
-	  ROUTE_EXCLUDE=u_page_cache.u_bank_arbiter/
+	  ROUTE_EXCLUDE=u_page_cache.u_bank_arbiter/ ROUTE_OPTIONS="--held-clocks $(B0_RESULTS)/6_0_eco_branches.txt"
+	for corner in slow fast; do \
+	  $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/scripts/leaf_hold.tcl RUN_LOG_NAME_STEM=6_leaf_hold_$$corner \
+	    CORNERS=$$corner HTV_LEAF_ODB=$(B0_RESULTS)/6_final.odb HTV_LEAF_SPEF=$(B0_RESULTS)/6_final.spef \
+	    HTV_LEAF_BRANCHES=$(B0_RESULTS)/6_0_eco_branches.txt || exit 1; \
+	done

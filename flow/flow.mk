@@ -194,6 +194,7 @@ HTV_ROUTES = $(HTV_TOP)/build/routes
 ROUTE_BEFORE ?= $(HTV_ROUTED)
 ROUTE_AFTER ?= $(HTV_RESULTS)/5_3_fillcell.odb
 ROUTE_EXCLUDE ?=
+ROUTE_OPTIONS ?=
 route-diff:
 	mkdir -p $(HTV_ROUTES)
 	HTV_ROUTE_ODB=$(abspath $(ROUTE_BEFORE)) HTV_ROUTE_GEOMETRY=$(HTV_ROUTES)/before.txt \
@@ -201,7 +202,7 @@ route-diff:
 	HTV_ROUTE_ODB=$(abspath $(ROUTE_AFTER)) HTV_ROUTE_GEOMETRY=$(HTV_ROUTES)/after.txt \
 	  openroad -no_splash -exit $(HTV_TOP)/scripts/route_geometry.tcl > $(HTV_ROUTES)/after.log
 	python3 $(HTV_TOP)/scripts/compare_routes.py $(HTV_ROUTES)/before.txt $(HTV_ROUTES)/after.txt \
-	  $(foreach prefix,$(ROUTE_EXCLUDE),--exclude '$(prefix)')
+	  $(foreach prefix,$(ROUTE_EXCLUDE),--exclude '$(prefix)') $(ROUTE_OPTIONS)
 
 # layout picture of the routed block for the README
 HTV_PICTURE_ODB ?= $(HTV_RESULTS)/6_final.odb

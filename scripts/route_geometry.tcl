@@ -13,7 +13,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    puts $out "[$net getName]\tunrouted"
+    puts $out "[$net getName]\t[$net getSigType]\tunrouted"
     continue
   }
   set pieces [dict create]
@@ -47,6 +47,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
     lappend runs "$track:[join $run -]"
   }
-  puts $out "[$net getName]\t[join $runs { }]\t[join [lsort -unique $vias] { }]"
+  puts $out "[$net getName]\t[$net getSigType]\t[join $runs { }]\t[join [lsort -unique $vias] { }]"
 }
 close $out

@@ -1,0 +1,77 @@
+b0-route-lock
+=============
+
+Trials of a B0 detailed route that leaves A0's clock wires where they are. In release 1.1 the
+ECO's route moved clock wires near bank 4 and took one bank read from +6.9 to -0.1 ps of hold, and
+the route lock asked of the 900 MHz grade must keep every clock net as A0 routed it, except that the
+leaves of the 16 age flops may gain branches. All trials ran on release 1.1's A0 (database of run
+``clean-signoff-2``) with the B0 ECO of the working tree up to its global route, in a variant of
+their own, on eight threads.
+
+Method
+------
+
+The router moves the wires of untouched nets whatever their wire type or dont_touch says, so the
+route runs in a scratch session read from the patched DEF, in which each held net is turned into a
+special net with its wires as special wires. A leaf with age flops keeps its A0 wires held, and its
+A0 sink nearest to the new flops moves, in that session only, to a branch net with their clock
+pins, so the router joins the branch at that sink's pin. ``eco/splice_routes.py`` then moves the
+routed wires back into the patched DEF, adding each branch to its leaf.
+
+Two faults were found on the way. The incremental global route drops the wires of every net whose
+pins changed, so the leaves lost their A0 wires (``clock leaf clknet_leaf_18_clk_regs lost its A0
+wires``); ``b0_eco.tcl`` now detaches them before the flops join and attaches them again. And the
+first scratch session found no sink on a leaf because a Tcl list split took the backslashes out
+of the escaped instance names.
+
+Trials
+------
+
+================================================ ============ ============ =====================================
+held                                             nets routed  passes       violations
+================================================ ============ ============ =====================================
+every routed net                                 427          7            3,028 after the first, 751 at the 7th
+clock nets, and signal nets not within 3 um      11,267       1            13,304 after the first (stopped)
+of a changed pin
+clock nets only (the committed form)             427, and the 14           3,738 after the first, 341 from the
+                                                 signal nets               12th on (stopped)
+                                                 moved
+================================================ ============ ============ =====================================
+
+With every net held, most of what was left were M2 shorts at the new cells' pins, which lie under
+held wires. Holding the clock nets only is the committed form, and it behaves like an ordinary ECO
+route for the signal nets, but it stopped improving at 341 violations::
+
+    Viol/Layer          M2     M3     V3     M4     M6
+    CutSpcTbl            0      0      3      0      0
+    EOL                  8     21      0      0      0
+    Metal Spacing        2      2      0      0      0
+    Short               78      5      0      0      0
+    eolKeepOut          33     90      0      9     90
+
+The same database routed with no net held reached 0 violations at the 7th pass in run
+``clean-signoff-2``. The session was stopped before it wrote its violation report, so which
+shapes the 341 lie between is not known yet.
+
+Check of the lock
+-----------------
+
+``make b0-route-diff`` now fails if any clock net differs between the A0 and B0 routes, or if a
+leaf with age flops lost an A0 wire or via or gained none. On release 1.1's A0 and B0, whose route
+moved clock wires, it fails as it should::
+
+    nets in both routes 84180, wires changed 300 (0.36%)
+    clock nets 1652: 1648 held, 4 leaves that may only gain wires, 6 failures
+      leaf clknet_leaf_19_clk_regs lost an A0 wire or via
+      leaf clknet_leaf_18_clk_regs lost an A0 wire or via
+      leaf clknet_leaf_17_clk_regs lost an A0 wire or via
+      leaf clknet_leaf_413_clk_regs lost an A0 wire or via
+      clock net clknet_leaf_418_clk_regs changed
+      clock net clknet_leaf_420_clk_regs changed
+
+What was not run
+----------------
+
+No trial reached a routed B0, so the splice, the database read back from the DEF, the passing case
+of ``make b0-route-diff`` and the hold report of the leaves (``scripts/leaf_hold.tcl``) have not
+run, and no B0 of the present flow exists.
