@@ -513,10 +513,26 @@ for {set round 1} {$round <= 2} {incr round} {
     set others [expr {$others - [llength $members]}]
     if {$others == 0} {
       set input [$feed_driver findITerm A]
+      set old_net [$input getNet]
       $input disconnect
       $input connect $net
       $feed_driver setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
       set name [$feed_driver getName]
+      # A tree buffer that fed only this group drives nothing now and goes.
+      set loads 0
+      set old_driver NULL
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        } elseif {[$iterm isOutputSignal]} {
+          set old_driver [$iterm getInst]
+        }
+      }
+      if {$loads == 0 && $old_driver ne "NULL" && [htv_tree_buffer $old_driver]} {
+        puts $report "[$old_driver getName] fed only [$feed_driver getName] and is removed"
+        odb::dbInst_destroy $old_driver
+        odb::dbNet_destroy $old_net
+      }
     } else {
       incr branches
       set name clkbuf_port_$branches

@@ -207,10 +207,252 @@ foreach inst [$block getInsts] {
 note [format "%d hold buffers; hold %.1f ps at SS, %.1f ps at FF; setup %.1f ps at SS" $hold_buffers \
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
 
+set moved 0
+# Late branches
+# A tree buffer whose port registers come out of extraction late at every corner is fed from the net
+# above its driver, which takes that driver's stage out of their clock path. In run grade-900 the
+# pending buffers' data registers reached 62 to 76 ps after the mean under one repeater at the end of
+# a 200 um net, where the global route estimate had them within 33 ps, and no sibling leaf lay near.
+# The stage is read from this session's extracted timing, its late arrivals for SS, its early ones
+# for FF and their mean for TT. The highest branch that fits goes first.
+proc stage_delay {inst} {
+  set output [get_pins [$inst getName]/Y]
+  set upper_driver [driver_of [[$inst findITerm A] getNet]]
+  set upper [get_pins [[$upper_driver getInst] getName]/[[$upper_driver getMTerm] getName]]
+  set late [expr {[get_property $output arrival_max_rise] - [get_property $upper arrival_max_rise]}]
+  set early [expr {[get_property $output arrival_min_rise] - [get_property $upper arrival_min_rise]}]
+  dict create SS $late TT [expr {($late + $early) / 2.0}] FF $early
+}
+
+# The listed paths cover only the flagged leaves, so a branch is judged on this session's timing of
+# every register below it. A pin that could lose more than its slack allows has its worst paths read:
+# setup into the branch from outside loses the SS stage, and hold out of it to outside loses the
+# largest stage. Paths inside the branch keep their slack.
+proc cell_of {pin_name} {
+  string range $pin_name 0 [expr {[string last / $pin_name] - 1}]
+}
+
+proc branch_fits {nets stage what} {
+  global timing_margin
+  set shifts [dict create setup [dict get $stage SS] hold [tcl::mathfunc::max {*}[dict values $stage]]]
+  set cells {}
+  foreach net $nets {
+    foreach clock_pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      dict set cells [get_full_name [$clock_pin instance]] [$clock_pin instance]
+    }
+  }
+  set hops {}
+  foreach cell [dict values $cells] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock] || [get_nets -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      set output [expr {[get_property $pin direction] eq "output"}]
+      set check [expr {$output ? "hold" : "setup"}]
+      set shift [dict get $shifts $check]
+      set slack [get_property $pin [expr {$output ? "slack_min" : "slack_max"}]]
+      if {$slack eq "" || [string is alpha $slack] || $slack - $shift >= min($slack, $timing_margin)} {
+        continue
+      }
+      if {$output} {
+        set ends [find_timing_paths -path_delay min -through $pin -group_path_count 50 -endpoint_path_count 1]
+      } else {
+        set ends [find_timing_paths -path_delay max -to $pin -group_path_count 50 -endpoint_path_count 50]
+      }
+      foreach end $ends {
+        set other [expr {$output ? [get_full_name [$end pin]] : [get_full_name [[[$end path] start_path] pin]]}]
+        if {[dict exists $cells [cell_of $other]]} {
+          continue
+        }
+        set path_slack [sta::time_sta_ui [$end slack]]
+        if {$path_slack - $shift >= min($path_slack, $timing_margin)} {
+          continue
+        }
+        # A scan hop out of the branch gets delay on its scan input instead.
+        if {$output && [string match */SI $other]} {
+          set needed [expr {$shift + $timing_margin - $path_slack}]
+          if {![dict exists $hops $other] || [lindex [dict get $hops $other] 1] < $needed} {
+            dict set hops $other [list [$end pin] $needed]
+          }
+          continue
+        }
+        note "$what: $check from [expr {$output ? [get_full_name $pin] : $other}] to\
+          [expr {$output ? $other : [get_full_name $pin]}] would go from [format %.1f $path_slack] to\
+          [format %.1f [expr {$path_slack - $shift}]] ps"
+        return [list 0 {}]
+      }
+    }
+  }
+  return [list 1 $hops]
+}
+
+# Delay on a scan input: a chain of the smallest buffers at the input's cell. Each counts for 10 ps,
+# about its delay into one scan input at FF.
+set hop_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set hop_count 0
+proc delay_scan_input {sta_pin needed} {
+  global block hop_master hop_count added touched
+  set inst [sta::sta_to_db_inst [$sta_pin instance]]
+  set iterm [$inst findITerm SI]
+  set net [$iterm getNet]
+  dict set touched [$net getName] 1
+  lassign [$inst getLocation] x y
+  set buffers [expr {int(ceil($needed / 10.0))}]
+  $iterm disconnect
+  for {set index 0} {$index < $buffers} {incr index} {
+    incr hop_count
+    set buffer [odb::dbInst_create $block $hop_master scan_hold_$hop_count]
+    set output [odb::dbNet_create $block scan_hold_net_$hop_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    dict set touched [$output getName] 1
+    lappend added $buffer
+    set net $output
+  }
+  $iterm connect $net
+  return $buffers
+}
+
+set below {}
+set depth {}
+dict for {net members} $leaves {
+  set chain {}
+  set driver [driver_of [$block findNet $net]]
+  while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    lappend chain [$driver getInst]
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
+  for {set level 0} {$level < [llength $chain]} {incr level} {
+    set inst [lindex $chain $level]
+    dict lappend below $inst $net
+    dict set depth $inst [expr {[llength $chain] - $level}]
+  }
+}
+set retapped {}
+foreach inst [lsort -command {apply {{a b} {
+  global depth
+  expr {[dict get $depth $a] - [dict get $depth $b]}
+}}} [dict keys $below]] {
+  set upper_driver [driver_of [[$inst findITerm A] getNet]]
+  if {$upper_driver eq "NULL" || ![is_buffer [$upper_driver getInst]]} {
+    continue
+  }
+  set skip 0
+  foreach net [dict get $below $inst] {
+    if {[dict exists $retapped $net]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    continue
+  }
+  set members {}
+  set ports {}
+  foreach net [dict get $below $inst] {
+    foreach instance [dict get $leaves $net] {
+      lappend members $instance
+      if {[dict get $sinks $instance port] && [dict get $sinks $instance clock] eq "clk"} {
+        lappend ports $instance
+      }
+    }
+  }
+  if {[llength $ports] == 0} {
+    continue
+  }
+  set low inf
+  set high -inf
+  foreach instance $ports {
+    foreach corner $corners {
+      set offset [expr {[dict get $sinks $instance $corner latency] - [dict get $means $corner clk]}]
+      set low [expr {min($low, $offset)}]
+      set high [expr {max($high, $offset)}]
+    }
+  }
+  if {$high <= $skew_target || $low <= 0.0} {
+    continue
+  }
+  set stage [stage_delay [$upper_driver getInst]]
+  set after_low inf
+  set after_high -inf
+  foreach instance $ports {
+    foreach corner $corners {
+      set offset [expr {[dict get $sinks $instance $corner latency] - [dict get $stage $corner] - [dict get $means $corner clk]}]
+      set after_low [expr {min($after_low, $offset)}]
+      set after_high [expr {max($after_high, $offset)}]
+    }
+  }
+  if {$after_high > $skew_choice || $after_low < -$skew_choice} {
+    note [format "%s: port registers %+.1f to %+.1f ps, and %+.1f to %+.1f ps without the stage of %s" \
+      [$inst getName] $low $high $after_low $after_high [[$upper_driver getInst] getName]]
+    continue
+  }
+  lassign [branch_fits [dict get $below $inst] $stage [$inst getName]] fits hops
+  if {!$fits} {
+    continue
+  }
+  set delayed 0
+  dict for {name entry} $hops {
+    incr delayed [delay_scan_input {*}$entry]
+  }
+  set input [$inst findITerm A]
+  set old_net [$input getNet]
+  set new_net [[[$upper_driver getInst] findITerm A] getNet]
+  $input disconnect
+  $input connect $new_net
+  dict set touched [$old_net getName] 1
+  dict set touched [$new_net getName] 1
+  foreach net [dict get $below $inst] {
+    dict set retapped $net 1
+  }
+  foreach instance $members {
+    foreach corner $corners {
+      dict set sinks $instance $corner latency \
+        [expr {[dict get $sinks $instance $corner latency] - [dict get $stage $corner]}]
+    }
+  }
+  incr moved
+  note [format "%s: port registers %+.1f to %+.1f ps; moved from %s to %s, predicted %+.1f to %+.1f ps,\
+    %d scan hops out of the branch delayed by %d buffers" [$inst getName] $low $high [$old_net getName] \
+    [$new_net getName] $after_low $after_high [dict size $hops] $delayed]
+
+  # A tree buffer left without loads goes.
+  set loads 0
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    note "[[$upper_driver getInst] getName] drives nothing now and is removed"
+    dict unset touched [$old_net getName]
+    dict set touched [[[[$upper_driver getInst] findITerm A] getNet] getName] 1
+    odb::dbInst_destroy [$upper_driver getInst]
+    odb::dbNet_destroy $old_net
+  }
+}
+
+# Tree buffers that drive nothing, left by the balance
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || [$inst findITerm Y] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1} {
+    continue
+  }
+  note "[$inst getName] drives nothing and is removed"
+  dict unset touched [$net getName]
+  dict set touched [[[$inst findITerm A] getNet] getName] 1
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr moved
+}
+
 # Port registers outside the window: their leaf moves to the upper net of the sibling leaf that
 # brings them nearest the mean at every corner, within reach of the leaf's buffer.
 set roots {}
-set moved 0
 dict for {net members} $leaves {
   set ports [lmap instance $members {
     if {![dict get $sinks $instance port] || [dict get $sinks $instance clock] ne "clk"} {
