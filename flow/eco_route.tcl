@@ -1,41 +1,43 @@
 # Detailed route of an ECO on a routed database
 
 # The detailed router can stop on a pin without an access point (DRT-1231) on a net that was not
-# changed. That net's wires go as well, and the route runs once more.
+# changed. That net's wires go as well, and the route runs again, at most four times. In run
+# grade-900 the clock ECO's route stopped so twice, on two scan enable pins.
 proc eco_detailed_route {drc_report maze_log} {
   set block [ord::get_db_block]
   set arguments [list -output_drc $drc_report -output_maze $maze_log -verbose 1]
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$arguments} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    return
-  }
-  set retry {}
-  foreach line [split $log \n] {
-    if {![string match *DRT-1231* $line]} {
-      continue
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
     }
-    foreach word [regexp -all -inline {[^\s()]+/[^\s()]+} $line] {
-      set split [string last / $word]
-      set inst [$block findInst [string range $word 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
+    set retry {}
+    foreach line [split $log \n] {
+      if {![string match *DRT-1231* $line]} {
         continue
       }
-      set iterm [$inst findITerm [string range $word [expr {$split + 1}] end]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend retry [$iterm getNet]
+      foreach word [regexp -all -inline {[^\s()]+/[^\s()]+} $line] {
+        set split [string last / $word]
+        set inst [$block findInst [string range $word 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set iterm [$inst findITerm [string range $word [expr {$split + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend retry [$iterm getNet]
+        }
+      }
+    }
+    if {[llength $retry] == 0 || $attempt == 4} {
+      error $message
+    }
+    foreach net [lsort -unique $retry] {
+      puts "[$net getName] routed again after DRT-1231"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
   }
-  if {[llength $retry] == 0} {
-    error $message
-  }
-  foreach net [lsort -unique $retry] {
-    puts "[$net getName] routed again after DRT-1231"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$arguments
 }
