@@ -265,3 +265,19 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - not routed
      - 40,645.9 um2 synthesized
+   * - ``grade-900``, sum compare routed
+     - detailed route of that database; the clock ECO with the late-branch move stopped in its route (DRT-1231 twice)
+     - -41.7 (flow STA on the extraction before the ECO, no OCV)
+     - -0.32
+     - -16.8 at SS, -12.7 at FF before the ECO's repair
+     - global route 0
+     - 0 (router); pending buffers' port registers up to +75.7 ps from the mean
+     - not measured
+   * - ``b0-route-lock``, clock nets held
+     - B0 ECO on release 1.1's A0 to its global route, then the detailed route with every clock net held, stopped after 14 passes
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 341 (router), from the 12th pass on
+     - 427 unrouted nets and 4 branches

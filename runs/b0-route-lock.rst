@@ -69,9 +69,21 @@ moved clock wires, it fails as it should::
       clock net clknet_leaf_418_clk_regs changed
       clock net clknet_leaf_420_clk_regs changed
 
+The hold report of those leaves (``scripts/leaf_hold.tcl``, the flow's extraction of the final
+database with 5% derates, scan enable left out) ran on release 1.1's B0, where the four leaves
+hold 13 to 15 registers each, the age flops among them::
+
+    leaf                         registers   capture ps    launch ps  worst capture pin
+    (SS)
+    clknet_leaf_17_clk_regs             13        17.73        49.68  u_page_cache.answer_digest[239]$_DFF_P_/D
+    (FF)
+    clknet_leaf_413_clk_regs            13         6.10        20.65  u_page_cache.answer_digest[217]$_DFF_P_/SI
+
+The worst at each corner is shown. These are release 1.1's figures, whose route moved the clock
+wires, not those of a held route.
+
 What was not run
 ----------------
 
-No trial reached a routed B0, so the splice, the database read back from the DEF, the passing case
-of ``make b0-route-diff`` and the hold report of the leaves (``scripts/leaf_hold.tcl``) have not
-run, and no B0 of the present flow exists.
+No trial reached a routed B0, so the splice, the database read back from the DEF and the passing
+case of ``make b0-route-diff`` have not run, and no B0 of the present flow exists.

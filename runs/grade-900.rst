@@ -264,12 +264,76 @@ ps with 413 buffers, with no overflow::
 This is the first layout of the grade that meets 1111 ps at the global route stage with its hold
 repaired. It was not routed in this session.
 
+Routed layout of commit 14a5a9c
+-------------------------------
+
+The sum compare trial's global route database was routed by the flow's own steps (detailed route
+in 50 minutes, 0 violations). Extraction then showed what the global routes had not. Before the
+clock ECO, the flow's timing on the extracted routes at SS was::
+
+    Clock ECO: hold before repair: -16.8 ps at SS, -12.7 ps at FF; setup -41.7 ps at SS
+
+with 18 setup endpoints short, TNS -0.32 ns, all of them the fill path from
+``u_pending_array.fill_select`` into the write data of cache banks 0 and 1. And the port registers
+of the pending buffers came out late against a mean insertion of 470.8 ps at SS:
+
+=============================== ========= ===================== ================================
+registers                       count     from the mean (ps)    clock path
+=============================== ========= ===================== ================================
+``u_pending_array.beat_data``   128       +28.4 to +75.7        ``clkbuf_4_14_0`` to ``wire15226``
+``u_pending_array.beat_row``    8         +58.0 to +67.1        ``clkbuf_4_14_0`` to ``clkbuf_5_28_0``
+``u_pending_array.beat_count``  1         +60.0                 pending counter gate
+=============================== ========= ===================== ================================
+
+Both causes are one branch. The tree builder hung the 16 leaves of the data registers on a
+repeater (``wire15226``, BUFx16f) at the end of the level-5 buffer ``clkbuf_5_29_0``. The balance
+moved that repeater, the only load of ``clkbuf_5_29_0``, to the upper net ``clknet_4_14_0`` and left
+``clkbuf_5_29_0`` driving nothing. On the global routes that put the group inside 33 ps, but the
+extracted net from ``clkbuf_4_14_0`` at (167, 185) to the repeater at (265, 153) is about 200 um of
+M4 to M7 and takes 62 ps, and the repeater another 54 ps. The fill path's launch registers hang on
+the same branch, 572 ps into the clock, so the branch's lateness is also the setup miss. The old
+clock ECO could only move a leaf to a sibling leaf within 20 um, and every sibling of these leaves
+is on the same late branch::
+
+    Clock ECO: clknet_leaf_330_clk_regs: port registers up to 75.5 ps from the mean, and no sibling leaf within 20.0 um brings them under 44.0 ps
+
+That ECO was stopped in its detailed route (and once before by running out of memory beside a B0
+trial). The clock ECO now looks for late branches first (commit 5052e25): a tree buffer whose port
+registers are all late is fed from the net above its driver, judged on the extracted timing of the
+session, with scan hops out of the branch given delay at their scan inputs. On this database it
+chose::
+
+    Clock ECO: clkbuf_4_14_0_clk_regs: port registers +42.8 to +75.7 ps; moved from clknet_3_7_0_clk_regs to clknet_2_3_1_clk_regs, predicted -8.3 to +28.4 ps, 22 scan hops out of the branch delayed by 46 buffers
+    Clock ECO: clkbuf_leaf_433_clk_regs: port registers +43.8 to +57.6 ps; moved from clknet_5_24_0_clk_regs to clknet_4_12_0_clk_regs, predicted -31.9 to -10.8 ps, 1 scan hops out of the branch delayed by 7 buffers
+
+and the pending counters' gate branch (+38.6 to +60.0 ps, predicted +24.6 to +32.5 ps). It also
+removed ten tree buffers that drive nothing, ``clkbuf_5_29_0`` and nine that the balance had left
+behind the lane and tree gates it moved. Commit 5052e25 makes the balance remove such a buffer
+itself.
+
+Its detailed route did not finish. The router stopped on a scan enable pin without an access
+point, the ECO's retry removed that net's wires and routed again, and the second route stopped the
+same way on another scan enable pin, which the retry did not allow for::
+
+    [ERROR DRT-1231] Pin u_ring_node.g_word\[27\].g_config.value\[26\]$_DFF_P_/SE does not have access point
+    net14985 routed again after DRT-1231
+    [ERROR DRT-1231] Pin g_tree\[1\].u_tree_lane/u_core/schedule\[111\]$_DFF_P_/SE does not have access point
+    Error: clock_eco.tcl, 648 DRT-1231
+
+Each route took about 25 minutes, so the new layout was not finished and no sign-off ran on it.
+The retry now runs up to four times (commit f619949). The figures above the ECO are the flow's
+own STA on the extracted routes, without OCV, and the predicted offsets are the ECO's estimates.
+
 Next
 ----
 
-- Route the flow of commit 14a5a9c (it meets 1111 ps at the global route stage), then the clock
-  ECO, and run the three sign-off groups of both grades on it, to see the window, the removal check
-  and the slack after extraction.
+- Run the clock ECO of commit f619949 on the routed database of commit 14a5a9c, finish it, and run
+  the three sign-off groups of both grades on it. The late branch's launch registers start the 18
+  setup misses, so the branch's 64 ps at SS should also cover the -41.7 ps, if the move of
+  ``clkbuf_4_14_0`` to ``clknet_2_3_1_clk_regs`` costs the rest of that net little.
+- The balance should not put a group's only buffer onto a far upper net on the strength of the
+  global routes alone. Where the move spans more than about 100 um, the net's extracted delay was
+  twice its estimate here.
 - The last paths are the data lanes' compare into the verdict queue, launched by the chain
   registers and captured 40 ps earlier than they launch once OCV is counted, because the register
   tree and the gates' tree part at the clock port. The verdict queue's capture leaves can go later

@@ -6,7 +6,7 @@ Linnet-HTV is the hash-tree verification engine on an SSD controller's read path
 
 The picture is the routed A0 design of run `clean-signoff-2`, rebuilt from a clean checkout of commit 21b8ba9 and drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: release 1.1 (800 MHz) is signed off, and the 900 MHz grade is open.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates, and the hand-off views and checks cover both grades. So the present flow no longer rebuilds release 1.1, and no `make signoff` of it has run (row `make_signoff`). The present flow's first A0 (run `grade-900`, commit 4c02b1a's flow) routes with 0 violations, cuts the mean clock insertion from 474 to 428 ps at SS, and misses the 900 MHz grade by 20.8 ps of setup on 8 endpoints, with one port register 69.2 ps from the mean and a removal miss of 7.0 ps in the shift mode, which also fail it at 800 MHz. B0 has not been redone on it. Commit 55dab51 holds families with port registers to the window in the balance and repairs the shift mode after it; its trial reached the global route stage at -21.9 ps (against -28.4 ps) and has not been routed. The RTL is frozen at commit f3eee1d, with four later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee), and the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare on the paths that miss 900 MHz (run `grade-900`). The last change has been carried through the global route stage only, where the design meets 1111 ps (+2.5 ps).
+**Status: release 1.1 (800 MHz) is signed off, and the 900 MHz grade is open.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates, and the hand-off views and checks cover both grades. So the present flow no longer rebuilds release 1.1, and no `make signoff` of it has run (row `make_signoff`). The present flow's first A0 (run `grade-900`, commit 4c02b1a's flow) routes with 0 violations, cuts the mean clock insertion from 474 to 428 ps at SS, and misses the 900 MHz grade by 20.8 ps of setup on 8 endpoints, with one port register 69.2 ps from the mean and a removal miss of 7.0 ps in the shift mode, which also fail it at 800 MHz. B0 has not been redone on it. Commit 55dab51 holds families with port registers to the window in the balance and repairs the shift mode after it; its trial reached the global route stage at -21.9 ps (against -28.4 ps) and has not been routed. The RTL is frozen at commit f3eee1d, with four later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee), and the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare on the paths that miss 900 MHz (run `grade-900`). The last change met 1111 ps at the global route stage (+2.5 ps). Routed (0 violations), its extraction showed the pending buffers' port registers up to 75.7 ps late and 18 fill paths 41.7 ps short at 1111 ps, both from one clock branch that the balance had moved on the strength of the global routes. The clock ECO now feeds such a late branch from the net above its driver (commit 5052e25), but its detailed route on that layout stopped on a pin without an access point, so the layout is not finished and no sign-off ran on it (run `grade-900`). Figures in this README come from commit a1b595e and earlier, as each names its run.
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ Release 1.2 is to carry both revisions at 800 and 900 MHz from one layout each. 
 | SLVT share, LVT clock cells | at most 32%; clock cells, registers and gates LVT | 7.76% of 84,081; all clock cells LVT (`make final-slvt`) | the same layout | not run |
 | static IR drop | 2% per rail | not run on the new layout; 1.84% at 900 MHz on release 1.1's A0 | | not run |
 
-The flow of commit 55dab51 answers the port register and the removal miss (run `grade-900`, port clip). Its trial on the same tree database reached the global route stage at -21.9 ps of setup on the same eight compare paths, with the pending counters shifted +3.8 ps instead of +40 and the shift mode repaired to +20.0 ps on placement wires, and was not routed, so the table's figures still come from the layout of commit 4c02b1a's flow.
+The flow of commit 55dab51 answers the port register and the removal miss (run `grade-900`, port clip). Its trial on the same tree database reached the global route stage at -21.9 ps of setup on the same eight compare paths, with the pending counters shifted +3.8 ps instead of +40 and the shift mode repaired to +20.0 ps on placement wires, and was not routed, so the table's figures still come from the layout of commit 4c02b1a's flow. The layout of commit 14a5a9c (compare without carry chain) was routed but its clock ECO did not finish, so it has no sign-off figures. On the flow's own timing of its extraction it misses 1111 ps by 41.7 ps on 18 fill paths and puts the pending buffers' data registers up to 75.7 ps late, both on one late clock branch that the new clock ECO step is meant to move (run `grade-900`).
 
 ## What is closed and what is open
 
@@ -72,8 +72,8 @@ Open:
 - The B0 ECO's detailed route moves A0 clock wires near the changed nets by a few ps, although the clock tree's cells are frozen. Both rebuilds took the same bank 4 read to about -0.1 ps of hold at SS. The threshold swaps after extraction mend it (+3.4 ps), but they can only slow a path that has an SLVT cell on it, and the stage stops the flow if hold stays below 0 ps (runs/b0-hold-swap.rst).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
 - Release 1.1 carries SLVT cells on its clock network, where the specification's budget has clock buffers in LVT: two repeaters that the flow's repair put in (`wire15797` and `wire15798`) and 516 of the tree builder's dummy loads. Sign-off does not judge it. `make final-slvt` now fails on any such cell and on any SLVT register or clock gate (it fails on release 1.1's A0 with 518), and the flow swaps them to their LVT twins after the tree, after the global route stage and in the clock ECO (`flow/clock_lvt.tcl`).
-- The 900 MHz grade (rows `linnet_htv_900:slack`, `linnet_htv_b0_900:slack`). On release 1.1's A0 it misses setup by 133.7 ps on 56 endpoints (runs/grade-900.rst). The present flow's first layout misses it by 20.8 ps at SS on the data lanes' compare paths into the verdict queue (runs/grade-900.rst), from -41.3 ps at the global route stage with the earlier balance. Commit 55dab51's balance reaches -21.9 ps at the global route stage, on the same paths. Commit 14a5a9c takes the carry chain out of those compares, and its flow meets 1111 ps at the global route stage (+2.5 ps setup, +10.0 ps hold, no overflow, run `grade-900`, sum compare), but it has not been routed. The cause is the 256-bit compare behind the chaining addition of the last word, launched 40 ps after the verdict queue captures once OCV counts, and the next attempts are the verdict queue's capture leaves later within the window, or a compare without the carry chain.
-- The B0 ECO at the grade with every A0 clock wire kept, except new branches on the leaves of the 16 age flops, and `make b0-route-diff` to show it, are not written (row `b0_route_lock`).
+- The 900 MHz grade (rows `linnet_htv_900:slack`, `linnet_htv_b0_900:slack`). On release 1.1's A0 it misses setup by 133.7 ps on 56 endpoints (runs/grade-900.rst). The present flow's first layout misses it by 20.8 ps at SS on the data lanes' compare paths into the verdict queue (runs/grade-900.rst), from -41.3 ps at the global route stage with the earlier balance. Commit 55dab51's balance reaches -21.9 ps at the global route stage, on the same paths. Commit 14a5a9c takes the carry chain out of those compares, and its flow meets 1111 ps at the global route stage (+2.5 ps setup, +10.0 ps hold, no overflow, run `grade-900`, sum compare). Routed and extracted, it misses by 41.7 ps on 18 fill paths launched from a late clock branch (flow STA before the clock ECO), and the clock ECO that moves that branch did not finish its route. On the earlier layouts the cause was the 256-bit compare behind the chaining addition of the last word, which commit 14a5a9c answers. On the layout of that commit the cause is the pending buffers' clock branch, which the balance's move left 62 ps late on an extracted 200 um net, and the next attempt is the clock ECO of commit f619949 on that routed database, then a balance that does not make such long moves on the global routes' word alone.
+- The B0 route that keeps every A0 clock wire (row `b0_route_lock`). `make b0-eco` now routes in a scratch session with every clock net held as special wires, the leaves of the 16 age flops keeping their A0 wires and gaining branches, and `make b0-route-diff` fails on any changed clock net (it fails on release 1.1's B0, as it should). On release 1.1's A0 the held route stalls at 341 violations after 14 passes, where the unheld route reached 0, so `make b0-eco` stops there and no B0 of the present flow exists (runs/b0-route-lock.rst). The cause of the 341 is not yet known.
 - No `make signoff` of the present flow has run (row `make_signoff`), so nothing at 900 MHz is signed off, and the present flow's 800 MHz layouts are not yet released.
 
 ## Using it
@@ -86,7 +86,7 @@ The project needs ORFS (in `$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Ver
 | `make function` | the function checks alone |
 | `make place`, `make cts`, `make route`, `make finish` | the flow into `build/orfs` at 1111 ps, one stage at a time; `make cts` includes the shift-mode hold repair, the clock balance on global routes and a hold repair after it, and `make finish` the clock ECO and the threshold swaps on the routed database |
 | `make clock-families` | the clock arrival of the register families at SS, on the tree database's placement wires and on the final extraction |
-| `make route-diff` | the nets whose wires differ between two routed databases |
+| `make route-diff`, `make b0-route-diff` | the nets whose wires differ between two routed databases; the B0 form fails if a clock net of A0 changed, and gives the hold of the age flops' leaves |
 | `make picture` | the layout picture of the routed design |
 | `make views`, `make check-views` | GDS, LEF, Liberty at both corners, netlist, SPEF and stand-alone SDC of each mode, grade and corner into `build/views`, and the check of each view against its database, with every SDC read in OpenSTA alone |
 | `make signoff` | everything from a clean checkout: the flow to GDS, the own checks, the B0 ECO and the four sign-off runs (both revisions at both grades) with `--record`, the RTL checks beside the A0 flow, the A0 checks beside the B0 ECO and the two grades' runs side by side; a log per step in `build/make_signoff` |
