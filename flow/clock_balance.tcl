@@ -528,7 +528,7 @@ for {set round 1} {$round <= 2} {incr round} {
           set old_driver [$iterm getInst]
         }
       }
-      if {$loads == 0 && $old_driver ne "NULL" && [htv_tree_buffer $old_driver]} {
+      if {$loads == 0 && $old_driver ne "NULL" && [regexp {^(BUF|CLKBUF|INV|CKINV)} [[$old_driver getMaster] getName]]} {
         puts $report "[$old_driver getName] fed only [$feed_driver getName] and is removed"
         odb::dbInst_destroy $old_driver
         odb::dbNet_destroy $old_net
