@@ -25,5 +25,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The SRAM supply pins are M4 bars across each macro: the core M5 straps cross them.
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+# The core grid drops its rail vias inside the halo. The first rails above and below a bank lie
+# 0.87 um from its edge, so a 1 um halo there left 33 um of rail over bank 3 fed from one end,
+# with the clock roots at that end. The halo stays 1 um on the pin edges only.
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 0.2 1.0 0.2} -default
 add_pdn_connect -grid macros -layers {M4 M5}
