@@ -226,7 +226,10 @@ The M9 straps are also the block's supply pins, which is where the chip's bump l
 Vias between M6 and M7 use a cut pitch of 0.078 and those between M8 and M9 a pitch of 0.114,
 because the generator's default arrays break the deck's cut spacing there. The macros' supply
 pins are M4 bars across the whole macro, and a macro grid joins them to every M5 strap that
-crosses the macro.
+crosses the macro. The core grid places no rail vias within a macro's halo, so the halo is 1 um
+on the pin edges and 0.2 um above and below. The first rail above a bank lies 0.87 from its edge,
+and with a 1 um halo all round it had vias only in the channels, which left the rail over bank 3
+fed from one end and gave 3.9% of static drop at the clock roots beside its other end.
 
 Each rail is fed from bumps on a 50 pitch with 16 pads: VDD pads are centred at (25 + 50i, 25 + 50j)
 and VSS pads at (50 + 50i, 50 + 50j), and only pads wholly over the L count. With the M9 pitch of

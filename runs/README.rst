@@ -281,3 +281,19 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - not measured
      - 341 (router), from the 12th pass on
      - 427 unrouted nets and 4 branches
+   * - ``grade-900``, layout of commit 0fda733
+     - synthesis to GDS from an empty build (make finish), then both A0 sign-off runs
+     - +128.3 at 1.25 ns; -10.7 at 1.111 ns (4 endpoints)
+     - 0.00; -0.03 at 1.111 ns
+     - +0.03 at FF
+     - global route 0
+     - 0 (router); static drop 3.93% (4.40% at 900 MHz) at one rail end
+     - 11,803 um2 of cells, 84,560 placed cells
+   * - ``b0-route-lock``, layout of commit 0fda733
+     - B0 ECO (343 cells) to its global route, then the held route, stopped after 20 passes
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 384 (router) from the 11th pass on, 185 of them in one 20 by 10 um area of the bank channel
+     - 416 unrouted nets and 4 branches

@@ -82,8 +82,44 @@ hold 13 to 15 registers each, the age flops among them::
 The worst at each corner is shown. These are release 1.1's figures, whose route moved the clock
 wires, not those of a held route.
 
+On the layout of commit 0fda733
+--------------------------------
+
+The B0 ECO of commit 24eb0e8 ran on the A0 layout of commit 0fda733's flow (run ``grade-900``) from
+an empty B0 variant: 343 cells (194 added, 149 new cells under A0 names, no A0 cell moved), the 16
+age flops on four leaves, 1651 clock nets held and 416 nets to route. The held route now stops
+after 20 passes and writes the violation report of every pass. It stalled as on release 1.1's A0::
+
+    passes 0 to 16: 3401 696 634 503 453 431 419 410 399 395 392 384 384 384 384 384 384
+    passes 17 and 18 (the router's wider rip-up): 1970 1599
+
+The report of pass 16 shows where the 384 lie and between what. 185 of them are in one 20 by 10 um
+area of the horizontal channel between the bank rows (x 100 to 120, y 90 to 100), where the
+arbiter's new cells sit among the eight read buses. Most are between two signal nets that the
+router is free to move, and none is between two held shapes::
+
+    count  type              layer  between
+      106  Short             M2     an arbiter net and another signal net
+       96  Lef58EolKeepOut   M3     a held clock wire and a signal net (mostly clknet_leaf_412)
+       19  Short             M2     two signal nets
+       19  Lef58SpacingEOL   M3     a held clock wire and a signal net
+       18  Short             M2     a signal net and a new age flop's pin
+       18  Lef58EolKeepOut   M2     an arbiter net and another signal net
+       12  Lef58EolKeepOut   M6     a held clock wire and a read data net
+
+So the lock is not stopped by the held shapes themselves but by room. The channel was full in A0,
+and the unheld route made room for the arbiter's new nets by moving clock wires there, which is
+how release 1.1's B0 moved the wires near the banks. With those wires held, the ECO's nets have
+too few tracks at the arbiter's cells, and the router's rip-up cannot get under the stall. The
+next attempts follow from that: spread the ECO's new cells over more of the free sites kept for
+it, so that their pins need fewer tracks in one place, or keep A0's clock wires off M2 and M3
+over those sites, so that the ECO finds the tracks free. Each is judged at the held route's pass
+count.
+
 What was not run
 ----------------
 
 No trial reached a routed B0, so the splice, the database read back from the DEF and the passing
-case of ``make b0-route-diff`` have not run, and no B0 of the present flow exists.
+case of ``make b0-route-diff`` have not run, and no B0 of the present flow exists. The check of
+the held shapes alone (the router's own DRC check on A0 with its clock nets turned into special
+wires, without the ECO) was written but not run.

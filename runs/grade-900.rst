@@ -324,27 +324,92 @@ Each route took about 25 minutes, so the new layout was not finished and no sign
 The retry now runs up to four times (commit f619949). The figures above the ECO are the flow's
 own STA on the extracted routes, without OCV, and the predicted offsets are the ECO's estimates.
 
+Layout of commit 0fda733
+------------------------
+
+The machine was replaced before that ECO could run again, and every earlier database was lost. The
+flow of commit 0fda733 (the sum compare, the clock ECO's late-branch move with the retry loop, and
+the balance's removal of a buffer left without loads) then ran from an empty build with ``make
+finish`` on eight threads, from synthesis to GDS in 2 h 35 min.
+
+The balance now removes the buffers that its moves leave without loads, among them the one whose
+long net made the fill paths late on the layout of commit 14a5a9c::
+
+    clkbuf_5_29_0_clk_regs fed only wire15226 and is removed
+
+The global route stage met 1111 ps with +3.1 ps of setup and +9.2 ps of hold after its repair
+(703 hold buffers), with no overflow. The detailed route took 50 min 47 s with 0 violations and a
+peak of 33.1 GB. The clock ECO found hold at -13.8 ps at SS and -7.6 ps at FF on the extracted
+routes, put in 79 hold buffers, moved the pending counters' gate branch and seven leaves, and
+removed six tree buffers that drove nothing::
+
+    Clock ECO: clkbuf_2_3__f_u_pending_array.counter_clk: port registers +33.9 to +50.6 ps; moved from clknet_0_u_pending_array.counter_clk to u_pending_array.counter_clk, predicted +19.1 to +23.0 ps, 0 scan hops out of the branch delayed by 0 buffers
+
+Its detailed route finished in 28 min with 0 violations and no DRT-1231 stop. The final report
+gives -10.7 ps of setup at 1111 ps and +1.2 ps of hold. The two A0 sign-off runs ran side by side
+with six jobs each, without ``--record``, in 34 min:
+
+=============================== ===================== ======================== ======================
+item                            limit                 800 MHz (linnet_htv)     900 MHz (linnet_htv_900)
+=============================== ===================== ======================== ======================
+setup at SS, func               0 ps                  +128.3                   -10.7 (4 of 28,469
+                                                                               endpoints, -29.4 ps)
+hold, worst corner (FF)         0 ps                  +0.03                    +0.03
+port registers from the mean    62.5 / 55.6 ps        59.3, pass               59.3, 5 of 583 over
+clock-pin slew, TT                                    49.2 ps, pass            49.2 ps, pass
+static drop, VDD                2%                    3.93%                    4.40%
+power                                                 126.5 mW                 142.2 mW
+groups passed                                         25 (ir, record fail)     25 (ir, slack, clocks
+                                                                               fail)
+=============================== ===================== ======================== ======================
+
+At 800 MHz the slack and clocks groups pass, and fail only because their open rows now have
+nothing under them. The record group compares with release 1.1's recorded figures (cell area
+11,803 against 11,562 um2, setup +128.3 against +5.3 ps), which a ``--record`` run of ``make
+signoff`` replaces. On the same layout ``make final-slvt`` gives 8.85% SLVT with every clock cell,
+register and clock gate LVT, the floorplan and scan check passes (0 failed), and the scan shift
+simulation passes on every chain while its copy with one broken chain fails.
+
+The setup miss at 900 MHz is one class, the fill write into bank 0. ``u_pending_array.fill_select``
+is launched 545 ps into the clock and crosses about 200 um to bank 0, whose clock is advanced to
+311 ps for its input hold, so 0.80 ns of data path, 0.31 ns of it in four repeaters, meets 234 ps
+of skew against it::
+
+    0.5454 ^ u_pending_array.fill_select[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    1.3479 v u_page_cache.g_bank[0].u_cache_bank.u_ram/wd_in[60] (fakeram7_256x256)
+    1.4221 ^ u_page_cache.g_bank[0].u_cache_bank.u_ram/clk (fakeram7_256x256)
+    -0.0107   slack (VIOLATED)
+
+The port window misses at 900 MHz on five registers that come early, the worst
+``u_page_cache.tag_index[249]`` at 412.2 ps against a mean of 471.5 ps.
+
+The drop is new. It lies at one spot, the first VDD rail above bank 3 (y 184.95) at its east end,
+where the clock roots of ``clk`` and of the ring's gated clocks sit::
+
+    fail drop/VDD: 3.9297 % (at most 2), 27.5 mV at clkbuf_0_u_ring_node.g_word[25].g_config.u_word_gate.gated_clk (168.696, 184.95)
+
+The next worst spot reads 1.64%, as release 1.1 did. That rail lies 0.87 um above the banks' top
+edge, inside the power grid's 1 um macro halo, in which the core grid places no rail vias. Over
+bank 3 it was therefore fed only from the channel to its west, and it falls linearly from 0.699 V
+at x 130 to 0.673 V at its dead end at x 170, while the next rail up stays above 0.696 V. Commit
+24eb0e8 keeps the 1 um halo on the macros' pin edges only and 0.2 um above and below them. At the
+grid stage that puts this rail's vias on every M5 strap over bank 3 (x 136.5 to 168.9), where before
+there were none. The change moves the routing of the whole layout, so it needs a new run of the
+flow, which has not been made.
+
 Next
 ----
 
-- Run the clock ECO of commit f619949 on the routed database of commit 14a5a9c, finish it, and run
-  the three sign-off groups of both grades on it. The late branch's launch registers start the 18
-  setup misses, so the branch's 64 ps at SS should also cover the -41.7 ps, if the move of
-  ``clkbuf_4_14_0`` to ``clknet_2_3_1_clk_regs`` costs the rest of that net little.
-- The balance should not put a group's only buffer onto a far upper net on the strength of the
-  global routes alone. Where the move spans more than about 100 um, the net's extracted delay was
-  twice its estimate here.
-- The last paths are the data lanes' compare into the verdict queue, launched by the chain
-  registers and captured 40 ps earlier than they launch once OCV is counted, because the register
-  tree and the gates' tree part at the clock port. The verdict queue's capture leaves can go later
-  within the port window, or the compare can be shortened in the RTL: the chaining addition of the
-  last word lies in front of the 256-bit compare, and a check that x + y equals k needs no carry
-  chain, which would take about 0.45 ns off these paths without a change of stage.
+- Run the flow of commit 24eb0e8 and both grades' sign-off on it, with ``make signoff`` from a clean
+  checkout at the start of a session.
+- Fill write into bank 0 at 900 MHz: bring ``fill_select`` onto an earlier leaf, or hold the bank's
+  clock advance to what its input hold needs, judged on the extracted layout.
+- Port window at 900 MHz: the early ``tag_index`` registers need a later leaf, which the clock ECO
+  can give as it gives late leaves an earlier one.
 
 What was not run
 ----------------
 
-On the routed layout only the three sign-off groups above, ``make final-slvt`` and ``make
-clock-families`` ran. The complete sign-off runs, the floorplan and scan check, the scan shift
-simulation, the views and B0 were not run on it, and no ``make signoff`` of the present flow has
-run. The port clip trial stopped at the global route stage, so none of these ran on it.
+On the layout of commit 0fda733 the two A0 sign-off runs, ``make final-slvt``, the floorplan and
+scan check and the scan shift simulation ran. The views, their check and ``make clock-families``
+were not run on it, and no ``make signoff`` of the present flow has run.
