@@ -623,6 +623,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The new cells sit in the bank channel under A0's clock wires, which the ECO route keeps. Three
+# free sites each side keep their pins from crowding the few tracks left there.
+set padded {}
+foreach inst $new_cells {
+  lappend padded [sta::find_instance [$inst getName]]
+}
+set_placement_padding -instances $padded -left 3 -right 3
 detailed_placement -max_displacement {40 20}
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -116,6 +116,15 @@ it, so that their pins need fewer tracks in one place, or keep A0's clock wires 
 over those sites, so that the ECO finds the tracks free. Each is judged at the held route's pass
 count.
 
+The first of those was tried at once: the ECO's new cells get three free sites on each side in
+its legalization (``set_placement_padding``), which moved them by up to 31.2 um. The held route then
+improved at every pass but still stalled, and was stopped after its 15th pass::
+
+    padded: 3057 572 526 401 378 366 364 359 355 355 339 339 337 337 337
+    before: 3401 696 634 503 453 431 419 410 399 395 392 384 384 384 384
+
+The padding stays, and the lock stays open with 337 violations as its best figure.
+
 What was not run
 ----------------
 

@@ -79,7 +79,7 @@ Open:
 - Release 1.1 carries SLVT cells on its clock network, where the specification's budget has clock buffers in LVT: two repeaters that the flow's repair put in (`wire15797` and `wire15798`) and 516 of the tree builder's dummy loads. Sign-off does not judge it. `make final-slvt` now fails on any such cell and on any SLVT register or clock gate (it fails on release 1.1's A0 with 518), and the flow swaps them to their LVT twins after the tree, after the global route stage and in the clock ECO (`flow/clock_lvt.tcl`).
 - The 900 MHz grade (rows `linnet_htv_900:slack`, `linnet_htv_900:clocks`, `linnet_htv_b0_900:slack`). On release 1.1's A0 it misses setup by 133.7 ps on 56 endpoints. The latest layout (commit 0fda733's flow, run `grade-900`) misses it by 10.7 ps on 4 fill paths into bank 0, launched 545 ps into the clock against the bank's advanced clock at 311 ps, and its port registers reach 59.3 ps from the mean against 55.6 (5 of 583, the earliest `u_page_cache.tag_index` registers). The three earlier attempts at the grade's setup (family skew at -20.8 ps, the port clip at -21.9 ps at the global route stage, the sum compare with a late branch at -41.7 ps before its ECO) each found a different cause, and each was answered.
 - Static drop (rows `linnet_htv:ir`, `linnet_htv_900:ir`): 3.93% at 800 MHz and 4.40% at 900 MHz on that layout, at one rail end over bank 3 that the power grid left without vias. The grid of commit 24eb0e8 places them; it has been checked at the grid stage only and needs a new layout.
-- The B0 route that keeps every A0 clock wire (row `b0_route_lock`). `make b0-eco` routes in a scratch session with every clock net held as special wires, the leaves of the 16 age flops keeping their A0 wires and gaining branches, and `make b0-route-diff` fails on any changed clock net (it fails on release 1.1's B0, as it should). On release 1.1's A0 the held route stalled at 341 violations and on the layout of commit 0fda733 at 384, where the unheld route reaches 0. The violation report puts half of them in one 20 by 10 um area of the bank channel at the arbiter's new cells, mostly between signal nets that the router may move: the held clock wires leave the ECO's nets too few tracks there (runs/b0-route-lock.rst). So `make b0-eco` stops there and no B0 of the present flow exists.
+- The B0 route that keeps every A0 clock wire (row `b0_route_lock`). `make b0-eco` routes in a scratch session with every clock net held as special wires, the leaves of the 16 age flops keeping their A0 wires and gaining branches, and `make b0-route-diff` fails on any changed clock net (it fails on release 1.1's B0, as it should). On release 1.1's A0 the held route stalled at 341 violations and on the layout of commit 0fda733 at 384, or 337 with the ECO's new cells padded, where the unheld route reaches 0. The violation report puts half of them in one 20 by 10 um area of the bank channel at the arbiter's new cells, mostly between signal nets that the router may move: the held clock wires leave the ECO's nets too few tracks there (runs/b0-route-lock.rst). So `make b0-eco` stops there and no B0 of the present flow exists.
 - No `make signoff` of the present flow has run (rows `make_signoff`, `linnet_htv:record`, `linnet_htv_900:record`), so nothing at 900 MHz is signed off, and the present flow's 800 MHz layouts are not yet released.
 
 ## Using it
