@@ -8,7 +8,7 @@ The picture is the routed A0 design of run `clean-signoff-2`, rebuilt from a cle
 
 **Status: release 1.1 (800 MHz) is signed off, and the 900 MHz grade is open.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates and holds the port registers to the window, the clock ECO feeds a late branch from the net above it, and the hand-off views and checks cover both grades. The RTL is frozen at commit f3eee1d, with four later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee), and the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare (commit 14a5a9c).
 
-The latest A0 layout was built from an empty build by the flow of commit 0fda733 (run `grade-900`, layout of commit 0fda733). Its two sign-off runs pass every group at 800 MHz but the static drop (3.93% against 2% at one spot) and the record of figures, with +128.3 ps of setup and the port registers within 59.3 ps. At 900 MHz it misses setup by 10.7 ps on 4 fill paths into bank 0 and the port window by 3.7 ps, and the same drop. The drop comes from a rail above bank 3 that the power grid left without vias, which commit 24eb0e8 fixes in the grid; that change has not been laid out yet. The B0 route that keeps A0's clock wires still stalls (row `b0_route_lock`), so no B0 of the present flow exists, and no `make signoff` of the present flow has run. Figures in this README come from commit 24eb0e8 and earlier, as each names its run.
+The latest A0 layout was built from an empty build by the flow of commit 0fda733 (run `grade-900`, layout of commit 0fda733). Its two sign-off runs pass every group at 800 MHz but the static drop (3.93% against 2% at one spot) and the record of figures, with +128.3 ps of setup and the port registers within 59.3 ps. At 900 MHz it misses setup by 10.7 ps on 4 fill paths into bank 0 and the port window by 3.7 ps, and the same drop. The drop comes from a rail above bank 3 that the power grid left without vias, which commit 24eb0e8 fixes in the grid; that change has not been laid out yet. The B0 route that keeps A0's clock wires still stalls (row `b0_route_lock`), so no B0 of the present flow exists, and no `make signoff` of the present flow has run. Figures in this README come from commit 67eb7bc and earlier, as each names its run.
 
 ## Targets and results
 
