@@ -23,6 +23,9 @@ set dbu [$block getDbUnitsPerMicron]
 # stop after placement or global routing (HTV_ECO_STOP=place or global_route).
 set stop [expr {[info exists ::env(HTV_ECO_STOP)] ? $::env(HTV_ECO_STOP) : ""}]
 set route [expr {$stop ne "place"}]
+# HTV_ECO_ROUTE=open routes here as release 1.1 did, where the router may move clock wires. The
+# make target takes it only when the held route fails.
+set open_route [expr {[info exists ::env(HTV_ECO_ROUTE)] && $::env(HTV_ECO_ROUTE) eq "open"}]
 if {$route} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
@@ -1080,7 +1083,7 @@ if {!$route} {
 # held-net route only adds their branches.
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
-  if {[dict exists $branches $name]} {
+  if {[dict exists $branches $name] && !$open_route} {
     continue
   }
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -1107,6 +1110,26 @@ foreach inst $locked {
 global_route -end_incremental -allow_congestion
 report_eco_cells
 
+set file [open $::env(RESULTS_DIR)/6_0_eco_branches.txt w]
+dict for {name pins} $branches {
+  puts $file "$name\t[join $pins \t]"
+}
+close $file
+
+if {$open_route} {
+  dict for {name wire} $a0_wires {
+    odb::dbWire_destroy $wire
+  }
+  source $::env(HTV_FLOW_DIR)/eco_route.tcl
+  eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(RESULTS_DIR)/6_0_eco_maze.log
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  report_eco_cells
+  write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
+  exit
+}
+
 # The detailed route runs in a scratch session of its own (eco/b0_route_held.tcl), because the
 # router here moves the wires of untouched nets, the clock tree's among them. The incremental global
 # route drops the wires of every net whose pins changed, so the leaves' A0 wires were detached
@@ -1118,11 +1141,6 @@ dict for {name wire} $a0_wires {
   }
   $wire attach $net
 }
-set file [open $::env(RESULTS_DIR)/6_0_eco_branches.txt w]
-dict for {name pins} $branches {
-  puts $file "$name\t[join $pins \t]"
-}
-close $file
 write_db $::env(RESULTS_DIR)/6_0_eco_global_route.odb
 write_def $::env(RESULTS_DIR)/6_0_eco_global_route.def
 write_verilog $::env(RESULTS_DIR)/6_0_eco_global_route.v

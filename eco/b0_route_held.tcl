@@ -108,11 +108,11 @@ puts "held clock nets $held, unrouted nets $routed ([llength $branches] branches
 
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion
-# The unheld ECO route is clean by the 7th pass, so 20 passes bound a stalled run, and the report
-# of each pass shows what is left in one.
+# The unheld ECO route is clean by the 7th pass, and the held one stalled from the 12th pass on in
+# run b0-route-lock, so 14 passes bound it. The report of each pass shows what is left in one.
 set report $::env(REPORTS_DIR)/6_0_eco_held_drc.rpt
 detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/6_0_eco_held_maze.log -verbose 1 \
-  -droute_end_iter 20 -drc_report_iter_step 1
+  -droute_end_iter 14 -drc_report_iter_step 1
 
 # The router's report lists each violation that is left.
 set file [open $report]

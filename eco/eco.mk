@@ -46,15 +46,24 @@ B0_ECO_SDC ?= $(A0_RESULTS)/6_final.sdc
 B0_ECO_CHAINS ?= $(A0_RESULTS)/linnet_htv.scan_chains
 
 # Trials stop early with HTV_ECO_STOP=place or global_route, and then skip the report and GDS.
+B0_ECO_RUN = $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/eco/b0_eco.tcl \
+  HTV_ECO_START=$(abspath $(B0_ECO_START)) HTV_ECO_SDC=$(abspath $(B0_ECO_SDC)) \
+  HTV_ECO_A0_ODB=$(A0_RESULTS)/1_synth.odb HTV_ECO_A0_NETLIST=$(A0_NETLIST) \
+  HTV_ECO_B0_ODB=$(B0_RESULTS)/1_synth.odb HTV_ECO_B0_NETLIST=$(B0_NETLIST) \
+  HTV_ECO_A0_CHAINS=$(abspath $(B0_ECO_CHAINS))
+
+# When the held route fails, the ECO runs again and routes as release 1.1 did, so that B0 is still
+# built and signed off. Its clock wires then differ from A0's, and make b0-route-diff fails.
+B0_OPEN_ROUTE = $(B0_RESULTS)/6_0_eco_open_route.txt
 b0-eco: HTV_VARIANT = b0
 b0-eco: b0-synth
-	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  HTV_ECO_START=$(abspath $(B0_ECO_START)) HTV_ECO_SDC=$(abspath $(B0_ECO_SDC)) \
-	  HTV_ECO_A0_ODB=$(A0_RESULTS)/1_synth.odb HTV_ECO_A0_NETLIST=$(A0_NETLIST) \
-	  HTV_ECO_B0_ODB=$(B0_RESULTS)/1_synth.odb HTV_ECO_B0_NETLIST=$(B0_NETLIST) \
-	  HTV_ECO_A0_CHAINS=$(abspath $(B0_ECO_CHAINS))
+	rm -f $(B0_OPEN_ROUTE)
+	$(B0_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco
 ifeq ($(HTV_ECO_STOP),)
-	$(MAKE) -C $(HTV_TOP) b0-route HTV_VARIANT=b0
+	if ! $(MAKE) -C $(HTV_TOP) b0-route HTV_VARIANT=b0; then \
+	  echo "B0: the held route failed, so B0 is routed without the clock lock" | tee $(B0_OPEN_ROUTE); \
+	  $(B0_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_open HTV_ECO_ROUTE=open; \
+	fi
 	$(MAKE) -C $(HTV_TOP) b0-slew-swap HTV_VARIANT=b0
 	cp $(B0_ECO_SDC) $(B0_RESULTS)/6_1_fill.sdc
 	$(HTV_ORFS) do-6_report do-gds
