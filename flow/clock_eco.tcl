@@ -225,16 +225,18 @@ proc stage_delay {inst} {
 }
 
 # The listed paths cover only the flagged leaves, so a branch is judged on this session's timing of
-# every register below it. A pin that could lose more than its slack allows has its worst paths read:
-# setup into the branch from outside loses the SS stage, and hold out of it to outside loses the
-# largest stage. Paths inside the branch keep their slack.
+# every register below it. A pin that could lose more than its slack allows has its worst paths read.
+# A branch made earlier loses the SS stage on setup into it and the largest stage on hold out of it,
+# and one made later loses them on setup out of it and hold into it. Paths inside the branch keep
+# their slack. A hold path that would fail gets delay at its capture pin instead: a scan input, or a
+# data input of the branch with setup slack to spare for the buffers.
 proc cell_of {pin_name} {
   string range $pin_name 0 [expr {[string last / $pin_name] - 1}]
 }
 
-proc branch_fits {nets stage what} {
+proc branch_fits {nets stage what {later 0}} {
   global timing_margin
-  set shifts [dict create setup [dict get $stage SS] hold [tcl::mathfunc::max {*}[dict values $stage]]]
+  set largest [tcl::mathfunc::max {*}[dict values $stage]]
   set cells {}
   foreach net $nets {
     foreach clock_pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
@@ -248,33 +250,46 @@ proc branch_fits {nets stage what} {
         continue
       }
       set output [expr {[get_property $pin direction] eq "output"}]
-      set check [expr {$output ? "hold" : "setup"}]
-      set shift [dict get $shifts $check]
-      set slack [get_property $pin [expr {$output ? "slack_min" : "slack_max"}]]
+      set hold [expr {$output != $later}]
+      set check [expr {$hold ? "hold" : "setup"}]
+      set shift [expr {$hold ? $largest : [dict get $stage SS]}]
+      set slack [get_property $pin [expr {$hold ? "slack_min" : "slack_max"}]]
       if {$slack eq "" || [string is alpha $slack] || $slack - $shift >= min($slack, $timing_margin)} {
         continue
       }
       if {$output} {
-        set ends [find_timing_paths -path_delay min -through $pin -group_path_count 50 -endpoint_path_count 1]
+        set ends [find_timing_paths -path_delay [expr {$hold ? "min" : "max"}] -through $pin \
+          -group_path_count 50 -endpoint_path_count 1]
       } else {
-        set ends [find_timing_paths -path_delay max -to $pin -group_path_count 50 -endpoint_path_count 50]
+        set ends [find_timing_paths -path_delay [expr {$hold ? "min" : "max"}] -to $pin \
+          -group_path_count 50 -endpoint_path_count 50]
       }
+      # The path ends are read out first, because the next query of the timer frees them.
+      set found {}
       foreach end $ends {
-        set other [expr {$output ? [get_full_name [$end pin]] : [get_full_name [[[$end path] start_path] pin]]}]
+        set other [expr {$output ? [get_full_name [$end pin]] : [get_full_name [get_property $end startpoint]]}]
+        lappend found [list $other [get_property $end slack] [expr {$output ? [$end pin] : $pin}]]
+      }
+      foreach entry $found {
+        lassign $entry other path_slack capture_pin
         if {[dict exists $cells [cell_of $other]]} {
           continue
         }
-        set path_slack [sta::time_sta_ui [$end slack]]
         if {$path_slack - $shift >= min($path_slack, $timing_margin)} {
           continue
         }
-        # A scan hop out of the branch gets delay on its scan input instead.
-        if {$output && [string match */SI $other]} {
+        if {$hold} {
+          set capture [get_full_name $capture_pin]
           set needed [expr {$shift + $timing_margin - $path_slack}]
-          if {![dict exists $hops $other] || [lindex [dict get $hops $other] 1] < $needed} {
-            dict set hops $other [list [$end pin] $needed]
+          set spare [get_property $capture_pin slack_max]
+          set scan [string match */SI $capture]
+          set loss [expr {25.0 * ceil($needed / 10.0)}]
+          if {$scan || (!$output && $spare ne "" && ![string is alpha $spare] && $spare - $loss >= $timing_margin)} {
+            if {![dict exists $hops $capture] || [lindex [dict get $hops $capture] 1] < $needed} {
+              dict set hops $capture [list $capture_pin $needed]
+            }
+            continue
           }
-          continue
         }
         note "$what: $check from [expr {$output ? [get_full_name $pin] : $other}] to\
           [expr {$output ? $other : [get_full_name $pin]}] would go from [format %.1f $path_slack] to\
@@ -286,14 +301,16 @@ proc branch_fits {nets stage what} {
   return [list 1 $hops]
 }
 
-# Delay on a scan input: a chain of the smallest buffers at the input's cell. Each counts for 10 ps,
-# about its delay into one scan input at FF.
+# Delay on a scan or data input: a chain of the smallest buffers at the input's cell. Each counts
+# for 10 ps, about its delay into one input at FF, and for about 25 ps at SS.
 set hop_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set hop_count 0
+set delayed_leaves 0
 proc delay_scan_input {sta_pin needed} {
   global block hop_master hop_count added touched
   set inst [sta::sta_to_db_inst [$sta_pin instance]]
-  set iterm [$inst findITerm SI]
+  set name [get_full_name $sta_pin]
+  set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
   set net [$iterm getNet]
   dict set touched [$net getName] 1
   lassign [$inst getLocation] x y
@@ -330,22 +347,15 @@ dict for {net members} $leaves {
     dict set depth $inst [expr {[llength $chain] - $level}]
   }
 }
-set retapped {}
+# Every choice that reads the timer is made before the first change, because the timer crashed
+# on its first query after a leaf had been moved (a trial on the layout of commit 0fda733).
+set branch_choices {}
 foreach inst [lsort -command {apply {{a b} {
   global depth
   expr {[dict get $depth $a] - [dict get $depth $b]}
 }}} [dict keys $below]] {
   set upper_driver [driver_of [[$inst findITerm A] getNet]]
   if {$upper_driver eq "NULL" || ![is_buffer [$upper_driver getInst]]} {
-    continue
-  }
-  set skip 0
-  foreach net [dict get $below $inst] {
-    if {[dict exists $retapped $net]} {
-      set skip 1
-    }
-  }
-  if {$skip} {
     continue
   }
   set members {}
@@ -389,7 +399,156 @@ foreach inst [lsort -command {apply {{a b} {
     continue
   }
   lassign [branch_fits [dict get $below $inst] $stage [$inst getName]] fits hops
-  if {!$fits} {
+  if {$fits} {
+    lappend branch_choices [list $inst $upper_driver $members $stage $hops $low $high $after_low $after_high]
+  }
+}
+
+# Late launches
+# A setup path that extraction leaves under the margin at SS, launched from a leaf after the mean,
+# has that leaf's buffer fed from the net above its driver, as a late branch has. On the layout of
+# commit 0fda733 the pending buffers' fill select registers launched 545 ps into the clock, 74 ps
+# after the mean, into the write data of bank 0, whose clock is advanced to 311 ps for its input hold.
+set launch_leaves {}
+set launch_choices {}
+set starts {}
+foreach end [find_timing_paths -path_delay max -corner slow -slack_max $timing_margin -group_path_count 200 \
+  -endpoint_path_count 1] {
+  lappend starts [list [get_property $end startpoint] [get_property $end slack]]
+}
+foreach entry $starts {
+  lassign $entry start slack
+  if {[$start is_top_level_port]} {
+    continue
+  }
+  set instance [[sta::sta_to_db_inst [$start instance]] getName]
+  if {![dict exists $sinks $instance]} {
+    continue
+  }
+  set net [dict get $sinks $instance net]
+  if {[dict exists $leaves $net] && ![dict exists $launch_leaves $net]} {
+    dict set launch_leaves $net $slack
+  }
+}
+dict for {net slack} $launch_leaves {
+  set offset [expr {[leaf_latency $net SS] - [dict get $means SS clk]}]
+  set leaf_buffer [[driver_of [$block findNet $net]] getInst]
+  if {$offset <= 0.0 || ![is_buffer $leaf_buffer]} {
+    note [format "%s: launches a path at %.1f ps, %+.1f ps from the mean, and is left" $net $slack $offset]
+    continue
+  }
+  set upper [[$leaf_buffer findITerm A] getNet]
+  set needed [expr {$timing_margin - $slack}]
+
+  # The net above the leaf's driver comes first, then the upper nets of nearby leaves under the same
+  # gate that arrive early enough, the smallest gain first. Each stage is what the leaf gains.
+  set options {}
+  set upper_driver [driver_of $upper]
+  if {$upper_driver ne "NULL" && [is_buffer [$upper_driver getInst]]} {
+    lappend options [list [[[$upper_driver getInst] findITerm A] getNet] [stage_delay [$upper_driver getInst]]]
+  }
+  set root [tree_root [$block findNet $net]]
+  set siblings {}
+  set seen {}
+  dict for {candidate others} $leaves {
+    set candidate_driver [driver_of [$block findNet $candidate]]
+    if {$candidate_driver eq "NULL" || ![is_buffer [$candidate_driver getInst]]} {
+      continue
+    }
+    set candidate_buffer [$candidate_driver getInst]
+    set candidate_upper [[$candidate_buffer findITerm A] getNet]
+    if {$candidate_upper eq $upper || [dict exists $seen $candidate_upper]
+        || [distance [center $candidate_buffer] [center $leaf_buffer]] > $reach
+        || [tree_root [$block findNet $candidate]] ne $root} {
+      continue
+    }
+    dict set seen $candidate_upper 1
+    set stage {}
+    foreach corner $corners {
+      dict set stage $corner [expr {[leaf_latency $net $corner] - [leaf_latency $candidate $corner]}]
+    }
+    if {[dict get $stage SS] >= $needed} {
+      lappend siblings [list [dict get $stage SS] $candidate_upper $stage]
+    }
+  }
+  foreach sibling [lsort -real -index 0 $siblings] {
+    lappend options [lrange $sibling 1 2]
+  }
+
+  set chosen 0
+  foreach option [lrange $options 0 5] {
+    lassign $option new_upper stage
+    set window 1
+    foreach instance [dict get $leaves $net] {
+      if {![dict get $sinks $instance port] || [dict get $sinks $instance clock] ne "clk"} {
+        continue
+      }
+      foreach corner $corners {
+        set after [expr {[dict get $sinks $instance $corner latency] - [dict get $stage $corner] - [dict get $means $corner clk]}]
+        if {abs($after) > $skew_choice} {
+          set window 0
+        }
+      }
+    }
+    if {!$window} {
+      note "$net: launches a path at [format %.1f $slack] ps, and a port register on it would leave the window\
+        on [$new_upper getName]"
+      continue
+    }
+    lassign [branch_fits [list $net] $stage $net] fits hops
+    if {$fits} {
+      lappend launch_choices [list $net $slack $offset $leaf_buffer $new_upper $stage $hops]
+      set chosen 1
+      break
+    }
+  }
+  if {!$chosen} {
+    note "$net: launches a path at [format %.1f $slack] ps, and none of [llength $options] upper nets fits"
+  }
+}
+
+# Early port leaves, for a buffer ahead of their leaf buffer where no sibling leaf takes them
+set early_choices {}
+dict for {net members} $leaves {
+  set ports [lmap instance $members {
+    if {![dict get $sinks $instance port] || [dict get $sinks $instance clock] ne "clk"} {
+      continue
+    }
+    set instance
+  }]
+  if {[llength $ports] == 0} {
+    continue
+  }
+  set worst 0.0
+  set after 0.0
+  set early 1
+  foreach instance $ports {
+    foreach corner $corners {
+      set offset [expr {[dict get $sinks $instance $corner latency] - [dict get $means $corner clk]}]
+      set worst [expr {max($worst, abs($offset))}]
+      set after [expr {max($after, abs($offset + [dict get $buffer_delay $corner]))}]
+      if {$offset >= 0.0} {
+        set early 0
+      }
+    }
+  }
+  if {$early && $worst > $skew_target && $after <= $skew_choice} {
+    dict set early_choices $net [branch_fits [list $net] $buffer_delay $net 1]
+  }
+}
+
+# Changes from here on
+
+set retapped {}
+foreach choice $branch_choices {
+  lassign $choice inst upper_driver members stage hops low high after_low after_high
+  set skip 0
+  foreach net [dict get $below $inst] {
+    if {[dict exists $retapped $net]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
     continue
   }
   set delayed 0
@@ -429,6 +588,48 @@ foreach inst [lsort -command {apply {{a b} {
     dict unset touched [$old_net getName]
     dict set touched [[[[$upper_driver getInst] findITerm A] getNet] getName] 1
     odb::dbInst_destroy [$upper_driver getInst]
+    odb::dbNet_destroy $old_net
+  }
+}
+
+foreach choice $launch_choices {
+  lassign $choice net slack offset leaf_buffer new_net stage hops
+  if {[dict exists $retapped $net]} {
+    continue
+  }
+  set delayed 0
+  dict for {name entry} $hops {
+    incr delayed [delay_scan_input {*}$entry]
+  }
+  set input [$leaf_buffer findITerm A]
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect $new_net
+  dict set touched [$old_net getName] 1
+  dict set touched [$new_net getName] 1
+  dict set retapped $net 1
+  foreach instance [dict get $leaves $net] {
+    foreach corner $corners {
+      dict set sinks $instance $corner latency \
+        [expr {[dict get $sinks $instance $corner latency] - [dict get $stage $corner]}]
+    }
+  }
+  incr moved
+  note [format "%s: launches a path at %.1f ps, %+.1f ps from the mean; moved from %s to %s, %.1f ps earlier at SS,\
+    %d hold paths delayed by %d buffers" $net $slack $offset [$old_net getName] [$new_net getName] \
+    [dict get $stage SS] [dict size $hops] $delayed]
+  set loads 0
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set old_driver [driver_of $old_net]
+  if {$loads == 0 && $old_driver ne "NULL" && [is_buffer [$old_driver getInst]]} {
+    note "[[$old_driver getInst] getName] drives nothing now and is removed"
+    dict unset touched [$old_net getName]
+    dict set touched [[[[$old_driver getInst] findITerm A] getNet] getName] 1
+    odb::dbInst_destroy [$old_driver getInst]
     odb::dbNet_destroy $old_net
   }
 }
@@ -503,8 +704,8 @@ dict for {net members} $leaves {
       dict set nearest $candidate_upper [list $candidate $gap]
     }
   }
-  set best ""
-  set best_worst $worst
+  # Every sibling that brings them under the target is tried, the nearest the mean first.
+  set choices {}
   dict for {candidate_upper entry} $nearest {
     set candidate [lindex $entry 0]
     set after 0.0
@@ -515,35 +716,90 @@ dict for {net members} $leaves {
         set after [expr {max($after, abs($offset))}]
       }
     }
-    if {$after < $best_worst} {
+    if {$after <= $skew_choice} {
+      lappend choices [list $after $candidate]
+    }
+  }
+  set best ""
+  foreach choice [lsort -real -index 0 $choices] {
+    lassign $choice after candidate
+    set shifts {}
+    foreach instance $members {
+      foreach corner $corners {
+        dict set shifts $instance $corner [expr {[leaf_latency $candidate $corner] - [leaf_latency $net $corner]}]
+      }
+    }
+    if {[shift_fits $shifts $net]} {
       set best $candidate
       set best_worst $after
+      break
     }
   }
-  if {$best eq "" || $best_worst > $skew_choice} {
-    note "$net: port registers up to [format %.1f $worst] ps from the mean, and no sibling leaf within $reach um brings them under $skew_choice ps"
+  if {$best ne ""} {
+    set new_upper [[[[driver_of [$block findNet $best]] getInst] findITerm A] getNet]
+    set input [$leaf_buffer findITerm A]
+    $input disconnect
+    $input connect $new_upper
+    dict set touched [$upper getName] 1
+    dict set touched [$new_upper getName] 1
+    incr moved
+    set change [lmap corner $corners { format "%s %.1f" $corner [dict get $shifts [lindex $members 0] $corner] }]
+    note "$net: port registers up to [format %.1f $worst] ps from the mean; [$leaf_buffer getName] moved from\
+      [$upper getName] to [$new_upper getName], the upper net of $best, for a shift of $change ps and\
+      [format %.1f $best_worst] ps from the mean"
     continue
   }
-  set shifts {}
-  foreach instance $members {
+
+  # An early leaf with no sibling to take it gets a buffer of its own ahead of its leaf buffer.
+  set early 1
+  set after 0.0
+  foreach instance $ports {
     foreach corner $corners {
-      dict set shifts $instance $corner [expr {[leaf_latency $best $corner] - [leaf_latency $net $corner]}]
+      set offset [expr {[dict get $sinks $instance $corner latency] - [dict get $means $corner clk]}]
+      if {$offset >= 0.0} {
+        set early 0
+      }
+      set after [expr {max($after, abs($offset + [dict get $buffer_delay $corner]))}]
     }
   }
-  if {![shift_fits $shifts $net]} {
+  if {!$early || $after > $skew_choice || ![dict exists $early_choices $net]} {
+    note "$net: port registers up to [format %.1f $worst] ps from the mean, and neither a sibling leaf within\
+      $reach um nor a buffer ahead of the leaf brings them under $skew_choice ps"
     continue
   }
-  set new_upper [[[[driver_of [$block findNet $best]] getInst] findITerm A] getNet]
+  lassign [dict get $early_choices $net] fits hops
+  if {!$fits} {
+    continue
+  }
+  set delayed 0
+  dict for {name entry} $hops {
+    incr delayed [delay_scan_input {*}$entry]
+  }
+  incr delayed_leaves
+  set inst [odb::dbInst_create $block $buffer_master clkbuf_eco_delay_$delayed_leaves]
+  set output [odb::dbNet_create $block clknet_eco_delay_$delayed_leaves]
+  $output setSigType CLOCK
   set input [$leaf_buffer findITerm A]
   $input disconnect
-  $input connect $new_upper
+  [$inst findITerm A] connect $upper
+  [$inst findITerm Y] connect $output
+  $input connect $output
+  lassign [$leaf_buffer getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend added $inst
   dict set touched [$upper getName] 1
-  dict set touched [$new_upper getName] 1
+  dict set touched [$output getName] 1
   incr moved
-  set change [lmap corner $corners { format "%s %.1f" $corner [dict get $shifts [lindex $members 0] $corner] }]
-  note "$net: port registers up to [format %.1f $worst] ps from the mean; [$leaf_buffer getName] moved from\
-    [$upper getName] to [$new_upper getName], the upper net of $best, for a shift of $change ps and\
-    [format %.1f $best_worst] ps from the mean"
+  foreach instance $members {
+    foreach corner $corners {
+      dict set sinks $instance $corner latency \
+        [expr {[dict get $sinks $instance $corner latency] + [dict get $buffer_delay $corner]}]
+    }
+  }
+  note [format "%s: port registers up to %.1f ps from the mean, before it; [$inst getName] put ahead of\
+    [$leaf_buffer getName] for %.1f ps from the mean, %d hold paths delayed by %d buffers" $net $worst $after \
+    [dict size $hops] $delayed]
 }
 
 # Far sinks of a slow leaf: every sink over the slew target at TT, and the leaf's sinks within 10 um

@@ -29,14 +29,16 @@ dict for {pin entry} $latency {
 set block [ord::get_db_block]
 set port_registers [htv_port_registers $registers]
 
-# Leaves that the ECO may change: those with a port register more than 35 ps from the mean, and those
-# with a clock pin slew over 45 ps (30 at FF).
+# Leaves that the ECO may change: those with a port register more than 35 ps from the mean (20 at
+# FF, where the tree is faster), and those with a clock pin slew over 45 ps (30 at FF). Without the
+# lower offset at FF, a leaf flagged at SS had no paths listed at FF and could not move.
 set slew_limit [expr {$corner eq "fast" ? 30 : 45}]
+set offset_limit [expr {$corner eq "fast" ? 20 : 35}]
 set flagged {}
 dict for {pin entry} $latency {
   lassign $entry clock time
   set db_instance [sta::sta_to_db_inst [$pin instance]]
-  set far [expr {abs($time - [dict get $mean $clock]) > 35 && [dict exists $port_registers [$db_instance getName]]}]
+  set far [expr {abs($time - [dict get $mean $clock]) > $offset_limit && [dict exists $port_registers [$db_instance getName]]}]
   if {$far || [get_property $pin slew_max] > $slew_limit} {
     dict set flagged [get_full_name [get_nets -of_objects $pin]] 1
   }

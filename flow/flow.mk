@@ -83,7 +83,7 @@ clock-eco: route
 	fi
 
 # Extraction of the database after the clock ECO, then threshold swaps of the drivers of nets over
-# the slew limit (flow/slew_swap.tcl), in place
+# the slew limit and of the cells of paths under 10 ps of setup at SS (flow/slew_swap.tcl), in place
 HTV_SWAP_SPEF = $(HTV_RESULTS)/5_5_slew_swap.spef
 .PHONY: slew-swap
 slew-swap:
@@ -92,7 +92,8 @@ slew-swap:
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_slew_swap \
 	  HTV_SWAP_REPORT=$(HTV_WORK)/reports/asap7/linnet_htv/$(HTV_VARIANT)/5_5_slew_swap.rpt \
 	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_SWAP_SPEF) \
-	  HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb
+	  HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb \
+	  HTV_SETUP_SWAP_TARGET=10
 
 # extraction of the routed database, then its clock sinks at each corner, one corner a session
 clock-eco-sinks:

@@ -138,6 +138,124 @@ if {$missed > 0} {
   error "$missed nets left over $slew_target ps of slew at the slow corner"
 }
 
+# Setup by threshold swaps, where HTV_SETUP_SWAP_TARGET is set. On the layout of commit 0fda733 the
+# only paths short of 1111 ps once extracted were four fill writes into bank 0, with 0.8 ns of data
+# path in LVT repeaters and gates (run grade-900). Each endpoint under the target at the slow corner
+# has the slowest cell of its worst path swapped for its lower-threshold twin until it reaches the
+# target. Registers and clock cells stay LVT, as the specification's budget has them. A swap is kept
+# only if the endpoint gains, the paths through the cell keep their hold slack at the fast corner
+# (or the hold margin), and its output net stays under the slew target.
+proc output_slew {cell} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      set worst [expr {max($worst, [worst_load_slew $net])}]
+    }
+  }
+  return $worst
+}
+
+proc drives_clock {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc endpoint_setup {pin} {
+  set path [find_timing_paths -to $pin -path_delay max -corner slow]
+  if {[llength $path] == 0} {
+    return 1e6
+  }
+  return [get_property [lindex $path 0] slack]
+}
+
+if {[info exists ::env(HTV_SETUP_SWAP_TARGET)] && $::env(HTV_SETUP_SWAP_TARGET) ne ""} {
+  set setup_target $::env(HTV_SETUP_SWAP_TARGET)
+  set setup_swaps 0
+  set short 0
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $setup_target] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  note "setup: [llength $endpoints] endpoints under $setup_target ps at the slow corner"
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set start_slack [endpoint_setup $pin]
+    set tried [dict create]
+    while {[endpoint_setup $pin] < $setup_target} {
+      # The path's points are read out first, because the next query of the timer frees them.
+      set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
+      set stages {}
+      set previous ""
+      foreach point [get_property $path points] {
+        set arrival [get_property $point arrival]
+        set point_pin [get_property $point pin]
+        if {$previous ne "" && [get_property $point_pin direction] eq "output"} {
+          lappend stages [list [expr {$arrival - $previous}] [get_cells -quiet -of_objects $point_pin]]
+        }
+        set previous $arrival
+      }
+      set candidate ""
+      foreach stage [lsort -real -decreasing -index 0 $stages] {
+        set cell [lindex $stage 1]
+        if {$cell eq "" || [dict exists $tried [get_full_name $cell]]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set twin [faster_twin [[$inst getMaster] getName]]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || $twin eq "NULL"
+            || [$twin getWidth] != [[$inst getMaster] getWidth]
+            || [get_lib_cells -quiet */[$twin getName]] eq ""
+            || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]] || [drives_clock $cell]} {
+          dict set tried [get_full_name $cell] 1
+          continue
+        }
+        set candidate $cell
+        break
+      }
+      if {$candidate eq ""} {
+        break
+      }
+      dict set tried [get_full_name $candidate] 1
+      set inst [sta::sta_to_db_inst $candidate]
+      set start [$inst getMaster]
+      set twin [faster_twin [$start getName]]
+      set endpoint_before [endpoint_setup $pin]
+      set hold_before [slack_through $candidate min fast]
+      $inst swapMaster $twin
+      set endpoint_after [endpoint_setup $pin]
+      set hold_after [slack_through $candidate min fast]
+      set slew_after [output_slew $candidate]
+      set line "[get_full_name $candidate] [$start getName] -> [$twin getName] for $name:\
+        [format %.2f $endpoint_before] -> [format %.2f $endpoint_after] ps at the slow corner,\
+        hold [format %.1f $hold_before] -> [format %.1f $hold_after] ps at the fast corner, output slew\
+        [format %.1f $slew_after] ps"
+      if {$endpoint_after <= $endpoint_before || $slew_after > $slew_target
+          || $hold_after < min($hold_before, $hold_margin)} {
+        $inst swapMaster $start
+        note "setup: $line, set back"
+        continue
+      }
+      note "setup: $line"
+      incr setup_swaps
+    }
+    set end_slack [endpoint_setup $pin]
+    if {$end_slack < $setup_target} {
+      note "setup: $name stays at [format %.2f $end_slack] ps at the slow corner (from [format %.2f $start_slack] ps)"
+      incr short
+    }
+  }
+  note "setup: $setup_swaps cells swapped, $short endpoints left under $setup_target ps;\
+    [format %.2f [sta::worst_slack -max -corner slow]] ps at the slow corner,\
+    hold [format %.2f [sta::worst_slack -min -corner fast]] ps at the fast corner"
+}
+
 # Hold by threshold swaps, where HTV_HOLD_SWAP_TARGET is set (the B0 ECO). The ECO's detailed route
 # moves a few A0 clock wires by some ps, and in the clean rebuild that took one bank read at the
 # slow corner from +6.9 ps to -0.11 ps of hold (run clean-signoff); a new buffer would need another
@@ -171,16 +289,6 @@ proc endpoint_hold {pin corner} {
   return [get_property [lindex $path 0] slack]
 }
 
-proc output_slew {cell} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-      set worst [expr {max($worst, [worst_load_slew $net])}]
-    }
-  }
-  return $worst
-}
 
 if {[info exists ::env(HTV_HOLD_SWAP_TARGET)] && $::env(HTV_HOLD_SWAP_TARGET) ne ""} {
   set hold_target $::env(HTV_HOLD_SWAP_TARGET)
