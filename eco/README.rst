@@ -71,6 +71,8 @@ The detailed router rips up and moves the wires of nets that the ECO never touch
       clock net clknet_leaf_418_clk_regs changed
       clock net clknet_leaf_420_clk_regs changed
 
+When the held route fails, ``make b0-eco`` runs ``b0_eco.tcl`` again with ``HTV_ECO_ROUTE=open``, which routes the changed nets in the same session as release 1.1 did, so that B0 is still built and signed off. The router may then move clock wires, ``6_0_eco_open_route.txt`` records the fallback, and ``make b0-route-diff`` fails. The held route stops after 14 passes.
+
 A first form of the scratch session held every routed net, signal nets too, and routed only the changed ones. It stopped at about 750 violations, most of them M2 shorts at the new cells' pins under held wires. Releasing the signal nets within 3 um of a changed pin left 11,267 nets to route and 13,304 violations after the first pass. Both trials ran on release 1.1's A0 (run ``b0-route-lock``).
 
 Threshold swaps after routing
@@ -81,6 +83,8 @@ Some nets still come out of extraction a little over the 320 ps slew limit at SS
 For B0 the same stage then swaps for hold (``HTV_HOLD_SWAP_TARGET=3``). The detailed route of the ECO moves a few A0 clock wires near the changed nets by some ps, although the tree's cells stay. In the clean rebuild of run ``clean-signoff`` that took one read of bank 4 into ``u_page_cache.answer_digest[7]`` from +6.9 ps to -0.11 ps of hold at SS. A hold buffer would need another detailed route, which moves the clock wires again, so we slow the path instead. Each endpoint under 3 ps at either corner has the cells of its worst hold path swapped for the next higher threshold (SLVT to LVT), nearest the endpoint first, until it reaches 3 ps. A swap is kept only if the endpoint gains, the paths through the cell keep their setup slack at SS (or 5 ps) and their hold slack at both corners (or 3 ps), and its output stays under 310 ps of slew. Endpoints with no such cell are reported and left as they are, and the stage stops with an error if hold is then below 0 ps at either corner. On the routed B0 of run ``clean-signoff`` it swapped 10 cells, the bank read came to +3.36 ps, and ``signoff run --only slack`` on the result passed (hold +2.2 ps, setup +4.80 ps). With a target of -1 ps, so that nothing is swapped, the stage stopped as it should::
 
     Error: slew_swap.tcl, 272 hold below 0 ps at the slow corner after the threshold swaps
+
+Both A0 and B0 then swap for setup (``HTV_SETUP_SWAP_TARGET=10``), because the layout is also signed off at 900 MHz. Each endpoint under 10 ps at SS has the slowest cell of its worst path swapped for its lower-threshold twin until it reaches 10 ps. Registers and clock cells are never swapped. A swap is kept only if the endpoint gains, the paths through the cell keep their hold slack at FF (or 5 ps), and its output stays under 310 ps of slew.
 
 The script prints the cells added and moved as the frozen check counts them. That check pairs cells by name, so a new cell that takes the name of a removed A0 cell counts as moved. It reports the arbiter's timing before and after the change: setup at the slow corner into the arbiter's flops, from the grant flops and from all of its flops, and hold at the fast corner.
 

@@ -79,7 +79,8 @@ b0-route:
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/eco/b0_route_final.tcl RUN_LOG_NAME_STEM=6_0_eco_final
 
 # Extraction of the routed B0 database in a session of its own, then threshold swaps of the drivers
-# of nets over the slew limit and, for hold, of cells on paths under 3 ps at either corner
+# of nets over the slew limit, for setup, of cells on paths under 10 ps at SS, and, for hold, of
+# cells on paths under 3 ps at either corner
 # (flow/slew_swap.tcl), from 6_0_eco_route.odb to 6_1_fill.odb
 b0-slew-swap: HTV_VARIANT = b0
 b0-slew-swap:
@@ -89,7 +90,7 @@ b0-slew-swap:
 	  HTV_SWAP_REPORT=$(HTV_WORK)/reports/asap7/linnet_htv/b0/6_0_eco_slew_swap.rpt \
 	  HTV_ECO_ODB=$(B0_RESULTS)/6_0_eco_route.odb HTV_ECO_SPEF=$(B0_RESULTS)/6_0_eco_route.spef \
 	  HTV_ECO_SDC=$(abspath $(B0_ECO_SDC)) HTV_ECO_OUTPUT=$(B0_RESULTS)/6_1_fill.odb \
-	  HTV_HOLD_SWAP_TARGET=3
+	  HTV_HOLD_SWAP_TARGET=3 HTV_SETUP_SWAP_TARGET=10
 
 # Routes of A0 and B0 compared outside the arbiter. Every clock net must keep its A0 wires, and
 # the leaves that took age flops may only gain some. Then the hold of the registers on those
