@@ -84,6 +84,16 @@ proc leaf_latency {net corner} {
   return [expr {$total / [llength [dict get $leaves $net]]}]
 }
 
+proc leaf_ports {members} {
+  global sinks
+  lmap instance $members {
+    if {![dict get $sinks $instance port] || [dict get $sinks $instance clock] ne "clk"} {
+      continue
+    }
+    set instance
+  }
+}
+
 proc is_buffer {inst} {
   regexp {^(BUF|INV)} [[$inst getMaster] getName]
 }
@@ -510,12 +520,7 @@ dict for {net slack} $launch_leaves {
 # Early port leaves, for a buffer ahead of their leaf buffer where no sibling leaf takes them
 set early_choices {}
 dict for {net members} $leaves {
-  set ports [lmap instance $members {
-    if {![dict get $sinks $instance port] || [dict get $sinks $instance clock] ne "clk"} {
-      continue
-    }
-    set instance
-  }]
+  set ports [leaf_ports $members]
   if {[llength $ports] == 0} {
     continue
   }
@@ -655,12 +660,7 @@ foreach inst [$block getInsts] {
 # brings them nearest the mean at every corner, within reach of the leaf's buffer.
 set roots {}
 dict for {net members} $leaves {
-  set ports [lmap instance $members {
-    if {![dict get $sinks $instance port] || [dict get $sinks $instance clock] ne "clk"} {
-      continue
-    }
-    set instance
-  }]
+  set ports [leaf_ports $members]
   if {[llength $ports] == 0} {
     continue
   }
