@@ -27,7 +27,12 @@ set timing_margin 5.0
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 # clock delay of that buffer with a few sinks, from the tree's own BUFx4 leaves
 set buffer_delay {SS 25.0 TT 18.0 FF 13.0}
-set report [open $::env(REPORTS_DIR)/5_4_clock_eco.rpt w]
+# A second pass with HTV_ECO_HOLD_ONLY set repairs hold alone on the extraction of the first pass's
+# result. A moved branch adds load to its new upper net and delays that net's other loads, which the
+# first pass cannot time: on the layout of commit f787b3a's flow it left -21.4 ps of hold at FF.
+set hold_only [expr {[info exists ::env(HTV_ECO_HOLD_ONLY)] && $::env(HTV_ECO_HOLD_ONLY) ne ""}]
+set stem [expr {$hold_only ? "5_4_clock_eco_hold" : "5_4_clock_eco"}]
+set report [open $::env(REPORTS_DIR)/$stem.rpt w]
 
 proc note {line} {
   global report
@@ -41,7 +46,7 @@ proc note {line} {
 set sinks {}
 set means {}
 set paths {}
-foreach corner $corners {
+foreach corner [expr {$hold_only ? {} : $corners}] {
   set file [open $::env(RESULTS_DIR)/5_4_clock_eco_sinks_$corner.tsv]
   while {[gets $file line] >= 0} {
     if {[string match "# corner*" $line]} {
@@ -864,6 +869,13 @@ dict for {net members} $leaves {
 }
 
 note "$moved leaves moved, $buffered leaf buffers added"
+if {$hold_only && $hold_buffers == 0} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  close $report
+  write_db $::env(HTV_ECO_OUTPUT)
+  exit
+}
 if {$moved + $buffered + $hold_buffers == 0} {
   error "the clock ECO found nothing to change"
 }
@@ -901,7 +913,7 @@ if {[info exists ::env(HTV_ECO_STOP)] && $::env(HTV_ECO_STOP) eq "global_route"}
 }
 
 source $::env(HTV_FLOW_DIR)/eco_route.tcl
-eco_detailed_route $::env(REPORTS_DIR)/5_4_clock_eco_drc.rpt $::env(RESULTS_DIR)/5_4_clock_eco_maze.log
+eco_detailed_route $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(RESULTS_DIR)/${stem}_maze.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect

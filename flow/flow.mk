@@ -79,6 +79,7 @@ clock-eco: route
 	    HTV_ECO_ODB=$(HTV_ROUTED) HTV_ECO_SPEF=$(HTV_CLOCK_ECO_SPEF) HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc \
 	    HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb && \
 	  $(MAKE) -f $(HTV_TOP)/flow/flow.mk slew-swap && \
+	  $(MAKE) -f $(HTV_TOP)/flow/flow.mk clock-eco-hold && \
 	  touch $(HTV_CLOCK_ECO_DONE); \
 	fi
 
@@ -91,6 +92,23 @@ slew-swap:
 	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_SWAP_SPEF)
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_slew_swap \
 	  HTV_SWAP_REPORT=$(HTV_WORK)/reports/asap7/linnet_htv/$(HTV_VARIANT)/5_5_slew_swap.rpt \
+	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_SWAP_SPEF) \
+	  HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb \
+	  HTV_SETUP_SWAP_TARGET=10
+
+# Hold alone once more on the extraction of the clock ECO's result, then the threshold swaps again
+HTV_HOLD_SPEF = $(HTV_RESULTS)/5_6_clock_eco_hold.spef
+.PHONY: clock-eco-hold
+clock-eco-hold:
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco_extract.tcl RUN_LOG_NAME_STEM=5_6_clock_eco_hold_extract \
+	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_HOLD_SPEF)
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_6_clock_eco_hold HTV_ECO_HOLD_ONLY=1 \
+	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_HOLD_SPEF) HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc \
+	  HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco_extract.tcl RUN_LOG_NAME_STEM=5_6_slew_swap_extract \
+	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_SWAP_SPEF)
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_6_slew_swap \
+	  HTV_SWAP_REPORT=$(HTV_WORK)/reports/asap7/linnet_htv/$(HTV_VARIANT)/5_6_slew_swap.rpt \
 	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_SWAP_SPEF) \
 	  HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb \
 	  HTV_SETUP_SWAP_TARGET=10
