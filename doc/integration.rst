@@ -123,7 +123,7 @@ status                          release 1.1, signed off            open (README)
 
 The port budgets, the shift mode at 100 MHz, the ring clock and the uncertainties are the same in both grades. One Liberty model is written for each corner, and ``make check-views`` holds its arcs to the budgets of both grades. At 900 MHz the smallest margin on the views of ``clean-signoff-2`` is 15.4 ps, on the setup arc of ``verdict_ready`` (535.6 of 551 ps at SS).
 
-The power and drop scale with the clock. Sign-off's workload at 1.111 ns on release 1.1's A0 gave 142.2 mW and a drop of 1.84% (12.9 mV) against the 2% limit, with the macros' estimated power scaled by 9/8 (run record grade-900). At 800 MHz the same layout gives 126.6 mW and 1.64%.
+The power and drop scale with the clock. Sign-off's workload at 1.111 ns on release 1.1's A0 gave 142.2 mW and a drop of 1.84% (12.9 mV) against the 2% limit, with the macros' estimated power scaled by 9/8 (run record grade-900). At 800 MHz the same layout gives 126.6 mW and 1.64%. The layout of run ``grade-900-signoff``, the first with the present power grid, gives the same figures: 142.2 mW and 1.84% (12.9 mV) at 900 MHz, 126.5 mW and 1.64% at 800 MHz, with the worst spot at a data lane's FIFO. That layout is not signed off.
 
 Scan
 ----

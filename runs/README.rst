@@ -297,3 +297,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - not measured
      - 384 (router) from the 11th pass on, 185 of them in one 20 by 10 um area of the bank channel
      - 416 unrouted nets and 4 branches
+   * - ``grade-900-signoff``
+     - make signoff from a clean clone with the grid of commit 24eb0e8, A0 to GDS; stopped in the B0 held route; sign-off groups by hand
+     - +11.5 at 1.111 ns (slack group at 900 MHz)
+     - 0.00 at 1.111 ns
+     - -24.2 at FF, 277 endpoints, after the clock ECO's branch moves
+     - global route 0
+     - 0 after the detailed route, 1,056 after the clock ECO's route; static drop 1.64% (1.84% at 900 MHz)
+     - 84,787 cells in the final netlist
