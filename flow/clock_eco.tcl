@@ -127,6 +127,21 @@ proc tree_root {net} {
   }
 }
 
+# Distance from an instance to the nearest other pin of a net, in um. A branch moved onto a net far
+# from its pins lengthens that net's route and delays its other loads: in run grade-900-signoff two
+# tree buffers 55 and 120 um from the new net's pins took hold to -24.2 ps at FF, and their routes
+# through the bank channel stalled the ECO's detailed route at 1,056 violations.
+proc net_distance {inst net} {
+  set nearest inf
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set nearest [expr {min($nearest, [distance [center $inst] [center [$iterm getInst]]])}]
+  }
+  return $nearest
+}
+
 proc center {inst} {
   global dbu
   set box [$inst getBBox]
@@ -398,6 +413,12 @@ foreach inst [lsort -command {apply {{a b} {
   if {$high <= $skew_target || $low <= 0.0} {
     continue
   }
+  set gap [net_distance $inst [[[$upper_driver getInst] findITerm A] getNet]]
+  if {$gap > $reach} {
+    note [format "%s: port registers %+.1f to %+.1f ps, and the net above %s lies %.1f um away" \
+      [$inst getName] $low $high [[$upper_driver getInst] getName] $gap]
+    continue
+  }
   set stage [stage_delay [$upper_driver getInst]]
   set after_low inf
   set after_high -inf
@@ -459,7 +480,8 @@ dict for {net slack} $launch_leaves {
   # gate that arrive early enough, the smallest gain first. Each stage is what the leaf gains.
   set options {}
   set upper_driver [driver_of $upper]
-  if {$upper_driver ne "NULL" && [is_buffer [$upper_driver getInst]]} {
+  if {$upper_driver ne "NULL" && [is_buffer [$upper_driver getInst]]
+      && [net_distance $leaf_buffer [[[$upper_driver getInst] findITerm A] getNet]] <= $reach} {
     lappend options [list [[[$upper_driver getInst] findITerm A] getNet] [stage_delay [$upper_driver getInst]]]
   }
   set root [tree_root [$block findNet $net]]

@@ -89,8 +89,24 @@ Fixes that followed
 Commit 665938e, made after the run, adds a second pass to the clock ECO that repairs
 hold alone on the extraction of the first pass's result, then runs the threshold swaps again. It
 was started on this layout and stopped before it finished, so it has not run. The branch moves
-still need a limit that keeps a new upper net's other loads and its route in view. The next run
-should restart from this run's router database (``5_3_fillcell_route.odb``) with both.
+need a limit that keeps a new upper net's other loads and its route in view, tried below. The next
+run should restart from this run's router database (``5_3_fillcell_route.odb``).
+
+A limit on the branch moves was then tried on this run's router database, up to the ECO's global
+route (``HTV_ECO_STOP=global_route``): a branch may move only onto a net that already has a pin
+within 20 um of the branch's buffer. Both moves above are then refused, and nothing else in their
+place brings those port registers back::
+
+    clkbuf_4_12_0_clk_regs: port registers +57.4 to +77.5 ps, and the net above clkbuf_3_6_0_clk_regs lies 55.0 um away
+    clkbuf_port_1: port registers +56.9 to +71.7 ps, and the net above clkbuf_3_6_0_clk_regs lies 148.2 um away
+    clknet_leaf_433_clk_regs: port registers up to 77.5 ps from the mean, and neither a sibling leaf within 20.0 um nor a buffer ahead of the leaf brings them under 44.0 ps
+    clknet_leaf_13_clk_regs: port registers up to 71.7 ps from the mean, and neither a sibling leaf within 20.0 um nor a buffer ahead of the leaf brings them under 44.0 ps
+
+So with the limit, which is committed, the flow would keep its route and its hold but leave the
+port window at about 77 ps at both grades. Those two leaves hold port registers of the bank channel
+that extraction puts 70 to 78 ps late where the global route stage had them inside 33 ps. They need
+a feed of their own from a nearby earlier net, which the ECO cannot yet make. This trial was not
+routed.
 
 What was not run
 ----------------
