@@ -8,7 +8,7 @@ The picture is the routed A0 design of run `clean-signoff-2`, rebuilt from a cle
 
 **Status: release 1.1 (800 MHz) is signed off, and the 900 MHz grade is open.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates and holds the port registers to the window, the clock ECO feeds a late branch from the net above it, and the hand-off views and checks cover both grades. The RTL is frozen at commit f3eee1d, with four later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee), and the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare (commit 14a5a9c).
 
-The latest A0 layout was built by `make signoff` from a clean clone with the grid fix (run `grade-900-signoff`). Its static drop is 1.64% at 800 MHz and 1.84% at 900 MHz, and at 900 MHz it meets setup (+11.5 ps) and the port window (52.2 ps against 55.6), but its clock ECO left hold at -24.2 ps at FF and 1,056 router violations, so it is not signed off at either grade. The B0 route that keeps A0's clock wires still stalls (row `b0_route_lock`), no B0 of the present flow exists, and no complete `make signoff` of the present flow has run. Figures in this README come from commit 665938e and earlier, as each names its run.
+The latest A0 layout was built by `make signoff` from a clean clone with the grid fix (run `grade-900-signoff`). Its static drop is 1.64% at 800 MHz and 1.84% at 900 MHz, and at 900 MHz it meets setup (+11.5 ps) and the port window (52.2 ps against 55.6), but its clock ECO left hold at -24.2 ps at FF and 1,056 router violations, so it is not signed off at either grade. The B0 route that keeps A0's clock wires still stalls (row `b0_route_lock`), no B0 of the present flow exists, and no complete `make signoff` of the present flow has run. Figures in this README come from commit f1dc6fa and earlier, as each names its run.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ Release 1.2 is to carry both revisions at 800 and 900 MHz from one layout each. 
 | SLVT share, LVT clock cells | at most 32%; clock cells, registers and gates LVT | 8.85%, all LVT (`make final-slvt`) | 8.81% of 84,787 cells, all LVT | not run |
 | other groups | pass | every other group passes, 25 in all | not run; the floorplan and scan check, scan shift and view check pass | not run |
 
-On the second layout the grid fix, the ECO's port leaf moves and the setup swaps did what they were for. Its clock ECO also moved two tree buffers onto `clknet_2_3_1_clk_regs`. The added load delayed that net's other loads, so the page return inputs lost hold, and the two rerouted clock nets did not fit the bank channel, where the ECO's route stalled at 1,056 violations. Commit 665938e adds a hold repair on the extraction of the ECO's result, which has not run yet, and the branch moves still need a limit on what they do to the new upper net (runs/grade-900-signoff.rst).
+On the second layout the grid fix, the ECO's port leaf moves and the setup swaps did what they were for. Its clock ECO also moved two tree buffers onto `clknet_2_3_1_clk_regs`. The added load delayed that net's other loads, so the page return inputs lost hold, and the two rerouted clock nets did not fit the bank channel, where the ECO's route stalled at 1,056 violations. Commit 665938e adds a hold repair on the extraction of the ECO's result, and commit f1dc6fa lets a branch move only onto a net with a pin within 20 um. Neither has been routed. In a trial of the latter on the router database, the two late port leaves of the bank channel stay at 77.5 and 71.7 ps from the mean, so the port window needs a fix of its own (runs/grade-900-signoff.rst).
 
 ## What is closed and what is open
 
