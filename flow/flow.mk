@@ -86,12 +86,13 @@ clock-eco: route
 # Extraction of the database after the clock ECO, then threshold swaps of the drivers of nets over
 # the slew limit and of the cells of paths under 10 ps of setup at SS (flow/slew_swap.tcl), in place
 HTV_SWAP_SPEF = $(HTV_RESULTS)/5_5_slew_swap.spef
+HTV_SWAP_STEM ?= 5_5_slew_swap
 .PHONY: slew-swap
 slew-swap:
-	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco_extract.tcl RUN_LOG_NAME_STEM=5_5_slew_swap_extract \
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco_extract.tcl RUN_LOG_NAME_STEM=$(HTV_SWAP_STEM)_extract \
 	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_SWAP_SPEF)
-	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_slew_swap \
-	  HTV_SWAP_REPORT=$(HTV_WORK)/reports/asap7/linnet_htv/$(HTV_VARIANT)/5_5_slew_swap.rpt \
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=$(HTV_SWAP_STEM) \
+	  HTV_SWAP_REPORT=$(HTV_WORK)/reports/asap7/linnet_htv/$(HTV_VARIANT)/$(HTV_SWAP_STEM).rpt \
 	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_SWAP_SPEF) \
 	  HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb \
 	  HTV_SETUP_SWAP_TARGET=10
@@ -105,13 +106,7 @@ clock-eco-hold:
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_6_clock_eco_hold HTV_ECO_HOLD_ONLY=1 \
 	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_HOLD_SPEF) HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc \
 	  HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb
-	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco_extract.tcl RUN_LOG_NAME_STEM=5_6_slew_swap_extract \
-	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_SWAP_SPEF)
-	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_6_slew_swap \
-	  HTV_SWAP_REPORT=$(HTV_WORK)/reports/asap7/linnet_htv/$(HTV_VARIANT)/5_6_slew_swap.rpt \
-	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_SWAP_SPEF) \
-	  HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb \
-	  HTV_SETUP_SWAP_TARGET=10
+	$(MAKE) -f $(HTV_TOP)/flow/flow.mk slew-swap HTV_SWAP_STEM=5_6_slew_swap
 
 # extraction of the routed database, then its clock sinks at each corner, one corner a session
 clock-eco-sinks:
