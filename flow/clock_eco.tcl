@@ -255,24 +255,28 @@ proc stage_delay {inst} {
 }
 
 # The listed paths cover only the flagged leaves, so a branch is judged on this session's timing of
-# every register below it. A pin that could lose more than its slack allows has its worst paths read.
-# A branch made earlier loses the SS stage on setup into it and the largest stage on hold out of it,
-# and one made later loses them on setup out of it and hold into it. Paths inside the branch keep
-# their slack. A hold path that would fail gets delay at its capture pin instead: a scan input, or a
-# data input of the branch with setup slack to spare for the buffers.
+# every register below it. A pin that could lose more than its slack allows has its worst paths read
+# at SS and FF, each judged by that corner's stage. A branch made earlier loses the stage on setup
+# into it and on hold out of it, and one made later on setup out of it and hold into it. Paths inside
+# the branch keep their slack. A hold path that would fail gets delay at its capture pin instead: a
+# scan input, or a data input of the branch with setup slack to spare for the buffers.
 proc cell_of {pin_name} {
   string range $pin_name 0 [expr {[string last / $pin_name] - 1}]
 }
 
 proc branch_fits {nets stage what {later 0}} {
-  global timing_margin
-  set largest [tcl::mathfunc::max {*}[dict values $stage]]
   set cells {}
   foreach net $nets {
     foreach clock_pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
       dict set cells [get_full_name [$clock_pin instance]] [$clock_pin instance]
     }
   }
+  cells_fit $cells $stage $what $later
+}
+
+proc cells_fit {cells stage what later} {
+  global timing_margin
+  set largest [tcl::mathfunc::max {*}[dict values $stage]]
   set hops {}
   foreach cell [dict values $cells] {
     foreach pin [get_pins -of_objects $cell] {
@@ -287,44 +291,48 @@ proc branch_fits {nets stage what {later 0}} {
       if {$slack eq "" || [string is alpha $slack] || $slack - $shift >= min($slack, $timing_margin)} {
         continue
       }
-      if {$output} {
-        set ends [find_timing_paths -path_delay [expr {$hold ? "min" : "max"}] -through $pin \
-          -group_path_count 50 -endpoint_path_count 1]
-      } else {
-        set ends [find_timing_paths -path_delay [expr {$hold ? "min" : "max"}] -to $pin \
-          -group_path_count 50 -endpoint_path_count 50]
-      }
-      # The path ends are read out first, because the next query of the timer frees them.
-      set found {}
-      foreach end $ends {
-        set other [expr {$output ? [get_full_name [$end pin]] : [get_full_name [get_property $end startpoint]]}]
-        lappend found [list $other [get_property $end slack] [expr {$output ? [$end pin] : $pin}]]
-      }
-      foreach entry $found {
-        lassign $entry other path_slack capture_pin
-        if {[dict exists $cells [cell_of $other]]} {
-          continue
+      # Each corner's paths are judged by that corner's shift.
+      foreach {corner key} {slow SS fast FF} {
+        set shift [dict get $stage $key]
+        if {$output} {
+          set ends [find_timing_paths -path_delay [expr {$hold ? "min" : "max"}] -through $pin -corner $corner \
+            -group_path_count 50 -endpoint_path_count 1]
+        } else {
+          set ends [find_timing_paths -path_delay [expr {$hold ? "min" : "max"}] -to $pin -corner $corner \
+            -group_path_count 50 -endpoint_path_count 50]
         }
-        if {$path_slack - $shift >= min($path_slack, $timing_margin)} {
-          continue
+        # The path ends are read out first, because the next query of the timer frees them.
+        set found {}
+        foreach end $ends {
+          set other [expr {$output ? [get_full_name [$end pin]] : [get_full_name [get_property $end startpoint]]}]
+          lappend found [list $other [get_property $end slack] [expr {$output ? [$end pin] : $pin}]]
         }
-        if {$hold} {
-          set capture [get_full_name $capture_pin]
-          set needed [expr {$shift + $timing_margin - $path_slack}]
-          set spare [get_property $capture_pin slack_max]
-          set scan [string match */SI $capture]
-          set loss [expr {25.0 * ceil($needed / 10.0)}]
-          if {$scan || (!$output && $spare ne "" && ![string is alpha $spare] && $spare - $loss >= $timing_margin)} {
-            if {![dict exists $hops $capture] || [lindex [dict get $hops $capture] 1] < $needed} {
-              dict set hops $capture [list $capture_pin $needed]
-            }
+        foreach entry $found {
+          lassign $entry other path_slack capture_pin
+          if {[dict exists $cells [cell_of $other]]} {
             continue
           }
+          if {$path_slack - $shift >= min($path_slack, $timing_margin)} {
+            continue
+          }
+          if {$hold} {
+            set capture [get_full_name $capture_pin]
+            set needed [expr {$shift + $timing_margin - $path_slack}]
+            set spare [get_property $capture_pin slack_max]
+            set scan [string match */SI $capture]
+            set loss [expr {25.0 * ceil($needed / 10.0)}]
+            if {$scan || (!$output && $spare ne "" && ![string is alpha $spare] && $spare - $loss >= $timing_margin)} {
+              if {![dict exists $hops $capture] || [lindex [dict get $hops $capture] 1] < $needed} {
+                dict set hops $capture [list $capture_pin $needed]
+              }
+              continue
+            }
+          }
+          note "$what: $check from [expr {$output ? [get_full_name $pin] : $other}] to\
+            [expr {$output ? $other : [get_full_name $pin]}] at $key would go from [format %.1f $path_slack] to\
+            [format %.1f [expr {$path_slack - $shift}]] ps"
+          return [list 0 {}]
         }
-        note "$what: $check from [expr {$output ? [get_full_name $pin] : $other}] to\
-          [expr {$output ? $other : [get_full_name $pin]}] would go from [format %.1f $path_slack] to\
-          [format %.1f [expr {$path_slack - $shift}]] ps"
-        return [list 0 {}]
       }
     }
   }
@@ -569,6 +577,75 @@ dict for {net members} $leaves {
   }
 }
 
+# Port registers alone, for a leaf that no sibling takes: each register outside the window may move
+# to a leaf of the same gate with a sink within 15 um of it that brings it under the target, the one
+# with the smallest shift first. In run grade-900-signoff only one register of each late bank
+# channel leaf was on a port path, and both had such a leaf 6 and 10 um away.
+set roots {}
+set register_choices {}
+dict for {net members} $leaves {
+  set root ""
+  foreach instance [leaf_ports $members] {
+    set offset 0.0
+    foreach corner $corners {
+      set offset [expr {max($offset, abs([dict get $sinks $instance $corner latency] - [dict get $means $corner clk]))}]
+    }
+    if {$offset <= $skew_target} {
+      continue
+    }
+    if {$root eq ""} {
+      set root [tree_root [$block findNet $net]]
+    }
+    set here [list [dict get $sinks $instance x] [dict get $sinks $instance y]]
+    set choices {}
+    dict for {candidate others} $leaves {
+      if {$candidate eq $net} {
+        continue
+      }
+      set gap inf
+      foreach other $others {
+        set gap [expr {min($gap, [distance $here [list [dict get $sinks $other x] [dict get $sinks $other y]]])}]
+      }
+      if {$gap > 15.0} {
+        continue
+      }
+      if {![dict exists $roots $candidate]} {
+        dict set roots $candidate [tree_root [$block findNet $candidate]]
+      }
+      if {[dict get $roots $candidate] ne $root} {
+        continue
+      }
+      set after 0.0
+      set shift {}
+      foreach corner $corners {
+        set latency [leaf_latency $candidate $corner]
+        dict set shift $corner [expr {$latency - [dict get $sinks $instance $corner latency]}]
+        set after [expr {max($after, abs($latency - [dict get $means $corner clk]))}]
+      }
+      if {$after <= $skew_choice} {
+        lappend choices [list [tcl::mathfunc::max {*}[lmap value [dict values $shift] { expr {abs($value)} }]] \
+          $candidate $shift $after]
+      }
+    }
+    foreach choice [lsort -real -index 0 $choices] {
+      lassign $choice size candidate shift after
+      set later [expr {[dict get $shift SS] > 0.0}]
+      set stage [dict map {corner value} $shift { expr {abs($value)} }]
+      set cells {}
+      foreach clock_pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        if {[[sta::sta_to_db_inst [$clock_pin instance]] getName] eq $instance} {
+          dict set cells [get_full_name [$clock_pin instance]] [$clock_pin instance]
+        }
+      }
+      lassign [cells_fit $cells $stage $instance $later] fits hops
+      if {$fits} {
+        dict lappend register_choices $net [list $instance $candidate $offset $after $hops]
+        break
+      }
+    }
+  }
+}
+
 # Changes from here on
 
 set retapped {}
@@ -685,7 +762,6 @@ foreach inst [$block getInsts] {
 
 # Port registers outside the window: their leaf moves to the upper net of the sibling leaf that
 # brings them nearest the mean at every corner, within reach of the leaf's buffer.
-set roots {}
 dict for {net members} $leaves {
   set ports [leaf_ports $members]
   if {[llength $ports] == 0} {
@@ -774,6 +850,41 @@ dict for {net members} $leaves {
     note "$net: port registers up to [format %.1f $worst] ps from the mean; [$leaf_buffer getName] moved from\
       [$upper getName] to [$new_upper getName], the upper net of $best, for a shift of $change ps and\
       [format %.1f $best_worst] ps from the mean"
+    continue
+  }
+
+  # Failing that, each port register outside the window moves alone to a nearby leaf, if every one
+  # of the leaf's has such a move.
+  set outside [lmap instance $ports {
+    set offset 0.0
+    foreach corner $corners {
+      set offset [expr {max($offset, abs([dict get $sinks $instance $corner latency] - [dict get $means $corner clk]))}]
+    }
+    if {$offset <= $skew_target} {
+      continue
+    }
+    set instance
+  }]
+  set register_moves [expr {[dict exists $register_choices $net] ? [dict get $register_choices $net] : {}}]
+  if {[llength $register_moves] > 0 && [llength $register_moves] == [llength $outside]} {
+    foreach entry $register_moves {
+      lassign $entry instance candidate offset after hops
+      set delayed 0
+      dict for {name hop} $hops {
+        incr delayed [delay_scan_input {*}$hop]
+      }
+      set iterm [[$block findInst $instance] findITerm CLK]
+      $iterm disconnect
+      $iterm connect [$block findNet $candidate]
+      dict set touched $net 1
+      dict set touched $candidate 1
+      dict set sinks $instance net $candidate
+      dict set leaves $net [lsearch -all -inline -not -exact [dict get $leaves $net] $instance]
+      dict lappend leaves $candidate $instance
+      incr moved
+      note [format "%s: port register %s %.1f ps from the mean, moved to %s for %.1f ps, %d hold paths delayed by %d\
+        buffers" $net $instance $offset $candidate $after [dict size $hops] $delayed]
+    }
     continue
   }
 
