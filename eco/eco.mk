@@ -54,13 +54,20 @@ B0_ECO_RUN = $(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/eco/b0_eco.tcl \
 
 # When the held route fails, the ECO runs again and routes as release 1.1 did, so that B0 is still
 # built and signed off. Its clock wires then differ from A0's, and make b0-route-diff fails.
+# B0_ROUTE=open skips the held route and routes so at once.
 B0_OPEN_ROUTE = $(B0_RESULTS)/6_0_eco_open_route.txt
+B0_ROUTE ?= held
 b0-eco: HTV_VARIANT = b0
 b0-eco: b0-synth
 	rm -f $(B0_OPEN_ROUTE)
+ifeq ($(B0_ROUTE),open)
+	echo "B0: routed without the clock lock, as asked by B0_ROUTE=open" | tee $(B0_OPEN_ROUTE)
+	$(B0_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_open HTV_ECO_ROUTE=open
+else
 	$(B0_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco
+endif
 ifeq ($(HTV_ECO_STOP),)
-	if ! $(MAKE) -C $(HTV_TOP) b0-route HTV_VARIANT=b0; then \
+	if [ ! -e $(B0_OPEN_ROUTE) ] && ! $(MAKE) -C $(HTV_TOP) b0-route HTV_VARIANT=b0; then \
 	  echo "B0: the held route failed, so B0 is routed without the clock lock" | tee $(B0_OPEN_ROUTE); \
 	  $(B0_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_open HTV_ECO_ROUTE=open; \
 	fi
