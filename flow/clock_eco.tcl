@@ -1046,7 +1046,9 @@ if {[info exists ::env(HTV_ECO_STOP)] && $::env(HTV_ECO_STOP) eq "global_route"}
 }
 
 source $::env(HTV_FLOW_DIR)/eco_route.tcl
-eco_detailed_route $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(RESULTS_DIR)/${stem}_maze.log
+# The first pass routes every net again, because its route of the changed nets alone stalled in the
+# bank channel (run grade-900-eco).
+eco_detailed_route $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(RESULTS_DIR)/${stem}_maze.log [expr {!$hold_only}]
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -3,15 +3,30 @@
 # The detailed router can stop on a pin without an access point (DRT-1231) on a net that was not
 # changed. That net's wires go as well, and the route runs again, at most four times. In run
 # grade-900 the clock ECO's route stopped so twice, on two scan enable pins.
-proc eco_detailed_route {drc_report maze_log} {
+#
+# A route that ends with violations runs once more on every net from the global route's guides. In
+# run grade-900-eco the clock ECO's route stalled at 928 violations in the bank channel, where the
+# changed nets found no room between wires that the router would not move, while the flow's full
+# detailed route of the same placement had reached 0. With full set, the first route is a full one.
+proc eco_detailed_route {drc_report maze_log {full 0}} {
   set block [ord::get_db_block]
   set arguments [list -output_drc $drc_report -output_maze $maze_log -verbose 1]
+  if {$full} {
+    eco_clear_wires
+  }
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$arguments} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      return
+      set violations [detailed_route_num_drvs]
+      if {$violations == 0 || $full} {
+        return
+      }
+      puts "ECO route: $violations violations left, so every net is routed again from its guides"
+      eco_clear_wires
+      set full 1
+      continue
     }
     set retry {}
     foreach line [split $log \n] {
@@ -38,6 +53,14 @@ proc eco_detailed_route {drc_report maze_log} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+    }
+  }
+}
+
+proc eco_clear_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }
