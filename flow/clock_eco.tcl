@@ -648,6 +648,21 @@ dict for {net members} $leaves {
 
 # Changes from here on
 
+# A pin moved to another net, after the hold delays that the move needs
+proc retap {iterm new_net hops} {
+  global touched
+  set delayed 0
+  dict for {name entry} $hops {
+    incr delayed [delay_scan_input {*}$entry]
+  }
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $new_net
+  dict set touched [$old_net getName] 1
+  dict set touched [$new_net getName] 1
+  list $old_net $delayed
+}
+
 set retapped {}
 foreach choice $branch_choices {
   lassign $choice inst upper_driver members stage hops low high after_low after_high
@@ -660,17 +675,8 @@ foreach choice $branch_choices {
   if {$skip} {
     continue
   }
-  set delayed 0
-  dict for {name entry} $hops {
-    incr delayed [delay_scan_input {*}$entry]
-  }
-  set input [$inst findITerm A]
-  set old_net [$input getNet]
   set new_net [[[$upper_driver getInst] findITerm A] getNet]
-  $input disconnect
-  $input connect $new_net
-  dict set touched [$old_net getName] 1
-  dict set touched [$new_net getName] 1
+  lassign [retap [$inst findITerm A] $new_net $hops] old_net delayed
   foreach net [dict get $below $inst] {
     dict set retapped $net 1
   }
@@ -706,16 +712,7 @@ foreach choice $launch_choices {
   if {[dict exists $retapped $net]} {
     continue
   }
-  set delayed 0
-  dict for {name entry} $hops {
-    incr delayed [delay_scan_input {*}$entry]
-  }
-  set input [$leaf_buffer findITerm A]
-  set old_net [$input getNet]
-  $input disconnect
-  $input connect $new_net
-  dict set touched [$old_net getName] 1
-  dict set touched [$new_net getName] 1
+  lassign [retap [$leaf_buffer findITerm A] $new_net $hops] old_net delayed
   dict set retapped $net 1
   foreach instance [dict get $leaves $net] {
     foreach corner $corners {
@@ -869,15 +866,7 @@ dict for {net members} $leaves {
   if {[llength $register_moves] > 0 && [llength $register_moves] == [llength $outside]} {
     foreach entry $register_moves {
       lassign $entry instance candidate offset after hops
-      set delayed 0
-      dict for {name hop} $hops {
-        incr delayed [delay_scan_input {*}$hop]
-      }
-      set iterm [[$block findInst $instance] findITerm CLK]
-      $iterm disconnect
-      $iterm connect [$block findNet $candidate]
-      dict set touched $net 1
-      dict set touched $candidate 1
+      set delayed [lindex [retap [[$block findInst $instance] findITerm CLK] [$block findNet $candidate] $hops] 1]
       dict set sinks $instance net $candidate
       dict set leaves $net [lsearch -all -inline -not -exact [dict get $leaves $net] $instance]
       dict lappend leaves $candidate $instance

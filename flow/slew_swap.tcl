@@ -166,6 +166,15 @@ proc drives_clock {cell} {
   return 0
 }
 
+# Registers, gates, clock drivers and cells whose twin has another footprint keep their master.
+proc swappable {cell twin} {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  expr {![$inst isDoNotTouch] && ![$master isBlock] && $twin ne "NULL"
+    && [$twin getWidth] == [$master getWidth] && [get_lib_cells -quiet */[$twin getName]] ne ""
+    && ![regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]] && ![drives_clock $cell]}
+}
+
 proc endpoint_setup {pin} {
   set path [find_timing_paths -to $pin -path_delay max -corner slow]
   if {[llength $path] == 0} {
@@ -208,11 +217,7 @@ if {[info exists ::env(HTV_SETUP_SWAP_TARGET)] && $::env(HTV_SETUP_SWAP_TARGET) 
           continue
         }
         set inst [sta::sta_to_db_inst $cell]
-        set twin [faster_twin [[$inst getMaster] getName]]
-        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || $twin eq "NULL"
-            || [$twin getWidth] != [[$inst getMaster] getWidth]
-            || [get_lib_cells -quiet */[$twin getName]] eq ""
-            || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]] || [drives_clock $cell]} {
+        if {![swappable $cell [faster_twin [[$inst getMaster] getName]]]} {
           dict set tried [get_full_name $cell] 1
           continue
         }
@@ -314,9 +319,7 @@ if {[info exists ::env(HTV_HOLD_SWAP_TARGET)] && $::env(HTV_HOLD_SWAP_TARGET) ne
             continue
           }
           set inst [sta::sta_to_db_inst $cell]
-          if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]
-              || [slower_twin [[$inst getMaster] getName]] eq "NULL"
-              || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]} {
+          if {![swappable $cell [slower_twin [[$inst getMaster] getName]]]} {
             continue
           }
           set candidate $cell
@@ -329,9 +332,6 @@ if {[info exists ::env(HTV_HOLD_SWAP_TARGET)] && $::env(HTV_HOLD_SWAP_TARGET) ne
         set inst [sta::sta_to_db_inst $candidate]
         set start [$inst getMaster]
         set twin [slower_twin [$start getName]]
-        if {[$twin getWidth] != [$start getWidth]} {
-          continue
-        }
         set endpoint_before [endpoint_hold $pin $corner]
         set setup_before [slack_through $candidate max slow]
         set hold_slow_before [slack_through $candidate min slow]
