@@ -740,8 +740,12 @@ foreach choice $launch_choices {
   }
 }
 
-# Tree buffers that drive nothing, left by the balance
-foreach inst [$block getInsts] {
+# Tree buffers that drive nothing, left by the balance. The hold pass leaves them, because taking
+# one out reroutes the net above it untimed: in run grade-900-eco the hold pass took out the two
+# tree lanes' core buffers that its first pass had left without loads, and the rerouted gate nets
+# launched the tree lanes' scan hops early enough to turn its predicted +5.0 ps of hold into -4.3 ps
+# at FF.
+foreach inst [expr {$hold_only ? {} : [$block getInsts]}] {
   if {![is_buffer $inst] || [$inst findITerm Y] eq "NULL"} {
     continue
   }
