@@ -1,0 +1,69 @@
+grade-900-eco
+=============
+
+The clock ECO again, on the router database of run ``grade-900-signoff`` (its
+``5_3_fillcell_route.odb`` and extraction), with the branch limit of commit f1dc6fa, the hold
+pass of commit 665938e and the single register moves of commit cc2598a. Every step ran on eight
+threads in the build of that run, then ORFS's finish, the B0 ECO and the sign-off runs.
+
+Port registers alone
+--------------------
+
+With branch moves limited to 20 um, two port leaves of the bank channel had nowhere to go (run
+``grade-900-signoff``). The sinks table showed why a leaf move was the wrong tool there: each of
+the two leaves carries exactly one register on a port path, and each has another leaf of the same
+gate within 10 um that sits near the mean::
+
+    u_page_cache.answer_digest[57]   +71.7 / +62.5 / +56.9 ps (SS/TT/FF) on clknet_leaf_13
+        clknet_leaf_428, 5.9 um away    +37.6 / +32.4 / +29.1 ps
+    u_fill_engine.high_half[57]      +77.5 / +65.1 / +57.4 ps on clknet_leaf_433
+        clknet_leaf_431, 10.1 um away    -9.7 /  +1.5 /  +6.3 ps
+
+So the ECO now moves such a register's clock pin alone to a leaf within 15 um, the smallest shift
+first, under the checks of a branch move. Its first form judged every corner's hold by the largest
+(SS) shift, and refused ``high_half[57]`` because its path into bank 2's write data would lose
+87 ps at SS against 90.7 ps of slack at FF. The checks now read each corner's paths with that
+corner's shift. The decision trial (``HTV_ECO_STOP=global_route``) then gave::
+
+    clknet_leaf_433_clk_regs: port register u_fill_engine.high_half\[57\]$_DFFE_PP_ 77.5 ps from the mean, moved to clknet_leaf_9_clk_regs for 9.7 ps, 1 hold paths delayed by 5 buffers
+    clknet_leaf_13_clk_regs: port register u_page_cache.answer_digest\[57\]$_DFF_P_ 71.7 ps from the mean, moved to clknet_leaf_423_clk_regs for 38.8 ps, 1 hold paths delayed by 1 buffers
+
+The per-corner reading also let the late launch leaf of ``u_pending_array.fill_select`` skip its
+driver's stage (66.4 ps earlier at SS, onto ``clknet_4_14_0_clk_regs``) where the first form had
+taken a sibling 19.1 ps earlier.
+
+ECO routes
+----------
+
+================================== ========================================================
+route                              result
+================================== ========================================================
+first pass, changed nets only      stopped twice on DRT-1231 (the same two scan enable pins as
+(14:54 to 16:12)                   in run ``grade-900-signoff``); the third route stalled at
+                                   928 violations from its 12th pass to its 64th
+first pass, every net from the     23,480, 2,905, 1,693, 28, 6, 6, 0 violations (16:16 to 17:06)
+guides
+threshold swaps                    1 setup swap, +8.5 to +13.8 ps at SS; hold -9.6 ps at FF
+hold pass                          -6.1 ps at FF before, 39 hold buffers, +5.0 ps predicted;
+                                   route 99, 12, 12, 0 (17:07 to 17:43)
+threshold swaps                    1 setup swap, +6.4 to +19.4 ps at SS; hold -6.9 ps at FF
+                                   with both corners loaded, -4.3 ps with FF alone
+================================== ========================================================
+
+The stalled route left its violations in the horizontal channel between the bank rows, where the
+decision trial's changes sit: 216 in the 20 um square at x 100, y 80 and 600 in all at y 60 to
+100 um. Shorts were 494 of the 928 and end-of-line keep-outs 241, on the ECO's clock nets
+(``clknet_4_14_0_clk_regs`` 25, ``clknet_leaf_423_clk_regs`` 19) and on the answer digest bus
+and bank 1's read data beside them. The router cannot move enough of the existing wires in an
+incremental route to make room there, while the flow's own detailed route of this placement had
+reached 0. The first pass now routes every net again from the global route's guides (commit
+79b6783), and any ECO route that ends with violations does so once more.
+
+The hold pass's route undid part of its own repair. It had removed the two tree lane core buffers
+that the first pass left without loads, and the gate nets above them were rerouted without being
+timed. The tree lane cores then launched their scan hops a few ps earlier::
+
+    u_config_shadow.cfg_level_base[51]$_SDFF_PP0_/SI  -4.3 (VIOLATED)  from g_tree[1] chain_base[63]
+    g_tree[0].u_tree_lane/parent[230]$_DFF_P_/SI       -3.8 (VIOLATED)  from g_tree[0] core b[25]
+
+The hold pass now leaves such buffers in place, and it ran once more on this database.
