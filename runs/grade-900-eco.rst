@@ -67,3 +67,26 @@ timed. The tree lane cores then launched their scan hops a few ps earlier::
     g_tree[0].u_tree_lane/parent[230]$_DFF_P_/SI       -3.8 (VIOLATED)  from g_tree[0] core b[25]
 
 The hold pass now leaves such buffers in place, and it ran once more on this database.
+
+On its second run (17:45 to 18:18) the hold pass put in 13 more hold buffers and removed nothing,
+and its route went from 11 violations to 0. The threshold swaps after it read setup +19.4 ps at SS
+and hold -2.2 ps at FF with both corners loaded. A session with the fast corner alone left one
+endpoint under zero::
+
+    u_config_shadow.cfg_level_base[187]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)  345.2  343.8   -1.4 (VIOLATED)
+
+Its arrival did not change in either hold pass, so the two-corner session that the repair runs in
+does not see it. It is a scan hop, timed in the shift mode.
+
+Rebuild from synthesis
+----------------------
+
+This run worked in the build of run ``grade-900-signoff`` from a new checkout. ORFS's make counts
+the RTL and the SDC as inputs of synthesis by their dates, and the checkout's files are newer than
+that build's results, so ``make finish`` started over from synthesis. The first attempt was
+stopped two minutes in, and the second after placement, before it reached the tree. The ECO
+results (``5_3_fillcell.odb`` and earlier) were not touched, and their dates were set back in
+stage order by hand before ORFS's finish ran. The placement's scan chain list had been rewritten
+by that placement, so it was traced again from the routed database, with the same 16 chains and
+lengths (823 or 824 flops on ``clk``, 541 and 542 on ``ring_clk``). A flow step that reuses a
+build from another checkout is therefore not safe yet, while a clean build is.
