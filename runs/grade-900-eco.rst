@@ -90,3 +90,22 @@ stage order by hand before ORFS's finish ran. The placement's scan chain list ha
 by that placement, so it was traced again from the routed database, with the same 16 chains and
 lengths (823 or 824 flops on ``clk``, 541 and 542 on ``ring_clk``). A flow step that reuses a
 build from another checkout is therefore not safe yet, while a clean build is.
+
+B0
+--
+
+``make b0-eco B0_ROUTE=open`` ran on this A0 (18:44 to 19:35), beside the A0 sign-off runs. Its
+route of the changed nets went 2,633, 428, 360, 42, 15, 0 violations. The threshold swaps after
+it left hold at -9.16 ps at FF with both corners loaded, so the stage stopped the flow as it should,
+and no B0 database was finished. A session with the fast corner alone on its extraction reads::
+
+    u_page_cache.u_bank_arbiter/bank_write[2]$_SDFF_PP0_/D  -7.0 (VIOLATED)  from fill_age[5]
+
+    launch   fill_age[5] CLK at 278.4 ps, on clknet_leaf_15_clk_regs
+    capture  bank_write[2] CLK at 361.4 ps, through clknet_3_6_0_clk_regs (80.9 fF) and
+             clkbuf_5_26_0_clk_regs, a stage of 109.5 ps
+
+The new age flop joined a leaf 83 ps ahead of the arbiter register that it feeds through three
+gates. The ECO repairs hold on estimated parasitics before its route, where this skew does not
+show. The capture side runs through the same long net of the bank channel as the late port leaves
+above. The B0 sign-off runs did not run.
