@@ -305,3 +305,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - 0 after the detailed route, 1,056 after the clock ECO's route; static drop 1.64% (1.84% at 900 MHz)
      - 84,787 cells in the final netlist
+   * - ``grade-900-eco``
+     - clock ECO again on the router database of ``grade-900-signoff``, every net rerouted, two hold passes, finish; A0 sign-off at both grades; B0 stopped at its hold gate
+     - +19.4 at 1.111 ns, +158.4 at 1.25 ns
+     - 0.00
+     - -3.2 at FF, 5 endpoints
+     - global route 0
+     - 0; drc passes; static drop 1.64% (1.84% at 900 MHz)
+     - 85,064 placed cells, 11,837 um2 of cells

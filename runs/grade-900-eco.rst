@@ -109,3 +109,45 @@ The new age flop joined a leaf 83 ps ahead of the arbiter register that it feeds
 gates. The ECO repairs hold on estimated parasitics before its route, where this skew does not
 show. The capture side runs through the same long net of the bank channel as the late port leaves
 above. The B0 sign-off runs did not run.
+
+Sign-off of A0
+--------------
+
+ORFS's finish (18:36 to 18:44) wrote the final database. ``make signoff-a0`` and
+``make signoff-a0-900`` (signoff 1.6d, ``--record``) first ran beside the B0 route and were
+stopped by the kernel for memory, as they were set to be, and then ran side by side once it had
+ended (19:30 to about 20:20), beside a CI trial::
+
+    SIGNOFF FAIL linnet_htv (not signed off): 25 passed; failed: routing, drc, record; open: slack
+    SIGNOFF FAIL linnet_htv_900 (not signed off): 25 passed; failed: routing, drc, record; open: slack
+        fail hold/func/FF: -0.003198 ns (at least 0), scan_in[3] to u_stream_dist.skid[33]$_DFFE_PP_/SI; 5 of 28461 endpoints miss, by 0.00857 ns in all
+        fail hold/shift/FF: -0.003198 ns (at least 0), scan_in[3] to u_stream_dist.skid[33]$_DFFE_PP_/SI; 5 of 28444 endpoints miss, by 0.00857 ns in all
+
+``routing``, ``drc`` and ``record`` failed only because their open rows had nothing left under them,
+and those rows are gone. So the layout passes every group at both grades except hold at FF.
+
+============================== ============================ ============================
+figure                         run grade-900-signoff        this run
+============================== ============================ ============================
+setup at SS, 1250 / 1111 ps    not run / +11.5 ps           +158.4 / +19.4 ps
+hold at FF                     -24.2 ps, 277 endpoints      -3.2 ps, 5 endpoints
+port registers (55.6 ps)       pass                         pass at both grades
+router violations              1,056                        0; drc passes
+static drop, 800 / 900 MHz     1.64% / 1.84%                1.64% / 1.84%
+power, 800 / 900 MHz           126.5 / 142.2 mW             126.5 / 142.2 mW
+cells in the final netlist     84,787                       85,064 placed
+============================== ============================ ============================
+
+The own checks of the final layout pass: ``make check-final``, ``make final-slvt`` (8.8% of 84,825
+cells, every clock cell, register and gate LVT) and ``make scan-shift``. The five hold misses are
+three page return and request inputs, one scan input and one scan hop. The hold pass repairs in a
+session with both corners loaded, which read the scan hop at -1.4 ps with the fast corner alone
+and the inputs not at all. A repair in a session of the fast corner alone, with the input budgets
+as sign-off reads them, is the next fix.
+
+What was not run
+----------------
+
+The B0 ECO stopped at its hold gate, so no B0 database exists and neither B0 configuration ran.
+``make views``, ``make check-views`` and ``make b0-route-diff`` did not run on this layout. No
+complete ``make signoff`` ran: the A0 flow was restarted from an earlier run's router database.

@@ -8,7 +8,7 @@ The picture is the routed A0 design of run `clean-signoff-2`, rebuilt from a cle
 
 **Status: release 1.1 (800 MHz) is signed off, and the 900 MHz grade is open.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates and holds the port registers to the window, the clock ECO feeds a late branch from the net above it, and the hand-off views and checks cover both grades. The RTL is frozen at commit f3eee1d, with four later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee), and the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare (commit 14a5a9c).
 
-The latest A0 layout was built by `make signoff` from a clean clone with the grid fix (run `grade-900-signoff`). Its static drop is 1.64% at 800 MHz and 1.84% at 900 MHz, and at 900 MHz it meets setup (+11.5 ps) and the port window (52.2 ps against 55.6), but its clock ECO left hold at -24.2 ps at FF and 1,056 router violations, so it is not signed off at either grade. The B0 route that keeps A0's clock wires still stalls (row `b0_route_lock`), no B0 of the present flow exists, and no complete `make signoff` of the present flow has run. Figures in this README come from commit f1dc6fa and earlier, as each names its run.
+The latest A0 layout (run `grade-900-eco`) repeats the clock ECO on the router database of run `grade-900-signoff`, with three changes: a port register that no leaf move can bring in moves alone to a nearby leaf, the ECO's first route reroutes every net from the guides, and a second pass repairs hold on the extraction of the first. Its route is clean, and at both grades it passes every sign-off group except hold, which misses by 3.2 ps at FF on 5 endpoints. The B0 ECO on it stops at its own hold gate, so no B0 of the present flow exists, and no complete `make signoff` of the present flow has run. Figures in this README come from commit 219e408 and earlier, as each names its run.
 
 ## Targets and results
 
@@ -50,21 +50,20 @@ Release 1.0 handed over the databases of runs `clock-eco` (A0) and `b0-eco` run 
 
 ## Release 1.2: the 900 MHz grade (open)
 
-Release 1.2 is to carry both revisions at 800 and 900 MHz from one layout each. Nothing of it is signed off yet. Two A0 layouts of the 900 MHz flow exist. The first was built by `make finish` with the flow of commit 0fda733 and signed off in full without `--record` (run `grade-900`). The second was built by `make signoff` from a clean clone with the grid fix of commit 24eb0e8 and the clock ECO and threshold swaps of commits 1067f8a and 5ef57ff (run `grade-900-signoff`), and only the groups named below ran on it. No B0 of the present flow exists.
+Release 1.2 is to carry both revisions at 800 and 900 MHz from one layout each. Nothing of it is signed off yet. The latest A0 layout comes from run `grade-900-eco`, which ran the clock ECO of commit 219e408 on the router database of run `grade-900-signoff` (built by `make signoff` from a clean clone with the grid fix of commit 24eb0e8), then ORFS's finish, and both A0 sign-off runs with `--record`. No B0 of the present flow exists.
 
-| target | specification | layout of commit 0fda733, 800 / 900 MHz | layout of run `grade-900-signoff`, 800 / 900 MHz | B0 |
+| target | specification | run `grade-900-signoff`, 800 / 900 MHz | run `grade-900-eco`, 800 / 900 MHz | B0 |
 |---|---|---|---|---|
-| setup at SS | met | +128.3 ps / -10.7 ps on 4 fill writes into bank 0 | not run / +11.5 ps | not run |
-| hold and removal | met in every mode | +0.03 ps at FF (input `pret_beat[5]`) | -24.2 ps at FF, 277 endpoints (read by the 900 MHz run) | not run |
-| port registers | within 5% of the period of the mean | 59.3 ps, against 62.5 / 55.6 | not run / 52.2 ps against 55.6 | not run |
-| clock-pin slew at TT | 60 ps | 49.2 ps | not run / 44.1 ps | not run |
-| static IR drop | 2% per rail | 3.93% / 4.40% at one rail end over bank 3 | 1.64% / 1.84%, at a data lane's FIFO | not run |
+| setup at SS | met | not run / +11.5 ps | +158.4 / +19.4 ps | not run |
+| hold and removal | met in every mode | -24.2 ps at FF, 277 endpoints | -3.2 ps at FF, 5 endpoints (3 inputs, a scan input and a scan hop) | the ECO stops at -7.0 ps at FF |
+| port registers | within 5% of the period of the mean | not run / 52.2 ps against 55.6 | `clocks` passes at both grades | not run |
+| static IR drop | 2% per rail | 1.64% / 1.84% | 1.64% / 1.84%, at a data lane's FIFO | not run |
 | power from the workload | | 126.5 / 142.2 mW | 126.5 / 142.2 mW | not run |
-| router violations | 0 | 0 | 0 after the detailed route, 1,056 after the clock ECO's route | not run |
-| SLVT share, LVT clock cells | at most 32%; clock cells, registers and gates LVT | 8.85%, all LVT (`make final-slvt`) | 8.81% of 84,787 cells, all LVT | not run |
-| other groups | pass | every other group passes, 25 in all | not run; the floorplan and scan check, scan shift and view check pass | not run |
+| router violations, DRC | 0, no class beyond a stock block's | 1,056 after the clock ECO's route | 0; `routing` and `drc` pass | 0 violations after its route |
+| SLVT share, LVT clock cells | at most 32%; clock cells, registers and gates LVT | 8.81%, all LVT | 8.8% of 84,825 cells, all LVT (`make final-slvt`) | not run |
+| other groups | pass | not run | every other group passes, 25 in all at each grade | not run |
 
-On the second layout the grid fix, the ECO's port leaf moves and the setup swaps did what they were for. Its clock ECO also moved two tree buffers onto `clknet_2_3_1_clk_regs`. The added load delayed that net's other loads, so the page return inputs lost hold, and the two rerouted clock nets did not fit the bank channel, where the ECO's route stalled at 1,056 violations. Commit 665938e adds a hold repair on the extraction of the ECO's result, and commit f1dc6fa lets a branch move only onto a net with a pin within 20 um. Neither has been routed. In a trial of the latter on the router database, the two late port leaves of the bank channel stay at 77.5 and 71.7 ps from the mean, so the port window needs a fix of its own (runs/grade-900-signoff.rst).
+In run `grade-900-eco` the clock ECO moves each port register that no leaf move brings in to a nearby leaf of its own gate, routes every net again from the guides because a route of the changed nets alone stalled at 928 violations in the bank channel, and repairs hold in a second pass on the extraction of the first. The five hold misses left are ones that this pass does not see, because it runs with both corners loaded. The B0 ECO on this A0 routes to 0 violations but stops at its own hold gate: a new age flop sits on a leaf 83 ps ahead of the arbiter register that it feeds, and the ECO repairs hold on estimated parasitics (runs/grade-900-eco.rst).
 
 ## What is closed and what is open
 
@@ -73,13 +72,13 @@ Closed: the specification and interface, the review table (with the review of th
 Open:
 
 - In release 1.1, setup on A0 is +5.26 ps at SS (+4.83 ps on B0), against +16.1 ps in release 1.0. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst). Hold on A0 is +1.84 ps at FF (into `u_config_shadow.cfg_clear`), and +2.21 ps on B0 (the input `pret_beat[1]`), which leaves little margin for flat timing at the top.
-- Hold on the latest layout (run `grade-900-signoff`) is -24.2 ps at FF on 277 endpoints, the page return inputs into the pending buffers first, and its clock ECO's route left 1,056 router violations in the bank channel (rows `linnet_htv:slack`, `linnet_htv:routing`, `linnet_htv:drc` and their 900 MHz twins). Both come from two tree buffer moves of the clock ECO. On the layout before it hold was +0.03 ps at FF, which passes but leaves nothing for flat timing at the top.
+- Hold on the latest layout (run `grade-900-eco`) is -3.2 ps at FF on 5 endpoints in both modes, at both grades (rows `linnet_htv:slack`, `linnet_htv_900:slack`). Everything else that sign-off checks passes on it at both grades.
 - The B0 ECO's detailed route moves A0 clock wires near the changed nets by a few ps, although the clock tree's cells are frozen. Both rebuilds took the same bank 4 read to about -0.1 ps of hold at SS. The threshold swaps after extraction mend it (+3.4 ps), but they can only slow a path that has an SLVT cell on it, and the stage stops the flow if hold stays below 0 ps (runs/b0-hold-swap.rst).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
 - Release 1.1 carries SLVT cells on its clock network, where the specification's budget has clock buffers in LVT: two repeaters that the flow's repair put in (`wire15797` and `wire15798`) and 516 of the tree builder's dummy loads. Sign-off does not judge it. `make final-slvt` now fails on any such cell and on any SLVT register or clock gate (it fails on release 1.1's A0 with 518), and the flow swaps them to their LVT twins after the tree, after the global route stage and in the clock ECO (`flow/clock_lvt.tcl`).
-- The 900 MHz grade (rows `linnet_htv_900:slack`, `linnet_htv_b0_900:slack`). On release 1.1's A0 it missed setup by 133.7 ps on 56 endpoints, and on the layout of commit 0fda733 by 10.7 ps on 4 fill writes into bank 0, with the port window at 59.3 ps against 55.6. The latest layout meets both (+11.5 ps after three SLVT swaps on that path, 52.2 ps) and misses only hold, as above. The static drop that the layout of commit 0fda733 read at one rail end over bank 3 (3.93% and 4.40%) is gone with the grid fix (1.64% and 1.84%).
-- The B0 route that keeps every A0 clock wire (row `b0_route_lock`). `make b0-eco` routes in a scratch session with every clock net held as special wires, the leaves of the 16 age flops keeping their A0 wires and gaining branches, and `make b0-route-diff` fails on any changed clock net (it fails on release 1.1's B0, as it should). On release 1.1's A0 the held route stalled at 341 violations and on the layout of commit 0fda733 at 384, or 337 with the ECO's new cells padded, where the unheld route reaches 0. The violation report puts half of them in one 20 by 10 um area of the bank channel at the arbiter's new cells, mostly between signal nets that the router may move: the held clock wires leave the ECO's nets too few tracks there (runs/b0-route-lock.rst). When the held route fails, `make b0-eco` now routes as release 1.1 did (commit bae4686), so that B0 is still built and signed off while `make b0-route-diff` fails. That fallback has not run yet, so no B0 of the present flow exists.
-- No complete `make signoff` of the present flow has run (rows `make_signoff`, `linnet_htv:record`, `linnet_htv_900:record`). The one of run `grade-900-signoff` built A0 to GDS in 3 h 55 min, an hour and a half of it in the clock ECO's three detailed routes, and was stopped in the B0 held route. So nothing at 900 MHz is signed off, and the present flow's 800 MHz layouts are not released.
+- The 900 MHz grade (rows `linnet_htv_900:slack`, `linnet_htv_b0_900:slack`). On release 1.1's A0 it missed setup by 133.7 ps on 56 endpoints. The latest layout meets setup (+19.4 ps), the port window and the drop (1.84%), and misses only the hold above.
+- The B0 route that keeps every A0 clock wire (row `b0_route_lock`). `make b0-eco` routes in a scratch session with every clock net held as special wires, the leaves of the 16 age flops keeping their A0 wires and gaining branches, and `make b0-route-diff` fails on any changed clock net (it fails on release 1.1's B0, as it should). On release 1.1's A0 the held route stalled at 341 violations and on the layout of commit 0fda733 at 384, or 337 with the ECO's new cells padded, where the unheld route reaches 0. The violation report puts half of them in one 20 by 10 um area of the bank channel at the arbiter's new cells, mostly between signal nets that the router may move: the held clock wires leave the ECO's nets too few tracks there (runs/b0-route-lock.rst). When the held route fails, `make b0-eco` now routes as release 1.1 did (commit bae4686), so that B0 is still built and signed off while `make b0-route-diff` fails. On the latest A0 the ECO was routed that way at once (`make b0-eco B0_ROUTE=open`), reached 0 violations, and stopped at its hold gate at -7.0 ps at FF, so no B0 of the present flow exists (row `linnet_htv_b0:slack`).
+- No complete `make signoff` of the present flow has run (row `make_signoff`). Run `grade-900-eco` restarted the A0 flow from an earlier run's router database. In that reused build ORFS's make began again from synthesis, because the new checkout's RTL and SDC were newer than the results, so a flow step run in a build from another checkout is not yet safe (runs/grade-900-eco.rst).
 
 ## Using it
 
