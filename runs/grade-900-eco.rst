@@ -151,3 +151,7 @@ What was not run
 The B0 ECO stopped at its hold gate, so no B0 database exists and neither B0 configuration ran.
 ``make views``, ``make check-views`` and ``make b0-route-diff`` did not run on this layout. No
 complete ``make signoff`` ran: the A0 flow was restarted from an earlier run's router database.
+
+.. image:: grade-900-eco.png
+
+The final A0 layout of this run, drawn by ``make picture``.
