@@ -97,7 +97,7 @@ The project needs ORFS (in `$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Ver
 | `make scan-shift`, `make check-final`, `make final-slvt` | the own checks of the final layout; `final-slvt` also fails on an SLVT cell on the clock network or an SLVT register or clock gate |
 | `make model` | the protocol models (outside CI, needs the `rumur` package) |
 | `make lanes5`, `make xcheck` | the five-lane latency simulation and the four-state reset simulation |
-| `make b0-rtl`, `make b0-bench`, `make b0-aged`, `make b0-eco` | the B0 RTL copy, its bench run, its four- and five-lane runs that reach the aged grant, and the ECO on the routed A0 database with its threshold swaps after routing |
+| `make b0-rtl`, `make b0-bench`, `make b0-aged`, `make b0-eco` | the B0 RTL copy, its bench run, its four- and five-lane runs that reach the aged grant, and the ECO on the routed A0 database with its threshold swaps after routing (`B0_ROUTE=open` skips the held route) |
 | `make b0-views`, `make b0-check-views`, `make b0-final-slvt`, `make b0-scan-shift` | the B0 views and the own checks of the B0 layout |
 
 `build/` is where everything is written. The documents are in `doc/` (start with `doc/spec.rst`), and `runs/` keeps the table of flow runs and a record of each that decided something.
