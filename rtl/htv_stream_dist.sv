@@ -302,7 +302,7 @@ module htv_stream_dist
       stream_idle <= 1'b0;
       count_stream_drop <= 1'b0;
     end else begin
-      stream_idle <= ~|lane_open & ~any_tag_busy & ~|write_lane & ~head_valid & ~skid_valid & ~verdict_request;
+      stream_idle <= ~|lane_open & ~any_tag_busy & ~|write_lane & ~verdict_request;
       count_stream_drop <= take_drop;
     end
   end
