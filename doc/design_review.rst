@@ -38,7 +38,7 @@ Review findings
    * - DR-5
      - With 1 KB lane FIFOs a block-serial source keeps the stream waiting on one lane and reaches only about 1 GB/s, a third of the planned rate.
      - major
-     - The interface requires rotation in runs of at most 32 beats, and the workload measures both kinds of source.
+     - The interface gives the source rule for the planned rate (Linnet-HTV interface, section Integration rules), and the bench measures a rotating and a block-serial source.
      - bench runs workload (1410 cycles a block) and serial (3128), pass
    * - DR-6
      - A child page is rejected mid-return and its buffer is given to a new page, and the remaining beats overwrite the new page. A beat after the compare could also change what is filled.

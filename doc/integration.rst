@@ -20,14 +20,14 @@ ports                            connect to
 ``scan_in``, ``scan_out``        chip scan chains
 ================================ =========================================================
 
-The rules for the sources and the DMA are in Linnet-HTV interface, section Integration rules. Two of them decide the rate and the safety of resets. The read data path must rotate among its open blocks in runs of at most 32 beats, because a source that sends whole blocks one after another gets about a third of the planned rate. The read data path, the page DMA and the instance must take ``rst_n`` from one reset, so that no fragment of a block or page from before a reset arrives after it.
+The rules for the sources and the DMA are in Linnet-HTV interface, section Integration rules. Two of them decide the rate and the safety of resets. The read data path must pace its first beats and rotate among its open blocks as the rule for the planned rate says, because a source that sends whole blocks one after another gets about a third of that rate. The read data path, the page DMA and the instance must take ``rst_n`` from one reset, so that no fragment of a block or page from before a reset arrives after it.
 
 Register ring
 ~~~~~~~~~~~~~
 
 The two instances are chained like any other ring nodes, with ``ring_out_valid`` and ``ring_out_data`` of one node driving ``ring_in_valid`` and ``ring_in_data`` of the next. A node passes every word one ``ring_clk`` cycle later, so each instance adds one cycle to the ring. A frame is executed by the node that sees it with ``HOPS`` at 0, and every node before it decrements ``HOPS``. The node ``k`` places after the ring master (the first node being place 0) is therefore addressed with ``HOPS`` = ``k``, and the chip's ring order fixes that number for each instance. For example, if the instance of channels 0 to 7 directly follows the master and the other instance follows it, they are addressed with ``HOPS`` 0 and 1.
 
-Both instances must take the same ``ring_clk``, because the words pass between nodes on that clock with the ring budgets below at each end. Words that arrive while a node's ring domain is in reset are dropped, so the ring master starts frames only after every node is out of reset. Software can read ``LANES`` to learn the lane count of the build (3).
+Both instances must take the same ``ring_clk``, because the words pass between nodes on that clock with the ring budgets below at each end. The ring master starts frames only once every node takes words after its ring reset (Linnet-HTV interface, section Register ring). Software can read ``LANES`` to learn the lane count of the build (3).
 
 Outline and pins
 ----------------

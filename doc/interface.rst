@@ -120,7 +120,7 @@ The distributor writes at most one beat every two cycles into the lane FIFOs. In
 
 - the beat at the head is a first beat and no lane is free, or its tag is still busy,
 - the head beat's lane has fewer than two free FIFO words,
-- the verdict queue can take no fail verdict for a first beat that arrives while the engine is disabled.
+- the distributor still holds the fail verdict of an earlier first beat that arrived while the engine was disabled, because the verdict queue had no room.
 
 A tag is busy from its first beat until its verdict has been accepted at the verdict port. A first beat of a busy tag waits, and so does a first beat when all lanes are busy, so a source that opens more than ``DATA_LANES`` blocks stalls forever.
 
@@ -133,7 +133,7 @@ While the engine is disabled a first beat is taken without claiming a lane and g
 Verdicts
 --------
 
-Each block gets exactly one verdict, unless ``rst_n`` drops it. Verdicts leave in completion order, not in stream order. When several lanes finish in one cycle, those whose expected digest was already in the lane go first, in lane order, followed by verdicts of lanes that waited for a page. On a hit, with ``verdict_ready`` held high and no fill contending, the verdict is at the port no more than 6 cycles after the lane's final SHA-256 round (2 cycles for a single lane). ``verdict_valid`` stays high with its tag and pass bit stable until ``verdict_ready``.
+Each block gets exactly one verdict, unless ``rst_n`` drops it. Verdicts leave in completion order, not in stream order. When several lanes finish in one cycle, those whose expected digest was already in the lane go first, in lane order, followed by verdicts of lanes that waited for a page. On a hit, with ``verdict_ready`` held high and no fill contending, the verdict is at the port no more than 6 cycles after the lane's final SHA-256 round (2 cycles for a single lane). A lane that waits for its block's last beat reaches the final round 72 cycles after that beat is taken. ``verdict_valid`` stays high with its tag and pass bit stable until ``verdict_ready``.
 
 Page requests and returns
 -------------------------
@@ -142,7 +142,7 @@ A block whose leaf page is not cached makes the block fetch that page and every 
 
 The page DMA returns the 256 beats of each request with ``pret_buf`` set to the request's buffer, in any order and interleaved with other requests. ``pret_ready`` is 1 whenever the core is out of reset. A beat lands in its buffer only while that buffer is receiving and fewer than 256 beats have arrived for it, and every other beat is dropped and counted in ``RETURN_DROPS``. A duplicate beat number counts as one of the 256 and overwrites its row, so the page is left with a stale row and fails its check. A stray or corrupt beat can therefore cost a page, but can never make a wrong page pass.
 
-A page that arrives complete is hashed and compared with its entry in the verified parent (or with ``ROOT`` for the top page). A matching page enters the cache and wakes every block and child page waiting on it. A mismatching page is rejected, its waiting children are rejected with it, and every block waiting on any of them fails. A rejected page keeps its buffer until all 256 of its beats have arrived, so late beats of a dead request never land in a later page. A later block that needs the same page starts a new request.
+A page that arrives complete is hashed and compared with its entry in the verified parent (or with ``ROOT`` for the top page). A matching page enters the cache and wakes every block and child page waiting on it. A mismatching page is rejected, its waiting children are rejected with it, and every block waiting on any of them fails. A request already queued for a page that is rejected with its parent is still issued. A rejected page keeps its buffer until all 256 of its beats have arrived, so late beats of a dead request never land in a later page. A later block that needs the same page starts a new request.
 
 The DMA must return every beat of every request exactly once. It must share ``rst_n`` with the core, so that no beat of a request from before a reset arrives after it.
 
@@ -179,7 +179,7 @@ The ring carries frames of two words, a header followed by a data word, on ``rin
      - ``ADDR``
      - register word address
 
-Words that arrive while the ring domain is in reset are dropped, and the first valid word after the release is taken as a header. The ring master therefore starts frames only after every node is out of reset.
+The node takes words from the seventh rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Earlier words are dropped, and the first valid word taken is a header. The ring master therefore starts frames only once every node takes words.
 
 A read replaces the data word with the register's value. A write takes the data word. A frame to an unused address is executed (``DONE`` set), a read of it returns 0 and a write has no effect.
 
@@ -210,7 +210,7 @@ A read replaces the data word with the register's value. A write takes the data 
      - ``BLOCK_COUNT``
      - RW, locked
      - 0
-     - blocks at or above this number fail
+     - blocks at or above this number fail, at most ``128^LEVELS``
    * - 0x04
      - ``LANES``
      - RO
@@ -272,7 +272,7 @@ A read replaces the data word with the register's value. A write takes the data 
      - 0
      - lookups that did not
 
-Counters are 32 bits, wrap, and are cleared only by ``rst_n``. They live on ``clk`` and reach the ring as a snapshot of all eight, renewed continuously by a request and acknowledge handshake. A counter read never stalls the ring. It returns the newest snapshot, or ``NOT_READY`` when no snapshot has arrived since the ring reset or since the core last left reset. ``STATUS`` resets to the core's state as the ring sees it through its synchronizers.
+Counters are 32 bits, wrap, and are cleared only by ``rst_n``. They live on ``clk`` and reach the ring as a snapshot of all eight, renewed continuously by a request and acknowledge handshake. A counter read never stalls the ring. It returns the newest snapshot, or ``NOT_READY`` when no snapshot has arrived since the ring reset or since the core last left reset. A counter read returns counts taken at most 10 ``ring_clk`` cycles before its header reaches the node. ``STATUS`` resets to the core's state as the ring sees it through its synchronizers.
 
 Enable and configuration lock
 -----------------------------
@@ -302,15 +302,15 @@ Resets
      - effect
    * - ``rst_n`` alone
      - 160 ns (128 ``clk`` cycles, 8 ``ring_clk`` cycles)
-     - drops every open block, verdict, tracker entry and cached page with no verdict; counters clear; the ring keeps its registers, reports the core in reset and marks the counter snapshot not ready. After release the core sees the ring's enable afresh and, if it is set, copies the configuration again
+     - drops every open block, verdict, tracker entry and cached page with no verdict; counters clear; the ring keeps its registers, reports the core in reset and marks the counter snapshot not ready. After release the core sees the ring's enable afresh and, if it is set, copies the configuration again before the first beat is taken
    * - ``ring_rst_n`` alone
      - 160 ns (8 ``ring_clk`` cycles)
-     - clears every ring register and so disables the engine; the core keeps its shadow, blocks in flight finish on it, and the configuration stays locked until the core reports quiescent
+     - clears every ring register and so disables the engine; the core keeps its shadow, blocks in flight finish on it, and the configuration stays locked until the core reports quiescent. First beats taken up to 6 ``ring_clk`` cycles after ``ring_rst_n`` falls are still claimed and checked on the shadow
    * - both
      - 160 ns
      - everything returns to its reset state
 
-The minimum covers the two synchronizer stages and the reset tree of the domain (6 cycles), and the ring's sight of the core reset through its own synchronizer (2 ``ring_clk`` cycles), with margin. After the release the first transfer is taken in the first cycle in which ``ready`` is high. In ``test_mode`` the synchronizers are bypassed and the resets act directly.
+The minimum covers the two synchronizer stages and the reset tree of the domain (6 cycles), and the ring's sight of the core reset through its own synchronizer (2 ``ring_clk`` cycles), with margin. After the release the first transfer is taken in the first cycle in which ``ready`` is high. In ``test_mode`` the synchronizers are bypassed, and a reset reaches the reset tree at once.
 
 Where requests meet
 -------------------
@@ -337,7 +337,7 @@ Where requests meet
    * - a ring write to a locked register, or to ``CONTROL`` against the lock
      - refused, ``REFUSED`` set in the header
    * - a counter read while the core is in reset
-     - ``NOT_READY`` set, data 0
+     - ``NOT_READY`` set, data 0, from the fifth rising edge of ``ring_clk`` after ``rst_n`` falls. A read in the four edges before it may return the last snapshot
    * - verdicts of several lanes in one cycle
      - hits first in lane order, then woken lanes in lane order
    * - a first beat whose tag is still busy
@@ -349,7 +349,7 @@ Integration rules
 -----------------
 
 - Open at most ``DATA_LANES`` blocks at once, each with its own tag, and reuse a tag only after its verdict has been accepted.
-- To reach the planned rate, rotate among open blocks in runs of at most 32 beats (512 bytes), because each lane's FIFO holds 1 KB. A source that sends whole blocks one after another runs at about a third of the rate.
+- To reach the planned rate, send a block's first beat only while fewer than ``DATA_LANES`` blocks await their verdicts, and rotate among the open blocks in turn, at most 4 beats (64 bytes) at a time. A source that sends whole blocks one after another runs at about a third of the rate.
 - Return every beat of every page request exactly once, naming the request's buffer. A duplicated beat costs that page, and its displaced last beat can land in the next page of the same buffer, which then fails too.
 - Drive ``rst_n`` of the read data path, the page DMA and this block from one reset, so that no fragment of a block or page from before a reset arrives after it. Fragments that still arrive are dropped by the first-beat and receiving rules.
 - Hold each reset low for at least its minimum time.

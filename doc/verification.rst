@@ -8,11 +8,11 @@ How a block is checked
 
 Each run reads ``LANES`` once the ring is out of reset and sizes its traffic from it: the blocks it keeps open, the all-lanes-busy workload and the expected register values. The bench has no lane count of its own, and ``races`` checks the figure against the stream port (see Checks). Each run sets a salt, a geometry and a list of blocks, and the bench builds a sparse tree from them. Only the pages on the paths of those blocks are real, and every other entry is random. Root, salt and level bases go to the block over the ring, and the bench enables it.
 
-When a run queues a block, the bench generates its 4 KB from the block number and a variant, hashes the salt and the data, and compares the digest with the leaf entry in its tree. That fixes the expected verdict. A block also fails when its framing is wrong, when its number is at or above ``BLOCK_COUNT``, or when its first beat meets a disabled engine. Runs that corrupt a page mark the blocks waiting on it as failing, and every run waits for those verdicts before it asks for the page again, so no expectation depends on timing inside the block. A block whose first beat is taken just as the core comes out of reset may meet the engine before or after it sees enable. The bench then accepts either verdict and counts the block's later beats as dropped only if it failed.
+When a run queues a block, the bench generates its 4 KB from the block number and a variant, hashes the salt and the data, and compares the digest with the leaf entry in its tree. That fixes the expected verdict. A block also fails when its framing is wrong, when its number is at or above ``BLOCK_COUNT``, or when its first beat meets a disabled engine. Runs that corrupt a page mark the blocks waiting on it as failing, and every run waits for those verdicts before it asks for the page again, so no expectation depends on timing inside the block. For a block whose first beat is taken just as the core comes out of reset, the bench accepts either verdict and counts the block's later beats as dropped only if it failed.
 
 The block generator and the hash format are shared with ``model/htv_model.py``. At start the bench hashes ``abc`` and block 300 under the salt 00 to 1f and compares both digests with the ones the model prints (``python3 model/htv_model.py --digest 300 0``). The bench SHA-256 is a class function, because Verilator would otherwise unroll its rounds into every caller.
 
-The page DMA takes requests and returns the 256 beats of each in sequential, random or reverse order. It serves the oldest, the newest or a random request first, after a random delay and with random gaps. By plan it flips one bit of a page, sends one row twice in place of another (the missing row then comes late), sends a 257th beat, holds a request after a given number of beats, or sends stray beats to idle buffers. The stream source keeps up to ``LANES`` blocks open and rotates among them in runs of a set length. A block can be offered early on a tag that is still busy, cut by a reset, or sent as fragments. When a tag is reused early, one of its two blocks is built to fail, so the order of their verdicts shows in the pass bits.
+The page DMA takes requests and returns the 256 beats of each in sequential, random or reverse order. It serves the oldest, the newest or a random request first, after a random delay and with random gaps. By plan it flips one bit of a page, sends one row twice in place of another (the missing row then comes late), sends a 257th beat, holds a request after a given number of beats, or sends stray beats to idle buffers. The stream source sends a block's first beat only while fewer than ``LANES`` blocks await their verdicts, unless a run allows more to make the port stall, and rotates among the open blocks in runs of a set length. A block can be offered early on a tag that is still busy, cut by a reset, or sent as fragments. When a tag is reused early, one of its two blocks is built to fail, so the order of their verdicts shows in the pass bits.
 
 Checks
 ------
@@ -157,13 +157,7 @@ run                  fill requests  refused   longest run of refusals
 
 With the count set to two refusals, the monitor found grants on banks 5 and 7 of ``bank_contention``, as the table above has them, and with one refusal on all five banks. No run gave a grant after three.
 
-Three refusals in a row, and the grant on the fourth request, cannot be reached at the ports with three data lanes, and the two tree lanes do not change this. Take a fill of bank ``k`` that asks in cycle ``c``, the cycle of its odd row read, as in the example of the specification (section Page cache and bank arbiter). A cycle in which the fill asks and no lookup read of bank ``k`` does is granted and clears the age, so three refusals need a read of bank ``k`` asking in each of ``c``, ``c+1`` and ``c+2``. Only one read asks in a cycle, from the bank stage or from an access stage that lost and holds the bank stage. In B0 a read loses only to an aged fill, so the three are different lookups that won in turn. A read that asks in ``c`` is answered in ``c+3`` at the earliest (access stage, read mux register, answer bus), and a requester has one lookup outstanding, so the three come from three requesters.
-
-The slot being filled is invalid from its victim choice to its last row write, so the three reads all hit the page in the other slot of bank ``k``. A data lane looks up only level 0, and a tree lane only the parent of the page it checks, at level 1 or higher. The three readers are therefore all data lanes on a leaf page or all tree lanes on an upper page, and with two tree lanes they must be the three data lanes. One of them is always busy, though. A page is requested only for a data lane's miss, because a tree lane's parent lookup always hits and the buffers drop beats that no request asked for. That lane waits on the page being filled or on a leaf below it, and a page below is checked only once its parent is cached, so the lane's wake comes with the last row write of this fill or later. A truncated block keeps its lane until that wake, and a lookup that found no free entry goes back into the queue rather than ending. At most two data lanes can read bank ``k`` during the fill, so the fill loses at most two requests in a row, which ``bank_contention`` reaches on banks 5 and 7.
-
-The arbiter unit bench checks the grant on the fourth request, and the cache unit bench reaches it with four lanes reading (see Unit benches). A top-level run would need four data lanes, or five for a lookup that still asks in the fourth cycle.
-
-``tests/aged/run.sh`` (``make b0-aged``) makes that run on the B0 copy at ``DATA_LANES`` 4, which is not the delivered lane count. Its rounds are those above with three lanes on ``first`` and the fourth on ``second``, and the blocks are whole, so the digests read during the meeting are checked too. Every page is then read again on entries 0 to 7, where the fill starts. A monitor in the harness follows the arbiter's ``fill_request``, ``fill_grant`` and ``fill_bank`` and counts per bank the fills granted after three refused requests, and the run fails unless two banks show one. Two passes, the second after a core reset with each release one cycle later, gave one such grant on each of banks 4, 5, 6 and 7. On the A0 RTL the functional checks pass, no fill request is refused and the run fails. Note that at four lanes no lookup asks in the fourth cycle, so a lookup that always won would pass as well, and a scratch copy of B0 without the age does. With ``--lanes 5`` a fifth lane asks then. That run also needs an aged grant against a waiting lookup on two banks and fails any fourth refusal in a row. It gave aged grants on banks 3 to 7 in both passes, against a waiting lookup on banks 4 to 7, and the copy without the age stops at a fill refused four times in a row.
+The arbiter unit bench checks the grant on the fourth request, and the cache unit bench reaches it with four lanes reading (see Unit benches). At the top level ``tests/aged/run.sh`` (``make b0-aged``) reaches it on the B0 copy at ``DATA_LANES`` 4, which is not the delivered lane count. Its rounds are those above with three lanes on ``first`` and the fourth on ``second``, and the blocks are whole, so the digests read during the meeting are checked too. Every page is then read again on entries 0 to 7, where the fill starts. A monitor in the harness follows the arbiter's ``fill_request``, ``fill_grant`` and ``fill_bank`` and counts per bank the fills granted after three refused requests, and the run fails unless two banks show one. Two passes, the second after a core reset with each release one cycle later, gave one such grant on each of banks 4, 5, 6 and 7. On the A0 RTL the functional checks pass, no fill request is refused and the run fails. Note that at four lanes no lookup asks in the fourth cycle, so a lookup that always won would pass as well, and a scratch copy of B0 without the age does. With ``--lanes 5`` a fifth lane asks then. That run also needs an aged grant against a waiting lookup on two banks and fails any fourth refusal in a row. It gave aged grants on banks 3 to 7 in both passes, against a waiting lookup on banks 4 to 7, and the copy without the age stops at a fill refused four times in a row.
 
 Slot age
 --------
@@ -252,9 +246,11 @@ Not covered
 - A lone lane's latency from final round to verdict, which is taken from the specification.
 - The order of hits ahead of woken lanes among verdicts that leave together, because the lane of a block is not visible.
 - Cache timing that the ports cannot place: a lookup in an exact cycle of a refill (DR-3, DR-4) or of a rejection. Runs vary or step the timing, and the unit benches aim at those cycles.
-- The B0 grant after three lost requests at the delivered three data lanes, which cannot bring it about (see Bank contention). The unit benches and the four- and five-lane runs of ``make b0-aged`` reach it.
+- The B0 grant after three lost requests at the delivered three data lanes, which the bench does not reach (see Bank contention). The unit benches and the four- and five-lane runs of ``make b0-aged`` reach it.
 - The exact ring cycle in which the node leaves reset. The bench allows 1 to 7 dropped words after the release and otherwise waits eight ring cycles before its next frame.
 - Tag reuse on a block that fails without a lane for any reason other than a disabled engine.
+- The claim of a block whose first beat is taken just after a core reset (Linnet-HTV interface, section Resets). The bench accepts a fail verdict for it as well.
+- The source rule of Linnet-HTV interface, section Integration rules. The workload gives each block 32 beats on opening and then runs of 8.
 - Scan and ``test_mode``, which stay 0 in the bench. The scan shift simulation covers shifting on the netlist.
 
 Results
