@@ -220,6 +220,36 @@ note [format "hold before repair: %.1f ps at SS, %.1f ps at FF; setup %.1f ps at
 # This session reads the database alone, so the flow's dont-use list is set here. Without it the
 # repair chose HB4xp67 delay cells, which the platform bars (run clean-signoff).
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Hold as the fast corner alone reads it
+# With both corners loaded, this session read five endpoints of run grade-900-eco up to 5 ps better
+# at FF than a session of the fast corner alone, as sign-off times them, and they stayed at -3.2 ps.
+# The hold pass therefore reads the list of a session of the fast corner alone (flow/hold_ends.tcl),
+# keeps each endpoint's difference between the two readings, and after the repair gives an
+# endpoint that is still short a delay at its input.
+proc fast_hold {pin} {
+  set path [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
+  expr {$path eq "" ? 1e6 : [get_property $path slack]}
+}
+set fast_ends {}
+if {$hold_only} {
+  set file [open $::env(HTV_HOLD_ENDS)]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    lassign [split $line \t] name alone
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      note "$name: [format %.1f $alone] ps of hold at FF alone, at a port, which this pass cannot delay"
+      continue
+    }
+    dict set fast_ends $name [list $pin $alone [fast_hold $pin]]
+  }
+  close $file
+  note "[dict size $fast_ends] endpoints under the margin at FF alone"
+}
+
 repair_timing -hold -hold_margin 5 -setup_margin 0
 set hold_buffers 0
 foreach inst [$block getInsts] {
@@ -236,6 +266,24 @@ foreach inst [$block getInsts] {
 }
 note [format "%d hold buffers; hold %.1f ps at SS, %.1f ps at FF; setup %.1f ps at SS" $hold_buffers \
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
+
+set fast_hops {}
+dict for {name entry} $fast_ends {
+  lassign $entry pin alone before
+  set predicted [expr {$alone + [fast_hold $pin] - $before}]
+  if {$predicted >= $timing_margin} {
+    continue
+  }
+  set needed [expr {$timing_margin - $predicted}]
+  set spare [get_property $pin slack_max]
+  set loss [expr {25.0 * ceil($needed / 10.0)}]
+  if {[string match */SI $name] || ($spare ne "" && ![string is alpha $spare] && $spare - $loss >= $timing_margin)} {
+    dict set fast_hops $name [list $pin $needed]
+    note [format "%s: %.1f ps of hold at FF alone after the repair, delayed by %.1f ps" $name $predicted $needed]
+  } else {
+    note [format "%s: %.1f ps of hold at FF alone after the repair, left, with %s ps of setup" $name $predicted $spare]
+  }
+}
 
 set moved 0
 # Late branches
@@ -355,9 +403,14 @@ proc delay_scan_input {sta_pin needed} {
   set buffers [expr {int(ceil($needed / 10.0))}]
   $iterm disconnect
   for {set index 0} {$index < $buffers} {incr index} {
+    # names stay free for a later pass on the same database
     incr hop_count
-    set buffer [odb::dbInst_create $block $hop_master scan_hold_$hop_count]
-    set output [odb::dbNet_create $block scan_hold_net_$hop_count]
+    set number $hop_count
+    while {[$block findInst scan_hold_$number] ne "NULL" || [$block findNet scan_hold_net_$number] ne "NULL"} {
+      incr number 1000
+    }
+    set buffer [odb::dbInst_create $block $hop_master scan_hold_$number]
+    set output [odb::dbNet_create $block scan_hold_net_$number]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
@@ -740,6 +793,11 @@ foreach choice $launch_choices {
   }
 }
 
+# Delay at the inputs that the fast corner alone reads short
+dict for {name entry} $fast_hops {
+  delay_scan_input {*}$entry
+}
+
 # Tree buffers that drive nothing, left by the balance. The hold pass leaves them, because taking
 # one out reroutes the net above it untimed: in run grade-900-eco the hold pass took out the two
 # tree lanes' core buffers that its first pass had left without loads, and the rerouted gate nets
@@ -995,14 +1053,14 @@ dict for {net members} $leaves {
 }
 
 note "$moved leaves moved, $buffered leaf buffers added"
-if {$hold_only && $hold_buffers == 0} {
+if {$hold_only && $hold_buffers + [dict size $fast_hops] == 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   close $report
   write_db $::env(HTV_ECO_OUTPUT)
   exit
 }
-if {$moved + $buffered + $hold_buffers == 0} {
+if {$moved + $buffered + $hold_buffers + $hop_count == 0} {
   error "the clock ECO found nothing to change"
 }
 

@@ -97,15 +97,20 @@ slew-swap:
 	  HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb \
 	  HTV_SETUP_SWAP_TARGET=10
 
-# Hold alone once more on the extraction of the clock ECO's result, then the threshold swaps again
+# Hold alone once more on the extraction of the clock ECO's result, with the endpoints that a session
+# of the fast corner alone reads under 10 ps, then the threshold swaps again
 HTV_HOLD_SPEF = $(HTV_RESULTS)/5_6_clock_eco_hold.spef
+HTV_HOLD_ENDS = $(HTV_RESULTS)/5_6_hold_ends_FF.tsv
 .PHONY: clock-eco-hold
 clock-eco-hold:
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco_extract.tcl RUN_LOG_NAME_STEM=5_6_clock_eco_hold_extract \
 	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_HOLD_SPEF)
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/hold_ends.tcl RUN_LOG_NAME_STEM=5_6_hold_ends_FF CORNERS=fast \
+	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_HOLD_SPEF) HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc \
+	  HTV_HOLD_ENDS=$(HTV_HOLD_ENDS) HTV_HOLD_LIST_MARGIN=10
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_6_clock_eco_hold HTV_ECO_HOLD_ONLY=1 \
 	  HTV_ECO_ODB=$(HTV_RESULTS)/5_3_fillcell.odb HTV_ECO_SPEF=$(HTV_HOLD_SPEF) HTV_ECO_SDC=$(HTV_RESULTS)/5_route.sdc \
-	  HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb
+	  HTV_HOLD_ENDS=$(HTV_HOLD_ENDS) HTV_ECO_OUTPUT=$(HTV_RESULTS)/5_3_fillcell.odb
 	$(MAKE) -f $(HTV_TOP)/flow/flow.mk slew-swap HTV_SWAP_STEM=5_6_slew_swap
 
 # extraction of the routed database, then its clock sinks at each corner, one corner a session
