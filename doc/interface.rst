@@ -305,7 +305,7 @@ Resets
      - drops every open block, verdict, tracker entry and cached page with no verdict; counters clear; the ring keeps its registers, reports the core in reset and marks the counter snapshot not ready. After release the core sees the ring's enable afresh and, if it is set, copies the configuration again before the first beat is taken
    * - ``ring_rst_n`` alone
      - 160 ns (8 ``ring_clk`` cycles)
-     - clears every ring register and so disables the engine; the core keeps its shadow, blocks in flight finish on it, and the configuration stays locked until the core reports quiescent. First beats taken up to 6 ``ring_clk`` cycles after ``ring_rst_n`` falls are still claimed and checked on the shadow
+     - clears every ring register and so disables the engine; the core keeps its shadow, blocks in flight finish on it, and the configuration stays locked until the core reports quiescent. First beats taken up to 6 ``ring_clk`` cycles after ``ring_rst_n`` falls may still be claimed and checked on the shadow. Later ones fail
    * - both
      - 160 ns
      - everything returns to its reset state
