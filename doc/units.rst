@@ -323,7 +323,7 @@ Status and counters
    * - ``stream_idle``
      - 1
      - distributor
-     - no block open, no tag busy
+     - no block open, no tag busy, no FIFO write in flight and no fail verdict waiting. A beat that only sits in the head or skid register does not count
    * - ``lanes_idle``, ``queue_idle``
      - 1, 1
      - lanes, verdict queue

@@ -94,7 +94,12 @@ run                    what it covers
                        must stall; a tag reused while disabled, which no lane holds, once at random and then
                        on each of the 256 tags in turn with two more blocks behind it; a first beat after a
                        disable with a block still being sent; new salt, root and geometry; a rejection that
-                       leaves a page with beats to come, with enable refused until they arrive
+                       leaves a page with beats to come, with enable refused until they arrive; then
+                       streams into the disabled engine at one beat a cycle, 24 whole blocks on free tags
+                       and then 6144 stray beats, each with 40 STATUS reads that must find the core
+                       quiescent and unlocked in at least 32, fail verdicts within 12 cycles of their
+                       first beat, and an enable that must be taken within four tries while the stream
+                       runs (``+test=disabled_stream`` runs the two streams alone)
 ``backpressure``       ``verdict_ready`` and ``preq_ready`` random and held low in windows, gaps on both
                        streams, random return order; 18 leaf pages, more than the cache holds, then the first
                        four again; tags reused at once after a block, with other traffic behind the held

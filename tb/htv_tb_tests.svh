@@ -15,6 +15,17 @@ initial begin
   end
 end
 
+// Streams into a disabled engine. There the core is busy only while the fail
+// verdict of a block's first beat is on its way out. With that verdict at the
+// port within 12 cycles, the core is busy for less than the 16 clk cycles of
+// a ring cycle, so the ring can see it busy in at most one of the 16 ring
+// cycles of a block. That is 2.5 of 40 reads at worst, and we allow 8.
+localparam int STREAM_BLOCKS = 24;
+localparam int STREAM_READS = 40;
+localparam int STREAM_QUIESCENT_MIN = 32;
+localparam int STREAM_VERDICT_CYCLES = 12;
+localparam int ENABLE_TRIES = 4;
+
 class tests;
 
   static function automatic longint other_page(longint base, longint count, longint used [$]);
@@ -971,6 +982,247 @@ class tests;
     void'(bench::queue_tree_block(pages[3]));
     stream::wait_verdicts(60000);
     bench::check_counters(2, 2);
+
+    // streams into the disabled engine
+    source_run = 256;
+    tests::stream_to_disabled("whole blocks", page, 1, 2);
+    tests::stream_to_disabled("stray beats", page, 0, 2);
+  endtask
+
+  // the verdict that an enabled engine gives a queued block
+  static function automatic int enabled_verdict(int id);
+    int           s;
+    logic [127:0] rows [256];
+    logic [255:0] entry;
+
+    s = slot(id);
+    for (int row = 0; row < 256; row++) begin
+      rows[row] = job_rows[s][row];
+    end
+    if (jobs[s].count == 256 && jobs[s].last_at == 256 && jobs[s].block < cfg_block_count &&
+        tree::leaf_entry(jobs[s].block, entry) && sha256::digest(cfg_salt, rows) == entry) begin
+      return EXPECT_PASS;
+    end
+    return EXPECT_FAIL;
+  endfunction
+
+  static function automatic bit stream_running();
+    return pending_jobs.size() > 0 || open_jobs.size() > 0;
+  endfunction
+
+  // A first beat taken from the enable write on may meet the engine either
+  // way. Once the core shows the enable, the first beats still to come get
+  // the enabled verdict.
+  static task automatic mark_enable_race(bit race);
+    int waiting [$];
+
+    waiting = {pending_jobs, open_jobs};
+    foreach (waiting[i]) begin
+      int s;
+      s = slot(waiting[i]);
+      if (jobs[s].first && jobs[s].first_cycle < 0) begin
+        if (race) begin
+          jobs[s].enable_race = 1;
+          jobs[s].verdict = tests::enabled_verdict(waiting[i]);
+        end else if (jobs[s].enable_race) begin
+          jobs[s].enable_race = 0;
+          jobs[s].disabled = 0;
+        end
+      end
+    end
+  endtask
+
+  // STATUS reads, a counter snapshot and then the enable, all while the
+  // stream runs. A block at full rate lasts exactly 16 ring cycles, so the
+  // reads are spaced at random, or they could meet one phase of every block.
+  // Results go into queues and are counted after the loops. We do this
+  // because in Verilator 5.046 a variable that a loop with a repeat in it
+  // changed can read back right after the loop as its value from before.
+  static task automatic stream_checks(string kind, output logic [31:0] midway [8]);
+    logic [31:0] status;
+    logic [31:0] statuses [$];
+    bit          refusals [$];
+    int          quiescent;
+    bit          refused;
+    bit          ready;
+    bit          running;
+
+    for (int i = 0; i < STREAM_READS; i++) begin
+      ring::read_status(status);
+      statuses.push_back(status);
+      repeat (rand_range(0, 3)) @(posedge ring_clk);
+    end
+    quiescent = 0;
+    foreach (statuses[i]) begin
+      if (statuses[i][STATUS_QUIESCENT] && !statuses[i][STATUS_LOCKED] && !statuses[i][STATUS_ENABLE]) begin
+        quiescent++;
+      end
+    end
+    $display("%0s: quiescent and unlocked in %0d of %0d STATUS reads", kind, quiescent, statuses.size());
+    ring::read_counters(midway, ready);
+    if (!ready) begin
+      fail($sformatf("%0s: counter snapshot not ready during the stream", kind));
+    end
+
+    // enable
+    tests::mark_enable_race(1);
+    do begin
+      ring::reg_write_result(REG_CONTROL, 1, refused);
+      refusals.push_back(refused);
+      if (refused) begin
+        repeat (rand_range(1, 4)) @(posedge ring_clk);
+      end
+    end while (refused && refusals.size() < ENABLE_TRIES);
+    running = tests::stream_running();
+    $display("%0s: enable %0s after %0d tries", kind, refusals[$] ? "still refused" : "taken", refusals.size());
+
+    if (!running) begin
+      fail($sformatf("%0s: the stream ended before the STATUS reads and the enable were done", kind));
+    end
+    if (quiescent < STREAM_QUIESCENT_MIN) begin
+      fail($sformatf("%0s: the disabled engine read quiescent and unlocked in %0d of %0d STATUS reads, expected at least %0d",
+                     kind, quiescent, STREAM_READS, STREAM_QUIESCENT_MIN));
+    end
+    if (refusals[$]) begin
+      fail($sformatf("%0s: enable refused %0d times in a row during the stream", kind, refusals.size()));
+    end
+    bench::wait_engine_on();
+    tests::mark_enable_race(0);
+  endtask
+
+  // counters midway through the stream against those before the disable
+  static task automatic check_untouched(string kind, logic [31:0] at_start [8], logic [31:0] midway [8],
+                                        bit with_fails);
+    for (int i = 0; i < 8; i++) begin
+      if (i != COUNT_STREAM_DROPS && !(with_fails && i == COUNT_FAILED) && midway[i] != at_start[i]) begin
+        fail($sformatf("%0s: counter %02h went from %0d to %0d while the engine was disabled", kind,
+                       REG_COUNTERS + i, at_start[i], midway[i]));
+      end
+    end
+    if (midway[COUNT_STREAM_DROPS] == at_start[COUNT_STREAM_DROPS] ||
+        (with_fails && midway[COUNT_FAILED] == at_start[COUNT_FAILED])) begin
+      fail($sformatf("%0s: counters did not move during the stream", kind));
+    end
+  endtask
+
+  // A few blocks pass, then the disable and a stream at one beat a cycle,
+  // either whole blocks on free tags back to back or stray beats with no
+  // block open. The enable goes in while the stream runs, and a block after
+  // the stream must pass.
+  static task automatic stream_to_disabled(string kind, longint page, bit whole, int rejects);
+    int          ids [$];
+    int          passes;
+    int          fails;
+    longint      drops;
+    longint      started;
+    longint      taken;
+    longint      slowest;
+    longint      previous;
+    logic [31:0] at_start [8];
+    logic [31:0] midway [8];
+    logic [31:0] at_end [8];
+
+    for (int i = 0; i < lanes; i++) begin
+      void'(bench::queue_tree_block(page));
+    end
+    stream::wait_verdicts(40000);
+    bench::settled_counters(at_start);
+    bench::engine_disable();
+
+    // the stream
+    for (int i = 0; i < STREAM_BLOCKS; i++) begin
+      if (whole) begin
+        ids.push_back(bench::queue_tree_block(page));
+      end else begin
+        ids.push_back(stream::new_fragment(stream::free_tag(), 256));
+        stream::queue_job(ids[i]);
+      end
+    end
+    while (jobs[slot(ids[0])].sent == 0) begin
+      @(posedge clk);
+    end
+    started = cycle;
+    tests::stream_checks(kind, midway);
+    tests::check_untouched(kind, at_start, midway, whole);
+    stream::wait_all_sent(40000);
+    taken = cycle - started + 1;
+    stream::wait_verdicts(80000);
+
+    passes = 0;
+    fails = 0;
+    if (whole) begin
+      // verdicts of the stream
+      slowest = 0;
+      previous = -1;
+      foreach (ids[i]) begin
+        int s;
+        s = slot(ids[i]);
+        if (jobs[s].verdict == EXPECT_PASS) begin
+          passes++;
+          continue;
+        end
+        fails++;
+        if (jobs[s].verdict_cycle - jobs[s].first_cycle > slowest) begin
+          slowest = jobs[s].verdict_cycle - jobs[s].first_cycle;
+        end
+        if (previous >= 0 && jobs[s].first_cycle - previous != 256) begin
+          fail($sformatf("%0s: first beats %0d cycles apart while disabled, not 256", kind,
+                         jobs[s].first_cycle - previous));
+        end
+        previous = jobs[s].first_cycle;
+      end
+      $display("%0s: %0d failed at most %0d cycles after their first beat, %0d passed after the enable", kind,
+               fails, slowest, passes);
+      if (slowest > STREAM_VERDICT_CYCLES) begin
+        fail($sformatf("%0s: a fail verdict came %0d cycles after its first beat, expected at most %0d", kind,
+                       slowest, STREAM_VERDICT_CYCLES));
+      end
+      if (passes == 0 || fails < 2) begin
+        fail($sformatf("%0s: %0d blocks before the enable and %0d after it", kind, fails, passes));
+      end
+      drops = 255 * fails;
+    end else begin
+      $display("%0s: %0d beats taken in %0d cycles", kind, 256 * STREAM_BLOCKS, taken);
+      if (taken > 256 * STREAM_BLOCKS) begin
+        fail($sformatf("%0s: %0d beats took %0d cycles", kind, 256 * STREAM_BLOCKS, taken));
+      end
+      drops = 256 * STREAM_BLOCKS;
+    end
+
+    // a block behind the stream
+    void'(bench::queue_tree_block(page));
+    stream::wait_verdicts(20000);
+    passes++;
+    bench::settled_counters(at_end);
+    $display("%0s: PASSED +%0d, FAILED +%0d, STREAM_DROPS +%0d", kind, at_end[COUNT_PASSED] - at_start[COUNT_PASSED],
+             at_end[COUNT_FAILED] - at_start[COUNT_FAILED], at_end[COUNT_STREAM_DROPS] - at_start[COUNT_STREAM_DROPS]);
+    if (at_end[COUNT_PASSED] - at_start[COUNT_PASSED] != 32'(passes) ||
+        at_end[COUNT_FAILED] - at_start[COUNT_FAILED] != 32'(fails) ||
+        at_end[COUNT_STREAM_DROPS] - at_start[COUNT_STREAM_DROPS] != 32'(drops)) begin
+      fail($sformatf("%0s: expected PASSED +%0d, FAILED +%0d, STREAM_DROPS +%0d", kind, passes, fails, drops));
+    end
+    bench::check_counters(rejects, rejects);
+  endtask
+
+  // whole blocks and then stray beats into the disabled engine
+  static task automatic test_disabled_stream();
+    bench::start_bench(200000.0, 1);
+    bench::power_on_reset();
+    bench::add_tree_blocks(0, 16);
+    bench::bring_up(1, 128);
+    source_run = 256;
+    tests::stream_to_disabled("whole blocks", 0, 1, 0);
+    tests::stream_to_disabled("stray beats", 0, 0, 0);
+
+    // disable, wait for the unlock, a new configuration and enable
+    bench::engine_disable();
+    bench::wait_unlocked();
+    bench::bring_up(1, 128);
+    for (int i = 0; i < lanes; i++) begin
+      void'(bench::queue_tree_block(0));
+    end
+    stream::wait_verdicts(40000);
+    bench::check_counters(0, 0);
   endtask
 
   // hold verdict_ready and preq_ready low in windows, gaps on both streams,
@@ -1357,6 +1609,7 @@ class tests;
       "reset_ring": tests::test_reset_ring();
       "reset_min": tests::test_reset_min();
       "config": tests::test_config();
+      "disabled_stream": tests::test_disabled_stream();
       "backpressure": tests::test_backpressure();
       "races": tests::test_races();
       "bank_contention": tests::test_bank_contention();
