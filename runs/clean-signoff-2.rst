@@ -114,7 +114,7 @@ of 12,614 scan flops in a chain).
 Release
 -------
 
-The figures of this run's ``--record`` sign-off runs went into runs/signoff.csv, and the release
+The figures of this run's ``--record`` sign-off runs went into runs/signoff.csv as of commit 9e1253a, and the release
 runs then held both revisions to them with nothing pending::
 
     SIGNOFF PASS linnet_htv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -12,7 +12,7 @@ The latest A0 layout (run `grade-900-eco`) repeats the clock ECO on the router d
 
 ## Targets and results
 
-This table is release 1.1 at 800 MHz. Figures come from the two sign-off runs of `make signoff` in run `clean-signoff-2` (runs/clean-signoff-2.rst), recorded in runs/signoff.csv, unless a check of our own is named. Timing is from the sign-off command on the extracted layout with 5% OCV and 35 ps of setup uncertainty. SRAM timing and power rest on typical-only fakeram views and are estimates.
+This table is release 1.1 at 800 MHz. Figures come from the two sign-off runs of `make signoff` in run `clean-signoff-2` (runs/clean-signoff-2.rst), recorded in runs/signoff.csv as of commit 9e1253a, unless a check of our own is named. Timing is from the sign-off command on the extracted layout with 5% OCV and 35 ps of setup uncertainty. SRAM timing and power rest on typical-only fakeram views and are estimates.
 
 | target | specification | A0 | B0 |
 |---|---|---|---|
