@@ -254,6 +254,7 @@ Not covered
 - The B0 grant after three lost requests at the delivered three data lanes, which the bench does not reach (see Bank contention). The unit benches and the four- and five-lane runs of ``make b0-aged`` reach it.
 - The exact ring cycle in which the node leaves reset. The bench allows 1 to 7 dropped words after the release and otherwise waits eight ring cycles before its next frame.
 - Tag reuse on a block that fails without a lane for any reason other than a disabled engine.
+- A short busy time in the streams of ``config`` that is not the fail verdict. At the bench's clocks a block at port rate lasts exactly 16 ring cycles, and the STATUS reads in those runs found the core quiescent in 40 of 40, so only busy times of tens of cycles a block, or a late fail verdict, make the run fail. The retries of the enable were never needed on this RTL.
 - The claim of a block whose first beat is taken just after a core reset (Linnet-HTV interface, section Resets). The bench accepts a fail verdict for it as well.
 - The source rule of Linnet-HTV interface, section Integration rules. The workload gives each block 32 beats on opening and then runs of 8.
 - Scan and ``test_mode``, which stay 0 in the bench. The scan shift simulation covers shifting on the netlist.
