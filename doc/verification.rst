@@ -267,17 +267,17 @@ The bench runs come from ``signoff run signoff/linnet_htv.toml --only lock,desig
 ===================== ======= ======= =====================================================
 run                   result  seconds figures and notes
 ===================== ======= ======= =====================================================
-``workload``          pass    0.5     ``block_cycles`` 1410, ``verdict_latency`` 2
-``serial``            pass    0.3     ``serial_block_cycles`` 3128
-``cold``              pass    0.3
-``corrupt``           pass    1.9
+``workload``          pass    0.4     ``block_cycles`` 1410, ``verdict_latency`` 2
+``serial``            pass    0.2     ``serial_block_cycles`` 3128
+``cold``              pass    0.2
+``corrupt``           pass    1.1
 ``framing``           pass    0.2
-``reset_core``        pass    0.4
+``reset_core``        pass    0.5
 ``reset_ring``        pass    0.4     5 words dropped after the release
-``reset_min``         pass    0.7
-``config``            pass    0.8
-``backpressure``      pass    0.8
-``races``             pass    1.9
+``reset_min``         pass    1.1
+``config``            pass    0.9     40 of 40 STATUS reads quiescent in each stream
+``backpressure``      pass    0.7
+``races``             pass    1.8
 ``bank_contention``   pass    0.6     fill won on banks 3 to 7 (A0), held on all five (B0)
 five lanes            pass    0.2     ``verdict_latency`` 2, five queued verdicts in 5 cycles
 four-state            pass            fails as it should with the resets never asserted
@@ -285,7 +285,7 @@ aged grant, 4 lanes   pass    4.2     B0 copy, aged grants on banks 4 to 7, fail
 aged grant, 5 lanes   pass    3.4     B0 copy, against a waiting lookup on banks 4 to 7
 ===================== ======= ======= =====================================================
 
-All twelve runs pass on the B0 copy as well. The bench check took 90 s for A0 and 39 s for B0, most of it building the bench on a loaded machine. Line coverage is 99.6% (1082 of 1086) and branch coverage 99.0% (510 of 515).
+All twelve runs pass on the B0 copy as well. The bench check took 63 s for A0 and 18 s for B0, most of it building the bench beside a flow run. Line coverage is 99.6% (1084 of 1088) and branch coverage 99.0% (514 of 519).
 
 Mutants
 -------
