@@ -20,6 +20,7 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
 source /opt/signoff/sdc.tcl
 source $::env(HTV_FLOW_DIR)/clock_leaves.tcl
+source $::env(HTV_FLOW_DIR)/net_check.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -196,13 +197,27 @@ proc htv_balance_taps {} {
 # The tap of an upper net in the domain, other than the net left out, within reach of the point
 # (x, y) whose arrival at SS with the stub wire to the point comes nearest the target:
 # {net error microns predicted}, or empty
-proc htv_balance_best_tap {taps domain left_out point_x point_y target} {
-  global reach dbu stub_delay
+proc htv_balance_best_tap {taps domain left_out point_x point_y target {span 0}} {
+  global reach dbu stub_delay gone_nets taken_nets
   set best ""
   dict for {net entry} $taps {
     lassign $entry net_domain points
     if {$net_domain ne $domain || $net eq $left_out} {
       continue
+    }
+    if {[dict exists $gone_nets $net]} {
+      continue
+    }
+    if {$span > 0} {
+      if {[dict exists $taken_nets $net]} {
+        continue
+      }
+      lassign [htv_balance_net_box $net] x0 y0 x1 y1
+      set old_span [expr {($x1 - $x0) + ($y1 - $y0)}]
+      set new_span [expr {(max($x1, $point_x) - min($x0, $point_x)) + (max($y1, $point_y) - min($y0, $point_y))}]
+      if {$new_span > max($span, $old_span)} {
+        continue
+      }
     }
     foreach point $points {
       lassign $point x y slow fast
@@ -220,6 +235,31 @@ proc htv_balance_best_tap {taps domain left_out point_x point_y target} {
   }
   return $best
 }
+
+# Box of a net's pins in database units: {x0 y0 x1 y1}
+proc htv_balance_net_box {net} {
+  set x0 1e18
+  set y0 1e18
+  set x1 -1e18
+  set y1 -1e18
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  list $x0 $y0 $x1 $y1
+}
+
+# Nets taken out in the present round of port leaves, which no later move of the round may use (in
+# run quiescent-a0 a group went to a net taken out earlier in its round, and the database kept a pin
+# on a net that no longer listed it), and the upper nets that took a new pin in the round
+set gone_nets [dict create]
+set taken_nets [dict create]
 
 # Clock gates to the ungated registers
 # A gated family arrives later than the ungated registers by its gate and the levels below it. Its
@@ -404,6 +444,13 @@ foreach pass {outer inner} {
 # the feed buffer with a share of its loads, and the upper net gains a single pin. Moving the
 # leaves one by one onto upper nets instead loads those nets with many stubs and came out later
 # than predicted on the global routes.
+# An upper net takes at most one new pin a round, and only where its pins' box stays within
+# tap_span of half perimeter, or within its present box if that is larger. Each new pin slows the
+# net's other loads by its wire and input, which the prediction leaves out. In run quiescent-a0 the
+# rounds hung five branches on clknet_4_14_0_clk_regs, a BUFx12 whose pins' box grew from 42 to
+# 339 um; after extraction its slew was 275 ps and the port leaves behind it came out 87 to 114 ps
+# late.
+set tap_span [expr {120.0 * $dbu}]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set branches 0
 
@@ -411,6 +458,8 @@ set branches 0
 # moves its new buffer again.
 for {set round 1} {$round <= 2} {incr round} {
   set taps [htv_balance_taps]
+  set taken_nets [dict create]
+  set gone_nets [dict create]
   set ungated_now [lindex [dict get [htv_balance_gate_means $offsets] clk] 0]
 
   # leaves with port registers outside the window, grouped by their feed net
@@ -472,6 +521,10 @@ for {set round 1} {$round <= 2} {incr round} {
   set moved_groups 0
   global_route -start_incremental
   dict for {feed members} $groups {
+    if {[dict exists $gone_nets $feed]} {
+      puts $report "a feed net of [llength $members] leaves was taken out in this round; they are left"
+      continue
+    }
     if {![dict exists $feed_arrivals $feed] || [lindex [dict get $feed_arrivals $feed] 1] eq ""} {
       puts $report "[$feed getName]: fed from no buffer, [llength $members] leaves left"
       continue
@@ -496,13 +549,14 @@ for {set round 1} {$round <= 2} {incr round} {
     set needed [expr {($slow_high + $slow_low) / 2.0}]
     set target [expr {[lindex $feed_arrival 0] - $needed}]
     set domain [htv_clock_domain $feed]
-    set best [htv_balance_best_tap $taps $domain $feed $centre_x $centre_y $target]
+    set best [htv_balance_best_tap $taps $domain $feed $centre_x $centre_y $target $tap_span]
     if {$best eq "" || [lindex $best 1] > abs($needed) - 5.0} {
       puts $report [format "%s: %d leaves, port registers %+.1f to %+.1f ps, no better tap" [$feed getName] \
         [llength $members] $low $high]
       continue
     }
     lassign $best net error microns arrival
+    dict set taken_nets $net 1
     # A group that is the whole of its feed net takes the feed buffer itself to the new tap.
     set others 0
     foreach iterm [$feed getITerms] {
@@ -530,6 +584,7 @@ for {set round 1} {$round <= 2} {incr round} {
       }
       if {$loads == 0 && $old_driver ne "NULL" && [regexp {^(BUF|CLKBUF|INV|CKINV)} [[$old_driver getMaster] getName]]} {
         puts $report "[$old_driver getName] fed only [$feed_driver getName] and is removed"
+        dict set gone_nets $old_net 1
         odb::dbInst_destroy $old_driver
         odb::dbNet_destroy $old_net
       }
@@ -569,6 +624,7 @@ puts $report "Families at SS: [htv_balance_families $offsets]"
 close $report
 puts "Clock balance on the global routes: port registers outside +-$window ps from [lindex $before 0] to [lindex $summary 0]"
 htv_check_leaves
+htv_check_connections
 
 # The port budgets count from the new tree's mean arrival.
 read_sdc $::env(HTV_SDC)

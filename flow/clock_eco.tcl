@@ -14,6 +14,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HTV_ECO_ODB)
 set block [ord::get_db_block]
 source $::env(HTV_FLOW_DIR)/clock_lvt.tcl
+source $::env(HTV_FLOW_DIR)/net_check.tcl
 set dbu [$block getDbUnitsPerMicron]
 set corners {SS TT FF}
 
@@ -1057,6 +1058,7 @@ if {$hold_only && $hold_buffers + [dict size $fast_hops] == 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   close $report
+  htv_check_connections
   write_db $::env(HTV_ECO_OUTPUT)
   exit
 }
@@ -1105,4 +1107,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 close $report
+htv_check_connections
 write_db $::env(HTV_ECO_OUTPUT)

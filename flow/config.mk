@@ -108,8 +108,9 @@ export FASTROUTE_TCL = $(HTV_FLOW)/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(HTV_FLOW)/global_route.tcl
 # About 60 edges at the inner corner and over bank 2 stay overflowed after every extra iteration
 # (runs/base-route.rst). The detailed router takes them from there.
-# The stage's repairs may put SLVT repeaters on clock nets; they go back to LVT before the database is written.
-export POST_GLOBAL_ROUTE_TCL = $(HTV_FLOW)/clock_lvt.tcl
+# At its end the stage repairs slews again after its timing repair, and any SLVT repeater that its
+# repairs put on a clock net goes back to LVT before the database is written.
+export POST_GLOBAL_ROUTE_TCL = $(HTV_FLOW)/grt_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # final report
