@@ -313,3 +313,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - 0; drc passes; static drop 1.64% (1.84% at 900 MHz)
      - 85,064 placed cells, 11,837 um2 of cells
+   * - ``quiescent-a0``
+     - A0 from an empty build with the stream idle fix; stopped at the slew gate after the clock ECO; finish by hand past it and sign-off of that diagnostic layout
+     - -52.6 at 1.111 ns, +86.4 at 1.25 ns (diagnostic layout)
+     - not read
+     - -42.3 at FF, 120 endpoints (hold pass not run)
+     - global route 0
+     - 0 (router); one clock net open from the tree stage (71 registers unclocked); port window 128.7 ps
+     - 12,085 um2 of cells
