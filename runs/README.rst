@@ -321,3 +321,19 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - 0 (router); one clock net open from the tree stage (71 registers unclocked); port window 128.7 ps
      - 12,085 um2 of cells
+   * - ``tap-span``
+     - A0 from run ``quiescent-a0``'s tree database with the balance and slew fixes, through finish; both A0 sign-off runs
+     - +149.3 at 1.25 ns, +10.3 at 1.111 ns (sign-off)
+     - not read
+     - -2.5 at FF, 1 endpoint (sign-off)
+     - not recorded
+     - 0 (router); sign-off drc not read
+     - 11,890.5 um2 of cells
+   * - ``quiescent-rebuild``
+     - A0 from an empty build with the committed flow; in detailed route when the session ended
+     - +0.2 at 1.111 ns (global route)
+     - not read
+     - -6.4 (global route, both corners)
+     - global route 0
+     - not reached
+     - not read

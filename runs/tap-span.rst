@@ -72,3 +72,52 @@ Four leaves of the pending array's port registers stayed late::
 They hang on ``net15007`` below ``wire15008``, whose other late leaves (338 to 346) the ECO moved
 onto ``clknet_5_23_0_clk_regs`` and ``clknet_5_28_0_clk_regs``, 21 to 44 um away. The net check
 passed on every database the ECO wrote.
+
+Own checks and sign-off
+-----------------------
+
+``make final-slvt`` passed on the final netlist (8.74% SLVT, every clock cell, register and gate
+LVT). ``make scan-shift`` and ``make check-final`` were started, and their results were not read.
+``make picture`` drew ``runs/tap-span.png``.
+
+Both A0 sign-off runs ran with ``--record`` (signoff 1.6d, ``make signoff-a0`` and
+``make signoff-a0-900`` side by side, six jobs each) and recorded their figures in
+``runs/signoff.csv``. The groups read before the machine and its results were lost:
+
+================================= ================================================================
+group                             800 MHz and 900 MHz
+================================= ================================================================
+lock, size, structure, placement, pass
+design, crossings, grid, equiv,
+parasitics, electrical, corners,
+lvs, coverage, bench
+slack                             fails only in ``hold/func/FF`` and ``hold/shift/FF``: -2.484 ps
+                                  on 1 endpoint, the scan hop from
+                                  ``u_config_shadow.u_enable_sync.sync_out`` into
+                                  ``u_config_shadow.cfg_level_base[127]`` SI
+clocks, routing, drc, gatesim,    not read
+rtl, power, ir, constrained, sdc,
+macros, mutants, exceptions
+================================= ================================================================
+
+The hop was on the hold pass's list at -2.24 ps at FF alone, and the pass did not delay it. The
+cause was not found.
+
+================================ ===================== =====================
+figure (recorded)                run ``grade-900-eco`` run ``tap-span``
+                                 800 / 900 MHz         800 / 900 MHz
+================================ ===================== =====================
+setup at SS                      +158.4 / +19.4 ps     +149.3 / +10.3 ps
+hold at FF                       -3.2 ps, 5 endpoints  -2.5 ps, 1 endpoint
+power                            126.5 / 142.2 mW      126.6 / 142.3 mW
+cell area                        11,837.2 um2          11,890.5 um2
+wire                             897,258 um            905,734 um
+synthesized cells                71,500                71,520
+================================ ===================== =====================
+
+What was not run
+----------------
+
+The B0 ECO, ``make views`` and ``make check-views`` did not run on this layout, and no complete
+``make signoff`` ran. Its build, databases and logs are gone, and the flow of commit bd256a7 is
+being run again from an empty build in run ``quiescent-rebuild``.

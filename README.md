@@ -6,9 +6,19 @@ Linnet-HTV is the hash-tree verification engine on an SSD controller's read path
 
 The picture is the routed A0 design of run `clean-signoff-2`, rebuilt from a clean checkout of commit 21b8ba9 and drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: release 1.1 (800 MHz) is signed off, and the 900 MHz grade is open.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates and holds the port registers to the window, the clock ECO feeds a late branch from the net above it, and the hand-off views and checks cover both grades. The RTL is frozen at commit f3eee1d, with four later changes, each for a report: the SHA core and the lanes keep their hierarchy through synthesis (commit 4aa9e0b), the bank arbiter registers its choice a cycle ahead so that the fill engine's grant leaves a flop in A0 and B0 (commit dd3ea01), the miss tracker's wake leaves five cycles after a release, behind the longer answer path (commit b0395ee), and the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare (commit 14a5a9c).
+**Status: the last signed-off layouts are release 1.1's (800 MHz, commit 21b8ba9), and no layout of the present RTL is signed off.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates and holds the port registers to the window, the clock ECO feeds a late branch from the net above it, and the hand-off views and checks cover both grades.
 
-The latest A0 layout (run `grade-900-eco`) repeats the clock ECO on the router database of run `grade-900-signoff`, with three changes: a port register that no leaf move can bring in moves alone to a nearby leaf, the ECO's first route reroutes every net from the guides, and a second pass repairs hold on the extraction of the first. Its route is clean, and at both grades it passes every sign-off group except hold, which misses by 3.2 ps at FF on 5 endpoints. The B0 ECO on it stops at its own hold gate, so no B0 of the present flow exists, and no complete `make signoff` of the present flow has run. Figures in this README come from commit 219e408 and earlier, as each names its run.
+The RTL is frozen at commit f3eee1d, with five later changes, each for a report. Release 1.1 carries the first three, and lacks the last two:
+
+| commit | change | carried by |
+|---|---|---|
+| 4aa9e0b | the SHA core and the lanes keep their hierarchy through synthesis | every layout since release 1.1 |
+| dd3ea01 | the bank arbiter registers its choice a cycle ahead, so the fill engine's grant leaves a flop in A0 and B0 | every layout since release 1.1 |
+| b0395ee | the miss tracker's wake leaves five cycles after a release, behind the longer answer path | every layout since release 1.1 |
+| 14a5a9c | the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare | runs `grade-900-eco` and `tap-span` |
+| 618847d | the distributor reports stream idle whatever its head and skid registers hold, so a stream into a disabled engine no longer keeps the core from going quiescent | run `tap-span` only |
+
+The latest A0 layout of the present RTL is run `tap-span` (flow of commit bd256a7, RTL with 618847d). It reached ORFS's finish with a clean route, and both A0 sign-off runs with `--record` found hold 2.5 ps short at FF on one scan hop (into `u_config_shadow.cfg_level_base[127]`) in both modes, at both grades. Its port registers were not brought within the window by the clock ECO on four leaves (+62.9 to +64.6 ps from the mean on the extraction before the ECO, against 62.5 ps at 800 MHz and 55.6 ps at 900 MHz), and the `clocks` verdict was not read before the run's databases and logs were lost with the machine. No B0 was built on it and no views were written. Run `quiescent-rebuild` started the same flow from an empty build, and had not passed its detailed route when its session ended. Figures in this README come from commit bd256a7 and earlier, as each names its run.
 
 ## Targets and results
 
@@ -50,35 +60,37 @@ Release 1.0 handed over the databases of runs `clock-eco` (A0) and `b0-eco` run 
 
 ## Release 1.2: the 900 MHz grade (open)
 
-Release 1.2 is to carry both revisions at 800 and 900 MHz from one layout each. Nothing of it is signed off yet. The latest A0 layout comes from run `grade-900-eco`, which ran the clock ECO of commit 219e408 on the router database of run `grade-900-signoff` (built by `make signoff` from a clean clone with the grid fix of commit 24eb0e8), then ORFS's finish, and both A0 sign-off runs with `--record`. No B0 of the present flow exists.
+Release 1.2 is to carry both revisions at 800 and 900 MHz from one layout each. Nothing of it is signed off yet. The figures below come from the A0 sign-off runs with `--record` (runs/signoff.csv as of this commit holds run `tap-span`'s) and from the runs' own records.
 
-| target | specification | run `grade-900-signoff`, 800 / 900 MHz | run `grade-900-eco`, 800 / 900 MHz | B0 |
-|---|---|---|---|---|
-| setup at SS | met | not run / +11.5 ps | +158.4 / +19.4 ps | not run |
-| hold and removal | met in every mode | -24.2 ps at FF, 277 endpoints | -3.2 ps at FF, 5 endpoints (3 inputs, a scan input and a scan hop) | the ECO stops at -7.0 ps at FF |
-| port registers | within 5% of the period of the mean | not run / 52.2 ps against 55.6 | `clocks` passes at both grades | not run |
-| static IR drop | 2% per rail | 1.64% / 1.84% | 1.64% / 1.84%, at a data lane's FIFO | not run |
-| power from the workload | | 126.5 / 142.2 mW | 126.5 / 142.2 mW | not run |
-| router violations, DRC | 0, no class beyond a stock block's | 1,056 after the clock ECO's route | 0; `routing` and `drc` pass | 0 violations after its route |
-| SLVT share, LVT clock cells | at most 32%; clock cells, registers and gates LVT | 8.81%, all LVT | 8.8% of 84,825 cells, all LVT (`make final-slvt`) | not run |
-| other groups | pass | not run | every other group passes, 25 in all at each grade | not run |
+| target | specification | run `grade-900-eco`, 800 / 900 MHz | run `tap-span`, 800 / 900 MHz |
+|---|---|---|---|
+| RTL | present | without commit 618847d | present RTL |
+| setup at SS | met | +158.4 / +19.4 ps | +149.3 / +10.3 ps |
+| hold and removal | met in every mode | -3.2 ps at FF, 5 endpoints | -2.5 ps at FF, 1 endpoint (a scan hop) |
+| port registers | within 5% of the period of the mean | `clocks` passes at both grades | four leaves +62.9 to +64.6 ps before the clock ECO; verdict not read |
+| static IR drop | 2% per rail | 1.64% / 1.84% | verdict not read |
+| power from the workload | | 126.5 / 142.2 mW | 126.6 / 142.3 mW |
+| routing, DRC | 0 violations, no class beyond a stock block's | 0; `routing` and `drc` pass | 0 router violations; sign-off verdicts not read |
+| SLVT share, LVT clock cells | at most 32%; clock cells, registers and gates LVT | 8.8% of 84,825 cells, all LVT | 8.74%, all LVT (`make final-slvt`) |
+| other groups | pass | every other group passes, 25 in all | lock, size, structure, placement, design, crossings, grid, equiv, parasitics, electrical, corners, lvs, coverage and bench pass at both grades; the rest were not read |
+| B0 | signed off | the ECO stops at its hold gate, -7.0 ps at FF | not run |
 
-In run `grade-900-eco` the clock ECO moves each port register that no leaf move brings in to a nearby leaf of its own gate, routes every net again from the guides because a route of the changed nets alone stalled at 928 violations in the bank channel, and repairs hold in a second pass on the extraction of the first. The five hold misses left are ones that this pass does not see, because it runs with both corners loaded. The B0 ECO on this A0 routes to 0 violations but stops at its own hold gate: a new age flop sits on a leaf 83 ps ahead of the arbiter register that it feeds, and the ECO repairs hold on estimated parasitics (runs/grade-900-eco.rst).
+In run `tap-span` the clock ECO moved 20 leaves and added 52 hold buffers, and its hold pass, which reads the endpoints of a session of the fast corner alone, added 20 more (runs/tap-span.rst). The scan hop into `cfg_level_base[127]` was on that pass's list at -2.24 ps and left, and why was not found before the databases were lost. In run `quiescent-rebuild` the global route stage's hold repair kept that hop as its worst endpoint for over 300 iterations at a constant figure while it added buffers to it, and a probe of the stage's database with placement estimates of the wires read the path at +99.8 ps at FF. Why these readings disagree with each other and with sign-off's was not found (runs/quiescent-rebuild.rst).
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table (with the review of the registered arbiter), the protocol models (`make model`), the RTL, the testbench with all twelve runs passing, coverage and mutants with no survivor, the own five-lane, four-state and scan shift simulations, the aged B0 grant at the ports at four and five data lanes (`make b0-aged`), the constraints of both modes, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with every sink on a leaf and the SRAM clocks set per macro, the clock ECO on the routed database, A0 with `SIGNOFF PASS`, the B0 ECO with `SIGNOFF PASS`, the hand-off views of both revisions, which match their databases, and one `make signoff` from a clean checkout in which every step passed on both revisions (run `clean-signoff-2`).
+Closed: the specification and interface, the review table (with the review of the registered arbiter), the protocol models (`make model`), the RTL, the testbench with all twelve runs passing, coverage and mutants with no survivor, the own five-lane, four-state and scan shift simulations, the aged B0 grant at the ports at four and five data lanes (`make b0-aged`), the constraints of both modes, the L floorplan with macros, pins and power grid by query, scan stitching and reordering, the clock tree with every sink on a leaf and the SRAM clocks set per macro, the clock ECO on the routed database, and in release 1.1 A0 and the B0 ECO with `SIGNOFF PASS`, the hand-off views of both revisions, which match their databases, and one `make signoff` from a clean checkout in which every step passed on both revisions (run `clean-signoff-2`).
 
 Open:
 
 - In release 1.1, setup on A0 is +5.26 ps at SS (+4.83 ps on B0), against +16.1 ps in release 1.0. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst). Hold on A0 is +1.84 ps at FF (into `u_config_shadow.cfg_clear`), and +2.21 ps on B0 (the input `pret_beat[1]`), which leaves little margin for flat timing at the top.
-- Hold on the latest layout (run `grade-900-eco`) is -3.2 ps at FF on 5 endpoints in both modes, at both grades (rows `linnet_htv:slack`, `linnet_htv_900:slack`). Everything else that sign-off checks passes on it at both grades.
+- No layout of the present RTL is signed off. On the latest, run `tap-span`, hold is -2.5 ps at FF on one scan hop in both modes, at both grades (rows `linnet_htv:slack:hold/func/FF`, `linnet_htv:slack:hold/shift/FF` and the same for `linnet_htv_900`). Four leaves of the pending array's port registers (`clknet_leaf_347` to `350_clk_regs`, on `net15007` below `wire15008`) arrived +62.9 to +64.6 ps from the mean on the extraction before the clock ECO, which found neither a sibling leaf within 20 um nor a buffer ahead that brought them under 44 ps. The sign-off verdicts of `clocks`, `routing`, `drc`, `gatesim`, `rtl`, `power`, `ir`, `constrained`, `sdc`, `macros`, `mutants` and `exceptions` on that layout were not read before its databases and logs were lost, so no row stands for them, and the next sign-off of a layout of the present RTL decides them.
 - The B0 ECO's detailed route moves A0 clock wires near the changed nets by a few ps, although the clock tree's cells are frozen. Both rebuilds took the same bank 4 read to about -0.1 ps of hold at SS. The threshold swaps after extraction mend it (+3.4 ps), but they can only slow a path that has an SLVT cell on it, and the stage stops the flow if hold stays below 0 ps (runs/b0-hold-swap.rst).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
 - Release 1.1 carries SLVT cells on its clock network, where the specification's budget has clock buffers in LVT: two repeaters that the flow's repair put in (`wire15797` and `wire15798`) and 516 of the tree builder's dummy loads. Sign-off does not judge it. `make final-slvt` now fails on any such cell and on any SLVT register or clock gate (it fails on release 1.1's A0 with 518), and the flow swaps them to their LVT twins after the tree, after the global route stage and in the clock ECO (`flow/clock_lvt.tcl`).
-- The 900 MHz grade (rows `linnet_htv_900:slack`, `linnet_htv_b0_900:slack`). On release 1.1's A0 it missed setup by 133.7 ps on 56 endpoints. The latest layout meets setup (+19.4 ps), the port window and the drop (1.84%), and misses only the hold above.
-- The B0 route that keeps every A0 clock wire (row `b0_route_lock`). `make b0-eco` routes in a scratch session with every clock net held as special wires, the leaves of the 16 age flops keeping their A0 wires and gaining branches, and `make b0-route-diff` fails on any changed clock net (it fails on release 1.1's B0, as it should). On release 1.1's A0 the held route stalled at 341 violations and on the layout of commit 0fda733 at 384, or 337 with the ECO's new cells padded, where the unheld route reaches 0. The violation report puts half of them in one 20 by 10 um area of the bank channel at the arbiter's new cells, mostly between signal nets that the router may move: the held clock wires leave the ECO's nets too few tracks there (runs/b0-route-lock.rst). When the held route fails, `make b0-eco` now routes as release 1.1 did (commit bae4686), so that B0 is still built and signed off while `make b0-route-diff` fails. On the latest A0 the ECO was routed that way at once (`make b0-eco B0_ROUTE=open`), reached 0 violations, and stopped at its hold gate at -7.0 ps at FF, so no B0 of the present flow exists (row `linnet_htv_b0:slack`).
-- No complete `make signoff` of the present flow has run (row `make_signoff`). Run `grade-900-eco` restarted the A0 flow from an earlier run's router database. In that reused build ORFS's make began again from synthesis, because the new checkout's RTL and SDC were newer than the results, so a flow step run in a build from another checkout is not yet safe (runs/grade-900-eco.rst).
+- The 900 MHz grade. On release 1.1's A0 it missed setup by 133.7 ps on 56 endpoints. Run `tap-span` meets setup at 1111 ps (+10.3 ps) and misses the hold above.
+- The B0 route that keeps every A0 clock wire (row `b0_route_lock`). `make b0-eco` routes in a scratch session with every clock net held as special wires, the leaves of the 16 age flops keeping their A0 wires and gaining branches, and `make b0-route-diff` fails on any changed clock net (it fails on release 1.1's B0, as it should). On release 1.1's A0 the held route stalled at 341 violations and on the layout of commit 0fda733 at 384, or 337 with the ECO's new cells padded, where the unheld route reaches 0. The violation report puts half of them in one 20 by 10 um area of the bank channel at the arbiter's new cells, mostly between signal nets that the router may move: the held clock wires leave the ECO's nets too few tracks there (runs/b0-route-lock.rst). When the held route fails, `make b0-eco` now routes as release 1.1 did (commit bae4686), so that B0 is still built and signed off while `make b0-route-diff` fails. On the A0 of run `grade-900-eco` the ECO was routed that way at once (`make b0-eco B0_ROUTE=open`), reached 0 violations, and stopped at its hold gate at -7.0 ps at FF. It was not run on run `tap-span`'s A0, so no B0 of the present RTL exists (row `b0_eco`).
+- No complete `make signoff` of the present files has run (row `make_signoff`). Run `tap-span` took its tree database from run `quiescent-a0` in a copied build, with the tree stage's SDC written again by hand and the checkout's file dates set back so that ORFS's make would not begin again from synthesis. Run `quiescent-rebuild` ran `make finish` from an empty build on a new machine, whose detailed route took twice as long as before, and it had not passed the detailed route when the session ended (runs/quiescent-rebuild.rst). The views and their checks have not run on a layout of the present RTL.
 
 ## Using it
 
