@@ -424,6 +424,11 @@ proc delay_scan_input {sta_pin needed} {
   return $buffers
 }
 
+# A late branch may be fed from up to 45 um away, where a leaf or register moves only 20. The net
+# above wire15008 lay 26 to 44 um from four late leaves of the pending array, which no sibling leaf
+# took (run quiescent-rebuild), and the moves that stalled the route in run
+# grade-900-signoff were 55 and 120 um long.
+set branch_reach 45.0
 set below {}
 set depth {}
 dict for {net members} $leaves {
@@ -476,7 +481,7 @@ foreach inst [lsort -command {apply {{a b} {
     continue
   }
   set gap [net_distance $inst [[[$upper_driver getInst] findITerm A] getNet]]
-  if {$gap > $reach} {
+  if {$gap > $branch_reach} {
     note [format "%s: port registers %+.1f to %+.1f ps, and the net above %s lies %.1f um away" \
       [$inst getName] $low $high [[$upper_driver getInst] getName] $gap]
     continue

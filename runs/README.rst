@@ -330,10 +330,10 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - 0 (router); sign-off drc not read
      - 11,890.5 um2 of cells
    * - ``quiescent-rebuild``
-     - A0 from an empty build with the committed flow; in detailed route when the session ended
-     - +0.2 at 1.111 ns (global route)
+     - A0 from an empty build with the committed flow; in the clock ECO's route when the session ended; the ECO with a 45 um branch reach to global route on a copy
+     - +0.2 at 1.111 ns (global route), -6.3 at SS after routing
      - not read
      - -6.4 (global route, both corners)
      - global route 0
-     - not reached
+     - 0 (router, before the clock ECO)
      - not read

@@ -20,10 +20,48 @@ balance hold and shift hold repairs     to 16:20
 global route stage                      16:20 to 17:27, 48 minutes of it in the timing
                                         repair; after the second slew repair setup +0.2 ps,
                                         hold -6.4 ps, as in run ``tap-span``
-detailed route                          from 17:27; 23,175 violations after the first
-                                        pass (39 minutes), against about 47 minutes for the
-                                        whole route in run ``tap-span``
+detailed route                          17:27 to 19:20, 0 violations (23,175 after the
+                                        first pass, 3,192, 2,004 ... 3, 0), against about
+                                        47 minutes in run ``tap-span``
+clock ECO, extraction before changes    setup -6.3 ps at SS, hold -0.8 ps at SS and -13.9 ps
+                                        at FF, as in run ``tap-span``
+clock ECO                               52 hold buffers, 20 leaves moved, 1 leaf buffer,
+                                        145 nets changed, as in run ``tap-span``; its route
+                                        was running when the session ended
 ======================================= ====================================================
+
+Every figure that both runs printed is the same, so the committed files rebuild run ``tap-span``'s
+layout up to the clock ECO at least. The new machine took about twice as long in the detailed route.
+
+The four late port leaves
+-------------------------
+
+The clock ECO's report gives the reasons. Feeding the leaves from the net above ``wire15008``,
+which takes that repeater's stage out of their clock path, was refused on distance alone, and the
+sibling moves of two of them lost hold between the pending array's registers::
+
+    clkbuf_leaf_347_clk_regs: port registers +53.2 to +62.9 ps, and the net above wire15008 lies 26.2 um away
+    clkbuf_leaf_350_clk_regs: port registers +54.5 to +63.1 ps, and the net above wire15008 lies 44.4 um away
+    clknet_leaf_347_clk_regs: hold from 'u_pending_array.beat_data\[126\]$_DFF_P_' to
+        'u_pending_array.beat_data\[105\]$_DFF_P_' at FF would go from 24.02 to -7.0 ps
+
+The same ECO with a reach of 45 um for late branches, and 20 um as before for leaf and register
+moves, was run on a copy of the router database and stopped after its global route
+(``HTV_ECO_STOP=global_route``). It fed all four leaves from ``clknet_5_23_0_clk_regs`` with their
+scan hops delayed, and took ``wire15008`` out, since every leaf below it had moved::
+
+    clkbuf_leaf_347_clk_regs: port registers +53.2 to +62.9 ps; moved from net15007 to clknet_5_23_0_clk_regs,
+        predicted +11.6 to +24.9 ps, 1 scan hops out of the branch delayed by 1 buffers
+    clkbuf_leaf_349_clk_regs: port registers +54.9 to +64.6 ps; moved from net15007 to clknet_5_23_0_clk_regs,
+        predicted +13.1 to +26.8 ps, 1 scan hops out of the branch delayed by 2 buffers
+    24 leaves moved, 1 leaf buffers added
+    155 nets changed
+
+The 55 and 120 um moves that stalled the ECO's route in run ``grade-900-signoff`` lie beyond that
+reach. The clock ECO now uses 45 um for late branches. Its detailed route, hold pass and sign-off
+have not run with it. The thirteen leaves it puts on ``clknet_5_23_0_clk_regs`` add load there,
+and only the extraction of the result will show what that does to the net's other loads.
+
 
 The scan hop into ``cfg_level_base[127]``
 -----------------------------------------
@@ -50,3 +88,9 @@ session of the fast corner alone and in one with both corners loaded alike::
 The repair's table, this reading and sign-off's -2.5 ps on the same hop in run ``tap-span`` were
 not brought together: the probe did not use the global routes' parasitics that the repair uses,
 and run ``tap-span``'s final database is gone.
+
+What was not run
+----------------
+
+The clock ECO's route, the threshold swaps, the hold pass, finish, the own checks of the final
+layout, the views, the B0 ECO and the sign-off runs.
