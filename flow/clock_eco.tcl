@@ -232,6 +232,30 @@ proc fast_hold {pin} {
   set path [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
   expr {$path eq "" ? 1e6 : [get_property $path slack]}
 }
+
+# A net that the repair touches without changing its pins loses its extraction to the placement
+# estimate. The output of u_enable_sync.sync_out went from 6.8 to 10.5 fF of wire that way, and the
+# scan hop into cfg_level_base[127] read 9 ps better with no cell added on its path, and was left
+# (run quiescent-rebuild). So only an endpoint with a new cell on its path keeps a gain.
+proc path_has_new_cell {pin} {
+  global before_hold
+  set path_end [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
+  if {$path_end eq ""} {
+    return 0
+  }
+  foreach path_pin [[$path_end path] pins] {
+    set inst [$path_pin instance]
+    if {$inst eq "NULL" || $inst eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $inst]
+    if {$inst ne "NULL" && ![dict exists $before_hold $inst]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set fast_ends {}
 if {$hold_only} {
   set file [open $::env(HTV_HOLD_ENDS)]
@@ -271,7 +295,11 @@ note [format "%d hold buffers; hold %.1f ps at SS, %.1f ps at FF; setup %.1f ps 
 set fast_hops {}
 dict for {name entry} $fast_ends {
   lassign $entry pin alone before
-  set predicted [expr {$alone + [fast_hold $pin] - $before}]
+  set change [expr {[fast_hold $pin] - $before}]
+  if {![path_has_new_cell $pin]} {
+    set change [expr {min($change, 0.0)}]
+  }
+  set predicted [expr {$alone + $change}]
   if {$predicted >= $timing_margin} {
     continue
   }

@@ -77,17 +77,43 @@ worst endpoint from iteration 430 to 750, at a constant figure, while it went on
 After the stage the hop runs through seven hold buffers (``hold17483`` from the tree stage's shift
 repair and six more), and its capture register sits on the configuration shadow's gated clock,
 behind ``u_config_shadow.u_shadow_gate.u_icg``. ``report_checks -path_delay min`` on the stage's
-database with placement estimates of the wires reads the path at +99.8 ps at the fast corner, in a
-session of the fast corner alone and in one with both corners loaded alike::
+database with placement estimates of the wires reads the path at +99.8 ps at the fast corner. The
+extraction of the routed database reads it at -3.1 ps, in a session of the fast corner alone and
+in one with both corners loaded alike, because the capture leaf arrives 130 ps after the launch
+leaf there::
 
-    308.0 ^ u_config_shadow.u_enable_sync.sync_out$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-    436.1 v u_config_shadow.cfg_level_base[127]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)
-    340.8 ^ u_config_shadow.cfg_level_base[127]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
-     99.8   slack (MET)
+    279.4 ^ u_config_shadow.u_enable_sync.sync_out$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    399.6 v u_config_shadow.cfg_level_base[127]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)
+    409.3 ^ u_config_shadow.cfg_level_base[127]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+     -3.1   slack (VIOLATED)
 
-The repair's table, this reading and sign-off's -2.5 ps on the same hop in run ``tap-span`` were
-not brought together: the probe did not use the global routes' parasitics that the repair uses,
-and run ``tap-span``'s final database is gone.
+Why the hold pass left it shows in ``repair_timing -hold`` on that extraction. The repair adds no
+cell on the hop's path, but it touches the output net of ``sync_out`` (``_05391_``, whose four
+pins stay the same), whose wire then reads the placement estimate in place of the extraction::
+
+    before the repair   Wire capacitance: 6.8 fF   sync_out QN 44.3 ps   slack -3.1 ps
+    after the repair    Wire capacitance: 10.5 fF  sync_out QN 51.1 ps   slack +6.0 ps
+
+The hold pass credits an endpoint of the fast corner's list with the gain that the repair shows,
+and delays only those still short of 5 ps, so it left the hop, and the route and extraction took the
+gain back. The pass now keeps a gain only for an endpoint with a new cell on its path. The hold
+pass alone on the router database, with this run's list of the fast corner (139 endpoints under
+10 ps, the hop at -3.13 ps), and stopped after its global route:
+
+=========================================== ======================== ========================
+                                            pass of commit c1c68c0   pass of this change
+=========================================== ======================== ========================
+hold buffers of the repair                  52                       52
+endpoints delayed at their input            none                     3: the hop by 8.1 ps,
+                                                                     ``ring_block_count[25]``
+                                                                     by 6.2 ps and
+                                                                     ``g_word[29]`` value[15]
+                                                                     by 2.5 ps
+nets changed                                103                      109
+=========================================== ======================== ========================
+
+In the flow the pass runs after the clock ECO's first pass and its route, so this stands in for it
+only as far as the list and the repair are alike. Neither change has run through a detailed route.
 
 What was not run
 ----------------

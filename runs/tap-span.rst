@@ -100,8 +100,8 @@ rtl, power, ir, constrained, sdc,
 macros, mutants, exceptions
 ================================= ================================================================
 
-The hop was on the hold pass's list at -2.24 ps at FF alone, and the pass did not delay it. The
-cause was not found.
+The hop was on the hold pass's list at -2.24 ps at FF alone, and the pass did not delay it. Run
+``quiescent-rebuild`` found the cause in the pass's reading of nets that its repair touched.
 
 ================================ ===================== =====================
 figure (recorded)                run ``grade-900-eco`` run ``tap-span``
