@@ -330,7 +330,7 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - 0 (router); sign-off drc not read
      - 11,890.5 um2 of cells
    * - ``quiescent-rebuild``
-     - A0 from an empty build with the committed flow; in the clock ECO's route when the session ended; the ECO with a 45 um branch reach to global route on a copy
+     - A0 from an empty build with the committed flow; stopped in the clock ECO's route; the ECO with a 45 um branch reach to global route on a copy
      - +0.2 at 1.111 ns (global route), -6.3 at SS after routing
      - not read
      - -6.4 (global route, both corners)

@@ -27,7 +27,7 @@ clock ECO, extraction before changes    setup -6.3 ps at SS, hold -0.8 ps at SS 
                                         at FF, as in run ``tap-span``
 clock ECO                               52 hold buffers, 20 leaves moved, 1 leaf buffer,
                                         145 nets changed, as in run ``tap-span``; its route
-                                        was running when the session ended
+                                        stopped by hand at 20:18, in its first pass
 ======================================= ====================================================
 
 Every figure that both runs printed is the same, so the committed files rebuild run ``tap-span``'s
@@ -118,5 +118,6 @@ only as far as the list and the repair are alike. Neither change has run through
 What was not run
 ----------------
 
-The clock ECO's route, the threshold swaps, the hold pass, finish, the own checks of the final
-layout, the views, the B0 ECO and the sign-off runs.
+The clock ECO's route was stopped at 20:18, because it ran the ECO with the 20 um reach and the
+hold pass that the two changes above replace. The threshold swaps, the hold pass, finish, the own
+checks of the final layout, the views, the B0 ECO and the sign-off runs did not run.

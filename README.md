@@ -18,7 +18,7 @@ The RTL is frozen at commit f3eee1d, with five later changes, each for a report.
 | 14a5a9c | the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare | runs `grade-900-eco` and `tap-span` |
 | 618847d | the distributor reports stream idle whatever its head and skid registers hold, so a stream into a disabled engine no longer keeps the core from going quiescent | run `tap-span` only |
 
-The latest A0 layout of the present RTL is run `tap-span` (flow of commit bd256a7, RTL with 618847d). It reached ORFS's finish with a clean route, and both A0 sign-off runs with `--record` found hold 2.5 ps short at FF on one scan hop (into `u_config_shadow.cfg_level_base[127]`) in both modes, at both grades. Its port registers were not brought within the window by the clock ECO on four leaves (+62.9 to +64.6 ps from the mean on the extraction before the ECO, against 62.5 ps at 800 MHz and 55.6 ps at 900 MHz), and the `clocks` verdict was not read before the run's databases and logs were lost with the machine. No B0 was built on it and no views were written. Run `quiescent-rebuild` ran the same flow from an empty build, matched every figure of run `tap-span` through the clock ECO's choices, and was in the clock ECO's route when its session ended. Figures in this README come from runs of commit bd256a7 and earlier, as each names its run, and the probes of the clock ECO's changes from commit c1c68c0 and the commit after it.
+The latest A0 layout of the present RTL is run `tap-span` (flow of commit bd256a7, RTL with 618847d). It reached ORFS's finish with a clean route, and both A0 sign-off runs with `--record` found hold 2.5 ps short at FF on one scan hop (into `u_config_shadow.cfg_level_base[127]`) in both modes, at both grades. Its port registers were not brought within the window by the clock ECO on four leaves (+62.9 to +64.6 ps from the mean on the extraction before the ECO, against 62.5 ps at 800 MHz and 55.6 ps at 900 MHz), and the `clocks` verdict was not read before the run's databases and logs were lost with the machine. No B0 was built on it and no views were written. Run `quiescent-rebuild` ran the same flow from an empty build, matched every figure of run `tap-span` through the clock ECO's choices, and its clock ECO's route was stopped once the ECO had changed. Figures in this README come from runs of commit bd256a7 and earlier, as each names its run, and the probes of the clock ECO's changes from commits c1c68c0 and 030cdd5.
 
 ## Targets and results
 
@@ -90,7 +90,7 @@ Open:
 - Release 1.1 carries SLVT cells on its clock network, where the specification's budget has clock buffers in LVT: two repeaters that the flow's repair put in (`wire15797` and `wire15798`) and 516 of the tree builder's dummy loads. Sign-off does not judge it. `make final-slvt` now fails on any such cell and on any SLVT register or clock gate (it fails on release 1.1's A0 with 518), and the flow swaps them to their LVT twins after the tree, after the global route stage and in the clock ECO (`flow/clock_lvt.tcl`).
 - The 900 MHz grade. On release 1.1's A0 it missed setup by 133.7 ps on 56 endpoints. Run `tap-span` meets setup at 1111 ps (+10.3 ps) and misses the hold above.
 - The B0 route that keeps every A0 clock wire (row `b0_route_lock`). `make b0-eco` routes in a scratch session with every clock net held as special wires, the leaves of the 16 age flops keeping their A0 wires and gaining branches, and `make b0-route-diff` fails on any changed clock net (it fails on release 1.1's B0, as it should). On release 1.1's A0 the held route stalled at 341 violations and on the layout of commit 0fda733 at 384, or 337 with the ECO's new cells padded, where the unheld route reaches 0. The violation report puts half of them in one 20 by 10 um area of the bank channel at the arbiter's new cells, mostly between signal nets that the router may move: the held clock wires leave the ECO's nets too few tracks there (runs/b0-route-lock.rst). When the held route fails, `make b0-eco` now routes as release 1.1 did (commit bae4686), so that B0 is still built and signed off while `make b0-route-diff` fails. On the A0 of run `grade-900-eco` the ECO was routed that way at once (`make b0-eco B0_ROUTE=open`), reached 0 violations, and stopped at its hold gate at -7.0 ps at FF. It was not run on run `tap-span`'s A0, so no B0 of the present RTL exists (row `b0_eco`).
-- No complete `make signoff` of the present files has run (row `make_signoff`). Run `tap-span` took its tree database from run `quiescent-a0` in a copied build, with the tree stage's SDC written again by hand and the checkout's file dates set back so that ORFS's make would not begin again from synthesis. Run `quiescent-rebuild` ran `make finish` from an empty build on a new machine, whose detailed route took twice as long as before, and it was in the clock ECO's route when the session ended (runs/quiescent-rebuild.rst). The views and their checks have not run on a layout of the present RTL.
+- No complete `make signoff` of the present files has run (row `make_signoff`). Run `tap-span` took its tree database from run `quiescent-a0` in a copied build, with the tree stage's SDC written again by hand and the checkout's file dates set back so that ORFS's make would not begin again from synthesis. Run `quiescent-rebuild` ran `make finish` from an empty build on a new machine, whose detailed route took twice as long as before, and its clock ECO's route was stopped once the ECO had changed (runs/quiescent-rebuild.rst). The views and their checks have not run on a layout of the present RTL.
 
 ## Using it
 
