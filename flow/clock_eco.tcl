@@ -4,9 +4,10 @@
 # outside sign-off's limits. A leaf that straddles the inner corner of the L reaches its far sinks
 # through a detour around the notch, with up to 71 ps of clock pin slew at TT against 60. And the
 # leaf of one port register came out 71 ps after the mean arrival against a window of 62.5. The
-# ECO hangs such a leaf on the upper net of a nearby leaf of the same clock gate that lies nearer
-# the mean, and gives the far sinks of a slow leaf a buffer of their own. Each change is kept only
-# if every path through the shifted registers keeps its slack, or 5 ps of it.
+# ECO gives a late leaf larger buffers on its chain, hangs a leaf on the upper net of a nearby leaf
+# of the same clock gate that lies nearer the mean, and gives the far sinks of a slow leaf a buffer
+# of their own. Each change is kept only if every path through the shifted registers keeps its
+# slack, or 5 ps of it.
 
 set_thread_count $::env(NUM_CORES)
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -59,6 +60,7 @@ foreach corner [expr {$hold_only ? {} : $corners}] {
       continue
     }
     lassign [split $line \t] pin instance net clock latency slew x y port
+    dict set sinks $instance pin $pin
     dict set sinks $instance net $net
     dict set sinks $instance clock $clock
     dict set sinks $instance x $x
@@ -452,11 +454,303 @@ proc delay_scan_input {sta_pin needed} {
   return $buffers
 }
 
-# A late branch may be fed from up to 45 um away, where a leaf or register moves only 20. The net
-# above wire15008 lay 26 to 44 um from four late leaves of the pending array, which no sibling leaf
-# took (run quiescent-rebuild), and the moves that stalled the route in run
-# grade-900-signoff were 55 and 120 um long.
-set branch_reach 45.0
+# Late leaves by size
+# A leaf whose port registers come out late at every corner gets larger buffers on its chain before
+# any branch or leaf moves. Each round tries every larger size of every buffer in the chain on the
+# live timer and keeps the one that brings the leaf's worst register nearest the mean. A size change
+# keeps the extracted wires, so the timer reads its effect exactly. A branch move cannot be priced
+# so: taking out a repeater hands its wire to the driver above, whose other loads then arrive later,
+# and the stage delay that the move is credited with leaves both out.
+set size_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+proc larger_masters {master} {
+  global size_steps
+  if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_L)$} [$master getName] -> size suffix]} {
+    return {}
+  }
+  set larger {}
+  foreach step [lrange $size_steps [expr {[lsearch -exact $size_steps $size] + 1}] end] {
+    set candidate [[ord::get_db] findMaster ${step}_$suffix]
+    if {$candidate ne "NULL"} {
+      lappend larger $candidate
+    }
+  }
+  return $larger
+}
+
+# register instances under a clock net, through buffers and gates
+proc registers_below {net} {
+  global sinks
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $sinks [$inst getName]]} {
+      lappend found [$inst getName]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        lappend found {*}[registers_below [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_arrivals {instances} {
+  global sinks
+  set arrivals {}
+  foreach instance $instances {
+    set pin [get_pins [dict get $sinks $instance pin]]
+    dict set arrivals $instance [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  return $arrivals
+}
+
+# worst offset from the mean of the given registers, with their arrivals shifted as measured
+proc shifted_offset {instances before after} {
+  global sinks means corners
+  set worst 0.0
+  foreach instance $instances {
+    lassign [dict get $before $instance] late_before early_before
+    lassign [dict get $after $instance] late_after early_after
+    set shift [dict create SS [expr {$late_after - $late_before}] FF [expr {$early_after - $early_before}]]
+    dict set shift TT [expr {([dict get $shift SS] + [dict get $shift FF]) / 2.0}]
+    foreach corner $corners {
+      set offset [expr {[dict get $sinks $instance $corner latency] + [dict get $shift $corner] - [dict get $means $corner clk]}]
+      set worst [expr {max($worst, abs($offset))}]
+    }
+  }
+  return $worst
+}
+
+proc set_masters {chain masters} {
+  foreach inst $chain master $masters {
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+    }
+  }
+}
+
+# Setup and hold slack at the data inputs of the given registers and at the 20 worst ends of paths
+# out of each
+proc register_path_ends {instances} {
+  global sinks
+  set ends {}
+  foreach instance $instances {
+    set cell [[get_pins [dict get $sinks $instance pin]] instance]
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock] || [get_nets -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        dict set ends [get_full_name $pin] [list $pin [get_property $pin slack_max] [get_property $pin slack_min]]
+        continue
+      }
+      set found {}
+      foreach delay {max min} {
+        foreach end [find_timing_paths -path_delay $delay -through $pin -group_path_count 20 -endpoint_path_count 1] {
+          lappend found [$end pin]
+        }
+      }
+      foreach end_pin $found {
+        dict set ends [get_full_name $end_pin] [list $end_pin [get_property $end_pin slack_max] \
+          [get_property $end_pin slack_min]]
+      }
+    }
+  }
+  return $ends
+}
+
+# An end keeps its slack, or the margin. A hold end short of it takes delay at its input, if it is a
+# scan input or has setup to spare for the buffers.
+proc ends_fit {ends what} {
+  global timing_margin
+  set hops {}
+  dict for {name entry} $ends {
+    lassign $entry pin setup_before hold_before
+    foreach check {setup hold} before [list $setup_before $hold_before] {
+      if {$before eq "" || [string is alpha $before]} {
+        continue
+      }
+      set after [get_property $pin [expr {$check eq "setup" ? "slack_max" : "slack_min"}]]
+      set floor [expr {min($before, $timing_margin)}]
+      if {$after >= $floor} {
+        continue
+      }
+      if {$check eq "hold"} {
+        set needed [expr {$floor - $after}]
+        set spare [get_property $pin slack_max]
+        set loss [expr {25.0 * ceil($needed / 10.0)}]
+        if {[string match */SI $name] || ($spare ne "" && ![string is alpha $spare] && $spare - $loss >= $timing_margin)} {
+          dict set hops $name [list $pin $needed]
+          continue
+        }
+      }
+      note [format "%s: %s at %s would go from %.1f to %.1f ps" $what $check $name $before $after]
+      return [list 0 {}]
+    }
+  }
+  return [list 1 $hops]
+}
+
+set port_registers [dict keys [dict filter $sinks script {instance sink} {
+  expr {[dict get $sink port] && [dict get $sink clock] eq "clk"}
+}]]
+
+proc offset_range {instances} {
+  global sinks means corners
+  set low inf
+  set high -inf
+  foreach instance $instances {
+    foreach corner $corners {
+      set offset [expr {[dict get $sinks $instance $corner latency] - [dict get $means $corner clk]}]
+      set low [expr {min($low, $offset)}]
+      set high [expr {max($high, $offset)}]
+    }
+  }
+  list $low $high
+}
+
+set sized {}
+set sized_hops {}
+dict for {net members} $leaves {
+  set ports [leaf_ports $members]
+  lassign [offset_range $ports] low worst
+  if {[llength $ports] == 0 || $low <= 0.0 || $worst <= $skew_target} {
+    continue
+  }
+  # The chain stops below a buffer that clocks more than 200 registers. A larger input shifts the
+  # other loads of the net above the chain by a fraction of a ps, which is not timed here.
+  set chain {}
+  set driver [driver_of [$block findNet $net]]
+  while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set inst [$driver getInst]
+    if {[llength $chain] > 0 && [llength [registers_below [[$inst findITerm Y] getNet]]] > 200} {
+      break
+    }
+    lappend chain $inst
+    set driver [driver_of [[$inst findITerm A] getNet]]
+  }
+  if {[llength $chain] == 0} {
+    continue
+  }
+  set affected [lsort -unique [registers_below [[[lindex $chain end] findITerm Y] getNet]]]
+  set base [clock_arrivals $affected]
+  set others [lmap instance $affected {
+    if {$instance in $ports || $instance ni $port_registers} {
+      continue
+    }
+    set instance
+  }]
+  set others_before [shifted_offset $others $base $base]
+  set originals [lmap inst $chain { $inst getMaster }]
+  set current $worst
+  set rounds {}
+  for {set round 0} {$round < 6 && $current > $skew_choice} {incr round} {
+    set best ""
+    foreach inst $chain {
+      set start [$inst getMaster]
+      foreach master [larger_masters $start] {
+        $inst swapMaster $master
+        set arrivals [clock_arrivals $affected]
+        set leaf_worst [shifted_offset $ports $base $arrivals]
+        set others_worst [shifted_offset $others $base $arrivals]
+        if {$others_worst <= max($others_before, $skew_target) && ($best eq "" || $leaf_worst < [lindex $best 0] - 0.1)} {
+          set best [list $leaf_worst $inst $master]
+        }
+      }
+      $inst swapMaster $start
+    }
+    if {$best eq "" || [lindex $best 0] > $current - 0.5} {
+      break
+    }
+    lassign $best current inst master
+    $inst swapMaster $master
+    lappend rounds [list $current [lmap inst $chain { $inst getMaster }]]
+  }
+  set_masters $chain $originals
+  if {[llength $rounds] == 0} {
+    note [format "%s: port registers up to %+.1f ps, and no larger buffer on its chain brings them nearer" $net $worst]
+    continue
+  }
+
+  # Each round's sizes, the last first, are judged on the live timer against the slacks before at
+  # the inputs of every register below the chain and at the worst ends of paths out of them.
+  set ends [register_path_ends $affected]
+  set kept ""
+  foreach entry [lreverse $rounds] {
+    lassign $entry result masters
+    set_masters $chain $masters
+    lassign [ends_fit $ends $net] fits hops
+    if {$fits} {
+      set kept $entry
+      break
+    }
+  }
+  if {$kept eq ""} {
+    set_masters $chain $originals
+    note [format "%s: port registers up to %+.1f ps; larger buffers would bring them to %+.1f ps, but paths\
+      below the chain would lose too much" $net $worst $current]
+    continue
+  }
+  lassign $kept current masters
+  set final [clock_arrivals $affected]
+  set changes {}
+  foreach inst $chain original $originals master $masters {
+    if {$master ne $original} {
+      lappend changes [list $inst $original $master]
+      lappend sized $inst
+      lappend added $inst
+      dict set touched [[[$inst findITerm A] getNet] getName] 1
+      dict set touched [[[$inst findITerm Y] getNet] getName] 1
+    }
+  }
+  dict for {name entry} $hops {
+    dict set sized_hops $name $entry
+  }
+  set shifted {}
+  dict for {instance arrival} $final {
+    lassign [dict get $base $instance] late_before early_before
+    lassign $arrival late_after early_after
+    if {abs($late_after - $late_before) >= 0.1 || abs($early_after - $early_before) >= 0.1} {
+      dict set shifted $instance [list [expr {$late_after - $late_before}] [expr {$early_after - $early_before}]]
+    }
+  }
+
+  # The shifted registers' latencies, the means and the listed paths follow the measured shift.
+  set count [llength [dict keys [dict filter $sinks script {instance sink} { expr {[dict get $sink clock] eq "clk"} }]]]
+  set moves {}
+  dict for {instance shift} $shifted {
+    lassign $shift late early
+    set corner_shift [dict create SS $late FF $early TT [expr {($late + $early) / 2.0}]]
+    dict set moves $instance $corner_shift
+    foreach corner $corners {
+      dict set sinks $instance $corner latency \
+        [expr {[dict get $sinks $instance $corner latency] + [dict get $corner_shift $corner]}]
+      if {[dict get $sinks $instance clock] eq "clk"} {
+        dict set means $corner clk [expr {[dict get $means $corner clk] + [dict get $corner_shift $corner] / $count}]
+      }
+    }
+  }
+  foreach corner $corners {
+    dict set paths $corner [lmap path [dict get $paths $corner] {
+      lassign $path check start end slack
+      set launch [expr {[dict exists $moves $start] ? [dict get $moves $start $corner] : 0.0}]
+      set capture [expr {[dict exists $moves $end] ? [dict get $moves $end $corner] : 0.0}]
+      set slack [expr {$check eq "setup" ? $slack + $capture - $launch : $slack - $capture + $launch}]
+      list $check $start $end [format %.2f $slack]
+    }]
+  }
+  set names [join [lmap change $changes { lassign $change inst original master
+    format "%s %s -> %s" [$inst getName] [$original getName] [$master getName] }] ", "]
+  note [format "%s: port registers up to %+.1f ps, %.1f ps from the mean after %s; %d registers shifted, %d scan\
+    hops delayed" $net $worst $current $names [dict size $shifted] [dict size $hops]]
+}
+
 set below {}
 set depth {}
 dict for {net members} $leaves {
@@ -496,20 +790,12 @@ foreach inst [lsort -command {apply {{a b} {
   if {[llength $ports] == 0} {
     continue
   }
-  set low inf
-  set high -inf
-  foreach instance $ports {
-    foreach corner $corners {
-      set offset [expr {[dict get $sinks $instance $corner latency] - [dict get $means $corner clk]}]
-      set low [expr {min($low, $offset)}]
-      set high [expr {max($high, $offset)}]
-    }
-  }
+  lassign [offset_range $ports] low high
   if {$high <= $skew_target || $low <= 0.0} {
     continue
   }
   set gap [net_distance $inst [[[$upper_driver getInst] findITerm A] getNet]]
-  if {$gap > $branch_reach} {
+  if {$gap > $reach} {
     note [format "%s: port registers %+.1f to %+.1f ps, and the net above %s lies %.1f um away" \
       [$inst getName] $low $high [[$upper_driver getInst] getName] $gap]
     continue
@@ -832,6 +1118,11 @@ dict for {name entry} $fast_hops {
   delay_scan_input {*}$entry
 }
 
+# Hold hops out of the leaves made earlier by size
+dict for {name entry} $sized_hops {
+  delay_scan_input {*}$entry
+}
+
 # Tree buffers that drive nothing, left by the balance. The hold pass leaves them, because taking
 # one out reroutes the net above it untimed: in run grade-900-eco the hold pass took out the two
 # tree lanes' core buffers that its first pass had left without loads, and the rerouted gate nets
@@ -1086,7 +1377,7 @@ dict for {net members} $leaves {
   note "$net: [llength $group] sinks (TT slew up to [tcl::mathfunc::max {*}$slews] ps) on $name"
 }
 
-note "$moved leaves moved, $buffered leaf buffers added"
+note "$moved leaves moved, [llength $sized] leaf chain buffers sized up, $buffered leaf buffers added"
 if {$hold_only && $hold_buffers + [dict size $fast_hops] == 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -1095,7 +1386,7 @@ if {$hold_only && $hold_buffers + [dict size $fast_hops] == 0} {
   write_db $::env(HTV_ECO_OUTPUT)
   exit
 }
-if {$moved + $buffered + $hold_buffers + $hop_count == 0} {
+if {$moved + $buffered + $hold_buffers + $hop_count + [llength $sized] == 0} {
   error "the clock ECO found nothing to change"
 }
 

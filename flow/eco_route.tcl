@@ -8,24 +8,43 @@
 # run grade-900-eco the clock ECO's route stalled at 928 violations in the bank channel, where the
 # changed nets found no room between wires that the router would not move, while the flow's full
 # detailed route of the same placement had reached 0. With full set, the first route is a full one.
+#
+# A full route that still ends with violations has the nets of its markers routed again, up to three
+# times, and the report of any that are left is kept as *_left.rpt.
 proc eco_detailed_route {drc_report maze_log {full 0}} {
   set block [ord::get_db_block]
   set arguments [list -output_drc $drc_report -output_maze $maze_log -verbose 1]
   if {$full} {
     eco_clear_wires
   }
+  set repairs 0
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$arguments} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       set violations [detailed_route_num_drvs]
-      if {$violations == 0 || $full} {
+      if {$violations == 0} {
         return
       }
-      puts "ECO route: $violations violations left, so every net is routed again from its guides"
-      eco_clear_wires
-      set full 1
+      if {!$full} {
+        puts "ECO route: $violations violations left, so every net is routed again from its guides"
+        eco_clear_wires
+        set full 1
+        continue
+      }
+      set marked [eco_marker_nets $drc_report]
+      if {$repairs == 3 || [llength $marked] == 0 || [llength $marked] > 200} {
+        puts "ECO route: $violations violations left after $repairs rounds on the nets of the markers"
+        file copy -force $drc_report [file rootname $drc_report]_left.rpt
+        return
+      }
+      incr repairs
+      puts "ECO route: $violations violations left, so [llength $marked] nets of the markers are routed again"
+      foreach net $marked {
+        puts "[$net getName] routed again for a marker"
+        odb::dbWire_destroy [$net getWire]
+      }
       continue
     }
     set retry {}
@@ -63,4 +82,24 @@ proc eco_clear_wires {} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+
+# Signal nets named in the router's violation report, with their wires
+proc eco_marker_nets {drc_report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $drc_report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)} $line -> sources]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $file
+  dict values $nets
 }

@@ -337,3 +337,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - 0 (router, before the clock ECO)
      - not read
+   * - ``leaf-sizing``
+     - A0 of commit 96b369d from an empty build to the router's database; sign-off ``routing`` on it; the working tree's clock ECO with leaf sizing to global route on a copy
+     - +0.2 at 1.111 ns (global route), -6.3 at SS after routing
+     - not read
+     - -6.4 (global route, both corners); -13.9 at FF before the ECO's repair
+     - global route 0
+     - 0 (router); sign-off ``routing`` passes before the clock ECO
+     - not read

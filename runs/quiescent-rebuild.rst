@@ -58,9 +58,9 @@ scan hops delayed, and took ``wire15008`` out, since every leaf below it had mov
     155 nets changed
 
 The 55 and 120 um moves that stalled the ECO's route in run ``grade-900-signoff`` lie beyond that
-reach. The clock ECO now uses 45 um for late branches. Its detailed route, hold pass and sign-off
-have not run with it. The thirteen leaves it puts on ``clknet_5_23_0_clk_regs`` add load there,
-and only the extraction of the result will show what that does to the net's other loads.
+reach. Commit c1c68c0 gave the clock ECO that 45 um reach. The thirteen leaves it puts on
+``clknet_5_23_0_clk_regs`` add load there, and sign-off of commit 96b369d read leaf 349 at 57.5 ps
+after the mean at SS, so run ``leaf-sizing`` took the reach back to 20 um.
 
 
 The scan hop into ``cfg_level_base[127]``

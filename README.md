@@ -18,7 +18,7 @@ The RTL is frozen at commit f3eee1d, with five later changes, each for a report.
 | 14a5a9c | the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare | runs `grade-900-eco` and `tap-span` |
 | 618847d | the distributor reports stream idle whatever its head and skid registers hold, so a stream into a disabled engine no longer keeps the core from going quiescent | run `tap-span` only |
 
-The latest A0 layout of the present RTL is run `tap-span` (flow of commit bd256a7, RTL with 618847d). It reached ORFS's finish with a clean route, and both A0 sign-off runs with `--record` found hold 2.5 ps short at FF on one scan hop (into `u_config_shadow.cfg_level_base[127]`) in both modes, at both grades. Its port registers were not brought within the window by the clock ECO on four leaves (+62.9 to +64.6 ps from the mean on the extraction before the ECO, against 62.5 ps at 800 MHz and 55.6 ps at 900 MHz), and the `clocks` verdict was not read before the run's databases and logs were lost with the machine. No B0 was built on it and no views were written. Run `quiescent-rebuild` ran the same flow from an empty build, matched every figure of run `tap-span` through the clock ECO's choices, and its clock ECO's route was stopped once the ECO had changed. Figures in this README come from runs of commit bd256a7 and earlier, as each names its run, and the probes of the clock ECO's changes from commits c1c68c0 and 030cdd5.
+The latest A0 layout of the present RTL is run `tap-span` (flow of commit bd256a7, RTL with 618847d). It reached ORFS's finish with a clean route, and both A0 sign-off runs with `--record` found hold 2.5 ps short at FF on one scan hop (into `u_config_shadow.cfg_level_base[127]`) in both modes, at both grades. Its port registers were not brought within the window by the clock ECO on four leaves (+62.9 to +64.6 ps from the mean on the extraction before the ECO, against 62.5 ps at 800 MHz and 55.6 ps at 900 MHz), and the `clocks` verdict was not read before the run's databases and logs were lost with the machine. No B0 was built on it and no views were written. Run `quiescent-rebuild` ran the same flow from an empty build, matched every figure of run `tap-span` through the clock ECO's choices, and its clock ECO's route was stopped once the ECO had changed. A `make signoff` of commit 96b369d on a clean checkout, whose clock ECO fed late branches from up to 45 um, failed on one M6 spacing marker (`net25700` against the notch obstruction) at both grades and on port skew at 900 MHz (57.5 ps at SS against 55.6 ps, 26 of 581 port registers over, the worst on `clknet_leaf_349_clk_regs`). Run `leaf-sizing` traced both to the clock ECO, and the flow now routes again the nets of a full ECO route's markers, sizes a late leaf's clock chain before any move, and moves branches within 20 um only. Those changes have not been through a detailed route or sign-off. Figures in this README come from runs of commit bd256a7 and earlier and from run `leaf-sizing` (commit 96b369d's flow to the router's database, with this commit's clock ECO stopped after its global route), as each names its run.
 
 ## Targets and results
 
@@ -75,6 +75,8 @@ Release 1.2 is to carry both revisions at 800 and 900 MHz from one layout each. 
 | other groups | pass | every other group passes, 25 in all | lock, size, structure, placement, design, crossings, grid, equiv, parasitics, electrical, corners, lvs, coverage and bench pass at both grades; the rest were not read |
 | B0 | signed off | the ECO stops at its hold gate, -7.0 ps at FF | not run |
 
+A `make signoff` of commit 96b369d, the flow of run `tap-span` with the 45 um branch reach and the hold pass change, failed at both grades on one M6 spacing marker from a clock ECO route, and at 900 MHz on port skew, 57.5 ps at SS (57.8 at TT, 58.3 at FF), with 26 to 28 of 581 port registers over. The rows of both stand in signoff/pending with those figures (runs/leaf-sizing.rst).
+
 In run `tap-span` the clock ECO moved 20 leaves and added 52 hold buffers, and its hold pass, which reads the endpoints of a session of the fast corner alone, added 20 more (runs/tap-span.rst). The scan hop into `cfg_level_base[127]` was on that pass's list at -2.24 ps and left. Run `quiescent-rebuild` found why: the pass's repair touched the output net of `sync_out` without changing its pins, that net's wire then read the placement estimate (10.5 fF) in place of its extraction (6.8 fF), and the hop read 9 ps better with no cell added on its path. The pass now keeps a gain only for an endpoint with a new cell on its path. Run alone on the router database of run `quiescent-rebuild` to its global route, it then delays the hop by 8.1 ps, where the pass of commit c1c68c0 left it (runs/quiescent-rebuild.rst).
 
 ## What is closed and what is open
@@ -84,7 +86,10 @@ Closed: the specification and interface, the review table (with the review of th
 Open:
 
 - In release 1.1, setup on A0 is +5.26 ps at SS (+4.83 ps on B0), against +16.1 ps in release 1.0. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst). Hold on A0 is +1.84 ps at FF (into `u_config_shadow.cfg_clear`), and +2.21 ps on B0 (the input `pret_beat[1]`), which leaves little margin for flat timing at the top.
-- No layout of the present RTL is signed off. On the latest, run `tap-span`, hold is -2.5 ps at FF on one scan hop in both modes, at both grades (rows `linnet_htv:slack:hold/func/FF`, `linnet_htv:slack:hold/shift/FF` and the same for `linnet_htv_900`). Four leaves of the pending array's port registers (`clknet_leaf_347` to `350_clk_regs`, on `net15007` below `wire15008`) arrived +62.9 to +64.6 ps from the mean on the extraction before the clock ECO, which found neither a sibling leaf within 20 um nor a buffer ahead that brought them under 44 ps. The net above their repeater `wire15008` lay 26 to 44 um away, beyond the 20 um that the ECO allowed a late branch. The clock ECO now feeds a late branch from up to 45 um, and on a copy of run `quiescent-rebuild`'s router database, stopped after its global route, it moved all four to +11.6 to +26.8 ps. Neither this change nor the hold pass's change above has run through a detailed route or sign-off. The sign-off verdicts of `clocks`, `routing`, `drc`, `gatesim`, `rtl`, `power`, `ir`, `constrained`, `sdc`, `macros`, `mutants` and `exceptions` on that layout were not read before its databases and logs were lost, so no row stands for them, and the next sign-off of a layout of the present RTL decides them.
+- No layout of the present RTL is signed off. On the latest, run `tap-span`, hold is -2.5 ps at FF on one scan hop in both modes, at both grades (rows `linnet_htv:slack:hold/func/FF`, `linnet_htv:slack:hold/shift/FF` and the same for `linnet_htv_900`). Four leaves of the pending array's port registers (`clknet_leaf_347` to `350_clk_regs`, on `net15007` below `wire15008`) arrived +62.9 to +64.6 ps from the mean on the extraction before the clock ECO, which found neither a sibling leaf within 20 um nor a buffer ahead that brought them under 44 ps.
+- Port skew at 900 MHz (rows `linnet_htv_900:clocks:port_skew/func/*/clk`). Commit c1c68c0 let the clock ECO feed those four leaves from the net above `wire15008`, 26 to 44 um away, and predicted +13.1 to +26.8 ps for leaf 349. Sign-off of commit 96b369d read 57.5 ps there against a window of 55.6 ps. The prediction leaves out the input and wire that each moved branch adds to `clknet_5_23_0_clk_regs`, whose driver then delays every load below it. The ECO now moves branches within 20 um only and first tries larger buffers on a late leaf's chain on the live timer. On run `leaf-sizing`'s router database, stopped after its global route, that took leaf 347 to 43.7 ps and the other 148 registers below `clkbuf_5_23_0_clk_regs` about 10 ps earlier, and left leaf 349 at +54.7 ps. Seven branches still move onto `clknet_5_23_0_clk_regs` within 20 um and eleven registers onto leaf 347, and the ECO does not price the load they add, so the item is not shown to pass.
+- One M6 spacing marker between `net25700` and the notch obstruction, at both grades (rows `*:routing:rules/Metal_Spacing/M6`). The detailed route stage's database passes `routing` (run `leaf-sizing`), so the marker came from a clock ECO route, which returned from a full route whatever its violation count. A full ECO route now routes the nets of its markers again, up to three times, and keeps the report of any that are left. It has not run on a layout.
+- Neither the hold pass's change above nor the two changes before have run through a detailed route or sign-off. The sign-off verdicts of `clocks`, `routing`, `drc`, `gatesim`, `rtl`, `power`, `ir`, `constrained`, `sdc`, `macros`, `mutants` and `exceptions` on that layout were not read before its databases and logs were lost, so no row stands for them, and the next sign-off of a layout of the present RTL decides them.
 - The B0 ECO's detailed route moves A0 clock wires near the changed nets by a few ps, although the clock tree's cells are frozen. Both rebuilds took the same bank 4 read to about -0.1 ps of hold at SS. The threshold swaps after extraction mend it (+3.4 ps), but they can only slow a path that has an SLVT cell on it, and the stage stops the flow if hold stays below 0 ps (runs/b0-hold-swap.rst).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
 - Release 1.1 carries SLVT cells on its clock network, where the specification's budget has clock buffers in LVT: two repeaters that the flow's repair put in (`wire15797` and `wire15798`) and 516 of the tree builder's dummy loads. Sign-off does not judge it. `make final-slvt` now fails on any such cell and on any SLVT register or clock gate (it fails on release 1.1's A0 with 518), and the flow swaps them to their LVT twins after the tree, after the global route stage and in the clock ECO (`flow/clock_lvt.tcl`).
