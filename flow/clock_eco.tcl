@@ -31,7 +31,7 @@ set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set buffer_delay {SS 25.0 TT 18.0 FF 13.0}
 # A second pass with HTV_ECO_HOLD_ONLY set repairs hold alone on the extraction of the first pass's
 # result. A moved branch adds load to its new upper net and delays that net's other loads, which the
-# first pass cannot time: on the layout of commit f787b3a's flow it left -21.4 ps of hold at FF.
+# first pass can only estimate: on the layout of commit f787b3a's flow it left -21.4 ps of hold at FF.
 set hold_only [expr {[info exists ::env(HTV_ECO_HOLD_ONLY)] && $::env(HTV_ECO_HOLD_ONLY) ne ""}]
 set stem [expr {$hold_only ? "5_4_clock_eco_hold" : "5_4_clock_eco"}]
 set report [open $::env(REPORTS_DIR)/$stem.rpt w]
@@ -156,8 +156,9 @@ proc distance {first second} {
 }
 
 # Slack of every listed path with the given clock shifts ({instance {corner ps}}). A path that was
-# above the margin must stay above it, and one below it must not lose anything.
-proc shift_fits {shifts what} {
+# above the margin must stay above it, and one below it must not lose anything. The instances in
+# unlisted may have no listed path.
+proc shift_fits {shifts what {unlisted {}}} {
   global paths corners timing_margin
   set fits 1
   foreach corner $corners {
@@ -167,7 +168,7 @@ proc shift_fits {shifts what} {
       dict set listed [lindex $path 2] 1
     }
     foreach instance [dict keys $shifts] {
-      if {![dict exists $listed $instance]} {
+      if {![dict exists $listed $instance] && ![dict exists $unlisted $instance]} {
         note "$what: no paths of $instance were listed at $corner"
         set fits 0
       }
@@ -217,7 +218,7 @@ set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold $inst 1
 }
-set_cmd_units -time ps
+set_cmd_units -time ps -capacitance fF
 note [format "hold before repair: %.1f ps at SS, %.1f ps at FF; setup %.1f ps at SS" \
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
 # This session reads the database alone, so the flow's dont-use list is set here. Without it the
@@ -615,6 +616,261 @@ proc offset_range {instances} {
   list $low $high
 }
 
+# Load of a move
+# A branch or a register moved onto a net adds its input pin and the wire to it, and the net's driver
+# then delays every load below it. Branches that commit 96b369d's flow moved onto
+# clknet_5_23_0_clk_regs took a leaf predicted at +26.8 ps to +57.5 ps at sign-off. So each net that
+# a move would join has its delay per fF read on the live timer before any change: some of its loads
+# take a twin with a larger input (a buffer's larger or f size, SDFHx4 for a scan flop) and the
+# registers below the others are timed before and after. A move then adds its pin and 0.16 fF a um
+# of gap to the net's nearest pin, the mean of the routed clock nets in run leaf-sizing (3,663 fF of
+# wire over 23,299 um). The load that a move takes off its old net is not counted, so the registers
+# left there arrive earlier than judged.
+set wire_cap 0.16
+set joined_load {}
+set joined_members {}
+set sensitivities {}
+set timer_open 1
+set clock_count [llength [dict keys [dict filter $sinks script {instance sink} { expr {[dict get $sink clock] eq "clk"} }]]]
+
+proc pin_capacitance {master pin} {
+  set lib_pin [lindex [get_lib_pins -quiet */[$master getName]/$pin] 0]
+  if {$lib_pin eq ""} {
+    return 0.0
+  }
+  get_property $lib_pin capacitance
+}
+
+proc input_twin {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set pin [[$iterm getMTerm] getName]
+  set candidates {}
+  if {$pin eq "A" && [is_buffer $inst]} {
+    set candidates [larger_masters $master]
+  } elseif {$pin eq "CLK" && [regexp {^SDFHx[123]_(ASAP7_75t_[LR])$} [$master getName] -> suffix]} {
+    set candidates [list [[ord::get_db] findMaster SDFHx4_$suffix]]
+  }
+  set before [pin_capacitance $master $pin]
+  foreach candidate $candidates {
+    if {$candidate eq "NULL"} {
+      continue
+    }
+    set extra [expr {[pin_capacitance $candidate $pin] - $before}]
+    if {$extra >= 0.1} {
+      return [list $candidate $extra]
+    }
+  }
+  return {}
+}
+
+# ps per fF at each register below a net, and their mean; empty where no load of the net has a twin
+proc load_sensitivity {net_name} {
+  global sensitivities block sinks corners timer_open
+  if {[dict exists $sensitivities $net_name]} {
+    return [dict get $sensitivities $net_name]
+  }
+  if {!$timer_open} {
+    return {}
+  }
+  set net [$block findNet $net_name]
+  # At least half of the registers below stay out of the probe, so that they can be timed.
+  set all [lsort -unique [registers_below $net]]
+  set spare [expr {[llength $all] - max(1, [llength $all] / 2)}]
+  set probes {}
+  set extra 0.0
+  set excluded {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set twin [input_twin $iterm]
+    if {$twin eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set out [expr {[dict exists $sinks [$inst getName]] ? [list [$inst getName]] \
+      : [registers_below [[$inst findITerm Y] getNet]]}]
+    if {[dict size $excluded] + [llength $out] > $spare} {
+      continue
+    }
+    foreach instance $out {
+      dict set excluded $instance 1
+    }
+    lappend probes [list $inst [$inst getMaster] [lindex $twin 0]]
+    set extra [expr {$extra + [lindex $twin 1]}]
+    if {$extra >= 1.0 || [llength $probes] >= 8} {
+      break
+    }
+  }
+  set measured [lmap instance $all {
+    if {[dict exists $excluded $instance]} {
+      continue
+    }
+    set instance
+  }]
+  if {$extra < 0.1 || [llength $measured] == 0} {
+    dict set sensitivities $net_name {}
+    return {}
+  }
+  set before [clock_arrivals $measured]
+  foreach probe $probes {
+    [lindex $probe 0] swapMaster [lindex $probe 2]
+  }
+  set after [clock_arrivals $measured]
+  foreach probe $probes {
+    [lindex $probe 0] swapMaster [lindex $probe 1]
+  }
+  set registers {}
+  set total {SS 0.0 TT 0.0 FF 0.0}
+  foreach instance $measured {
+    lassign [dict get $before $instance] late_before early_before
+    lassign [dict get $after $instance] late_after early_after
+    set late [expr {($late_after - $late_before) / $extra}]
+    set early [expr {($early_after - $early_before) / $extra}]
+    set rates [dict create SS $late TT [expr {($late + $early) / 2.0}] FF $early]
+    dict set registers $instance $rates
+    foreach corner $corners {
+      dict set total $corner [expr {[dict get $total $corner] + [dict get $rates $corner]}]
+    }
+  }
+  set mean [dict map {corner value} $total { expr {$value / [llength $measured]} }]
+  set result [dict create mean $mean registers $registers]
+  dict set sensitivities $net_name $result
+  note [format "%s: %.2f ps a fF at SS, %.2f at FF, from %.2f fF on %d of its loads" $net_name [dict get $mean SS] \
+    [dict get $mean FF] $extra [llength $probes]]
+  return $result
+}
+
+# The load that a move adds to a net: its pin and the wire over the gap
+proc move_load {master pin gap} {
+  global wire_cap
+  expr {[pin_capacitance $master $pin] + $wire_cap * $gap}
+}
+
+# Shift of the movers, and of each other register below the net or moved onto it before, for a move
+# that adds load fF to the net. Empty when the net cannot be priced.
+proc join_price {net_name load movers} {
+  global joined_members block
+  set rates [load_sensitivity $net_name]
+  if {$rates eq ""} {
+    return {}
+  }
+  set mean [dict get $rates mean]
+  set below [registers_below [$block findNet $net_name]]
+  if {[dict exists $joined_members $net_name]} {
+    lappend below {*}[dict get $joined_members $net_name]
+  }
+  set moving {}
+  foreach instance $movers {
+    dict set moving $instance 1
+  }
+  set others {}
+  foreach instance [lsort -unique $below] {
+    if {[dict exists $moving $instance]} {
+      continue
+    }
+    set rate [expr {[dict exists $rates registers $instance] ? [dict get $rates registers $instance] : $mean}]
+    dict set others $instance [dict map {corner value} $rate { expr {$value * $load} }]
+  }
+  dict create movers [dict map {corner value} $mean { expr {$value * $load} }] others $others
+}
+
+# The other port registers below a joined net stay in the window, or no further out than before.
+proc others_in_window {others what} {
+  global sinks means corners skew_target
+  set before 0.0
+  set after 0.0
+  dict for {instance shift} $others {
+    if {![dict get $sinks $instance port] || [dict get $sinks $instance clock] ne "clk"} {
+      continue
+    }
+    foreach corner $corners {
+      set offset [expr {[dict get $sinks $instance $corner latency] - [dict get $means $corner clk]}]
+      set before [expr {max($before, abs($offset))}]
+      set after [expr {max($after, abs($offset + [dict get $shift $corner]))}]
+    }
+  }
+  if {$after > max($before, $skew_target)} {
+    note [format "%s: the load would take the other port registers below the net from %.1f to %.1f ps" $what \
+      $before $after]
+    return 0
+  }
+  return 1
+}
+
+# ... and every path through them keeps its slack or the margin, on the live timer
+proc others_fit {others what} {
+  global sinks corners
+  if {![others_in_window $others $what]} {
+    return [list 0 {}]
+  }
+  set largest {SS 0.0 TT 0.0 FF 0.0}
+  set cells {}
+  dict for {instance shift} $others {
+    foreach corner $corners {
+      dict set largest $corner [expr {max([dict get $largest $corner], [dict get $shift $corner])}]
+    }
+    set cell [[get_pins [dict get $sinks $instance pin]] instance]
+    dict set cells [get_full_name $cell] $cell
+  }
+  if {[dict size $cells] == 0} {
+    return [list 1 {}]
+  }
+  cells_fit $cells $largest "$what, below the joined net" 1
+}
+
+proc apply_shifts {shifts} {
+  global sinks means corners clock_count
+  dict for {instance shift} $shifts {
+    foreach corner $corners {
+      dict set sinks $instance $corner latency [expr {[dict get $sinks $instance $corner latency] + [dict get $shift $corner]}]
+      if {[dict get $sinks $instance clock] eq "clk"} {
+        dict set means $corner clk [expr {[dict get $means $corner clk] + [dict get $shift $corner] / $clock_count}]
+      }
+    }
+  }
+}
+
+# Upper nets of the leaves under the same gate within reach of a leaf's buffer, each with its leaf
+# nearest to that buffer, whose latency stands in for the one the leaf would get there
+proc sibling_uppers {net} {
+  global leaves block reach roots
+  set leaf_buffer [[driver_of [$block findNet $net]] getInst]
+  set upper [[$leaf_buffer findITerm A] getNet]
+  set root [tree_root [$block findNet $net]]
+  set nearest {}
+  dict for {candidate others} $leaves {
+    set candidate_buffer [[driver_of [$block findNet $candidate]] getInst]
+    if {![is_buffer $candidate_buffer]} {
+      continue
+    }
+    set candidate_upper [[$candidate_buffer findITerm A] getNet]
+    set gap [distance [center $candidate_buffer] [center $leaf_buffer]]
+    if {$candidate_upper eq $upper || $gap > $reach} {
+      continue
+    }
+    set name [$candidate_upper getName]
+    if {[dict exists $nearest $name] && [lindex [dict get $nearest $name] 1] <= $gap} {
+      continue
+    }
+    if {![dict exists $roots $candidate]} {
+      dict set roots $candidate [tree_root [$block findNet $candidate]]
+    }
+    if {[dict get $roots $candidate] eq $root} {
+      dict set nearest $name [list $candidate $gap]
+    }
+  }
+  return $nearest
+}
+
+proc join_accept {net_name load movers price} {
+  global joined_load joined_members
+  dict set joined_load $net_name [expr {$load + ([dict exists $joined_load $net_name] ? [dict get $joined_load $net_name] : 0.0)}]
+  dict lappend joined_members $net_name {*}$movers
+  apply_shifts [dict get $price others]
+}
+
 set sized {}
 set sized_hops {}
 dict for {net members} $leaves {
@@ -769,6 +1025,8 @@ dict for {net members} $leaves {
 # Every choice that reads the timer is made before the first change, because the timer crashed
 # on its first query after a leaf had been moved (a trial on the layout of commit 0fda733).
 set branch_choices {}
+set chosen_leaves {}
+
 foreach inst [lsort -command {apply {{a b} {
   global depth
   expr {[dict get $depth $a] - [dict get $depth $b]}
@@ -794,13 +1052,37 @@ foreach inst [lsort -command {apply {{a b} {
   if {$high <= $skew_target || $low <= 0.0} {
     continue
   }
-  set gap [net_distance $inst [[[$upper_driver getInst] findITerm A] getNet]]
+  set skip 0
+  foreach net [dict get $below $inst] {
+    if {[dict exists $chosen_leaves $net]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    continue
+  }
+  set new_net [[[$upper_driver getInst] findITerm A] getNet]
+  set gap [net_distance $inst $new_net]
   if {$gap > $reach} {
     note [format "%s: port registers %+.1f to %+.1f ps, and the net above %s lies %.1f um away" \
       [$inst getName] $low $high [[$upper_driver getInst] getName] $gap]
     continue
   }
+  set load [move_load [$inst getMaster] A $gap]
+  set price [join_price [$new_net getName] $load $members]
+  if {$price eq ""} {
+    note "[$inst getName]: port registers [format "%+.1f to %+.1f" $low $high] ps, and the load on [$new_net getName]\
+      cannot be priced"
+    continue
+  }
+  # what the branch gains: the stage it leaves, less the delay its load adds above it
   set stage [stage_delay [$upper_driver getInst]]
+  set stage [dict map {corner value} $stage { expr {$value - [dict get $price movers $corner]} }]
+  if {[dict get $stage SS] <= 0.0 || [dict get $stage FF] <= 0.0} {
+    note "[$inst getName]: port registers [format "%+.1f to %+.1f" $low $high] ps, and its load on\
+      [$new_net getName] costs more than the stage of [[$upper_driver getInst] getName]"
+    continue
+  }
   set after_low inf
   set after_high -inf
   foreach instance $ports {
@@ -816,9 +1098,19 @@ foreach inst [lsort -command {apply {{a b} {
     continue
   }
   lassign [branch_fits [dict get $below $inst] $stage [$inst getName]] fits hops
-  if {$fits} {
-    lappend branch_choices [list $inst $upper_driver $members $stage $hops $low $high $after_low $after_high]
+  if {!$fits} {
+    continue
   }
+  lassign [others_fit [dict get $price others] [$inst getName]] fits other_hops
+  if {!$fits} {
+    continue
+  }
+  join_accept [$new_net getName] $load $members $price
+  foreach net [dict get $below $inst] {
+    dict set chosen_leaves $net 1
+  }
+  set hops [dict merge $other_hops $hops]
+  lappend branch_choices [list $inst $upper_driver $members $stage $hops $low $high $after_low $after_high $load]
 }
 
 # Late launches
@@ -894,8 +1186,20 @@ dict for {net slack} $launch_leaves {
   }
 
   set chosen 0
-  foreach option [lrange $options 0 5] {
+  foreach option [expr {[dict exists $chosen_leaves $net] ? {} : [lrange $options 0 5]}] {
     lassign $option new_upper stage
+    set load [move_load [$leaf_buffer getMaster] A [net_distance $leaf_buffer $new_upper]]
+    set price [join_price [$new_upper getName] $load [dict get $leaves $net]]
+    if {$price eq ""} {
+      note "$net: launches a path at [format %.1f $slack] ps, and the load on [$new_upper getName] cannot be priced"
+      continue
+    }
+    set stage [dict map {corner value} $stage { expr {$value - [dict get $price movers $corner]} }]
+    if {[dict get $stage SS] < $needed} {
+      note "$net: launches a path at [format %.1f $slack] ps, and with its load [$new_upper getName] gains only\
+        [format %.1f [dict get $stage SS]] ps at SS"
+      continue
+    }
     set window 1
     foreach instance [dict get $leaves $net] {
       if {![dict get $sinks $instance port] || [dict get $sinks $instance clock] ne "clk"} {
@@ -914,8 +1218,14 @@ dict for {net slack} $launch_leaves {
       continue
     }
     lassign [branch_fits [list $net] $stage $net] fits hops
+    if {!$fits} {
+      continue
+    }
+    lassign [others_fit [dict get $price others] $net] fits other_hops
     if {$fits} {
-      lappend launch_choices [list $net $slack $offset $leaf_buffer $new_upper $stage $hops]
+      join_accept [$new_upper getName] $load [dict get $leaves $net] $price
+      dict set chosen_leaves $net 1
+      lappend launch_choices [list $net $slack $offset $leaf_buffer $new_upper $stage [dict merge $other_hops $hops]]
       set chosen 1
       break
     }
@@ -997,11 +1307,28 @@ dict for {net members} $leaves {
       }
       if {$after <= $skew_choice} {
         lappend choices [list [tcl::mathfunc::max {*}[lmap value [dict values $shift] { expr {abs($value)} }]] \
-          $candidate $shift $after]
+          $candidate $shift $after $gap]
       }
     }
     foreach choice [lsort -real -index 0 $choices] {
-      lassign $choice size candidate shift after
+      lassign $choice size candidate shift after gap
+      set load [move_load [[$block findInst $instance] getMaster] CLK $gap]
+      set price [join_price $candidate $load [list $instance]]
+      if {$price eq ""} {
+        note "$net: port register $instance, and the load on $candidate cannot be priced"
+        continue
+      }
+      set shift [dict map {corner value} $shift { expr {$value + [dict get $price movers $corner]} }]
+      set after 0.0
+      foreach corner $corners {
+        set after [expr {max($after, abs([dict get $sinks $instance $corner latency] + [dict get $shift $corner]\
+          - [dict get $means $corner clk]))}]
+      }
+      if {$after > $skew_choice} {
+        note [format "%s: port register %s would reach %.1f ps on %s with the %.1f fF it adds" $net $instance \
+          $after $candidate $load]
+        continue
+      }
       set later [expr {[dict get $shift SS] > 0.0}]
       set stage [dict map {corner value} $shift { expr {abs($value)} }]
       set cells {}
@@ -1011,15 +1338,38 @@ dict for {net members} $leaves {
         }
       }
       lassign [cells_fit $cells $stage $instance $later] fits hops
+      if {!$fits} {
+        continue
+      }
+      lassign [others_fit [dict get $price others] $instance] fits other_hops
       if {$fits} {
-        dict lappend register_choices $net [list $instance $candidate $offset $after $hops]
+        join_accept $candidate $load [list $instance] $price
+        dict lappend register_choices $net [list $instance $candidate $offset $after [dict merge $other_hops $hops] \
+          $load $shift]
         break
       }
     }
   }
 }
 
+# The upper nets that a late leaf could join after the changes are priced now, while the timer runs.
+dict for {net members} $leaves {
+  set ports [leaf_ports $members]
+  lassign [offset_range $ports] low high
+  if {[llength $ports] == 0 || max(abs($low), abs($high)) <= $skew_target} {
+    continue
+  }
+  set driver [driver_of [$block findNet $net]]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    continue
+  }
+  foreach upper_name [dict keys [sibling_uppers $net]] {
+    load_sensitivity $upper_name
+  }
+}
+
 # Changes from here on
+set timer_open 0
 
 # A pin moved to another net, after the hold delays that the move needs
 proc retap {iterm new_net hops} {
@@ -1038,7 +1388,7 @@ proc retap {iterm new_net hops} {
 
 set retapped {}
 foreach choice $branch_choices {
-  lassign $choice inst upper_driver members stage hops low high after_low after_high
+  lassign $choice inst upper_driver members stage hops low high after_low after_high load
   set skip 0
   foreach net [dict get $below $inst] {
     if {[dict exists $retapped $net]} {
@@ -1060,9 +1410,9 @@ foreach choice $branch_choices {
     }
   }
   incr moved
-  note [format "%s: port registers %+.1f to %+.1f ps; moved from %s to %s, predicted %+.1f to %+.1f ps,\
-    %d scan hops out of the branch delayed by %d buffers" [$inst getName] $low $high [$old_net getName] \
-    [$new_net getName] $after_low $after_high [dict size $hops] $delayed]
+  note [format "%s: port registers %+.1f to %+.1f ps; moved from %s to %s with %.1f fF, predicted %+.1f to %+.1f ps,\
+    %d hold paths delayed by %d buffers" [$inst getName] $low $high [$old_net getName] \
+    [$new_net getName] $load $after_low $after_high [dict size $hops] $delayed]
 
   # A tree buffer left without loads goes.
   set loads 0
@@ -1167,73 +1517,67 @@ dict for {net members} $leaves {
     continue
   }
   set upper [[$leaf_buffer findITerm A] getNet]
-  set root [tree_root [$block findNet $net]]
-  # Each upper net nearby is judged by its leaf nearest to this leaf's buffer, whose latency stands in
-  # for the one this leaf would get there.
-  set nearest {}
-  dict for {candidate others} $leaves {
-    set candidate_buffer [[driver_of [$block findNet $candidate]] getInst]
-    if {![is_buffer $candidate_buffer]} {
-      continue
-    }
-    set candidate_upper [[$candidate_buffer findITerm A] getNet]
-    set gap [distance [center $candidate_buffer] [center $leaf_buffer]]
-    if {$candidate_upper eq $upper || $gap > $reach} {
-      continue
-    }
-    if {[dict exists $nearest $candidate_upper] && [lindex [dict get $nearest $candidate_upper] 1] <= $gap} {
-      continue
-    }
-    if {![dict exists $roots $candidate]} {
-      dict set roots $candidate [tree_root [$block findNet $candidate]]
-    }
-    if {[dict get $roots $candidate] eq $root} {
-      dict set nearest $candidate_upper [list $candidate $gap]
-    }
-  }
-  # Every sibling that brings them under the target is tried, the nearest the mean first.
+  set nearest [sibling_uppers $net]
+  # Every sibling that brings them under the target with the load the leaf adds is tried, the nearest
+  # the mean first. The other registers below its upper net are held to the window and to the listed
+  # paths, since the timer cannot be read after the first change.
   set choices {}
-  dict for {candidate_upper entry} $nearest {
+  dict for {upper_name entry} $nearest {
     set candidate [lindex $entry 0]
+    set load [move_load [$leaf_buffer getMaster] A [net_distance $leaf_buffer [$block findNet $upper_name]]]
+    set price [join_price $upper_name $load $members]
+    if {$price eq ""} {
+      note "$net: the load on $upper_name, the upper net of $candidate, cannot be priced"
+      continue
+    }
+    set shift [dict map {corner value} [dict get $price movers] {
+      expr {$value + [leaf_latency $candidate $corner] - [leaf_latency $net $corner]}
+    }]
     set after 0.0
     foreach instance $ports {
       foreach corner $corners {
-        set shift [expr {[leaf_latency $candidate $corner] - [leaf_latency $net $corner]}]
-        set offset [expr {[dict get $sinks $instance $corner latency] + $shift - [dict get $means $corner clk]}]
+        set offset [expr {[dict get $sinks $instance $corner latency] + [dict get $shift $corner] - [dict get $means $corner clk]}]
         set after [expr {max($after, abs($offset))}]
       }
     }
     if {$after <= $skew_choice} {
-      lappend choices [list $after $candidate]
+      lappend choices [list $after $candidate $upper_name $load $shift $price]
     }
   }
   set best ""
   foreach choice [lsort -real -index 0 $choices] {
-    lassign $choice after candidate
-    set shifts {}
-    foreach instance $members {
-      foreach corner $corners {
-        dict set shifts $instance $corner [expr {[leaf_latency $candidate $corner] - [leaf_latency $net $corner]}]
-      }
+    lassign $choice after candidate upper_name load shift price
+    if {![others_in_window [dict get $price others] $net]} {
+      continue
     }
-    if {[shift_fits $shifts $net]} {
+    set shifts [dict get $price others]
+    foreach instance $members {
+      dict set shifts $instance $shift
+    }
+    if {[shift_fits $shifts $net [dict get $price others]]} {
       set best $candidate
       set best_worst $after
       break
     }
   }
   if {$best ne ""} {
-    set new_upper [[[[driver_of [$block findNet $best]] getInst] findITerm A] getNet]
+    set new_upper [$block findNet $upper_name]
     set input [$leaf_buffer findITerm A]
     $input disconnect
     $input connect $new_upper
+    join_accept $upper_name $load $members $price
+    set moved_shifts {}
+    foreach instance $members {
+      dict set moved_shifts $instance $shift
+    }
+    apply_shifts $moved_shifts
     dict set touched [$upper getName] 1
     dict set touched [$new_upper getName] 1
     incr moved
-    set change [lmap corner $corners { format "%s %.1f" $corner [dict get $shifts [lindex $members 0] $corner] }]
+    set change [lmap corner $corners { format "%s %.1f" $corner [dict get $shift $corner] }]
     note "$net: port registers up to [format %.1f $worst] ps from the mean; [$leaf_buffer getName] moved from\
-      [$upper getName] to [$new_upper getName], the upper net of $best, for a shift of $change ps and\
-      [format %.1f $best_worst] ps from the mean"
+      [$upper getName] to [$new_upper getName], the upper net of $best, with [format %.1f $load] fF for a shift of\
+      $change ps and [format %.1f $best_worst] ps from the mean"
     continue
   }
 
@@ -1252,14 +1596,15 @@ dict for {net members} $leaves {
   set register_moves [expr {[dict exists $register_choices $net] ? [dict get $register_choices $net] : {}}]
   if {[llength $register_moves] > 0 && [llength $register_moves] == [llength $outside]} {
     foreach entry $register_moves {
-      lassign $entry instance candidate offset after hops
+      lassign $entry instance candidate offset after hops load shift
       set delayed [lindex [retap [[$block findInst $instance] findITerm CLK] [$block findNet $candidate] $hops] 1]
+      apply_shifts [dict create $instance $shift]
       dict set sinks $instance net $candidate
       dict set leaves $net [lsearch -all -inline -not -exact [dict get $leaves $net] $instance]
       dict lappend leaves $candidate $instance
       incr moved
-      note [format "%s: port register %s %.1f ps from the mean, moved to %s for %.1f ps, %d hold paths delayed by %d\
-        buffers" $net $instance $offset $candidate $after [dict size $hops] $delayed]
+      note [format "%s: port register %s %.1f ps from the mean, moved to %s with %.1f fF for %.1f ps, %d hold paths\
+        delayed by %d buffers" $net $instance $offset $candidate $load $after [dict size $hops] $delayed]
     }
     continue
   }

@@ -10,7 +10,8 @@
 # detailed route of the same placement had reached 0. With full set, the first route is a full one.
 #
 # A full route that still ends with violations has the nets of its markers routed again, up to three
-# times, and the report of any that are left is kept as *_left.rpt.
+# times. If any are left, the report is kept as *_left.rpt and the stage stops, so that no layout
+# with markers goes on.
 proc eco_detailed_route {drc_report maze_log {full 0}} {
   set block [ord::get_db_block]
   set arguments [list -output_drc $drc_report -output_maze $maze_log -verbose 1]
@@ -35,9 +36,8 @@ proc eco_detailed_route {drc_report maze_log {full 0}} {
       }
       set marked [eco_marker_nets $drc_report]
       if {$repairs == 3 || [llength $marked] == 0 || [llength $marked] > 200} {
-        puts "ECO route: $violations violations left after $repairs rounds on the nets of the markers"
         file copy -force $drc_report [file rootname $drc_report]_left.rpt
-        return
+        error "ECO route: $violations violations left after $repairs rounds on the nets of the markers"
       }
       incr repairs
       puts "ECO route: $violations violations left, so [llength $marked] nets of the markers are routed again"
