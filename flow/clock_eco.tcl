@@ -419,49 +419,15 @@ proc cells_fit {cells stage what later} {
   return [list 1 $hops]
 }
 
-# Delay on a scan or data input: a chain of the smallest buffers at the input's cell. Each counts
-# for 10 ps, about its delay into one input at FF, and for about 25 ps at SS.
-set hop_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set hop_count 0
+source $::env(HTV_FLOW_DIR)/input_delay.tcl
 set delayed_leaves 0
-proc delay_scan_input {sta_pin needed} {
-  global block hop_master hop_count added touched
-  set inst [sta::sta_to_db_inst [$sta_pin instance]]
-  set name [get_full_name $sta_pin]
-  set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
-  set net [$iterm getNet]
-  dict set touched [$net getName] 1
-  lassign [$inst getLocation] x y
-  set buffers [expr {int(ceil($needed / 10.0))}]
-  $iterm disconnect
-  for {set index 0} {$index < $buffers} {incr index} {
-    # names stay free for a later pass on the same database
-    incr hop_count
-    set number $hop_count
-    while {[$block findInst scan_hold_$number] ne "NULL" || [$block findNet scan_hold_net_$number] ne "NULL"} {
-      incr number 1000
-    }
-    set buffer [odb::dbInst_create $block $hop_master scan_hold_$number]
-    set output [odb::dbNet_create $block scan_hold_net_$number]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    dict set touched [$output getName] 1
-    lappend added $buffer
-    set net $output
-  }
-  $iterm connect $net
-  return $buffers
-}
 
 # Late leaves by size
 # A leaf whose port registers come out late at every corner gets larger buffers on its chain before
 # any branch or leaf moves. Each round tries every larger size of every buffer in the chain on the
 # live timer and keeps the one that brings the leaf's worst register nearest the mean. A size change
-# keeps the extracted wires, so the timer reads its effect exactly. A branch move cannot be priced
-# so: taking out a repeater hands its wire to the driver above, whose other loads then arrive later,
-# and the stage delay that the move is credited with leaves both out.
+# keeps the extracted wires, so the timer reads its effect exactly, where a move's is estimated from
+# the load that it adds (below).
 set size_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
 proc larger_masters {master} {
@@ -1026,7 +992,15 @@ dict for {net members} $leaves {
 # on its first query after a leaf had been moved (a trial on the layout of commit 0fda733).
 set branch_choices {}
 set chosen_leaves {}
-
+proc any_below {inst marked} {
+  global below
+  foreach net [dict get $below $inst] {
+    if {[dict exists $marked $net]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst [lsort -command {apply {{a b} {
   global depth
   expr {[dict get $depth $a] - [dict get $depth $b]}
@@ -1052,13 +1026,7 @@ foreach inst [lsort -command {apply {{a b} {
   if {$high <= $skew_target || $low <= 0.0} {
     continue
   }
-  set skip 0
-  foreach net [dict get $below $inst] {
-    if {[dict exists $chosen_leaves $net]} {
-      set skip 1
-    }
-  }
-  if {$skip} {
+  if {[any_below $inst $chosen_leaves]} {
     continue
   }
   set new_net [[[$upper_driver getInst] findITerm A] getNet]
@@ -1389,13 +1357,7 @@ proc retap {iterm new_net hops} {
 set retapped {}
 foreach choice $branch_choices {
   lassign $choice inst upper_driver members stage hops low high after_low after_high load
-  set skip 0
-  foreach net [dict get $below $inst] {
-    if {[dict exists $retapped $net]} {
-      set skip 1
-    }
-  }
-  if {$skip} {
+  if {[any_below $inst $retapped]} {
     continue
   }
   set new_net [[[$upper_driver getInst] findITerm A] getNet]
