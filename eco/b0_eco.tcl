@@ -1096,9 +1096,14 @@ global_route -end_incremental -allow_congestion
 # The repair on placement alone left 92 pins over the 320 ps slew limit at SS once extracted (first
 # routed B0 run), on new nets whose routes came out longer than their estimate. New gates are sized
 # again on the global routes. A second repair there added 47 buffers and took the ECO over its 400
-# cells, so this pass only sizes.
+# cells, so this pass only sizes. A global route that ends with congestion keeps no routes to
+# estimate from (EST-0005 on the A0 of run priced-moves), and the pass then reads the placement
+# estimates again.
 global_route -start_incremental
-estimate_parasitics -global_routing
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "B0: $message, so the new gates are sized on placement estimates"
+  estimate_parasitics -placement
+}
 size_new_drivers
 foreach inst $locked {
   $inst setPlacementStatus LOCKED

@@ -6,7 +6,7 @@ B0_VERILOG = $(abspath $(patsubst rtl/%,$(B0_BUILD)/rtl/%,$(RTL)))
 A0_NETLIST ?= $(HTV_WORK)/results/asap7/linnet_htv/base/1_2_yosys.v
 B0_NETLIST ?= $(HTV_WORK)/results/asap7/linnet_htv/b0/1_2_yosys.v
 
-.PHONY: b0-rtl b0-unit b0-bench b0-aged b0-synth b0-synth-check b0-eco b0-route b0-slew-swap b0-route-diff
+.PHONY: b0-rtl b0-unit b0-bench b0-aged b0-synth b0-synth-check b0-eco b0-route b0-hold b0-slew-swap b0-route-diff
 
 # A0 RTL with the arbiter patch, and its design file
 b0-rtl:
@@ -71,6 +71,7 @@ ifeq ($(HTV_ECO_STOP),)
 	  echo "B0: the held route failed, so B0 is routed without the clock lock" | tee $(B0_OPEN_ROUTE); \
 	  $(B0_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_open HTV_ECO_ROUTE=open; \
 	fi
+	$(MAKE) -C $(HTV_TOP) b0-hold HTV_VARIANT=b0
 	$(MAKE) -C $(HTV_TOP) b0-slew-swap HTV_VARIANT=b0
 	cp $(B0_ECO_SDC) $(B0_RESULTS)/6_1_fill.sdc
 	$(HTV_ORFS) do-6_report do-gds
@@ -84,6 +85,21 @@ b0-route:
 	python3 eco/splice_routes.py $(B0_RESULTS)/6_0_eco_global_route.def $(B0_RESULTS)/6_0_eco_held.def \
 	  $(B0_RESULTS)/6_0_eco_route.def
 	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/eco/b0_route_final.tcl RUN_LOG_NAME_STEM=6_0_eco_final
+
+# Hold on the extraction of the routed B0 database: the inputs that the fast corner alone reads
+# under 3 ps get delays (eco/b0_hold.tcl), in place on 6_0_eco_route.odb
+B0_HOLD_SPEF = $(B0_RESULTS)/6_0_eco_hold.spef
+B0_HOLD_ENDS = $(B0_RESULTS)/6_0_eco_hold_ends_FF.tsv
+b0-hold: HTV_VARIANT = b0
+b0-hold:
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/clock_eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_extract \
+	  HTV_ECO_ODB=$(B0_RESULTS)/6_0_eco_route.odb HTV_ECO_SPEF=$(B0_HOLD_SPEF)
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/flow/hold_ends.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_ends_FF CORNERS=fast \
+	  HTV_ECO_ODB=$(B0_RESULTS)/6_0_eco_route.odb HTV_ECO_SPEF=$(B0_HOLD_SPEF) HTV_ECO_SDC=$(abspath $(B0_ECO_SDC)) \
+	  HTV_HOLD_ENDS=$(B0_HOLD_ENDS) HTV_HOLD_LIST_MARGIN=3
+	$(HTV_ORFS) run RUN_SCRIPT=$(HTV_TOP)/eco/b0_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold \
+	  HTV_ECO_ODB=$(B0_RESULTS)/6_0_eco_route.odb HTV_ECO_SPEF=$(B0_HOLD_SPEF) HTV_ECO_SDC=$(abspath $(B0_ECO_SDC)) \
+	  HTV_HOLD_ENDS=$(B0_HOLD_ENDS) HTV_ECO_OUTPUT=$(B0_RESULTS)/6_0_eco_route.odb
 
 # Extraction of the routed B0 database in a session of its own, then threshold swaps of the drivers
 # of nets over the slew limit, for setup, of cells on paths under 10 ps at SS, and, for hold, of

@@ -12,6 +12,10 @@ proc delay_scan_input {sta_pin needed} {
   dict set touched [$net getName] 1
   lassign [$inst getLocation] x y
   set buffers [expr {int(ceil($needed / 10.0))}]
+  # A dont_touch net (the B0 arbiter's hooks) is opened for the edit and kept again after it.
+  set source $net
+  set kept [$source isDoNotTouch]
+  $source setDoNotTouch 0
   $iterm disconnect
   for {set index 0} {$index < $buffers} {incr index} {
     # names stay free for a later pass on the same database
@@ -31,5 +35,6 @@ proc delay_scan_input {sta_pin needed} {
     set net $output
   }
   $iterm connect $net
+  $source setDoNotTouch $kept
   return $buffers
 }
