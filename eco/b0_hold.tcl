@@ -62,32 +62,14 @@ if {$count == 0} {
   exit
 }
 
-# Legalize the new buffers with every other cell LOCKED
+# Legalize the new buffers with every other cell LOCKED, and route the changed nets again
 source $::env(FASTROUTE_TCL)
+source $::env(HTV_FLOW_DIR)/eco_route.tcl
 global_route -start_incremental
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {20 10}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_legalize $added
 global_connect
-
-# Changed nets routed again
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -allow_congestion
-source $::env(HTV_FLOW_DIR)/eco_route.tcl
+eco_reroute [dict keys $touched]
 eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt $::env(RESULTS_DIR)/6_0_eco_hold_maze.log
 
 filler_placement $::env(FILL_CELLS)

@@ -1698,17 +1698,8 @@ if {$moved + $buffered + $hold_buffers + $hop_count + [llength $sized] == 0} {
 }
 
 # Legalize the new buffers with every other cell LOCKED
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {20 10}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+source $::env(HTV_FLOW_DIR)/eco_route.tcl
+eco_legalize $added
 foreach inst $added {
   lassign [center $inst] x y
   note "[$inst getName] placed at [format %.2f $x] [format %.2f $y]"
@@ -1716,20 +1707,13 @@ foreach inst $added {
 global_connect
 
 # Changed nets routed again
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -allow_congestion
+eco_reroute [dict keys $touched]
 note "[dict size $touched] nets changed"
 if {[info exists ::env(HTV_ECO_STOP)] && $::env(HTV_ECO_STOP) eq "global_route"} {
   close $report
   exit
 }
 
-source $::env(HTV_FLOW_DIR)/eco_route.tcl
 # The first pass routes every net again, because its route of the changed nets alone stalled in the
 # bank channel (run grade-900-eco).
 eco_detailed_route $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(RESULTS_DIR)/${stem}_maze.log [expr {!$hold_only}]

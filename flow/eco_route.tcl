@@ -103,3 +103,30 @@ proc eco_marker_nets {drc_report} {
   close $file
   dict values $nets
 }
+
+# New cells legalized with every other cell LOCKED
+proc eco_legalize {added} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {20 10}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The wires of the changed nets go, and the incremental global route takes the nets up again.
+proc eco_reroute {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+}
