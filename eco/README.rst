@@ -21,6 +21,7 @@ target             what it does
 ``b0-synth-check`` compares the A0 and B0 netlists
 ``b0-eco``         patches the routed A0 database, swaps the drivers of slow nets, and runs the final report and GDS of ``b0``
 ``b0-route``       routes the patched database with every clock net held and reads it back (part of ``b0-eco``)
+``b0-hold``        extracts the routed B0 database and delays every input that the fast corner alone reads under 3 ps of hold (part of ``b0-eco``)
 ``b0-slew-swap``   extracts the routed B0 database and swaps the drivers of nets over the slew limit (part of ``b0-eco``)
 ``b0-route-diff``  fails if a clock net of A0 changed in B0 or a leaf with age flops lost a wire, then gives those leaves' hold
 ================== ==============================================================
@@ -48,7 +49,7 @@ The floorplan marks the arbiter's request and grant nets dont_touch (``flow/arbi
 The ECO on the A0 database
 --------------------------
 
-``b0_eco.tcl`` runs through ORFS in the variant ``b0`` with the flow's eight threads. It starts from ``base/6_final.odb``, and with the held-route stage below it gives the routed ``b0/6_0_eco_route.odb``. ``make b0-eco`` then runs the threshold swaps below, which write ``b0/6_1_fill.odb``, and the stock ``do-6_report`` and ``do-gds`` on it with the A0 settings. The start database, its SDC and its chain file can be set with ``B0_ECO_START``, ``B0_ECO_SDC`` and ``B0_ECO_CHAINS``. With ``HTV_ECO_STOP=place`` or ``global_route`` the script stops after that step, writes ``6_0_eco_place`` or ``6_0_eco_global_route`` as a database and a Verilog netlist, and the report and GDS are skipped.
+``b0_eco.tcl`` runs through ORFS in the variant ``b0`` with the flow's eight threads. It starts from ``base/6_final.odb``, and with the held-route stage below it gives the routed ``b0/6_0_eco_route.odb``. ``make b0-eco`` then runs the hold pass and the threshold swaps below, which write ``b0/6_1_fill.odb``, and the stock ``do-6_report`` and ``do-gds`` on it with the A0 settings. The start database, its SDC and its chain file can be set with ``B0_ECO_START``, ``B0_ECO_SDC`` and ``B0_ECO_CHAINS``. With ``HTV_ECO_STOP=place`` or ``global_route`` the script stops after that step, writes ``6_0_eco_place`` or ``6_0_eco_global_route`` as a database and a Verilog netlist, and the report and GDS are skipped.
 
 The port map comes from the arbiter instance in the two Verilog netlists, because the linked databases are flat. The script first looks up the 15 hook nets by their A0 names and stops if one is missing, is not dont_touch, or is driven from the wrong side. The requests connect to their hook nets directly. For the clock, the reset and the fill bank and row, we take the A0 driver of the port net by its name, and every new pin goes on the nearest net of that driver's buffer tree. The grants keep their hook nets. The bank controls go to the SRAMs, so each SRAM pin is found by its A0 name and followed back through repair and hold buffers to the net that the A0 arbiter drives, and the new driver takes that net over. The script stops if one output reaches more than one such net.
 
@@ -80,9 +81,11 @@ Threshold swaps after routing
 
 Some nets still come out of extraction a little over the 320 ps slew limit at SS, because the sizing passes judge them on estimates. The worst on run C was ``u_page_cache.lookup_request``, an A0 net whose ``OAI21x1`` driver gained nine arbiter loads in B0, at 321.0 ps. ``make b0-slew-swap`` extracts the routed database in a session of its own (``flow/clock_eco_extract.tcl``), and ``flow/slew_swap.tcl``, which the A0 flow also runs after its clock ECO, then loads it with the slow and fast Liberty and the A0 SDC. Every net with a load over 310 ps at the slow corner has its driver swapped for the next lower threshold of the same cell (RVT to LVT, LVT to SLVT). The twins have the same footprint and pins, so no wire changes and no cell moves, and the frozen check counts the swap as a resize, not as a cell added or moved. A swap is kept only if the paths through the cell keep their setup slack at the slow corner and their hold slack at the fast corner, or 5 ps of each. The stage stops with an error if a net is left over 310 ps, and it writes its lines to ``6_0_eco_slew_swap.rpt``. The 10 ps below the limit cover the difference between this extraction and sign-off's. On the database of run A, with 92 pins up to 481 ps, the stage swapped 5 drivers and stopped with ``10 nets left over 310.0 ps``.
 
-For B0 the same stage then swaps for hold (``HTV_HOLD_SWAP_TARGET=3``). The detailed route of the ECO moves a few A0 clock wires near the changed nets by some ps, although the tree's cells stay. In the clean rebuild of run ``clean-signoff`` that took one read of bank 4 into ``u_page_cache.answer_digest[7]`` from +6.9 ps to -0.11 ps of hold at SS. A hold buffer would need another detailed route, which moves the clock wires again, so we slow the path instead. Each endpoint under 3 ps at either corner has the cells of its worst hold path swapped for the next higher threshold (SLVT to LVT), nearest the endpoint first, until it reaches 3 ps. A swap is kept only if the endpoint gains, the paths through the cell keep their setup slack at SS (or 5 ps) and their hold slack at both corners (or 3 ps), and its output stays under 310 ps of slew. Endpoints with no such cell are reported and left as they are, and the stage stops with an error if hold is then below 0 ps at either corner. On the routed B0 of run ``clean-signoff`` it swapped 10 cells, the bank read came to +3.36 ps, and ``signoff run --only slack`` on the result passed (hold +2.2 ps, setup +4.80 ps). With a target of -1 ps, so that nothing is swapped, the stage stopped as it should::
+For B0 the same stage then swaps for hold (``HTV_HOLD_SWAP_TARGET=3``). The detailed route of the ECO moves a few A0 clock wires near the changed nets by some ps, although the tree's cells stay. In the clean rebuild of run ``clean-signoff`` that took one read of bank 4 into ``u_page_cache.answer_digest[7]`` from +6.9 ps to -0.11 ps of hold at SS. A hold buffer needs another detailed route, which may move the clock wires again, so for a few ps the path is slowed instead. Each endpoint under 3 ps at either corner has the cells of its worst hold path swapped for the next higher threshold (SLVT to LVT), nearest the endpoint first, until it reaches 3 ps. A swap is kept only if the endpoint gains, the paths through the cell keep their setup slack at SS (or 5 ps) and their hold slack at both corners (or 3 ps), and its output stays under 310 ps of slew. Endpoints with no such cell are reported and left as they are, and the stage stops with an error if hold is then below 0 ps at either corner. On the routed B0 of run ``clean-signoff`` it swapped 10 cells, the bank read came to +3.36 ps, and ``signoff run --only slack`` on the result passed (hold +2.2 ps, setup +4.80 ps). With a target of -1 ps, so that nothing is swapped, the stage stopped as it should::
 
     Error: slew_swap.tcl, 272 hold below 0 ps at the slow corner after the threshold swaps
+
+A new flop joins the nearest leaf, and on the A0 of run ``grade-900-eco`` the age flop ``fill_age[5]`` joined one 83 ps ahead of ``bank_write[2]``, three gates on. The repair on estimated wires does not see that skew, and the extraction read -7.0 ps of hold at FF, which the threshold swaps could not mend. So before the swaps ``make b0-hold`` extracts the routed database, lists every endpoint that a session of the fast corner alone reads under 3 ps (``flow/hold_ends.tcl``), and gives each a chain of the smallest buffers at its input, 10 ps a buffer, to reach 5 ps (``b0_hold.tcl``, with the A0 clock ECO's own ``flow/input_delay.tcl``). Only a scan input, or a data input with setup slack to spare for the buffers, is delayed. The new buffers are legalized with every other cell LOCKED and their nets routed as an ECO, so this route too may move clock wires. It has run on no routed B0 yet. A trial on the A0 final database of run ``priced-moves``, with three inputs listed at 1 ps by hand (a scan input and two data inputs, one of them on an arbiter hook net), put one buffer at each, legalized them and started the detailed route, and was stopped there.
 
 Both A0 and B0 then swap for setup (``HTV_SETUP_SWAP_TARGET=10``), because the layout is also signed off at 900 MHz. Each endpoint under 10 ps at SS has the slowest cell of its worst path swapped for its lower-threshold twin until it reaches 10 ps. Registers and clock cells are never swapped. A swap is kept only if the endpoint gains, the paths through the cell keep their hold slack at FF (or 5 ps), and its output stays under 310 ps of slew.
 

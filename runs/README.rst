@@ -345,3 +345,11 @@ the global placer's own estimate unless noted, and DRC is not measured.
      - global route 0
      - 0 (router); sign-off ``routing`` passes before the clock ECO
      - not read
+   * - ``priced-moves``
+     - the clock ECO with priced moves, hold pass and finish on the router database of ``leaf-sizing``; both A0 sign-off runs; the B0 ECO to its global route
+     - +150.3 at 1.25 ns, +11.3 at 1.111 ns (sign-off)
+     - 0
+     - +5.2 (sign-off, FF)
+     - global route 0
+     - 0 (router, both ECO routes); sign-off ``drc`` passes
+     - 11,889.1 cells, 31,614 macros

@@ -2,11 +2,11 @@
 
 Linnet-HTV is the hash-tree verification engine on an SSD controller's read path. It hashes every 4 KB block read from flash with salted SHA-256 and checks the digest against a tree of hash pages under a root register, fetching and verifying missing pages itself. It is one flat ASAP7 block at 800 MHz (SS, 0.63 V, 100 C) with 17 SRAM macros at three data lanes, in an L-shaped outline whose north-east notch holds the flash back end's page DMA. Two revisions are kept: A0, and B0, which changes the bank arbiter by an ECO on the routed A0 database. A second speed grade at 900 MHz is being closed on the same layouts.
 
-![Routed A0 design, run clean-signoff-2](runs/clean-signoff-2.png)
+![Routed A0 design, run priced-moves](runs/priced-moves.png)
 
-The picture is the routed A0 design of run `clean-signoff-2`, rebuilt from a clean checkout of commit 21b8ba9 and drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
+The picture is the routed A0 design of run `priced-moves`, the present RTL, drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: the last signed-off layouts are release 1.1's (800 MHz, commit 21b8ba9), and no layout of the present RTL is signed off.** Release 1.1's layouts were built by one `make signoff` from a clean checkout of commit 21b8ba9 (run `clean-signoff-2`), which gave `SIGNOFF PASS linnet_htv: 28 passed` and `SIGNOFF PASS linnet_htv_b0: 29 passed`. The flow has since moved on to the 900 MHz grade: it lays out, repairs and routes at 1111 ps, the clock balance shifts whole gated families by their gates and holds the port registers to the window, the clock ECO feeds a late branch from the net above it, and the hand-off views and checks cover both grades.
+**Status: the last signed-off layouts are release 1.1's (800 MHz, commit 21b8ba9), which lack commits 14a5a9c and 618847d below. No layout of the present RTL is signed off.** The latest A0 of the present RTL is run `priced-moves`: the clock ECO and later stages of commit 23bafe5's flow on the router database of run `leaf-sizing`, whose flow up to the detailed route is this commit's, in the build kept from that run. This commit's clock ECO makes the same choices and placements there (checked to its global route), and its hold delays differ only on a dont_touch net, which that run did not meet. Its sign-off runs with `--record` fail at both grades on port skew alone: the port registers below the repeater `wire15008` arrive 63.9 ps after the mean at SS, against a window of 62.5 ps at 800 MHz and 55.6 ps at 900 MHz. Setup (+150.3 and +11.3 ps at SS), hold (+5.2 ps at FF), routing, DRC, IR drop and every other group pass. The groups `routing` and `slack` failed there only on pending rows of items that now pass (the M6 marker and the scan hop's hold), which this commit removes. The B0 ECO on it stopped in its sizing on global routes, which the incremental global route had left congested and without routes to estimate from (EST-0005). It now sizes there on placement estimates, and reached its global route with 367 cells added or moved against 400, but no routed B0 of the present RTL exists yet. No `make signoff` of the present files has run from a clean checkout. The figures in this README come from the runs that they name.
 
 The RTL is frozen at commit f3eee1d, with five later changes, each for a report. Release 1.1 carries the first three, and lacks the last two:
 
@@ -15,10 +15,8 @@ The RTL is frozen at commit f3eee1d, with five later changes, each for a report.
 | 4aa9e0b | the SHA core and the lanes keep their hierarchy through synthesis | every layout since release 1.1 |
 | dd3ea01 | the bank arbiter registers its choice a cycle ahead, so the fill engine's grant leaves a flop in A0 and B0 | every layout since release 1.1 |
 | b0395ee | the miss tracker's wake leaves five cycles after a release, behind the longer answer path | every layout since release 1.1 |
-| 14a5a9c | the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare | runs `grade-900-eco` and `tap-span` |
-| 618847d | the distributor reports stream idle whatever its head and skid registers hold, so a stream into a disabled engine no longer keeps the core from going quiescent | run `tap-span` only |
-
-The latest A0 layout of the present RTL is run `tap-span` (flow of commit bd256a7, RTL with 618847d). It reached ORFS's finish with a clean route, and both A0 sign-off runs with `--record` found hold 2.5 ps short at FF on one scan hop (into `u_config_shadow.cfg_level_base[127]`) in both modes, at both grades. Its port registers were not brought within the window by the clock ECO on four leaves (+62.9 to +64.6 ps from the mean on the extraction before the ECO, against 62.5 ps at 800 MHz and 55.6 ps at 900 MHz), and the `clocks` verdict was not read before the run's databases and logs were lost with the machine. No B0 was built on it and no views were written. Run `quiescent-rebuild` ran the same flow from an empty build, matched every figure of run `tap-span` through the clock ECO's choices, and its clock ECO's route was stopped once the ECO had changed. A `make signoff` of commit 96b369d on a clean checkout, whose clock ECO fed late branches from up to 45 um, failed on one M6 spacing marker (`net25700` against the notch obstruction) at both grades and on port skew at 900 MHz (57.5 ps at SS against 55.6 ps, 26 of 581 port registers over, the worst on `clknet_leaf_349_clk_regs`). Run `leaf-sizing` traced both to the clock ECO, and the flow now routes again the nets of a full ECO route's markers, sizes a late leaf's clock chain before any move, and moves branches within 20 um only. Those changes have not been through a detailed route or sign-off. Figures in this README come from runs of commit bd256a7 and earlier and from run `leaf-sizing` (commit 96b369d's flow to the router's database, with this commit's clock ECO stopped after its global route), as each names its run.
+| 14a5a9c | the lanes compare digest words 0 and 4 as sums of the core's chaining operands, so no carry chain runs ahead of the 256-bit compare | runs `grade-900-eco`, `tap-span` and `priced-moves` |
+| 618847d | the distributor reports stream idle whatever its head and skid registers hold, so a stream into a disabled engine no longer keeps the core from going quiescent | runs `tap-span` and `priced-moves` |
 
 ## Targets and results
 
@@ -60,24 +58,21 @@ Release 1.0 handed over the databases of runs `clock-eco` (A0) and `b0-eco` run 
 
 ## Release 1.2: the 900 MHz grade (open)
 
-Release 1.2 is to carry both revisions at 800 and 900 MHz from one layout each. Nothing of it is signed off yet. The figures below come from the A0 sign-off runs with `--record` (runs/signoff.csv as of this commit holds run `tap-span`'s) and from the runs' own records.
+Release 1.2 is to carry both revisions at 800 and 900 MHz from one layout each. Nothing of it is signed off yet. The figures below come from the A0 sign-off runs of run `priced-moves` with `--record` (signoff 1.6d, recorded in runs/signoff.csv as of this commit), unless a check of our own is named.
 
-| target | specification | run `grade-900-eco`, 800 / 900 MHz | run `tap-span`, 800 / 900 MHz |
+| target | specification | A0, 800 MHz | A0, 900 MHz |
 |---|---|---|---|
-| RTL | present | without commit 618847d | present RTL |
-| setup at SS | met | +158.4 / +19.4 ps | +149.3 / +10.3 ps |
-| hold and removal | met in every mode | -3.2 ps at FF, 5 endpoints | -2.5 ps at FF, 1 endpoint (a scan hop) |
-| port registers | within 5% of the period of the mean | `clocks` passes at both grades | four leaves +62.9 to +64.6 ps before the clock ECO; verdict not read |
-| static IR drop | 2% per rail | 1.64% / 1.84% | verdict not read |
-| power from the workload | | 126.5 / 142.2 mW | 126.6 / 142.3 mW |
-| routing, DRC | 0 violations, no class beyond a stock block's | 0; `routing` and `drc` pass | 0 router violations; sign-off verdicts not read |
-| SLVT share, LVT clock cells | at most 32%; clock cells, registers and gates LVT | 8.8% of 84,825 cells, all LVT | 8.74%, all LVT (`make final-slvt`) |
-| other groups | pass | every other group passes, 25 in all | lock, size, structure, placement, design, crossings, grid, equiv, parasitics, electrical, corners, lvs, coverage and bench pass at both grades; the rest were not read |
-| B0 | signed off | the ECO stops at its hold gate, -7.0 ps at FF | not run |
-
-A `make signoff` of commit 96b369d, the flow of run `tap-span` with the 45 um branch reach and the hold pass change, failed at both grades on one M6 spacing marker from a clock ECO route, and at 900 MHz on port skew, 57.5 ps at SS (57.8 at TT, 58.3 at FF), with 26 to 28 of 581 port registers over. The rows of both stand in signoff/pending with those figures (runs/leaf-sizing.rst).
-
-In run `tap-span` the clock ECO moved 20 leaves and added 52 hold buffers, and its hold pass, which reads the endpoints of a session of the fast corner alone, added 20 more (runs/tap-span.rst). The scan hop into `cfg_level_base[127]` was on that pass's list at -2.24 ps and left. Run `quiescent-rebuild` found why: the pass's repair touched the output net of `sync_out` without changing its pins, that net's wire then read the placement estimate (10.5 fF) in place of its extraction (6.8 fF), and the hop read 9 ps better with no cell added on its path. The pass now keeps a gain only for an endpoint with a new cell on its path. Run alone on the router database of run `quiescent-rebuild` to its global route, it then delays the hop by 8.1 ps, where the pass of commit c1c68c0 left it (runs/quiescent-rebuild.rst).
+| setup at SS | met | +150.3 ps | +11.3 ps |
+| hold and removal | met in every mode | +5.2 ps at FF, +6.3 ps at SS | the same |
+| port registers | within 5% of the period of the mean | 63.9 ps at SS against 62.5, 8 of 581 over | 63.9, 58.8 and 56.1 ps at SS, TT and FF against 55.6 |
+| clock tree | clock-pin slew 60 ps at TT | 34.8 ps at most | the same |
+| static IR drop | 2% per rail | 1.64% (11.5 mV) | 1.84% (12.9 mV) |
+| power from the workload | | 126.7 mW | 142.3 mW |
+| routing, DRC | 0 violations, no class beyond a stock block's | 0 router violations; `routing` and `drc` pass | the same |
+| SLVT share, LVT clock cells | at most 32%; clock cells, registers and gates LVT | 8.73% of the final netlist, all LVT (`make final-slvt`) | the same |
+| other groups | pass | the other 27 pass; `routing` and `slack` only after the removal of their pending rows | the same |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written by `make views`; `make check-views` passes | the same views, SDC of both grades |
+| B0 | signed off | not built: the ECO reached its global route with 367 cells added or moved (400 allowed); route, hold pass and sign-off not run | |
 
 ## What is closed and what is open
 
@@ -85,17 +80,14 @@ Closed: the specification and interface, the review table (with the review of th
 
 Open:
 
-- In release 1.1, setup on A0 is +5.26 ps at SS (+4.83 ps on B0), against +16.1 ps in release 1.0. Its worst path runs from a tree lane's core into the miss tracker, and the balance left the tree lanes' cores about 24 ps later than the ungated registers on the global routes (runs/tree-balance.rst). Hold on A0 is +1.84 ps at FF (into `u_config_shadow.cfg_clear`), and +2.21 ps on B0 (the input `pret_beat[1]`), which leaves little margin for flat timing at the top.
-- No layout of the present RTL is signed off. On the latest, run `tap-span`, hold is -2.5 ps at FF on one scan hop in both modes, at both grades (rows `linnet_htv:slack:hold/func/FF`, `linnet_htv:slack:hold/shift/FF` and the same for `linnet_htv_900`). Four leaves of the pending array's port registers (`clknet_leaf_347` to `350_clk_regs`, on `net15007` below `wire15008`) arrived +62.9 to +64.6 ps from the mean on the extraction before the clock ECO, which found neither a sibling leaf within 20 um nor a buffer ahead that brought them under 44 ps.
-- Port skew at 900 MHz (rows `linnet_htv_900:clocks:port_skew/func/*/clk`). Commit c1c68c0 let the clock ECO feed those four leaves from the net above `wire15008`, 26 to 44 um away, and predicted +13.1 to +26.8 ps for leaf 349. Sign-off of commit 96b369d read 57.5 ps there against a window of 55.6 ps. The prediction leaves out the input and wire that each moved branch adds to `clknet_5_23_0_clk_regs`, whose driver then delays every load below it. The ECO now moves branches within 20 um only and first tries larger buffers on a late leaf's chain on the live timer. On run `leaf-sizing`'s router database, stopped after its global route, that took leaf 347 to 43.7 ps and the other 148 registers below `clkbuf_5_23_0_clk_regs` about 10 ps earlier, and left leaf 349 at +54.7 ps. Seven branches still move onto `clknet_5_23_0_clk_regs` within 20 um and eleven registers onto leaf 347, and the ECO does not price the load they add, so the item is not shown to pass.
-- One M6 spacing marker between `net25700` and the notch obstruction, at both grades (rows `*:routing:rules/Metal_Spacing/M6`). The detailed route stage's database passes `routing` (run `leaf-sizing`), so the marker came from a clock ECO route, which returned from a full route whatever its violation count. A full ECO route now routes the nets of its markers again, up to three times, and keeps the report of any that are left. It has not run on a layout.
-- Neither the hold pass's change above nor the two changes before have run through a detailed route or sign-off. The sign-off verdicts of `clocks`, `routing`, `drc`, `gatesim`, `rtl`, `power`, `ir`, `constrained`, `sdc`, `macros`, `mutants` and `exceptions` on that layout were not read before its databases and logs were lost, so no row stands for them, and the next sign-off of a layout of the present RTL decides them.
-- The B0 ECO's detailed route moves A0 clock wires near the changed nets by a few ps, although the clock tree's cells are frozen. Both rebuilds took the same bank 4 read to about -0.1 ps of hold at SS. The threshold swaps after extraction mend it (+3.4 ps), but they can only slow a path that has an SLVT cell on it, and the stage stops the flow if hold stays below 0 ps (runs/b0-hold-swap.rst).
+- Port skew on the present RTL's A0, at both grades (rows `*:clocks:port_skew/func/*/clk`). Thirteen leaves of the pending array's return registers hang on `net15007` below the repeater `wire15008`, and extraction before the clock ECO puts their port registers 50 to 71 ps after the mean at SS. Run `priced-moves` reads 63.9 ps at SS (8 registers over 62.5 ps at 800 MHz; 50 over 55.6 ps at 900 MHz, and 58.8 and 56.1 ps at TT and FF). Three attempts in the clock ECO have missed it. Feeding the late leaves from the net above the repeater, 26 to 44 um away and unpriced, gave 57.5 ps (`make signoff` of commit 96b369d, which passed 800 MHz). Larger buffers on the leaves' chains, timed exactly, gain about 11 ps on the whole subtree and no more. With the load of each move priced, every move around the repeater delays the leaves left below it, so the ECO made none, and taking the repeater out would break setup into bank 0 (runs/leaf-sizing.rst, runs/priced-moves.rst). The ECO does not count the load that a move takes off the repeater's net, which speeds the leaves left there, and the group has not been rebuilt at the tree stage.
+- No B0 of the present RTL exists (row `b0_eco`), so the only signed-off B0 is release 1.1's, without commits 14a5a9c and 618847d. On the A0 of run `grade-900-eco` the ECO's route reached 0 violations and its threshold swaps stopped at -7.0 ps of hold at FF, where a new age flop joined a leaf 83 ps ahead of the register it feeds. `make b0-eco` now runs a hold pass on the extraction of its route (`make b0-hold`, eco/README.rst), which has run on no routed B0: a trial on the A0 of run `priced-moves` with three inputs listed by hand put the buffers in, legalized them and started the route, and was stopped there. On that A0 the ECO reached its global route, with 367 cells added or moved.
+- The B0 route that keeps every A0 clock wire (row `b0_route_lock`). `make b0-eco` routes in a scratch session with every clock net held as special wires, the leaves of the 16 age flops keeping their A0 wires and gaining branches, and `make b0-route-diff` fails on any changed clock net (it fails on release 1.1's B0, as it should). On release 1.1's A0 the held route stalled at 341 violations and on the layout of commit 0fda733 at 384, or 337 with the ECO's new cells padded, where the unheld route reaches 0. Half of the violations lie in one 20 by 10 um area of the bank channel at the arbiter's new cells, where the held clock wires leave the ECO's nets too few tracks (runs/b0-route-lock.rst). When the held route fails, `make b0-eco` routes as release 1.1 did, so that B0 is still built and signed off while `make b0-route-diff` fails.
+- No complete `make signoff` of the present files has run from a clean checkout (row `make_signoff`). Run `priced-moves` started from the router database of run `leaf-sizing`, which `make route` had built from an empty build, and ran the later stages one at a time. The hand-off views of its A0 are written and pass `make check-views`, and B0 has none.
+- In release 1.1, setup on A0 is +5.26 ps at SS (+4.83 ps on B0), against +16.1 ps in release 1.0, and hold on A0 is +1.84 ps at FF (into `u_config_shadow.cfg_clear`) and +2.21 ps on B0 (the input `pret_beat[1]`), which leaves little margin for flat timing at the top (runs/tree-balance.rst).
+- Release 1.1's B0 route moved A0 clock wires near the changed nets, and took a bank 4 read to about -0.1 ps of hold at SS before the threshold swaps mended it (runs/b0-hold-swap.rst).
 - At the delivered three data lanes the top-level bench cannot make a fill lose three requests in a row (doc/verification.rst), so the aged grant is reached at the ports only in the four- and five-lane builds of `make b0-aged`, and in the unit benches.
-- Release 1.1 carries SLVT cells on its clock network, where the specification's budget has clock buffers in LVT: two repeaters that the flow's repair put in (`wire15797` and `wire15798`) and 516 of the tree builder's dummy loads. Sign-off does not judge it. `make final-slvt` now fails on any such cell and on any SLVT register or clock gate (it fails on release 1.1's A0 with 518), and the flow swaps them to their LVT twins after the tree, after the global route stage and in the clock ECO (`flow/clock_lvt.tcl`).
-- The 900 MHz grade. On release 1.1's A0 it missed setup by 133.7 ps on 56 endpoints. Run `tap-span` meets setup at 1111 ps (+10.3 ps) and misses the hold above.
-- The B0 route that keeps every A0 clock wire (row `b0_route_lock`). `make b0-eco` routes in a scratch session with every clock net held as special wires, the leaves of the 16 age flops keeping their A0 wires and gaining branches, and `make b0-route-diff` fails on any changed clock net (it fails on release 1.1's B0, as it should). On release 1.1's A0 the held route stalled at 341 violations and on the layout of commit 0fda733 at 384, or 337 with the ECO's new cells padded, where the unheld route reaches 0. The violation report puts half of them in one 20 by 10 um area of the bank channel at the arbiter's new cells, mostly between signal nets that the router may move: the held clock wires leave the ECO's nets too few tracks there (runs/b0-route-lock.rst). When the held route fails, `make b0-eco` now routes as release 1.1 did (commit bae4686), so that B0 is still built and signed off while `make b0-route-diff` fails. On the A0 of run `grade-900-eco` the ECO was routed that way at once (`make b0-eco B0_ROUTE=open`), reached 0 violations, and stopped at its hold gate at -7.0 ps at FF. It was not run on run `tap-span`'s A0, so no B0 of the present RTL exists (row `b0_eco`).
-- No complete `make signoff` of the present files has run (row `make_signoff`). Run `tap-span` took its tree database from run `quiescent-a0` in a copied build, with the tree stage's SDC written again by hand and the checkout's file dates set back so that ORFS's make would not begin again from synthesis. Run `quiescent-rebuild` ran `make finish` from an empty build on a new machine, whose detailed route took twice as long as before, and its clock ECO's route was stopped once the ECO had changed (runs/quiescent-rebuild.rst). The views and their checks have not run on a layout of the present RTL.
+- Release 1.1 carries SLVT cells on its clock network, where the specification's budget has clock buffers in LVT: two repeaters from the flow's repair (`wire15797` and `wire15798`) and 516 of the tree builder's dummy loads. Sign-off does not judge it. `make final-slvt` fails on any such cell and on any SLVT register or clock gate (on release 1.1's A0 with 518), and passes on run `priced-moves` (8.73% SLVT, every clock cell, register and gate LVT).
 
 ## Using it
 
@@ -114,7 +106,7 @@ The project needs ORFS (in `$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Ver
 | `make scan-shift`, `make check-final`, `make final-slvt` | the own checks of the final layout; `final-slvt` also fails on an SLVT cell on the clock network or an SLVT register or clock gate |
 | `make model` | the protocol models (outside CI, needs the `rumur` package) |
 | `make lanes5`, `make xcheck` | the five-lane latency simulation and the four-state reset simulation |
-| `make b0-rtl`, `make b0-bench`, `make b0-aged`, `make b0-eco` | the B0 RTL copy, its bench run, its four- and five-lane runs that reach the aged grant, and the ECO on the routed A0 database with its threshold swaps after routing (`B0_ROUTE=open` skips the held route) |
+| `make b0-rtl`, `make b0-bench`, `make b0-aged`, `make b0-eco` | the B0 RTL copy, its bench run, its four- and five-lane runs that reach the aged grant, and the ECO on the routed A0 database with its hold pass and threshold swaps after routing (`B0_ROUTE=open` skips the held route) |
 | `make b0-views`, `make b0-check-views`, `make b0-final-slvt`, `make b0-scan-shift` | the B0 views and the own checks of the B0 layout |
 
 `build/` is where everything is written. The documents are in `doc/` (start with `doc/spec.rst`), and `runs/` keeps the table of flow runs and a record of each that decided something.
