@@ -60,6 +60,15 @@ A trial that took ``wire15008`` out and gave its whole output net (27.7 fF) to
 registers below that net from +34.7 to +54.7 ps, and setup from ``u_pending_array.fill_select[1]``
 into bank 0's write data from +13.0 to -18.7 ps at SS. It is not part of the flow.
 
+A later trial on the same database also counted the load that a move takes off its old net, at
+that net's own delay per fF, so that the leaves left below ``wire15008`` arrive earlier when one
+of them leaves. Each move around the repeater still took the worst of the other late leaves up by
+0.2 to 1.2 ps (leaf 339 from 59.0 to 59.4 ps), and the register moves off the early leaves 65 and
+126 were now refused, since their other registers would arrive earlier still. It made 8 moves
+where the flow made 11, and it is not part of the flow. Both readings judge each move by the worst
+of the other registers alone, so a series of moves that would bring the whole group in is never
+begun.
+
 Flow
 ----
 

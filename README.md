@@ -80,7 +80,7 @@ Closed: the specification and interface, the review table (with the review of th
 
 Open:
 
-- Port skew on the present RTL's A0, at both grades (rows `*:clocks:port_skew/func/*/clk`). Thirteen leaves of the pending array's return registers hang on `net15007` below the repeater `wire15008`, and extraction before the clock ECO puts their port registers 50 to 71 ps after the mean at SS. Run `priced-moves` reads 63.9 ps at SS (8 registers over 62.5 ps at 800 MHz; 50 over 55.6 ps at 900 MHz, and 58.8 and 56.1 ps at TT and FF). Three attempts in the clock ECO have missed it. Feeding the late leaves from the net above the repeater, 26 to 44 um away and unpriced, gave 57.5 ps (`make signoff` of commit 96b369d, which passed 800 MHz). Larger buffers on the leaves' chains, timed exactly, gain about 11 ps on the whole subtree and no more. With the load of each move priced, every move around the repeater delays the leaves left below it, so the ECO made none, and taking the repeater out would break setup into bank 0 (runs/leaf-sizing.rst, runs/priced-moves.rst). The ECO does not count the load that a move takes off the repeater's net, which speeds the leaves left there, and the group has not been rebuilt at the tree stage.
+- Port skew on the present RTL's A0, at both grades (rows `*:clocks:port_skew/func/*/clk`). Thirteen leaves of the pending array's return registers hang on `net15007` below the repeater `wire15008`, and extraction before the clock ECO puts their port registers 50 to 71 ps after the mean at SS. Run `priced-moves` reads 63.9 ps at SS (8 registers over 62.5 ps at 800 MHz; 50 over 55.6 ps at 900 MHz, and 58.8 and 56.1 ps at TT and FF). Three attempts in the clock ECO have missed it. Feeding the late leaves from the net above the repeater, 26 to 44 um away and unpriced, gave 57.5 ps (`make signoff` of commit 96b369d, which passed 800 MHz). Larger buffers on the leaves' chains, timed exactly, gain about 11 ps on the whole subtree and no more. With the load of each move priced, every move around the repeater delays the leaves left below it, so the ECO made none, and taking the repeater out would break setup into bank 0 (runs/leaf-sizing.rst, runs/priced-moves.rst). The ECO judges each move by the worst of the other registers that it shifts, so a series of moves that would bring the whole group in is never begun, even when the load that a move takes off the repeater's net is counted (a trial in run `priced-moves`), and the group has not been rebuilt at the tree stage.
 - No B0 of the present RTL exists (row `b0_eco`), so the only signed-off B0 is release 1.1's, without commits 14a5a9c and 618847d. On the A0 of run `grade-900-eco` the ECO's route reached 0 violations and its threshold swaps stopped at -7.0 ps of hold at FF, where a new age flop joined a leaf 83 ps ahead of the register it feeds. `make b0-eco` now runs a hold pass on the extraction of its route (`make b0-hold`, eco/README.rst), which has run on no routed B0: a trial on the A0 of run `priced-moves` with three inputs listed by hand put the buffers in, legalized them and started the route, and was stopped there. On that A0 the ECO reached its global route, with 367 cells added or moved.
 - The B0 route that keeps every A0 clock wire (row `b0_route_lock`). `make b0-eco` routes in a scratch session with every clock net held as special wires, the leaves of the 16 age flops keeping their A0 wires and gaining branches, and `make b0-route-diff` fails on any changed clock net (it fails on release 1.1's B0, as it should). On release 1.1's A0 the held route stalled at 341 violations and on the layout of commit 0fda733 at 384, or 337 with the ECO's new cells padded, where the unheld route reaches 0. Half of the violations lie in one 20 by 10 um area of the bank channel at the arbiter's new cells, where the held clock wires leave the ECO's nets too few tracks (runs/b0-route-lock.rst). When the held route fails, `make b0-eco` routes as release 1.1 did, so that B0 is still built and signed off while `make b0-route-diff` fails.
 - No complete `make signoff` of the present files has run from a clean checkout (row `make_signoff`). Run `priced-moves` started from the router database of run `leaf-sizing`, which `make route` had built from an empty build, and ran the later stages one at a time. The hand-off views of its A0 are written and pass `make check-views`, and B0 has none.
