@@ -85,7 +85,7 @@ For B0 the same stage then swaps for hold (``HTV_HOLD_SWAP_TARGET=3``). The deta
 
     Error: slew_swap.tcl, 272 hold below 0 ps at the slow corner after the threshold swaps
 
-A new flop joins the nearest leaf, and on the A0 of run ``grade-900-eco`` the age flop ``fill_age[5]`` joined one 83 ps ahead of ``bank_write[2]``, three gates on. The repair on estimated wires does not see that skew, and the extraction read -7.0 ps of hold at FF, which the threshold swaps could not mend. So before the swaps ``make b0-hold`` extracts the routed database, lists every endpoint that a session of the fast corner alone reads under 3 ps (``flow/hold_ends.tcl``), and gives each a chain of the smallest buffers at its input, 10 ps a buffer, to reach 5 ps (``b0_hold.tcl``, with the A0 clock ECO's own ``flow/input_delay.tcl``). Only a scan input, or a data input with setup slack to spare for the buffers, is delayed. The new buffers are legalized with every other cell LOCKED and their nets routed as an ECO, so this route too may move clock wires. It has run on no routed B0 yet. A trial on the A0 final database of run ``priced-moves``, with three inputs listed at 1 ps by hand (a scan input and two data inputs, one of them on an arbiter hook net), put one buffer at each, legalized them and started the detailed route, and was stopped there.
+A new flop joins the nearest leaf, and on the A0 of run ``grade-900-eco`` the age flop ``fill_age[5]`` joined one 83 ps ahead of ``bank_write[2]``, three gates on. The repair on estimated wires does not see that skew, and the extraction read -7.0 ps of hold at FF, which the threshold swaps could not mend. So before the swaps ``make b0-hold`` extracts the routed database, lists every endpoint that a session of the fast corner alone reads under 3 ps (``flow/hold_ends.tcl``), and gives each a chain of the smallest buffers at its input, 10 ps a buffer, to reach 5 ps (``b0_hold.tcl``, with the A0 clock ECO's own ``flow/input_delay.tcl``). Only a scan input, or a data input with setup slack to spare for the buffers, is delayed. The new buffers are legalized with every other cell LOCKED and their nets routed as an ECO, so this route too may move clock wires. On the routed B0 of run ``priced-moves`` it delayed the one input listed (``u_fill_engine.high_half[122]`` SI, 1.88 ps) and routed to 0 violations. Before that, a trial on the A0 final database of run ``priced-moves``, with three inputs listed at 1 ps by hand (a scan input and two data inputs, one of them on an arbiter hook net), put one buffer at each, legalized them and started the detailed route, and was stopped there.
 
 Both A0 and B0 then swap for setup (``HTV_SETUP_SWAP_TARGET=10``), because the layout is also signed off at 900 MHz. Each endpoint under 10 ps at SS has the slowest cell of its worst path swapped for its lower-threshold twin until it reaches 10 ps. Registers and clock cells are never swapped. A swap is kept only if the endpoint gains, the paths through the cell keep their hold slack at FF (or 5 ps), and its output stays under 310 ps of slew.
 

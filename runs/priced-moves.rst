@@ -168,7 +168,13 @@ so the delay opens such a net for the edit and keeps it again after. An endpoint
 What was not run
 ----------------
 
-The B0 detailed route, the hold pass on a routed B0 and the B0 sign-off runs did not run to the
-end in this session, so no B0 of the present RTL exists. ``make b0-route-diff``, ``make b0-views``
+A full ``make b0-eco B0_ROUTE=open`` then ran from 06:49 to 08:27. Its route went 3,042, 622, 486,
+141, 52, 6, 0 violations. ``make b0-hold`` listed one input under 3 ps at FF alone
+(``u_fill_engine.high_half[122]`` SI, 1.88 ps), gave it one buffer, and its route reached 0. The
+threshold swaps then stopped the stage::
+
+    Error: slew_swap.tcl, 139 10 nets left over 310.0 ps of slew at the slow corner
+
+So the B0 sign-off runs did not run, and no finished B0 of the present RTL exists. ``make b0-route-diff``, ``make b0-views``
 and the held B0 route were not run. No ``make signoff`` from a clean checkout ran; the A0 here
 started from the router database that run ``leaf-sizing`` built from an empty build.

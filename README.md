@@ -6,7 +6,7 @@ Linnet-HTV is the hash-tree verification engine on an SSD controller's read path
 
 The picture is the routed A0 design of run `priced-moves`, the present RTL, drawn by `make picture`: SRAM macros grey with their pin edge dark red, M2 and M3 dark green, M4 and M5 blue, M6 cyan, M7 magenta, and the notch empty.
 
-**Status: the last signed-off layouts are release 1.1's (800 MHz, commit 21b8ba9), which lack commits 14a5a9c and 618847d below. No layout of the present RTL is signed off.** The latest A0 of the present RTL is run `priced-moves`: the clock ECO and later stages of commit 23bafe5's flow on the router database of run `leaf-sizing`, whose flow up to the detailed route is this commit's, in the build kept from that run. This commit's clock ECO makes the same choices and placements there (checked to its global route), and its hold delays differ only on a dont_touch net, which that run did not meet. Its sign-off runs with `--record` fail at both grades on port skew alone: the port registers below the repeater `wire15008` arrive 63.9 ps after the mean at SS, against a window of 62.5 ps at 800 MHz and 55.6 ps at 900 MHz. Setup (+150.3 and +11.3 ps at SS), hold (+5.2 ps at FF), routing, DRC, IR drop and every other group pass. The groups `routing` and `slack` failed there only on pending rows of items that now pass (the M6 marker and the scan hop's hold), which this commit removes. The B0 ECO on it stopped in its sizing on global routes, which the incremental global route had left congested and without routes to estimate from (EST-0005). It now sizes there on placement estimates, and reached its global route with 367 cells added or moved against 400, but no routed B0 of the present RTL exists yet. No `make signoff` of the present files has run from a clean checkout. The figures in this README come from the runs that they name.
+**Status: the last signed-off layouts are release 1.1's (800 MHz, commit 21b8ba9), which lack commits 14a5a9c and 618847d below. No layout of the present RTL is signed off.** The latest A0 of the present RTL is run `priced-moves`: the clock ECO and later stages of commit 23bafe5's flow on the router database of run `leaf-sizing`, whose flow up to the detailed route is this commit's, in the build kept from that run. This commit's clock ECO makes the same choices and placements there (checked to its global route), and its hold delays differ only on a dont_touch net, which that run did not meet. Its sign-off runs with `--record` fail at both grades on port skew alone: the port registers below the repeater `wire15008` arrive 63.9 ps after the mean at SS, against a window of 62.5 ps at 800 MHz and 55.6 ps at 900 MHz. Setup (+150.3 and +11.3 ps at SS), hold (+5.2 ps at FF), routing, DRC, IR drop and every other group pass. The groups `routing` and `slack` failed there only on pending rows of items that now pass (the M6 marker and the scan hop's hold), which this commit removes. The B0 ECO on it stopped in its sizing on global routes, which the incremental global route had left congested and without routes to estimate from (EST-0005). It now sizes there on placement estimates. A full run then routed to 0 violations, and its new hold pass delayed the one input under 3 ps at FF. Its threshold swaps then stopped with 10 nets over 310 ps of slew at SS, which the placement-estimate sizing did not catch, so no finished B0 of the present RTL exists. No `make signoff` of the present files has run from a clean checkout. The figures in this README come from the runs that they name.
 
 The RTL is frozen at commit f3eee1d, with five later changes, each for a report. Release 1.1 carries the first three, and lacks the last two:
 
@@ -72,7 +72,7 @@ Release 1.2 is to carry both revisions at 800 and 900 MHz from one layout each. 
 | SLVT share, LVT clock cells | at most 32%; clock cells, registers and gates LVT | 8.73% of the final netlist, all LVT (`make final-slvt`) | the same |
 | other groups | pass | the other 27 pass; `routing` and `slack` only after the removal of their pending rows | the same |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written by `make views`; `make check-views` passes | the same views, SDC of both grades |
-| B0 | signed off | not built: the ECO reached its global route with 367 cells added or moved (400 allowed); route, hold pass and sign-off not run | |
+| B0 | signed off | not finished: routed to 0 violations, hold pass done, threshold swaps stopped on 10 nets over 310 ps of slew; not signed off | |
 
 ## What is closed and what is open
 
@@ -81,7 +81,7 @@ Closed: the specification and interface, the review table (with the review of th
 Open:
 
 - Port skew on the present RTL's A0, at both grades (rows `*:clocks:port_skew/func/*/clk`). Thirteen leaves of the pending array's return registers hang on `net15007` below the repeater `wire15008`, and extraction before the clock ECO puts their port registers 50 to 71 ps after the mean at SS. Run `priced-moves` reads 63.9 ps at SS (8 registers over 62.5 ps at 800 MHz; 50 over 55.6 ps at 900 MHz, and 58.8 and 56.1 ps at TT and FF). Three attempts in the clock ECO have missed it. Feeding the late leaves from the net above the repeater, 26 to 44 um away and unpriced, gave 57.5 ps (`make signoff` of commit 96b369d, which passed 800 MHz). Larger buffers on the leaves' chains, timed exactly, gain about 11 ps on the whole subtree and no more. With the load of each move priced, every move around the repeater delays the leaves left below it, so the ECO made none, and taking the repeater out would break setup into bank 0 (runs/leaf-sizing.rst, runs/priced-moves.rst). The ECO judges each move by the worst of the other registers that it shifts, so a series of moves that would bring the whole group in is never begun, even when the load that a move takes off the repeater's net is counted (a trial in run `priced-moves`), and the group has not been rebuilt at the tree stage.
-- No B0 of the present RTL exists (row `b0_eco`), so the only signed-off B0 is release 1.1's, without commits 14a5a9c and 618847d. On the A0 of run `grade-900-eco` the ECO's route reached 0 violations and its threshold swaps stopped at -7.0 ps of hold at FF, where a new age flop joined a leaf 83 ps ahead of the register it feeds. `make b0-eco` now runs a hold pass on the extraction of its route (`make b0-hold`, eco/README.rst), which has run on no routed B0: a trial on the A0 of run `priced-moves` with three inputs listed by hand put the buffers in, legalized them and started the route, and was stopped there. On that A0 the ECO reached its global route, with 367 cells added or moved.
+- No B0 of the present RTL exists (row `b0_eco`), so the only signed-off B0 is release 1.1's, without commits 14a5a9c and 618847d. On the A0 of run `grade-900-eco` the ECO's route reached 0 violations and its threshold swaps stopped at -7.0 ps of hold at FF, where a new age flop joined a leaf 83 ps ahead of the register it feeds. `make b0-eco` now runs a hold pass on the extraction of its route (`make b0-hold`, eco/README.rst), On the A0 of run `priced-moves` it delayed the one input under 3 ps (1.88 ps) and routed to 0 violations. The threshold swaps after it then stopped the stage with 10 nets over 310 ps of slew at SS, so the B0 sign-off runs did not run.
 - The B0 route that keeps every A0 clock wire (row `b0_route_lock`). `make b0-eco` routes in a scratch session with every clock net held as special wires, the leaves of the 16 age flops keeping their A0 wires and gaining branches, and `make b0-route-diff` fails on any changed clock net (it fails on release 1.1's B0, as it should). On release 1.1's A0 the held route stalled at 341 violations and on the layout of commit 0fda733 at 384, or 337 with the ECO's new cells padded, where the unheld route reaches 0. Half of the violations lie in one 20 by 10 um area of the bank channel at the arbiter's new cells, where the held clock wires leave the ECO's nets too few tracks (runs/b0-route-lock.rst). When the held route fails, `make b0-eco` routes as release 1.1 did, so that B0 is still built and signed off while `make b0-route-diff` fails.
 - No complete `make signoff` of the present files has run from a clean checkout (row `make_signoff`). Run `priced-moves` started from the router database of run `leaf-sizing`, which `make route` had built from an empty build, and ran the later stages one at a time. The hand-off views of its A0 are written and pass `make check-views`, and B0 has none.
 - In release 1.1, setup on A0 is +5.26 ps at SS (+4.83 ps on B0), against +16.1 ps in release 1.0, and hold on A0 is +1.84 ps at FF (into `u_config_shadow.cfg_clear`) and +2.21 ps on B0 (the input `pret_beat[1]`), which leaves little margin for flat timing at the top (runs/tree-balance.rst).
